@@ -4065,8 +4065,8 @@ The input setup slack of about 1 ns is the tightest figure, and it rests on the
 FT232H's 7.15 ns maximum. If the routed design's input figures are worse, the remedy is
 a fixed input delay (DELAYG) with a rising-edge capture, or a PLL copy of CLKOUT that
 removes the insertion delay. Both change only the shell. Out of context, the engine's
-worst path from a falling-edge register to a rising-edge register is 4.0 ns against the
-8.33 ns half cycle (``runs/ooc/host.md``).
+paths from a falling-edge register to a rising-edge register take at most 4.05 ns
+against the 8.33 ns half cycle (``runs/ooc/host.md``).
 
 Register bus crossing
 ---------------------
@@ -4088,6 +4088,49 @@ its own request again. A core soft reset abandons an access that has not finishe
 the request, still raised, starts it again after the reset. Only power-on clears the
 acknowledge, so an access is never acknowledged twice.
 
+Counter engine
+--------------
+
+``host_regs`` keeps the 27 counters of each lane (the register description's counter
+table) in the counter memory, ``mem_sdp`` of 64 x 32, one word per counter at
+``32 x lane + index``. Beside each word it keeps a pending count in flip-flops, 6 bits
+for each of the 26 pulse counters and 17 bits for ``dup_bytes``. A pulse adds one to
+its pending count and ``dup_bytes`` adds its byte count.
+
+A sweep visits index 0 to 26 of lane 0, then of lane 1, one counter a cycle, and never
+waits. In the cycle it visits a counter (the take), the counter's pending count moves
+into a holding register, the pending count restarts from zero and the memory word is
+read. The pulse of the take cycle goes with the take (for ``dup_bytes`` it stays in the
+pending count). In the next cycle the memory word plus the taken count, saturated at
+2^32 - 1, is written back.
+
+Every counter is taken exactly once in any 54 consecutive cycles. Between two takes a
+pending count gains at most one in each of the 53 cycles between them, so it never
+exceeds 53 against the 63 that 6 bits hold, and the ``dup_bytes`` pending count never
+exceeds 54 x 2,047 = 110,538 against 131,071. This holds for any pulse pattern, a pulse
+on every counter in every cycle included, so the rates that the lanes actually produce
+need no separate bound. For reference, a parser counts once per frame of at least 8
+lane words, the lookup once per descriptor and the tracker once per write-back.
+
+A counter read waits for the sweep to take its counter, at most 54 cycles, and returns
+the sum written in the following cycle. The value therefore holds every pulse up to
+the take, and a pulse in the cycle of the read is in this value or the next. Reads of
+index 27 to 31 return 0 at once.
+
+COUNTER_CLEAR zeroes the lane's pending counts and the taken count of the lane in the
+cycle of the write, so a pulse in that cycle is dropped. For the next 55 cycles every
+write-back of that lane adds the taken count to zero instead of to the memory word,
+which rewrites all 27 words of the lane, and a read in that time returns the count
+since the clear. Power-on starts both lanes with the same round, so the memory needs
+no initial contents. The pending counts are reset synchronously, power-on included, so
+that the reset and the take share the flip-flops' reset input and each increment is a
+plain carry chain.
+
+The unit test ``counters_rate`` pulses every counter of both lanes in every cycle, with
+``dup_bytes`` at 2,047 a cycle, for at least 2,000 cycles while reads and a lane clear
+run, and checks every count exactly. A monitor in the testbench fails the run if any
+counter goes 54 cycles without a take.
+
 Memory commands
 ---------------
 
@@ -4103,7 +4146,7 @@ Completion drain
 ----------------
 
 The drain command asks the core side of ``cq_drain``, through the register bus with the
-space bit set, for up to ``max`` entries. The core side answers with ``n``, the smaller
+space bit set and ``max`` in the address field, for up to ``max`` entries. The core side answers with ``n``, the smaller
 of ``max`` and the queue count, and with the FIFO word position at which the answer was
 given. It then reads the entries from the head of the queue, removes each from the
 queue, and writes it to the FIFO as four 36-bit words, 7 core cycles an entry. A new
@@ -5156,7 +5199,7 @@ doubled.
      - 2,500
      - ``sdram.md``
    * - host block (registers, bridge engine, trace, drain, register crossing)
-     - 4,906
+     - 3,786
      - 4,000
      - ``host.md`` (trace, drain and crossing synthesized only)
    * - tracker, two lanes
@@ -5164,11 +5207,14 @@ doubled.
      - 7,000
      -
 
-The measured units come to 36,465 LUT4 against 40,500 that the requirements give the
+The measured units come to 35,345 LUT4 against 40,500 that the requirements give the
 same rows (47,500 less the tracker's 7,000). The completion units (6,884, not foreseen
 at this size by the estimate, because of the sorted per-connection lists of the
-deferred store), the host counters and the SDRAM path are over their rows, and the
-MPA, placement, parser, lookup and receive rows are under. The tracker has not been
+deferred store) and the SDRAM path are over their rows, and the MPA, placement,
+parser, lookup, receive and host rows are under. In the host block the register block
+(section "Counter engine") takes 2,052 LUT4 and 246 CCU2C. Trial syntheses with one part removed at a time put
+about 930 logic cells (a CCU2C counted as two) in the counters, about 580 in the
+loading of the 256-bit data window and about 550 in the read multiplexer. The tracker has not been
 placed and routed. Its SECDED logic alone is four decoders and four encoders a lane,
 2 x 4 x (524 + 173) = 5,576 LUT4, of its 7,000. The whole-design figure needs the
 full synthesis.

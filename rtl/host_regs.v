@@ -149,7 +149,6 @@ module host_regs #(
 
     wire is_data    = c_addr[15:3] == 13'h0006;                     // 0x0030 to 0x0037
     wire is_counter = c_addr[15:6] == 10'b0000_0001_00;            // 0x0100 to 0x013F
-    wire is_value   = c_addr[15:4] == 12'h014 && c_addr[2:0] <= 3'd4;   // 0x0140 + 8 x lane + 0..4
 
     // ================================================================
     // CONTROL REGISTERS
@@ -197,17 +196,19 @@ module host_regs #(
     // ================================================================
 
     localparam [2:0] S_IDLE  = 3'd0;
-    localparam [2:0] S_CNT0  = 3'd1;
-    localparam [2:0] S_CNT1  = 3'd2;
+    localparam [2:0] S_CNT   = 3'd1;
+    localparam [2:0] S_FOLD  = 3'd2;
     localparam [2:0] S_DRAIN = 3'd3;
     localparam [2:0] S_WAIT  = 3'd4;
+
+    localparam [4:0] BYTES_INDEX = 5'd26;  // last counter of a lane, 27 to 31 read 0
 
     reg  [2:0] access;
     wire       take       = access == S_IDLE && c_valid;
     wire       reg_write  = take && !c_space && c_write;
-    wire       cnt_start  = take && !c_space && !c_write && is_counter;
+    wire       cnt_start  = take && !c_space && !c_write && is_counter && c_addr[4:0] <= BYTES_INDEX;
 
-    assign drain_max = c_wdata[15:0];
+    assign drain_max = c_addr;
 
     // WINDOW AND TABLE COMMAND STATE
     reg  [255:0] window;
@@ -220,71 +221,93 @@ module host_regs #(
 
     // COUNTER READ RESULT
     wire [31:0] counter_value;
+    wire        counter_taken;
 
     // READ MULTIPLEXER
+    // Decoded by groups of 16 addresses, then by the low four bits
     reg  [31:0] rd_mux;
     reg         known;
 
     always @(*) begin
         rd_mux = 32'd0;
-        known  = 1'b1;
-        case (c_addr)
-            A_ID:        rd_mux = ID;
-            A_VERSION:   rd_mux = VERSION;
-            A_SCRATCH:   rd_mux = scratch;
-            A_SOFT:      rd_mux = {24'd0, soft_level[7:2], usb_wait != 11'd0, 1'b0};
-            A_STATUS:    rd_mux = {26'd0, sdram_ready_sync, epoch_full, lost_q, lock_mem_sync, lock_core_sync};
-            A_STICKY:    rd_mux = {30'd0, sticky_loss};
-            A_PORTS:     rd_mux = {30'd0, ports};
-            A_CYCLE_LO:  rd_mux = cycle[31:0];
-            A_CYCLE_HI:  rd_mux = cycle_hi_latch;
-            A_FENCE:     rd_mux = {30'd0, fence_state1 != 2'd0, fence_state0 != 2'd0};
-            A_CNT_CLEAR: rd_mux = 32'd0;
-            A_CQ_HEAD:   rd_mux = {22'd0, cq_head};
-            A_CQ_TAIL:   rd_mux = {22'd0, cq_tail};
-            A_CQ_COUNT:  rd_mux = {22'd0, cq_count};
-            A_CQ_STATUS: rd_mux = {31'd0, cq_overflow};
-            A_CQ_LOST:   rd_mux = cq_lost;
-            A_CQ_CTRL:   rd_mux = 32'd0;
-            A_CMD:       rd_mux = {13'd0, cmd};
-            A_CMD_STAT:  rd_mux = {24'd0, cmd_status, 2'd0, cmd_overrun, cmd_busy};
-            A_CMD_RES:   rd_mux = cmd_result;
-            A_TR_CTRL:   rd_mux = {30'd0, trace_triggered, trace_running};
-            A_TR_TRIG:   rd_mux = {15'd0, trig_cfg};
-            A_TR_PRE:    rd_mux = {20'd0, pre_cfg};
-            A_TR_POST:   rd_mux = {19'd0, post_cfg};
-            A_TR_HELD:   rd_mux = {19'd0, trace_held};
-            A_TR_LOST:   rd_mux = trace_lost;
-            default: begin
-                if (is_data) begin
-                    case (c_addr[2:0])
-                        3'd0: rd_mux = window[31:0];
-                        3'd1: rd_mux = window[63:32];
-                        3'd2: rd_mux = window[95:64];
-                        3'd3: rd_mux = window[127:96];
-                        3'd4: rd_mux = window[159:128];
-                        3'd5: rd_mux = window[191:160];
-                        3'd6: rd_mux = window[223:192];
-                        default: rd_mux = window[255:224];
-                    endcase
-                end else if (is_value) begin
-                    case ({c_addr[3], c_addr[2:0]})
-                        4'h0: rd_mux = {16'd0, rx_bad[15:0]};
-                        4'h1: rd_mux = {16'd0, rx_no_fit[15:0]};
-                        4'h2: rd_mux = {16'd0, rx_abort[15:0]};
-                        4'h3: rd_mux = {16'd0, fault_lost0};
-                        4'h4: rd_mux = {16'd0, defer_lost0};
-                        4'h8: rd_mux = {16'd0, rx_bad[31:16]};
-                        4'h9: rd_mux = {16'd0, rx_no_fit[31:16]};
-                        4'hA: rd_mux = {16'd0, rx_abort[31:16]};
-                        4'hB: rd_mux = {16'd0, fault_lost1};
-                        4'hC: rd_mux = {16'd0, defer_lost1};
-                        default: rd_mux = 32'd0;
-                    endcase
-                end else if (!is_counter) begin
-                    known = 1'b0;
-                end
+        known  = c_addr[15:9] == 7'd0;
+        case (c_addr[8:4])
+            5'h00: begin
+                case (c_addr[3:0])
+                    A_ID[3:0]:        rd_mux = ID;
+                    A_VERSION[3:0]:   rd_mux = VERSION;
+                    A_SCRATCH[3:0]:   rd_mux = scratch;
+                    A_SOFT[3:0]:      rd_mux = {24'd0, soft_level[7:2], usb_wait != 11'd0, 1'b0};
+                    A_STATUS[3:0]:    rd_mux = {26'd0, sdram_ready_sync, epoch_full, lost_q, lock_mem_sync, lock_core_sync};
+                    A_STICKY[3:0]:    rd_mux = {30'd0, sticky_loss};
+                    A_PORTS[3:0]:     rd_mux = {30'd0, ports};
+                    A_CYCLE_LO[3:0]:  rd_mux = cycle[31:0];
+                    A_CYCLE_HI[3:0]:  rd_mux = cycle_hi_latch;
+                    A_FENCE[3:0]:     rd_mux = {30'd0, fence_state1 != 2'd0, fence_state0 != 2'd0};
+                    A_CNT_CLEAR[3:0]: rd_mux = 32'd0;
+                    default: known = 1'b0;
+                endcase
             end
+
+            5'h01: begin
+                case (c_addr[3:0])
+                    A_CQ_HEAD[3:0]:   rd_mux = {22'd0, cq_head};
+                    A_CQ_TAIL[3:0]:   rd_mux = {22'd0, cq_tail};
+                    A_CQ_COUNT[3:0]:  rd_mux = {22'd0, cq_count};
+                    A_CQ_STATUS[3:0]: rd_mux = {31'd0, cq_overflow};
+                    A_CQ_LOST[3:0]:   rd_mux = cq_lost;
+                    A_CQ_CTRL[3:0]:   rd_mux = 32'd0;
+                    default: known = 1'b0;
+                endcase
+            end
+
+            5'h02: begin
+                case (c_addr[3:0])
+                    A_CMD[3:0]:       rd_mux = {13'd0, cmd};
+                    A_CMD_STAT[3:0]:  rd_mux = {24'd0, cmd_status, 2'd0, cmd_overrun, cmd_busy};
+                    A_CMD_RES[3:0]:   rd_mux = cmd_result;
+                    default: known = 1'b0;
+                endcase
+            end
+
+            5'h03: begin
+                rd_mux = window[c_addr[2:0] * 32 +: 32];
+                if (c_addr[3])
+                    known = 1'b0;
+            end
+
+            5'h04: begin
+                case (c_addr[3:0])
+                    A_TR_CTRL[3:0]:   rd_mux = {30'd0, trace_triggered, trace_running};
+                    A_TR_TRIG[3:0]:   rd_mux = {15'd0, trig_cfg};
+                    A_TR_PRE[3:0]:    rd_mux = {20'd0, pre_cfg};
+                    A_TR_POST[3:0]:   rd_mux = {19'd0, post_cfg};
+                    A_TR_HELD[3:0]:   rd_mux = {19'd0, trace_held};
+                    A_TR_LOST[3:0]:   rd_mux = trace_lost;
+                    default: known = 1'b0;
+                endcase
+            end
+
+            // counters, read through the sweep; 27 to 31 of each lane read 0 here
+            5'h10, 5'h11, 5'h12, 5'h13: ;
+
+            5'h14: begin
+                case ({c_addr[3], c_addr[2:0]})
+                    4'h0: rd_mux = {16'd0, rx_bad[15:0]};
+                    4'h1: rd_mux = {16'd0, rx_no_fit[15:0]};
+                    4'h2: rd_mux = {16'd0, rx_abort[15:0]};
+                    4'h3: rd_mux = {16'd0, fault_lost0};
+                    4'h4: rd_mux = {16'd0, defer_lost0};
+                    4'h8: rd_mux = {16'd0, rx_bad[31:16]};
+                    4'h9: rd_mux = {16'd0, rx_no_fit[31:16]};
+                    4'hA: rd_mux = {16'd0, rx_abort[31:16]};
+                    4'hB: rd_mux = {16'd0, fault_lost1};
+                    4'hC: rd_mux = {16'd0, defer_lost1};
+                    default: known = 1'b0;
+                endcase
+            end
+
+            default: known = 1'b0;
         endcase
     end
 
@@ -307,7 +330,7 @@ module host_regs #(
                         drain_go <= 1'b1;
                         access   <= S_DRAIN;
                     end else if (cnt_start) begin
-                        access <= S_CNT0;
+                        access <= S_CNT;
                     end else if (take) begin
                         c_done  <= 1'b1;
                         c_error <= ~known;
@@ -316,9 +339,13 @@ module host_regs #(
                     end
                 end
 
-                S_CNT0: access <= S_CNT1;
+                // The sweep takes the counter's pending count in S_CNT and folds it in S_FOLD
+                S_CNT: begin
+                    if (counter_taken)
+                        access <= S_FOLD;
+                end
 
-                S_CNT1: begin
+                S_FOLD: begin
                     c_done  <= 1'b1;
                     c_error <= 1'b0;
                     c_rdata <= counter_value;
@@ -525,7 +552,26 @@ module host_regs #(
     assign rb_addr  = cmd_index;
     assign rb_wdata = window[71:0];
 
+    // WINDOW
+    wire         load_lookup  = cmd_busy && cmd_target == T_LOOKUP && cmd_accepted && hc_done && cmd_op == 4'd3;
+    wire         load_tracker = cmd_busy && cmd_target == T_TRACKER && cmd_accepted && tc_hit && cmd_op[3];
+    wire [255:0] tc_word      = cmd_lane ? tc_rdata[511:256] : tc_rdata[255:0];
+
     integer w;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            window <= 256'd0;
+        end else if (!srst) begin
+            for (w = 0; w < 8; w = w + 1)
+                if (reg_write && is_data && c_addr[2:0] == w[2:0])
+                    window[w * 32 +: 32] <= c_wdata;
+            if (load_tracker)
+                window <= tc_word;
+            else if (load_lookup)
+                window[107:0] <= hc_rdata;
+        end
+    end
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -540,7 +586,6 @@ module host_regs #(
             tc_valid     <= 2'b00;
             st_we        <= 1'b0;
             rb_we        <= 2'b00;
-            window       <= 256'd0;
         end else if (srst) begin
             if (cmd_busy)
                 cmd_status <= ST_RESET;
@@ -553,10 +598,6 @@ module host_regs #(
         end else begin
             st_we <= 1'b0;
             rb_we <= 2'b00;
-
-            for (w = 0; w < 8; w = w + 1)
-                if (reg_write && is_data && c_addr[2:0] == w[2:0])
-                    window[w * 32 +: 32] <= c_wdata;
 
             // START
             if (cmd_write && cmd_busy) begin
@@ -591,8 +632,6 @@ module host_regs #(
                             cmd_busy   <= 1'b0;
                             cmd_status <= {1'b0, hc_status};
                             cmd_result <= {hc_where, 4'd0, hc_bucket2, 6'd0, hc_bucket1};
-                            if (cmd_op == 4'd3)
-                                window[107:0] <= hc_rdata;
                         end
                     end
 
@@ -605,8 +644,6 @@ module host_regs #(
                             cmd_busy   <= 1'b0;
                             cmd_status <= tc_stat;
                             cmd_result <= 32'd0;
-                            if (cmd_op[3])
-                                window <= cmd_lane ? tc_rdata[511:256] : tc_rdata[255:0];
                         end
                     end
 
@@ -642,113 +679,133 @@ module host_regs #(
     // COUNTERS
     // ================================================================
 
-    // 64 counters of 32 bits, 32 a lane, kept in a memory. Each counter collects its pulses
-    // in a pending count, and a sweep folds one pending count a cycle into the memory word.
-    // A host read of a counter holds the sweep for three cycles, and host reads are at
-    // least 10 cycles apart, so every counter is folded within 96 cycles and its 7-bit
-    // pending count, which gains at most one a cycle, cannot wrap.
-    localparam [5:0] BYTES_INDEX = 6'd26;
-
-    reg  [63:0] pulse;
-    reg  [17:0] byte_inc0, byte_inc1;
+    // Each counter keeps a pending count in flip-flops and its value in the counter memory.
+    // The sweep visits the 27 counters of lane 0 and then of lane 1, one a cycle, and folds
+    // the pending count into the memory word, so a pending count covers at most 54 cycles.
+    // A host read waits for the sweep to reach its counter.
+    reg  [25:0] pulse0, pulse1;
 
     always @(*) begin
-        pulse = 64'd0;
-        pulse[7:0]    = parser_cnt0;
-        pulse[8]      = lookup_miss[0];
-        pulse[25:9]   = tracker_cnt0;
-        pulse[39:32]  = parser_cnt1;
-        pulse[40]     = lookup_miss[1];
-        pulse[57:41]  = tracker_cnt1;
-        byte_inc0 = {7'd0, dup_bytes0};
-        byte_inc1 = {7'd0, dup_bytes1};
+        pulse0 = {tracker_cnt0, lookup_miss[0], parser_cnt0};
+        pulse1 = {tracker_cnt1, lookup_miss[1], parser_cnt1};
     end
 
-    reg  [6:0]  pend [0:63];
-    reg  [17:0] pend_bytes0, pend_bytes1;
-    reg  [63:0] live;                   // memory word holds the count; 0 reads as zero
-    reg  [5:0]  sweep;
-    reg         fold;                   // the memory read of the previous cycle is folded now
-    reg  [5:0]  fold_index;
+    reg  [155:0] pend0, pend1;          // 6 bits a counter, index 0 to 25
+    reg  [16:0] pend_bytes0, pend_bytes1;
 
-    wire        host_hold  = cnt_start || access == S_CNT0 || access == S_CNT1;
-    wire        sweep_read = ~host_hold;
-    wire        host_read  = access == S_CNT0;
-    wire [5:0]  host_index = c_addr[5:0];
+    reg  [5:0]  sweep;                  // lane in bit 5, counter index in bits 4:0
+    reg  [16:0] taken;                  // pending count taken by the sweep, folded next cycle
+    reg         fold;
+    reg  [5:0]  fold_index;
+    reg  [5:0]  clear_left0, clear_left1;   // cycles until every word of the lane is rewritten
+    reg  [16:0] sweep_pend;
+    reg         sweep_pulse;
+    reg         taken_pulse;            // pulse of the take cycle
+
+    wire [1:0]  clear_lane  = (reg_write && c_addr == A_CNT_CLEAR) ? c_wdata[1:0] : 2'b00;
+    wire        sweep_end   = sweep[4:0] == BYTES_INDEX;
+    wire        sweep_clear = sweep[5] ? clear_lane[1] : clear_lane[0];
+    wire        fold_fresh  = fold_index[5] ? clear_left1 != 6'd0 : clear_left0 != 6'd0;
     wire [31:0] mem_rdata;
-    wire [5:0]  mem_raddr  = host_read ? host_index : sweep;
-    wire [1:0]  clear_lane = (reg_write && c_addr == A_CNT_CLEAR) ? c_wdata[1:0] : 2'b00;
 
     function [31:0] add_sat;
         input [31:0] base;
-        input [17:0] extra;
+        input [16:0] extra;
+        input        carry;
         reg   [32:0] sum;
         begin
-            sum = {1'b0, base} + {15'd0, extra};
+            sum = {1'b0, base} + {16'd0, extra} + {32'd0, carry};
             add_sat = sum[32] ? 32'hFFFF_FFFF : sum[31:0];
         end
     endfunction
 
-    wire [17:0] fold_pend = (fold_index == BYTES_INDEX)      ? pend_bytes0 :
-                            (fold_index == 32 + BYTES_INDEX) ? pend_bytes1 : {11'd0, pend[fold_index]};
-    wire [31:0] fold_base = live[fold_index] ? mem_rdata : 32'd0;
-    wire [31:0] fold_sum  = add_sat(fold_base, fold_pend);
+    wire [31:0] fold_sum = add_sat(fold_fresh ? 32'd0 : mem_rdata, taken, taken_pulse);
 
-    // A host read folds its counter out of turn and returns the folded sum
     assign counter_value = fold_sum;
-
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            sweep      <= 6'd0;
-            fold       <= 1'b0;
-            fold_index <= 6'd0;
-        end else begin
-            fold       <= sweep_read | host_read;
-            fold_index <= host_read ? host_index : sweep;
-            if (sweep_read)
-                sweep <= sweep + 6'd1;
-        end
-    end
+    assign counter_taken = sweep == {c_addr[5], c_addr[4:0]};
 
     integer i;
 
+    always @(*) begin
+        sweep_pend  = 17'd0;
+        sweep_pulse = 1'b0;
+        for (i = 0; i < 26; i = i + 1)
+            if (sweep[4:0] == i[4:0]) begin
+                sweep_pend  = {11'd0, sweep[5] ? pend1[i * 6 +: 6] : pend0[i * 6 +: 6]};
+                sweep_pulse = sweep[5] ? pulse1[i] : pulse0[i];
+            end
+        if (sweep_end)
+            sweep_pend = sweep[5] ? pend_bytes1 : pend_bytes0;
+    end
+
+    // SWEEP
+    // After power-on and after a lane clear, every word of the lane is rewritten from zero
+    // within one round of 54 cycles, and reads in that time fold onto zero too.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            for (i = 0; i < 64; i = i + 1)
-                pend[i] <= 7'd0;
-            pend_bytes0 <= 18'd0;
-            pend_bytes1 <= 18'd0;
-            live        <= 64'd0;
+            sweep       <= 6'd0;
+            taken       <= 17'd0;
+            taken_pulse <= 1'b0;
+            fold        <= 1'b0;
+            fold_index  <= 6'd0;
+            clear_left0 <= 6'd55;
+            clear_left1 <= 6'd55;
         end else begin
-            for (i = 0; i < 64; i = i + 1) begin
-                if (clear_lane[i / 32])
-                    pend[i] <= 7'd0;
-                else if (fold && fold_index == i[5:0])
-                    pend[i] <= {6'd0, pulse[i]};
-                else
-                    pend[i] <= pend[i] + {6'd0, pulse[i]};
-            end
+            sweep      <= sweep_end ? {~sweep[5], 5'd0} : sweep + 6'd1;
+            taken       <= sweep_clear ? 17'd0 : sweep_pend;
+            taken_pulse <= sweep_pulse && !sweep_clear;
+            fold       <= 1'b1;
+            fold_index <= sweep;
 
             if (clear_lane[0])
-                pend_bytes0 <= 18'd0;
-            else if (fold && fold_index == BYTES_INDEX)
-                pend_bytes0 <= byte_inc0;
-            else
-                pend_bytes0 <= pend_bytes0 + byte_inc0;
-
+                clear_left0 <= 6'd55;
+            else if (clear_left0 != 6'd0)
+                clear_left0 <= clear_left0 - 6'd1;
             if (clear_lane[1])
-                pend_bytes1 <= 18'd0;
-            else if (fold && fold_index == 32 + BYTES_INDEX)
-                pend_bytes1 <= byte_inc1;
-            else
-                pend_bytes1 <= pend_bytes1 + byte_inc1;
+                clear_left1 <= 6'd55;
+            else if (clear_left1 != 6'd0)
+                clear_left1 <= clear_left1 - 6'd1;
+        end
+    end
 
-            if (fold)
-                live[fold_index] <= 1'b1;
+    // PENDING COUNTS
+    // Cleared synchronously, power-on included, so that the clear and the sweep's take use
+    // the flip-flops' own reset input and the increment stays a bare carry chain. The pulse
+    // of the take cycle is carried into the fold instead.
+    /* verilator lint_off SYNCASYNCNET */ // rst_n also clears the pending counts synchronously
+    always @(posedge clk) begin
+        for (i = 0; i < 26; i = i + 1) begin
+            if (!rst_n || clear_lane[0] || sweep == {1'b0, i[4:0]})
+                pend0[i * 6 +: 6] <= 6'd0;
+            else
+                pend0[i * 6 +: 6] <= pend0[i * 6 +: 6] + {5'd0, pulse0[i]};
+
+            if (!rst_n || clear_lane[1] || sweep == {1'b1, i[4:0]})
+                pend1[i * 6 +: 6] <= 6'd0;
+            else
+                pend1[i * 6 +: 6] <= pend1[i * 6 +: 6] + {5'd0, pulse1[i]};
+        end
+    end
+    /* verilator lint_on SYNCASYNCNET */
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            pend_bytes0 <= 17'd0;
+            pend_bytes1 <= 17'd0;
+        end else begin
             if (clear_lane[0])
-                live[31:0] <= 32'd0;
+                pend_bytes0 <= 17'd0;
+            else if (sweep == {1'b0, BYTES_INDEX})
+                pend_bytes0 <= {6'd0, dup_bytes0};
+            else
+                pend_bytes0 <= pend_bytes0 + {6'd0, dup_bytes0};
+
             if (clear_lane[1])
-                live[63:32] <= 32'd0;
+                pend_bytes1 <= 17'd0;
+            else if (sweep == {1'b1, BYTES_INDEX})
+                pend_bytes1 <= {6'd0, dup_bytes1};
+            else
+                pend_bytes1 <= pend_bytes1 + {6'd0, dup_bytes1};
         end
     end
 
@@ -761,8 +818,8 @@ module host_regs #(
         .waddr (fold_index),
         .wdata (fold_sum),
         .rclk  (clk),
-        .re    (sweep_read | host_read),
-        .raddr (mem_raddr),
+        .re    (1'b1),
+        .raddr (sweep),
         .rdata (mem_rdata)
     );
 

@@ -19,10 +19,10 @@ module usb_bridge #(
 
     // REGISTER BUS
     output reg         rb_start,
-    output reg         rb_space,
-    output reg         rb_write,
-    output reg [15:0]  rb_addr,
-    output reg [31:0]  rb_wdata,
+    output             rb_space,
+    output             rb_write,
+    output     [15:0]  rb_addr,        // the drain's maximum count for the bridge control space
+    output     [31:0]  rb_wdata,
     input              rb_done,
     input      [1:0]   rb_status,
     input      [31:0]  rb_rdata,
@@ -295,6 +295,7 @@ module usb_bridge #(
     localparam [4:0] E_TR_FETCH = 5'd15;
     localparam [4:0] E_TR_LATCH = 5'd16;
     localparam [4:0] E_TR_NEXT  = 5'd17;
+    localparam [4:0] E_RR_DATA  = 5'd18;
 
     localparam [7:0] OP_REG_WRITE = 8'h01;
     localparam [7:0] OP_REG_READ  = 8'h02;
@@ -309,7 +310,7 @@ module usb_bridge #(
     reg  [47:0]  args;
     reg  [2:0]   arg_count;
     reg  [2:0]   arg_need;
-    reg  [47:0]  out;                   // header bytes to send, least significant first
+    reg  [23:0]  out;                   // header bytes to send, least significant first
     reg  [4:0]   out_left;
     reg  [1:0]   out_src;               // where the bytes come from
     reg  [4:0]   out_pos;               // next byte of a word, entry or record
@@ -342,15 +343,20 @@ module usb_bridge #(
     wire         tr_bad     = (tr_count == 16'd0) || (tr_count > 16'd1024) || (tr_end > {4'd0, tr_held});
 
     assign engine_idle    = state == E_OP && !rx_valid;
+    assign rb_space       = opcode == OP_DRAIN;
+    assign rb_write       = opcode == OP_REG_WRITE;
+    assign rb_addr        = args[15:0];
+    assign rb_wdata       = args[47:16];
     assign host_rbuf_addr = word_index;
     assign dr_entry_take  = state == E_DR_NEXT && taking;
     assign tr_rd_en       = state == E_TR_FETCH;
     assign tr_rd_index    = record;
 
     // BYTE SOURCES
-    // Words, entries and records are sent from where they are held: the read buffer keeps
-    // its word while its address stands, the drain keeps its entry until it is taken, and
-    // the trace memory keeps its output until the next read.
+    // Words, entries and records are sent from where they are held: the register crossing
+    // keeps its read data until the next access, the read buffer keeps its word while its
+    // address stands, the drain keeps its entry until it is taken, and the trace memory
+    // keeps its output until the next read.
     localparam [1:0] SRC_OUT    = 2'd0;
     localparam [1:0] SRC_WORD   = 2'd1;
     localparam [1:0] SRC_ENTRY  = 2'd2;
@@ -358,7 +364,8 @@ module usb_bridge #(
 
     wire [143:0] big       = (out_src == SRC_ENTRY) ? dr_entry : tr_rd_data;
     wire [7:0]   big_byte  = big[out_pos * 8 +: 8];
-    wire [7:0]   word_byte = host_rbuf_data[out_pos[1:0] * 8 +: 8];
+    wire [31:0]  word      = (opcode == OP_REG_READ) ? rb_rdata : host_rbuf_data;
+    wire [7:0]   word_byte = word[out_pos[1:0] * 8 +: 8];
 
     always @(*) begin
         rx_pop  = 1'b0;
@@ -387,7 +394,7 @@ module usb_bridge #(
             args           <= 48'd0;
             arg_count      <= 3'd0;
             arg_need       <= 3'd0;
-            out            <= 48'd0;
+            out            <= 24'd0;
             out_src        <= SRC_OUT;
             out_pos        <= 5'd0;
             taking         <= 1'b0;
@@ -405,10 +412,6 @@ module usb_bridge #(
             items_left     <= 16'd0;
             record         <= 12'd0;
             rb_start       <= 1'b0;
-            rb_space       <= 1'b0;
-            rb_write       <= 1'b0;
-            rb_addr        <= 16'd0;
-            rb_wdata       <= 32'd0;
             host_req       <= 1'b0;
             host_write     <= 1'b0;
             host_addr      <= 24'd0;
@@ -431,7 +434,7 @@ module usb_bridge #(
             dr_flush     <= 1'b0;
 
             if (tx_push) begin
-                out      <= {8'd0, out[47:8]};
+                out      <= {8'd0, out[23:8]};
                 out_left <= out_left - 5'd1;
                 out_pos  <= out_pos + 5'd1;
             end
@@ -442,7 +445,6 @@ module usb_bridge #(
                     if (rx_valid) begin
                         opcode    <= rx_head;
                         arg_count <= 3'd0;
-                        args      <= 48'd0;
                         case (rx_head)
                             8'h00:        ;
                             OP_REG_WRITE: begin arg_need <= 3'd6; state <= E_ARG; end
@@ -452,7 +454,7 @@ module usb_bridge #(
                             OP_DRAIN:     begin arg_need <= 3'd2; state <= E_ARG; end
                             OP_TRACE:     begin arg_need <= 3'd4; state <= E_ARG; end
                             default: begin
-                                out      <= {32'd0, 8'h04, 8'hFF};
+                                out      <= {8'd0, 8'h04, 8'hFF};
                                 out_left <= 5'd2;
                                 ret      <= E_OP;
                                 state    <= E_SEND;
@@ -475,12 +477,8 @@ module usb_bridge #(
                 E_EXEC: begin
                     timer <= 16'd0;
                     case (opcode)
-                        OP_REG_WRITE, OP_REG_READ: begin
+                        OP_REG_WRITE, OP_REG_READ, OP_DRAIN: begin
                             rb_start <= 1'b1;
-                            rb_space <= 1'b0;
-                            rb_write <= opcode == OP_REG_WRITE;
-                            rb_addr  <= args[15:0];
-                            rb_wdata <= args[47:16];
                             state    <= E_REG;
                         end
 
@@ -495,7 +493,7 @@ module usb_bridge #(
                             if (opcode == OP_MEM_WRITE) begin
                                 state <= E_MW_DATA;
                             end else if (mem_bad) begin
-                                out      <= {32'd0, 8'h01, 8'h84};
+                                out      <= {8'd0, 8'h01, 8'h84};
                                 out_left <= 5'd2;
                                 ret      <= E_OP;
                                 state    <= E_SEND;
@@ -504,20 +502,11 @@ module usb_bridge #(
                             end
                         end
 
-                        OP_DRAIN: begin
-                            rb_start <= 1'b1;
-                            rb_space <= 1'b1;
-                            rb_write <= 1'b0;
-                            rb_addr  <= 16'd0;
-                            rb_wdata <= {16'd0, args[15:0]};
-                            state    <= E_REG;
-                        end
-
                         default: begin
                             // trace read: capture running, then range
                             record     <= tr_first[11:0];
                             items_left <= tr_count;
-                            out        <= {32'd0, 6'd0, tr_running ? 2'd3 : (tr_bad ? 2'd1 : 2'd0), 8'h86};
+                            out        <= {8'd0, 6'd0, tr_running ? 2'd3 : (tr_bad ? 2'd1 : 2'd0), 8'h86};
                             out_left   <= 5'd2;
                             ret        <= (tr_running || tr_bad) ? E_OP : E_TR_FETCH;
                             state      <= E_SEND;
@@ -539,21 +528,29 @@ module usb_bridge #(
                             items_left <= (rb_status == 2'd0) ? rb_rdata[15:0] : 16'd0;
                             dr_flush   <= rb_status == 2'd0;
                             dr_mark    <= rb_rdata[25:16];
-                            out        <= {24'd0, (rb_status == 2'd0) ? rb_rdata[15:0] : 16'd0, 8'h85};
+                            out        <= {(rb_status == 2'd0) ? rb_rdata[15:0] : 16'd0, 8'h85};
                             out_left   <= 5'd3;
                             ret        <= E_DR_WAIT;
                             timer      <= 16'd0;
                         end else if (opcode == OP_REG_READ) begin
-                            out      <= {rb_rdata, 6'd0, rb_status, 8'h82};
-                            out_left <= 5'd6;
-                            ret      <= E_OP;
+                            out      <= {8'd0, 6'd0, rb_status, 8'h82};
+                            out_left <= 5'd2;
+                            ret      <= E_RR_DATA;
                         end else begin
-                            out      <= {32'd0, 6'd0, rb_status, 8'h81};
+                            out      <= {8'd0, 6'd0, rb_status, 8'h81};
                             out_left <= 5'd2;
                             ret      <= E_OP;
                         end
                         state <= E_SEND;
                     end
+                end
+
+                E_RR_DATA: begin
+                    out_src  <= SRC_WORD;
+                    out_pos  <= 5'd0;
+                    out_left <= 5'd4;
+                    ret      <= E_OP;
+                    state    <= E_SEND;
                 end
 
                 // MEMORY WRITE DATA
@@ -577,7 +574,7 @@ module usb_bridge #(
                             chunk <= 9'd0;
                         end
                     end else if (words_left == 17'd0) begin
-                        out      <= {32'd0, 6'd0, status, 8'h83};
+                        out      <= {8'd0, 6'd0, status, 8'h83};
                         out_left <= 5'd2;
                         ret      <= E_OP;
                         state    <= E_SEND;
@@ -633,7 +630,7 @@ module usb_bridge #(
                     word_index <= 8'd0;
                     if (first_chunk) begin
                         first_chunk <= 1'b0;
-                        out         <= {32'd0, 6'd0, status, 8'h84};
+                        out         <= {8'd0, 6'd0, status, 8'h84};
                         out_left    <= 5'd2;
                         ret         <= (status == 2'd0) ? E_MR_FETCH : E_OP;
                         state       <= E_SEND;
@@ -645,7 +642,7 @@ module usb_bridge #(
                 E_MR_FETCH: state <= E_MR_LATCH;
 
                 E_MR_LATCH: begin
-                    out      <= 48'd0;
+                    out      <= 24'd0;
                     out_src  <= mem_ok ? SRC_WORD : SRC_OUT;
                     out_pos  <= 5'd0;
                     out_left <= 5'd4;
@@ -684,7 +681,7 @@ module usb_bridge #(
                         ret      <= E_DR_NEXT;
                         state    <= E_SEND;
                     end else if (expired) begin
-                        out      <= 48'd0;
+                        out      <= 24'd0;
                         out_src  <= SRC_OUT;
                         taking   <= 1'b0;
                         out_left <= 5'd18;

@@ -304,6 +304,100 @@
         end
     endtask
 
+    // Every counter of both lanes pulses in every cycle and dup_bytes adds 2,047 a cycle,
+    // the most the inputs can carry. Reads and a lane 0 clear run meanwhile, and every
+    // count must come out exact.
+    task t_counters_rate;
+        integer k, n, low, high, clear_low, clear_high, lane0, bad;
+        reg        reads_done;
+        reg [7:0]  status;
+        reg [15:0] addr;
+        reg [31:0] data;
+        begin
+            begin_test("counters_rate");
+            expect_write(R_CNT_CLEAR, 32'h3);
+            n          = 0;
+            reads_done = 1'b0;
+            fork
+                begin
+                    while (!reads_done || n < 2000) begin
+                        @(posedge core_clk);
+                        parser_cnt0  <= 8'hFF;
+                        parser_cnt1  <= 8'hFF;
+                        lookup_miss  <= 2'b11;
+                        tracker_cnt0 <= 17'h1FFFF;
+                        tracker_cnt1 <= 17'h1FFFF;
+                        dup_bytes0   <= 11'd2047;
+                        dup_bytes1   <= 11'd2047;
+                        n = n + 1;
+                    end
+                    @(posedge core_clk);
+                    parser_cnt0  <= 8'd0;
+                    parser_cnt1  <= 8'd0;
+                    lookup_miss  <= 2'd0;
+                    tracker_cnt0 <= 17'd0;
+                    tracker_cnt1 <= 17'd0;
+                    dup_bytes0   <= 11'd0;
+                    dup_bytes1   <= 11'd0;
+                end
+                begin
+                    // A read holds the pulses sampled before its command and none after its
+                    // response, less those before the lane 0 clear once that has been written
+                    clear_low  = 0;
+                    clear_high = 0;
+                    for (k = 0; k < 16; k = k + 1) begin
+                        addr = 16'h0100 + 32 * (k % 2) + (k * 7) % 27;
+                        low  = n - 1;
+                        reg_read(addr, status, data);
+                        high = n;
+                        if (addr[5] == 1'b0) begin
+                            low  = low - clear_high;
+                            high = high - clear_low + ((k > 9) ? 1 : 0);
+                        end
+                        if (low < 0)
+                            low = 0;
+                        if (addr[4:0] == 5'd26) begin
+                            low  = 2047 * low;
+                            high = 2047 * high;
+                        end
+                        check(status == 8'd0 && data >= low && data <= high, "read during pulses");
+                        if (!(data >= low && data <= high))
+                            $display("      read 0x%04h: %0d, expected %0d to %0d", addr, data, low, high);
+                        if (k == 9) begin
+                            clear_low = n;
+                            expect_write(R_CNT_CLEAR, 32'h1);
+                            clear_high = n;
+                        end
+                    end
+                    reads_done = 1'b1;
+                end
+            join
+            repeat (200) @(posedge core_clk);
+
+            // lane 1 holds every pulse, lane 0 every pulse after its clear
+            reg_read(16'h0100, status, data);
+            lane0 = data;
+            check(lane0 >= n - clear_high && lane0 <= n - clear_low + 1, "lane 0 count after the clear");
+            bad = 0;
+            for (k = 0; k < 32; k = k + 1) begin
+                reg_read(16'h0100 + k, status, data);
+                if (status != 8'd0 || data != ((k == 26) ? 2047 * lane0 : (k > 26) ? 0 : lane0)) begin
+                    bad = bad + 1;
+                    $display("      lane 0 counter %0d: %0d", k, data);
+                end
+                reg_read(16'h0120 + k, status, data);
+                if (status != 8'd0 || data != ((k == 26) ? 2047 * n : (k > 26) ? 0 : n)) begin
+                    bad = bad + 1;
+                    $display("      lane 1 counter %0d: %0d, expected %0d", k, data, n);
+                end
+            end
+            check(bad == 0, "every counter exact after pulses in every cycle");
+            $display("      %0d pulse cycles, lane 0 cleared after %0d", n, n - lane0);
+            expect_write(R_CNT_CLEAR, 32'h3);
+            end_test("counters_rate");
+        end
+    endtask
+
     // ================================================================
     // TABLE COMMANDS
     // ================================================================

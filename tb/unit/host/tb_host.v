@@ -418,6 +418,36 @@ module tb_host;
         if (c_done && !u_cross.req)
             late_takes = late_takes + 1;
 
+    // The counter sweep must take every counter at least once in any 54 core cycles
+    integer sweep_age [0:63];
+    integer sweep_misses;
+
+    initial begin : sweep_init
+        integer k;
+        sweep_misses = 0;
+        for (k = 0; k < 64; k = k + 1)
+            sweep_age[k] = 0;
+    end
+
+    always @(posedge core_clk) begin : sweep_watch
+        integer k;
+        if (core_rst_n) begin
+            for (k = 0; k < 64; k = k + 1) begin
+                if (k % 32 <= 26) begin
+                    if (u_regs.sweep == k)
+                        sweep_age[k] = 0;
+                    else
+                        sweep_age[k] = sweep_age[k] + 1;
+                    if (sweep_age[k] == 54) begin
+                        sweep_misses = sweep_misses + 1;
+                        if (sweep_misses <= 3)
+                            $display("%t   counter %0d not taken by the sweep for 54 cycles", $realtime, k);
+                    end
+                end
+            end
+        end
+    end
+
     // ================================================================
     // HOST SIDE HELPERS
     // ================================================================
@@ -613,6 +643,7 @@ module tb_host;
         if (selected("out_of_map"))     t_out_of_map;
         if (selected("flow_control"))   t_flow_control;
         if (selected("counters"))       t_counters;
+        if (selected("counters_rate"))  t_counters_rate;
         if (selected("tables"))         t_tables;
         if (selected("fence"))          t_fence;
         if (selected("drain_empty"))    t_drain_empty;
@@ -643,6 +674,13 @@ module tb_host;
             end else begin
                 $display("PASS pin protocol (%0d bytes in, %0d out, %0d SIWU# strobes)",
                          u_ft.bytes_read, u_ft.bytes_written, u_ft.siwu_strobes);
+                passed = passed + 1;
+            end
+            if (sweep_misses != 0) begin
+                $display("FAIL counter sweep: %0d counters waited 54 cycles", sweep_misses);
+                failed = failed + 1;
+            end else begin
+                $display("PASS counter sweep");
                 passed = passed + 1;
             end
         end

@@ -69,3 +69,82 @@ multiplexer and the 32-bit saturating adder into the counter memory's data input
 - The host block uses 38 blocks against 36 in the specification's table: one for the
   counter memory and one for the drain FIFO.
 - Seeds other than 1 were not run.
+
+## Area cut
+
+The full design does not route at 85% logic fill (runs/pnr/full_design.md), so the
+register block and the bridge engine were cut again. Measured with
+`synth_ecp5 -nowidelut` of each unit alone, flattened, a logic cell being a LUT4 and a
+CCU2C two, the counters took about 1,800 of the register block's 3,697 cells, the
+loading of the data window about 1,000 and the read multiplexer, with the registers
+that only it reads, about 860. In the bridge engine the 144-bit entry and record byte
+selection takes about 230 of 1,282.
+
+The changes:
+
+- The counter sweep no longer stops for a host read. A read waits for the sweep to
+  reach its counter, so every counter is taken once in any 54 cycles and the pending
+  counts need 6 bits instead of 7. The sweep skips the reserved indices 27 to 31.
+- Pending counts have no asynchronous reset. Power-on, the lane clear and the take all
+  use the flip-flops' synchronous reset, and the increment maps to a bare carry chain.
+  The pulse of the take cycle is carried into the write-back adder.
+- The 64 valid bits of the memory words are replaced by one 55-cycle rewrite round per
+  lane after power-on and after COUNTER_CLEAR.
+- The window's word writes and its loads of the tracker and lookup results are one
+  process with the loads last, which synthesizes to about 580 cells instead of about
+  1,000.
+- The read multiplexer is decoded by groups of 16 addresses.
+- The bridge engine drives the register bus fields straight from its argument
+  register, sends register read data from the crossing's held read data through the
+  byte selection of the memory read path, and keeps a 24-bit header register instead
+  of 48 bits. The drain's maximum count travels in the address field.
+
+The unit test gained `counters_rate` (every counter pulsed in every cycle, dup_bytes
+at 2,047 a cycle, reads and a lane clear meanwhile) and a sweep monitor. With a 5-bit
+pending count planted in lane 0 the test fails its read and final-count checks, and
+with a sweep over all 32 indices the monitor reports 3,655 counters left 54 cycles
+without a take.
+
+Runs, seed 1, the "before" lines rerun today from the previous commit:
+
+    FREQ=67 bash scripts/ooc/run_ooc.sh host_regs $(ls rtl/*.v rtl/wrap/fpga/*.v)
+    sed 's/(\* syn_useioff \*) //' rtl/shell/usb_bridge.v > build/ooc/host_src/usb_bridge.v
+    FREQ=80 bash scripts/ooc/run_ooc.sh usb_bridge build/ooc/host_src/usb_bridge.v
+
+    host_regs: clock clk 107.0 MHz against 67 MHz, meets
+    host_regs: CCU2C 246, DP16KD 1, LUT4 2052, TRELLIS_FF 1001; placed TRELLIS_COMB 2790, DP16KD 1
+    usb_bridge: clock clk 123.6 MHz against 80 MHz, meets
+    usb_bridge: CCU2C 110, LUT4 984, TRELLIS_FF 439; placed TRELLIS_COMB 1278, DP16KD 0
+
+| Unit | Run | Fmax (MHz) | LUT4 | CCU2C | FF | DP16KD | placed TRELLIS_COMB |
+|---|---|---|---|---|---|---|---|
+| `host_regs` | before | 87.0 | 3,105 | 296 | 1,089 | 1 | 3,939 |
+| `host_regs` | after | 107.0 | 2,052 | 246 | 1,001 | 1 | 2,790 |
+| `usb_bridge` | before | 117.0 | 1,098 | 110 | 513 | 0 | 1,392 |
+| `usb_bridge` | after | 123.6 | 984 | 110 | 439 | 0 | 1,278 |
+
+Together the two units drop by 1,263 placed logic cells. Unit-alone synthesis gives
+4,979 logic cells before and 3,748 after (host_regs 3,697 to 2,541, usb_bridge 1,282
+to 1,207). No block RAM was added, and no distributed RAM is used.
+
+The register block's worst path now runs from the counter memory's output through the
+saturating adder back into its data input:
+
+    Info: 6.11 ns logic, 3.24 ns routing
+    Info: Max frequency for clock 'clk': 107.00 MHz (PASS at 67.00 MHz)
+
+The bridge engine's worst path runs from the argument register through the trace range
+check to the transmit byte, 8.09 ns. nextpnr reports only the worst path, so the
+falling-edge to rising-edge paths are known only to fit the half period at 123.6 MHz,
+4.05 ns.
+
+Not reached or not run:
+
+- The two units together were to drop by about 2,500 logic cells. They dropped by
+  1,231 (unit-alone synthesis). What remains is mostly the counter pending counts and
+  their multiplexer (about 930 cells), the window load (about 580) and the read
+  multiplexer (about 550), all sized by the register map.
+- Only seed 1 was run, and the I/O register packing of the engine still needs the
+  full-design run.
+- `trace_buf`, `cq_drain` and `reg_cross` are unchanged and were not placed alone.
+
