@@ -3059,66 +3059,138 @@ entries (types 5, 6 and 7) complete.
      - 0
      - 0
 
-Deferred store and acknowledge wait
------------------------------------
+Store, lists and acknowledge wait
+---------------------------------
 
-The store is one ``mem_sdp`` of 128 x 216. Words 0 to 63 hold deferred entries and
-words 64 to 79 form the acknowledge-wait ring of 16 entries.
+Every entry, at the edge or beyond it, is written once into a slot of the lane's
+store and stays in that slot until it is posted or dropped. The store has 96 slots in
+two ``mem_sdp`` memories that are always read together at the same address. The entry
+memory (128 x 176) is written only when a slot is taken. The link memory (128 x 36)
+holds the fields that the lists change and is rewritten in place.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 84
+   :widths: 18 18 64
 
-   * - Bits
-     - Deferred word
-   * - 143:0
+   * - Memory
+     - Bits
+     - Field
+   * - entry
+     - 143:0
      - the entry
-   * - 151:144
-     - ``gen``
-   * - 183:152
+   * - entry
+     - 175:144
      - ``end_seq``
-   * - 201:184
+   * - link
+     - 17:0
      - ``end_seq - fpdu_seq``, enough for the largest FPDU with its markers
-   * - 207:202
+   * - link
+     - 25:18
+     - ``gen``
+   * - link
+     - 26
+     - ``post_ok``, 1 for every entry that is not a pending end
+   * - link
+     - 27
+     - CRC bad, set by a bad verdict
+   * - link
+     - 28
+     - ``pend``, cleared by the verdict
+   * - link
+     - 35:29
      - next slot of the connection's list
-   * - 211:208
-     - void, CRC bad, post if good (``post_ok``), pending (``pend``)
-   * - 215:212
-     - zero
 
-The deferred entries of one connection form a list sorted by ``end_seq``. Each slot's
-used bit, list head and tail bits and connection number are kept in flip-flops, so
-that a connection's head and tail are found by comparing all 64 slots at once. The
-compare is registered, so an operation that searches spends one cycle finding them.
+An entry whose ``pend``, CRC bad and ``post_ok`` bits are all clear is void and is
+dropped when the edge passes it. Only a good verdict for an FPDU that makes no entry
+when good leaves an entry so.
 
-- An entry at the edge flushes the placement write path, takes the returned tag ``W``
-  and enters the ring. It waits while the ring is full, and that stalls the lane.
-- An entry beyond the edge, and every pending end (``fe_crc_pend``), is inserted into
-  its connection's list. A first entry takes 2 cycles, an entry after the tail 4 (the
-  tail's next pointer is rewritten first). Otherwise the list is walked from its head
-  at one cycle an entry, and an insert behind another entry takes 3 more. The walk
-  reads the next word before its compare is known, which keeps the compare off the
-  read address path.
+The deferred entries of one connection form a list sorted by ``end_seq`` and linked
+through the next-slot field. The list table (``mem_sdp``, 1024 x 18, one word per
+connection) holds the list's head slot (13:7), tail slot (6:0) and epoch (17:14). A
+list exists only while its epoch equals the unit's epoch register, and epoch 0 marks an
+empty list. The table is read in the cycle in which an operation starts and written at
+most once, in its last cycle.
+
+After a reset, free slots are handed out by a counter in number order. Once all 96
+have been used, they come from the free list (``mem_sdp``, 128 x 7), a FIFO to which
+posted and dropped entries return their slots. A walk that drops entries has the free
+list's write port first, and a posted slot waits in a register for it. At most 64
+deferred entries, 16 ring entries and that one waiting slot hold slots at once, 81 of
+the 96, so a slot is always free when an entry needs one.
+
+The acknowledge-wait ring is a 16-entry register file of slot and write tag.
+
+- An entry at the edge flushes the placement write path, takes the returned tag ``W``,
+  is written into a free slot and enters the ring. It waits while the ring is full,
+  and that stalls the lane.
+- An entry beyond the edge, and every pending end (``fe_crc_pend``), is written into a
+  free slot and linked into its connection's list. The first entry of a list only
+  writes the table. Otherwise the tail's link word is read, and an entry at or after
+  the tail is appended by rewriting the tail's next slot. An earlier entry walks the
+  list from its head at one cycle an entry. The walk reads the next word before its
+  compare is known, which keeps the compare off the read address path.
 - The ring head is posted when the acknowledge count has reached its ``W``. Reading the
-  word and offering it takes 3 cycles, so a lane posts at most one entry every 3
-  cycles.
+  slot and offering the entry takes 3 cycles, so a lane posts at most one entry every
+  3 cycles.
 
 A pending end is stored with the entry that a good CRC would post, and the tracker's
-verdict (``tk_op`` 1) walks the connection's list to the pending entry and rewrites its
-flags in place. A good verdict posts that entry, or nothing when the FPDU makes no
-entry when good. A bad verdict turns it into type 3 with ``msn = fpdu_seq``. An entry
-whose verdict has not come when the edge passes it posts as type 3. The rules never let
-that happen, because the combine settles the verdict before the edge takes the
-fragment island.
+verdict (``tk_op`` 1) walks the connection's list to the first pending entry and
+rewrites its link word. A good verdict posts that entry, or nothing when the FPDU makes
+no entry when good. A bad verdict turns it into type 3 with ``msn = fpdu_seq``. An
+entry whose verdict has not come when the edge passes it posts as type 3. The rules
+never let that happen, because the combine settles the verdict before the edge takes
+the fragment island. The type 3 form is made when the entry is posted, from the flags
+and the two sequence fields of its slot.
 
 When the tracker reports an edge move of connection ``c`` to ``e``, the unit walks
 ``c``'s list from the head. Each entry with ``end_seq`` at or before ``e`` leaves the
-store. It enters the ring when its generation equals the message's and it is not void,
-and is dropped otherwise. The first entry that enters the ring flushes the write path
-for its tag, and the later ones of the same move reuse it. The walk stops at the first
-entry after ``e``. After a cycle to find the head, it releases one entry a cycle while
-the ring has space. A beyond entry that finds the store full is lost and counted in
-``defer_lost``, which the tracker's budget (``wo_fpdu_max``) is meant to prevent.
+list. It enters the ring when its generation equals the message's and it is not void,
+and its slot is freed otherwise. The first entry that enters the ring flushes the write
+path for its tag, and the later ones of the same move reuse it. The walk stops at the
+first entry after ``e``, which becomes the list head. A beyond entry that finds 64
+deferred entries in the store is lost and counted in ``defer_lost``, which the
+tracker's budget (``wo_fpdu_max``) is meant to prevent. A discard (``tk_op`` 2) walks
+the list and frees every slot.
+
+The operations take the cycles below, counted from the first cycle in which the
+request is offered to its handshake, both included, when neither the store nor the
+ring is full. ``F`` is the flush handshake, from ``fl_req`` rising to ``fl_ack``
+inclusive, 5 cycles when the write path has nothing to close.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Operation
+     - Cycles
+   * - FPDU end that makes no entry, or an unknown ``tk_op``
+     - 1
+   * - entry at the edge (FPDU end or post message)
+     - 1 + ``F``
+   * - deferred entry: first of its list, or lost to a full store
+     - 2
+   * - deferred entry after the tail
+     - 3
+   * - deferred entry that becomes the head
+     - 4
+   * - deferred entry in front of the ``k``-th entry, ``k`` at least 2
+     - 5 + ``k``
+   * - edge, verdict or discard of a connection without a list
+     - 2
+   * - edge that releases ``n`` entries
+     - 2 + ``n``, 1 more when an entry stays, ``F`` + 1 more when one is kept
+   * - verdict settling the ``j``-th entry, or ``j`` entries and none pending
+     - 2 + ``j``
+   * - discard of ``n`` entries
+     - 2 + ``n``
+   * - fence
+     - 1 + ``F``
+
+An FPDU end therefore takes 3 cycles when it is appended to its list and 6 at the
+edge with an empty write path, within the 8 cycles a lane has for each FPDU. An end
+that lands behind the head and in front of later entries of its connection, as when a
+lower island gains FPDUs after a higher one, walks the list and takes more than 8
+cycles from the fourth entry on.
 
 The unit serves one FPDU end or one tracker message at a time, and an FPDU end waiting
 at the same time goes first. It relies on this ordering by the tracker:
@@ -3217,6 +3289,14 @@ unit drops its fault records, its events and the bursts it has not yet issued. T
 completion queue, the write tag counters and the table contents are kept. Entries that
 were waiting in the store or the ring are lost with the reset, and the reset epoch then
 puts the affected connections in error (design review R8).
+
+The completion unit empties its lists by moving its list epoch on, in the first cycle
+after ``srst`` falls, and its slot counter, free list and ring pointers restart. The
+epoch runs from 1 to 15. Before it wraps, and after a power-on reset, the unit writes
+epoch 0 into all 1,024 list table words, one a cycle, so a word left by an older reset
+can never match the current epoch. The unit accepts no FPDU end and no tracker message
+during that sweep, which holds the lane for 1,024 cycles (20.5 µs) after power-on and
+after every fifteenth soft reset. A soft reset during the sweep starts it again.
 
 .. list-table::
    :header-rows: 1
@@ -4993,6 +5073,10 @@ CRC), 160 ns at line rate, so the MPA unit and the placement unit accept one FPD
    * - placement
      - 4 cycles a 20-byte FPDU, 5 a 24-byte FPDU
      - 8
+   * - completion unit
+     - 1 cycle an FPDU end without entry, 3 a deferred entry appended to its list, 6 an
+       entry at the edge
+     - 8
    * - speed bridge
      - 11 cycles a minimum frame
      - 33
@@ -5063,9 +5147,9 @@ shape that the FPGA form of the wrapper picks (section "Wrappers").
      - 2048 x 72
      - 8
      - none
-   * - deferred store and acknowledge wait, one per lane
-     - 128 x 216
-     - 12
+   * - completion store, list table and free list, one set per lane
+     - 128 x 176, 128 x 36, 1024 x 18, 128 x 7
+     - 16
      - none
    * - write crossing FIFO, one per lane
      - 512 x 72
@@ -5093,20 +5177,23 @@ shape that the FPGA form of the wrapper picks (section "Wrappers").
      - host
    * - total
      -
-     - 170
+     - 174
      - 129, of 208
 
-The requirements estimate 129 blocks. The design uses 41 more:
+The requirements estimate 129 blocks. The design uses 45 more:
 
-- the island pool (18), the receive-buffer table (8) and the deferred stores (12),
-  which the design review added (rows S2, S3 and R1), 38 blocks;
+- the island pool (18), the receive-buffer table (8) and the completion stores with
+  their list tables and free lists (16), which the design review added (rows S2, S3 and
+  R1), 42 blocks;
 - the frame FIFO's descriptor and time memories (6), against 8 blocks of transmit FIFO
   that the receive-only prototype does not need, 2 fewer;
 - the SDRAM host buffers (2), the drain FIFO (1), the counter memory (1) and the second
   block of the CRC constant table (1), which a 32-bit word read on two ports in one
   cycle needs, 5 blocks.
 
-That is 129 + 38 - 2 + 5 = 170, which leaves 38 of the 208 blocks free. The counts
+That is 129 + 42 - 2 + 5 = 174, which leaves 34 of the 208 blocks free. The completion
+unit's list table and free list take two blocks a lane in place of the 64-slot search
+in flip-flops, which cost about 2,200 LUT4 a lane. The counts
 follow from the organisations by the wrapper's shape rule, and the wrapper alone was
 checked with yosys ``synth_ecp5`` for the state SRAM, STag table, receive-buffer table,
 frame FIFO data, completion queue, trace buffer and CRC table. No synthesis of the
@@ -5148,7 +5235,7 @@ doubled.
      - 6,000
      - ``place_cq.md``
    * - completion unit, two
-     - 6,884 (3,442 each)
+     - 1,376 (688 each)
      - in the host row
      - ``place_cq.md``
    * - SDRAM crossings, arbiter and controller
@@ -5164,11 +5251,10 @@ doubled.
      - 7,000
      -
 
-The measured units come to 36,465 LUT4 against 40,500 that the requirements give the
-same rows (47,500 less the tracker's 7,000). The completion units (6,884, not foreseen
-at this size by the estimate, because of the sorted per-connection lists of the
-deferred store), the host counters and the SDRAM path are over their rows, and the
-MPA, placement, parser, lookup and receive rows are under. The tracker has not been
+The measured units come to 30,957 LUT4 against 40,500 that the requirements give the
+same rows (47,500 less the tracker's 7,000). The host block and the completion units
+together (6,282 against the host row's 4,000) and the SDRAM path are over their rows,
+and the MPA, placement, parser, lookup and receive rows are under. The tracker has not been
 placed and routed. Its SECDED logic alone is four decoders and four encoders a lane,
 2 x 4 x (524 + 173) = 5,576 LUT4, of its 7,000. The whole-design figure needs the
 full synthesis.

@@ -1,4 +1,4 @@
-// Completion posting of one lane: entry build, deferred store, acknowledge wait and fence.
+// Completion posting of one lane: entry build, deferred lists, acknowledge wait and fence.
 module cq_post #(
     parameter LANE = 0
 ) (
@@ -67,42 +67,22 @@ module cq_post #(
 
     localparam Q_IDLE      = 4'd0;
     localparam Q_PUSH      = 4'd1;
-    localparam Q_INS_TAIL  = 4'd2;
-    localparam Q_INS_WALK  = 4'd3;
-    localparam Q_INS_PREV  = 4'd4;
-    localparam Q_INS_NEW   = 4'd5;
-    localparam Q_EDGE_CMP  = 4'd6;
-    localparam Q_EDGE_WAIT = 4'd7;
-    localparam Q_VERDICT   = 4'd8;
-    localparam Q_DISCARD   = 4'd9;
-    localparam Q_FENCE     = 4'd10;
-    localparam Q_LOOK      = 4'd11;
-    localparam Q_INS_READ  = 4'd12;
+    localparam Q_FENCE     = 4'd2;
+    localparam Q_LOOK      = 4'd3;
+    localparam Q_INS_TAIL  = 4'd4;
+    localparam Q_INS_WALK  = 4'd5;
+    localparam Q_INS_READ  = 4'd6;
+    localparam Q_INS_PREV  = 4'd7;
+    localparam Q_EDGE_CMP  = 4'd8;
+    localparam Q_EDGE_WAIT = 4'd9;
+    localparam Q_VERDICT   = 4'd10;
+    localparam Q_DISCARD   = 4'd11;
+    localparam Q_EPOCH     = 4'd12;
+    localparam Q_SWEEP     = 4'd13;
 
-    localparam SLOTS = 64;
-
-    // index of a one-hot word
-    function [5:0] index_of;
-        input [63:0] bits;
-        reg   [63:0] mask;
-        integer j, b;
-        begin
-            for (b = 0; b < 6; b = b + 1) begin
-                for (j = 0; j < 64; j = j + 1)
-                    mask[j] = j[b];
-                index_of[b] = |(bits & mask);
-            end
-        end
-    endfunction
-
-    function [63:0] decode;
-        input [5:0] index;
-        integer j;
-        begin
-            for (j = 0; j < 64; j = j + 1)
-                decode[j] = index == j[5:0];
-        end
-    endfunction
+    // 64 deferred and 16 ring entries hold at most 80 slots, and one more can wait for
+    // the free list. The rest is margin, so an allocation never finds the list empty.
+    localparam [6:0] SLOTS = 7'd96;
 
     // serial arithmetic: a lies before b
     function seq_before;
@@ -161,97 +141,165 @@ module cq_post #(
     // Sources hold their fields until the handshake, so work reads them in place.
     wire         cur_fe    = (state == Q_IDLE) ? fe_valid : src_fe;
     wire [9:0]   key_conn  = cur_fe ? fe_conn : tk_conn;
-    wire [31:0]  ins_seq   = cur_fe ? fe_end_seq : tk_seq;
-    wire [143:0] new_entry = cur_fe ? fe_entry : tk_entry;
-    wire [17:0]  new_back  = cur_fe ? fe_end_seq[17:0] - fe_fpdu_seq[17:0] : 18'd0;
-    wire         new_pend  = cur_fe && fe_crc_pend;
-    wire         new_pok   = !cur_fe || fe_posts;
+    wire [31:0]  ins_seq   = src_fe ? fe_end_seq : tk_seq;
+    wire [143:0] new_entry = src_fe ? fe_entry : tk_entry;
+    wire [7:0]   new_gen   = src_fe ? fe_gen : tk_gen;
+    wire [17:0]  new_back  = fe_end_seq[17:0] - fe_fpdu_seq[17:0];
+    wire         new_pend  = src_fe && fe_crc_pend;
+
+    // Only a pending end needs post_ok, so every other entry stores 1 and "void" can be
+    // coded as all three flags clear.
+    wire         new_pok   = !new_pend || fe_posts;
 
     // ------------------------------------------------------------------
-    // DEFERRED STORE TAGS
+    // LIST TABLE
     // ------------------------------------------------------------------
 
-    // Connection, list head and list tail of each slot are kept in flip-flops and
-    // searched in parallel. Next pointers and verdict flags live in the store word.
-    reg  [SLOTS-1:0] d_used;
-    reg  [SLOTS-1:0] d_head;
-    reg  [SLOTS-1:0] d_tail;
-    reg  [SLOTS*10-1:0] d_conn;
+    // One word per connection: epoch (17:14), head slot (13:7), tail slot (6:0). A list
+    // exists only while its epoch equals the current one, so a soft reset empties every
+    // list by moving the epoch on. Epoch 0 marks an empty list and is never current.
+    // The table is read only in IDLE, and its output then holds the list's head and tail
+    // for the rest of the operation.
+    reg  [3:0]  epoch;
+    reg  [9:0]  sweep_index;
+    reg         table_we;
+    reg         table_keep;
+    reg  [1:0]  head_from;          // 0 new slot, 1 list head, 2 walk position
+    reg         tail_from_new;
+    wire [17:0] table_rdata;
+    wire [3:0]  list_epoch = table_rdata[17:14];
+    wire [6:0]  list_head  = table_rdata[13:7];
+    wire [6:0]  list_tail  = table_rdata[6:0];
+    wire        list_live  = list_epoch == epoch;
 
-    // The connection compare is registered, and an operation that searches waits one
-    // cycle in Q_LOOK for it. A combinational compare feeding every slot's logic cost
-    // several thousand LUTs.
-    reg  [SLOTS-1:0] conn_eq;
-    reg  [SLOTS-1:0] match;
-    integer          s, e, m, w;   // one loop index per process
-    always @(posedge clk) begin
-        for (e = 0; e < SLOTS; e = e + 1)
-            conn_eq[e] <= d_conn[10*e +: 10] == key_conn;
-    end
-    always @(*) begin
-        for (m = 0; m < SLOTS; m = m + 1)
-            match[m] = d_used[m] && conn_eq[m];
-    end
+    reg  [6:0]  pos;                // slot of the word being walked
+    reg  [6:0]  new_slot;
+    wire [6:0]  free_slot;
+    wire [6:0]  link_slot = (state == Q_LOOK) ? free_slot : new_slot;
+    wire [6:0]  set_head  = (head_from == 2'd0) ? link_slot :
+                            (head_from == 2'd1) ? list_head : pos;
+    wire [6:0]  set_tail  = tail_from_new ? link_slot : list_tail;
 
-    wire [SLOTS-1:0] head_bits = match & d_head;
-    wire [SLOTS-1:0] tail_bits = match & d_tail;
-    wire [5:0]       head_slot = index_of(head_bits);
-    wire [5:0]       tail_slot = index_of(tail_bits);
-    wire [SLOTS-1:0] free_bits = ~d_used & (d_used + 64'd1);     // lowest free slot
-    wire [SLOTS-1:0] drop_bits = match & (~match + 64'd1);       // lowest matching slot
-    wire [5:0]       free_slot = index_of(free_bits);
-    wire             no_free   = &d_used;
-    wire             has_list  = head_bits != {SLOTS{1'b0}};
-    wire             any_match = match != {SLOTS{1'b0}};
-    wire             head_last = (head_bits & d_tail) != {SLOTS{1'b0}};
+    mem_sdp #(
+        .ADDR_W (10),
+        .DATA_W (18)
+    ) u_table (
+        .wclk  (clk),
+        .we    (table_we),
+        .waddr ((state == Q_SWEEP) ? sweep_index : key_conn),
+        .wdata ({table_keep ? epoch : 4'd0, set_head, set_tail}),
+        .rclk  (clk),
+        .re    (state == Q_IDLE),
+        .raddr (key_conn),
+        .rdata (table_rdata)
+    );
 
     // ------------------------------------------------------------------
-    // STORE MEMORY
+    // STORE
     // ------------------------------------------------------------------
 
-    // Words 0 to 63 hold deferred entries, words 64 to 79 the acknowledge-wait ring.
-    // Word: void (211), bad (210), post if good (209), pending (208), next slot
-    // (207:202), end_seq - fpdu_seq (201:184), end_seq (183:152), gen (151:144),
-    // entry (143:0).
+    // Entry word, written once when the slot is taken: end_seq (175:144), entry (143:0).
+    // Link word: next slot (35:29), pend (28), CRC bad (27), post_ok (26), gen (25:18),
+    // end_seq - fpdu_seq (17:0). Both are read together.
     reg          seq_re;
     reg  [6:0]   seq_raddr;
     wire         post_re;
     wire [6:0]   post_raddr;
-    reg          mem_we;
-    reg  [6:0]   mem_waddr;
-    reg  [215:0] mem_wdata;
-    wire [215:0] mem_rdata;
+    reg          entry_we;
+    reg          link_we;
+    reg  [6:0]   link_waddr;
+    reg  [35:0]  link_wdata;
+    wire [175:0] entry_rdata;
+    wire [35:0]  link_rdata;
+    wire         store_re    = seq_re || post_re;
+    wire [6:0]   store_raddr = seq_re ? seq_raddr : post_raddr;
 
     mem_sdp #(
         .ADDR_W (7),
-        .DATA_W (216)
-    ) u_store (
+        .DATA_W (176)
+    ) u_entries (
         .wclk  (clk),
-        .we    (mem_we),
-        .waddr (mem_waddr),
-        .wdata (mem_wdata),
+        .we    (entry_we),
+        .waddr (free_slot),
+        .wdata ({ins_seq, new_entry}),
         .rclk  (clk),
-        .re    (seq_re || post_re),
-        .raddr (seq_re ? seq_raddr : post_raddr),
-        .rdata (mem_rdata)
+        .re    (store_re),
+        .raddr (store_raddr),
+        .rdata (entry_rdata)
     );
 
-    wire         r_void = mem_rdata[211];
-    wire         r_bad  = mem_rdata[210];
-    wire         r_pok  = mem_rdata[209];
-    wire         r_pend = mem_rdata[208];
-    wire [5:0]   r_next = mem_rdata[207:202];
-    wire [17:0]  r_back = mem_rdata[201:184];
-    wire [31:0]  r_end  = mem_rdata[183:152];
-    wire [7:0]   r_gen  = mem_rdata[151:144];
+    mem_sdp #(
+        .ADDR_W (7),
+        .DATA_W (36)
+    ) u_links (
+        .wclk  (clk),
+        .we    (link_we),
+        .waddr (link_waddr),
+        .wdata (link_wdata),
+        .rclk  (clk),
+        .re    (store_re),
+        .raddr (store_raddr),
+        .rdata (link_rdata)
+    );
+
+    wire [31:0]  r_end  = entry_rdata[175:144];
+    wire [6:0]   r_next = link_rdata[35:29];
+    wire         r_pend = link_rdata[28];
+    wire         r_bad  = link_rdata[27];
+    wire         r_pok  = link_rdata[26];
+    wire [7:0]   r_gen  = link_rdata[25:18];
+    wire [17:0]  r_back = link_rdata[17:0];
+    wire         r_void = !r_pend && !r_bad && !r_pok;
+
+    wire [35:0]  new_link     = {pos, new_pend, 1'b0, new_pok, new_gen, new_back};
+    wire [35:0]  relink       = {new_slot, link_rdata[28:0]};
+    wire [35:0]  verdict_link = {link_rdata[35:29], 1'b0, !tk_good, link_rdata[26:0]};
+
+    // ------------------------------------------------------------------
+    // FREE LIST
+    // ------------------------------------------------------------------
+
+    // After a reset slots are handed out in number order, and the list only returns
+    // slots freed since. Its head is read every cycle, so it is stale for one cycle
+    // after a pop.
+    reg  [6:0] fresh;
+    reg  [6:0] free_rd;
+    reg  [6:0] free_wr;
+    reg        popped;
+    reg        pop;
+    reg        seq_free;            // the walk frees the slot at pos
+    reg        post_free;           // a posted slot waits for the write port
+    reg  [6:0] post_free_slot;
+    wire [6:0] free_rdata;
+    wire       fresh_left = fresh != SLOTS;
+    wire       free_ok    = fresh_left || !popped;
+    wire       free_we    = seq_free || post_free;
+
+    assign free_slot = fresh_left ? fresh : free_rdata;
+
+    mem_sdp #(
+        .ADDR_W (7),
+        .DATA_W (7)
+    ) u_free (
+        .wclk  (clk),
+        .we    (free_we),
+        .waddr (free_wr),
+        .wdata (seq_free ? pos : post_free_slot),
+        .rclk  (clk),
+        .re    (1'b1),
+        .raddr (free_rd),
+        .rdata (free_rdata)
+    );
 
     // ------------------------------------------------------------------
     // ACKNOWLEDGE-WAIT RING
     // ------------------------------------------------------------------
 
+    // Slot and write tag of each waiting entry. The entry itself stays in its slot.
     reg  [4:0]  aw_wr;
     reg  [4:0]  aw_rd;
-    reg  [9:0]  aw_tag [0:15];
+    reg  [6:0]  aw_slot [0:15];
+    reg  [9:0]  aw_tag  [0:15];
     wire [4:0]  aw_count   = aw_wr - aw_rd;
     wire        ring_space = aw_count != 5'd16;
     wire [9:0]  head_gap   = wr_ack - aw_tag[aw_rd[3:0]];
@@ -261,19 +309,11 @@ module cq_post #(
     // SEQUENCER
     // ------------------------------------------------------------------
 
-    reg  [5:0]       nslot;         // slot of the entry being inserted
-    reg  [SLOTS-1:0] nbits;
-    reg  [5:0]       nnext;
-    reg              nhead;         // the new entry becomes the list head
-    reg              ntail;         // the new entry becomes the list tail
-    reg  [5:0]       pos;
-    reg  [5:0]       prev;
-    reg              prev_valid;
-    reg              have_w;
-    reg  [9:0]       wtag;
-    reg  [143:0]     hold;          // released entry waiting for its tag or ring space
-    reg  [5:0]       hold_next;
-    reg              hold_last;
+    reg  [6:0]   prev;
+    reg          prev_valid;
+    reg  [6:0]   held_next;         // next slot while the walk waits for a tag
+    reg          have_w;
+    reg  [9:0]   wtag;
 
     wire         fe_at_edge = fe_makes && !fe_beyond && !fe_crc_pend;
     wire         fe_defers  = fe_makes && (fe_beyond || fe_crc_pend);
@@ -281,59 +321,52 @@ module cq_post #(
     // what IDLE starts
     wire         go_push    = cur_fe ? fe_at_edge : (tk_op == OP_POST);
     wire         go_insert  = cur_fe ? fe_defers : (tk_op == OP_DEFER);
-    wire         go_walk    = !cur_fe && (tk_op == OP_EDGE || tk_op == OP_VERDICT) && has_list;
     wire         go_fence   = !cur_fe && (tk_op == OP_FENCE);
-    wire         go_discard = !cur_fe && (tk_op == OP_DISCARD);
-    wire         idle_work  = (fe_valid || tk_valid) && !srst;
     wire         go_search  = !cur_fe && (tk_op == OP_EDGE || tk_op == OP_VERDICT ||
                                           tk_op == OP_DISCARD);
+    wire         idle_work  = (fe_valid || tk_valid) && !srst;
 
-    // released word
-    wire         cmp_pass  = !seq_before(tk_seq, r_end);
-    wire         cmp_keep  = (r_gen == tk_gen) && !r_void;
-    wire [31:0]  r_fseq    = r_end - {14'd0, r_back};
-    wire [143:0] cmp_entry = (r_bad || r_pend) ? {4'd3, 4'd0, mem_rdata[135:96], r_fseq,
-                                                  mem_rdata[63:0]}
-                                               : mem_rdata[143:0];
-    wire         in_cmp    = state == Q_EDGE_CMP;
-    wire [143:0] rel_entry = in_cmp ? cmp_entry : hold;
-    wire [5:0]   rel_next  = in_cmp ? r_next : hold_next;
-    wire         rel_last  = in_cmp ? head_last : hold_last;
-    wire         rel_now   = have_w && ring_space;
+    // walked word against the new end or the new edge
+    wire         seq_early  = seq_before(ins_seq, r_end);
+    wire         keep       = (r_gen == tk_gen) && !r_void;
+    wire         at_tail    = pos == list_tail;
+    wire         rel_now    = have_w && ring_space;
 
     // one-cycle outcomes
     reg          done;
-    reg          freeing;           // the list head leaves the store
-    reg          ring_push;
-    reg  [143:0] ring_entry;
-    reg  [9:0]   ring_tag;
-    reg          link_new;          // the new entry enters the store
     reg          lost;
+    reg          link_new;          // an entry joins the deferred lists
+    reg          leave;             // a deferred entry leaves them
+    reg          ring_push;
+    reg          purge;
 
-    assign fl_req   = !srst && (((state == Q_PUSH) && ring_space) ||
+    assign fl_req   = !srst && (((state == Q_PUSH) && ring_space && free_ok) ||
                                 ((state == Q_EDGE_WAIT) && !have_w) ||
                                 (state == Q_FENCE));
-    assign pg_valid = (state == Q_DISCARD) && !any_match && !srst;
+    assign pg_valid = purge;
     assign pg_conn  = tk_conn;
     assign fe_ready = done && cur_fe;
     assign tk_ready = done && !cur_fe;
 
-    wire [215:0] new_word = {4'b0000, 2'b00, new_pok, new_pend, nnext, new_back, ins_seq,
-                             cur_fe ? fe_gen : tk_gen, new_entry};
-
     always @(*) begin
-        done       = 1'b0;
-        freeing    = 1'b0;
-        ring_push  = 1'b0;
-        ring_entry = new_entry;
-        ring_tag   = fl_wtag;
-        link_new   = 1'b0;
-        lost       = 1'b0;
-        seq_re     = 1'b0;
-        seq_raddr  = {1'b0, tail_slot};
-        mem_we     = 1'b0;
-        mem_waddr  = {1'b0, nslot};
-        mem_wdata  = new_word;
+        done          = 1'b0;
+        lost          = 1'b0;
+        link_new      = 1'b0;
+        leave         = 1'b0;
+        ring_push     = 1'b0;
+        purge         = 1'b0;
+        pop           = 1'b0;
+        seq_free      = 1'b0;
+        seq_re        = 1'b0;
+        seq_raddr     = r_next;
+        entry_we      = 1'b0;
+        link_we       = 1'b0;
+        link_waddr    = pos;
+        link_wdata    = relink;
+        table_we      = 1'b0;
+        table_keep    = 1'b1;
+        head_from     = 2'd0;
+        tail_from_new = 1'b1;
 
         case (state)
             Q_IDLE: begin
@@ -341,149 +374,189 @@ module cq_post #(
                     done = 1'b1;
             end
 
-            Q_LOOK: begin
-                if (!srst) begin
-                    if (go_insert) begin
-                        mem_waddr = {1'b0, free_slot};
-                        if (no_free) begin
-                            lost = 1'b1;
-                            done = 1'b1;
-                        end else if (!has_list) begin
-                            mem_we   = 1'b1;
-                            link_new = 1'b1;
-                            done     = 1'b1;
-                        end else begin
-                            seq_re = 1'b1;
-                        end
-                    end else if (go_walk) begin
-                        seq_re    = 1'b1;
-                        seq_raddr = {1'b0, head_slot};
-                    end else if (!go_discard) begin
-                        done = 1'b1;
-                    end
-                end
-            end
-
+            // Writing a free slot has no effect until it is linked, so the new words go in
+            // before the outcome is known.
             Q_PUSH: begin
+                entry_we   = free_ok;
+                link_we    = free_ok;
+                link_waddr = free_slot;
+                link_wdata = new_link;
                 if (fl_ack) begin
+                    pop       = 1'b1;
                     ring_push = 1'b1;
                     done      = 1'b1;
                 end
             end
 
-            // tail word read: append, rewriting the tail's next pointer first
-            Q_INS_TAIL: begin
-                if (!seq_before(ins_seq, r_end)) begin
-                    mem_we    = 1'b1;
-                    mem_waddr = {1'b0, tail_slot};
-                    mem_wdata = {mem_rdata[215:208], nslot, mem_rdata[201:0]};
+            Q_FENCE: begin
+                if (fl_ack)
+                    done = 1'b1;
+            end
+
+            Q_LOOK: begin
+                seq_re = 1'b1;
+                if (src_fe || tk_op == OP_DEFER) begin
+                    seq_raddr  = list_tail;
+                    entry_we   = free_ok;
+                    link_we    = free_ok;
+                    link_waddr = free_slot;
+                    link_wdata = new_link;
+                    if (df_free == 7'd0) begin
+                        lost = 1'b1;
+                        done = 1'b1;
+                    end else if (free_ok) begin
+                        pop      = 1'b1;
+                        link_new = 1'b1;
+                        if (!list_live) begin
+                            table_we = 1'b1;
+                            done     = 1'b1;
+                        end
+                    end
                 end else begin
-                    seq_re    = 1'b1;
-                    seq_raddr = {1'b0, head_slot};
+                    seq_raddr = list_head;
+                    if (!list_live) begin
+                        purge = tk_op == OP_DISCARD;
+                        done  = 1'b1;
+                    end
+                end
+            end
+
+            // tail word read: append, or walk from the head
+            Q_INS_TAIL: begin
+                seq_re    = 1'b1;
+                seq_raddr = list_head;
+                head_from = 2'd1;
+                if (!seq_early) begin
+                    link_we  = 1'b1;
+                    table_we = 1'b1;
+                    done     = 1'b1;
                 end
             end
 
             // Walks read the next word on speculation, which keeps the compare off the
             // read address path.
             Q_INS_WALK: begin
-                seq_re    = 1'b1;
-                seq_raddr = {1'b0, r_next};
+                seq_re        = 1'b1;
+                link_waddr    = new_slot;
+                link_wdata    = new_link;
+                tail_from_new = 1'b0;
+                if (seq_early) begin
+                    link_we = 1'b1;
+                    if (!prev_valid) begin
+                        table_we = 1'b1;
+                        done     = 1'b1;
+                    end
+                end
             end
 
             Q_INS_READ: begin
                 seq_re    = 1'b1;
-                seq_raddr = {1'b0, prev};
+                seq_raddr = prev;
             end
 
             Q_INS_PREV: begin
-                mem_we    = 1'b1;
-                mem_waddr = {1'b0, prev};
-                mem_wdata = {mem_rdata[215:208], nslot, mem_rdata[201:0]};
+                link_we = 1'b1;
+                done    = 1'b1;
             end
 
-            Q_INS_NEW: begin
-                mem_we   = 1'b1;
-                link_new = 1'b1;
-                done     = 1'b1;
-            end
-
-            Q_EDGE_CMP, Q_EDGE_WAIT: begin
-                ring_entry = rel_entry;
-                ring_tag   = wtag;
-                seq_re     = in_cmp || rel_now;
-                seq_raddr  = {1'b0, rel_next};
-                if (in_cmp && !cmp_pass) begin
-                    done = 1'b1;
-                end else if ((in_cmp && !cmp_keep) || rel_now) begin
-                    freeing   = 1'b1;
-                    ring_push = !in_cmp || cmp_keep;
-                    if (rel_last)
-                        done = 1'b1;
+            Q_EDGE_CMP: begin
+                seq_re        = 1'b1;
+                head_from     = 2'd2;
+                tail_from_new = 1'b0;
+                table_keep    = seq_early;
+                if (seq_early) begin
+                    table_we = 1'b1;
+                    done     = 1'b1;
+                end else if (!keep || rel_now) begin
+                    leave     = 1'b1;
+                    seq_free  = !keep;
+                    ring_push = keep;
+                    if (at_tail) begin
+                        table_we = 1'b1;
+                        done     = 1'b1;
+                    end
                 end
             end
 
-            // settle the pending end with a read-modify-write of its word
+            Q_EDGE_WAIT: begin
+                seq_re     = rel_now;
+                seq_raddr  = held_next;
+                table_keep = 1'b0;
+                if (rel_now) begin
+                    leave     = 1'b1;
+                    ring_push = 1'b1;
+                    if (at_tail) begin
+                        table_we = 1'b1;
+                        done     = 1'b1;
+                    end
+                end
+            end
+
+            // settle the pending end with a read-modify-write of its link word
             Q_VERDICT: begin
+                seq_re     = 1'b1;
+                link_wdata = verdict_link;
                 if (r_pend) begin
-                    mem_we    = 1'b1;
-                    mem_waddr = {1'b0, pos};
-                    mem_wdata = {mem_rdata[215:212], tk_good && !r_pok, !tk_good, r_pok, 1'b0,
-                                 mem_rdata[207:0]};
-                    done      = 1'b1;
-                end else if (pos == tail_slot) begin
+                    link_we = 1'b1;
+                    done    = 1'b1;
+                end else if (at_tail) begin
                     done = 1'b1;
                 end
-                seq_re    = 1'b1;
-                seq_raddr = {1'b0, r_next};
             end
 
             Q_DISCARD: begin
-                if (!any_match)
-                    done = 1'b1;
+                seq_re     = 1'b1;
+                table_keep = 1'b0;
+                leave      = 1'b1;
+                seq_free   = 1'b1;
+                if (at_tail) begin
+                    table_we = 1'b1;
+                    purge    = 1'b1;
+                    done     = 1'b1;
+                end
+            end
+
+            Q_SWEEP: begin
+                table_we   = 1'b1;
+                table_keep = 1'b0;
             end
 
             default: begin
-                if (fl_ack)
-                    done = 1'b1;
             end
         endcase
 
-        // Ring writes take the address and data by state alone, so that the release
-        // decision drives only the write enable.
-        if (state == Q_PUSH || state == Q_EDGE_CMP || state == Q_EDGE_WAIT) begin
-            mem_we    = ring_push;
-            mem_waddr = {3'b100, aw_wr[3:0]};
-            mem_wdata = {72'd0, ring_entry};
-        end
-
         if (srst) begin
             done      = 1'b0;
-            ring_push = 1'b0;
-            link_new  = 1'b0;
-            freeing   = 1'b0;
             lost      = 1'b0;
+            link_new  = 1'b0;
+            leave     = 1'b0;
+            ring_push = 1'b0;
+            purge     = 1'b0;
+            pop       = 1'b0;
+            seq_free  = 1'b0;
             seq_re    = 1'b0;
-            mem_we    = 1'b0;
+            entry_we  = 1'b0;
+            link_we   = 1'b0;
+            table_we  = 1'b0;
         end
     end
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            state      <= Q_IDLE;
-            src_fe     <= 1'b0;
-            nslot      <= 6'd0;
-            nbits      <= {SLOTS{1'b0}};
-            nnext      <= 6'd0;
-            nhead      <= 1'b0;
-            ntail      <= 1'b0;
-            pos        <= 6'd0;
-            prev       <= 6'd0;
-            prev_valid <= 1'b0;
-            have_w     <= 1'b0;
-            wtag       <= 10'd0;
-            defer_lost <= 16'd0;
+            state       <= Q_SWEEP;
+            epoch       <= 4'd0;
+            sweep_index <= 10'd0;
+            src_fe      <= 1'b0;
+            pos         <= 7'd0;
+            new_slot    <= 7'd0;
+            prev        <= 7'd0;
+            prev_valid  <= 1'b0;
+            held_next   <= 7'd0;
+            have_w      <= 1'b0;
+            wtag        <= 10'd0;
+            defer_lost  <= 16'd0;
         end else if (srst) begin
-            state  <= Q_IDLE;
+            state  <= Q_EPOCH;
             have_w <= 1'b0;
         end else begin
             if (lost && defer_lost != 16'hFFFF)
@@ -505,35 +578,33 @@ module cq_post #(
                 end
 
                 Q_LOOK: begin
-                    nslot <= free_slot;
-                    nbits <= free_bits;
-                    pos   <= head_slot;
+                    new_slot <= free_slot;
+                    pos      <= seq_raddr;
                     if (done)
                         state <= Q_IDLE;
-                    else if (go_insert)
-                        state <= Q_INS_TAIL;
-                    else if (go_walk)
-                        state <= (tk_op == OP_EDGE) ? Q_EDGE_CMP : Q_VERDICT;
+                    else if (src_fe || tk_op == OP_DEFER)
+                        state <= free_ok ? Q_INS_TAIL : Q_LOOK;
+                    else if (tk_op == OP_EDGE)
+                        state <= Q_EDGE_CMP;
+                    else if (tk_op == OP_VERDICT)
+                        state <= Q_VERDICT;
                     else
                         state <= Q_DISCARD;
                 end
 
                 Q_INS_TAIL: begin
-                    if (!seq_before(ins_seq, r_end)) begin
-                        nhead <= 1'b0;
-                        ntail <= 1'b1;
-                        state <= Q_INS_NEW;
-                    end else begin
+                    pos <= list_head;
+                    if (done)
+                        state <= Q_IDLE;
+                    else
                         state <= Q_INS_WALK;
-                    end
                 end
 
                 Q_INS_WALK: begin
-                    if (seq_before(ins_seq, r_end)) begin
-                        nnext <= pos;
-                        nhead <= !prev_valid;
-                        ntail <= 1'b0;
-                        state <= prev_valid ? Q_INS_READ : Q_INS_NEW;
+                    if (done) begin
+                        state <= Q_IDLE;
+                    end else if (seq_early) begin
+                        state <= Q_INS_READ;
                     end else begin
                         prev       <= pos;
                         prev_valid <= 1'b1;
@@ -542,35 +613,58 @@ module cq_post #(
                 end
 
                 Q_INS_READ: begin
+                    pos   <= prev;
                     state <= Q_INS_PREV;
                 end
 
-                Q_INS_PREV: begin
-                    state <= Q_INS_NEW;
+                Q_EDGE_CMP: begin
+                    held_next <= r_next;
+                    if (done)
+                        state <= Q_IDLE;
+                    else if (leave)
+                        pos <= r_next;
+                    else
+                        state <= Q_EDGE_WAIT;
                 end
 
-                Q_EDGE_CMP, Q_EDGE_WAIT: begin
-                    if (in_cmp) begin
-                        hold      <= cmp_entry;
-                        hold_next <= r_next;
-                        hold_last <= head_last;
-                    end
+                Q_EDGE_WAIT: begin
                     if (fl_ack) begin
                         have_w <= 1'b1;
                         wtag   <= fl_wtag;
                     end
-                    if (done)
+                    if (done) begin
                         state <= Q_IDLE;
-                    else if (freeing)
+                    end else if (leave) begin
+                        pos   <= held_next;
                         state <= Q_EDGE_CMP;
-                    else if (in_cmp)
-                        state <= Q_EDGE_WAIT;
+                    end
                 end
 
-                Q_VERDICT: begin
+                Q_VERDICT, Q_DISCARD: begin
                     pos <= r_next;
                     if (done)
                         state <= Q_IDLE;
+                end
+
+                // Epochs run from 1 to 15. Before one is used again, every table word is
+                // cleared, so a word left by an older reset can never look current.
+                Q_EPOCH: begin
+                    sweep_index <= 10'd0;
+                    if (epoch == 4'd0 || epoch == 4'd15) begin
+                        epoch <= 4'd0;
+                        state <= Q_SWEEP;
+                    end else begin
+                        epoch <= epoch + 4'd1;
+                        state <= Q_IDLE;
+                    end
+                end
+
+                Q_SWEEP: begin
+                    sweep_index <= sweep_index + 10'd1;
+                    if (&sweep_index) begin
+                        epoch <= 4'd1;
+                        state <= Q_IDLE;
+                    end
                 end
 
                 default: begin
@@ -581,85 +675,85 @@ module cq_post #(
         end
     end
 
-    // TAG UPDATES
-    wire             ins_first = state == Q_LOOK;
-    wire [SLOTS-1:0] ins_bits  = ins_first ? free_bits : nbits;
-    wire [SLOTS-1:0] next_bits = decode(rel_next);
-    wire             dropping  = (state == Q_DISCARD) && any_match;
-    wire             to_head   = link_new && (ins_first || nhead);
-    wire             to_tail   = link_new && (ins_first || ntail);
-
+    // FREE LIST POINTERS
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            d_used <= {SLOTS{1'b0}};
-            d_head <= {SLOTS{1'b0}};
-            d_tail <= {SLOTS{1'b0}};
+            fresh   <= 7'd0;
+            free_rd <= 7'd0;
+            free_wr <= 7'd0;
+            popped  <= 1'b0;
         end else if (srst) begin
-            d_used <= {SLOTS{1'b0}};
+            fresh   <= 7'd0;
+            free_rd <= 7'd0;
+            free_wr <= 7'd0;
+            popped  <= 1'b0;
         end else begin
-            for (s = 0; s < SLOTS; s = s + 1) begin
-                if (link_new && ins_bits[s]) begin
-                    d_used[s] <= 1'b1;
-                    d_head[s] <= to_head;
-                    d_tail[s] <= to_tail;
-                end else begin
-                    if ((freeing && head_bits[s]) || (dropping && drop_bits[s]))
-                        d_used[s] <= 1'b0;
-                    if ((freeing && head_bits[s]) || (to_head && head_bits[s]))
-                        d_head[s] <= 1'b0;
-                    else if (freeing && !rel_last && next_bits[s])
-                        d_head[s] <= 1'b1;
-                    if ((freeing && head_bits[s]) || (to_tail && tail_bits[s]))
-                        d_tail[s] <= 1'b0;
-                end
-            end
+            popped <= pop && !fresh_left;
+            if (pop && fresh_left)
+                fresh <= fresh + 7'd1;
+            if (pop && !fresh_left)
+                free_rd <= free_rd + 7'd1;
+            if (free_we)
+                free_wr <= free_wr + 7'd1;
         end
     end
 
+    // RING WRITE
     always @(posedge clk) begin
-        for (w = 0; w < SLOTS; w = w + 1)
-            if (link_new && ins_bits[w])
-                d_conn[10*w +: 10] <= key_conn;
+        if (ring_push) begin
+            aw_slot[aw_wr[3:0]] <= (state == Q_PUSH) ? free_slot : pos;
+            aw_tag[aw_wr[3:0]]  <= (state == Q_PUSH) ? fl_wtag : wtag;
+        end
     end
 
     // ------------------------------------------------------------------
     // POSTING
     // ------------------------------------------------------------------
 
-    reg  post_wait;                 // ring head read, entry loads next cycle
+    // An entry released without its good verdict, or with a bad one, posts as type 3
+    // with the FPDU start in the msn field.
+    reg          post_wait;         // ring head read, entry loads next cycle
+    wire         convert = r_bad || r_pend;
+    wire [31:0]  r_fseq  = r_end - {14'd0, r_back};
 
-    assign post_re    = !seq_re && !srst && head_acked && !post_wait && !cq_valid;
-    assign post_raddr = {3'b100, aw_rd[3:0]};
+    assign post_re    = !seq_re && !srst && head_acked && !post_wait && !cq_valid && !post_free;
+    assign post_raddr = aw_slot[aw_rd[3:0]];
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            aw_wr     <= 5'd0;
-            aw_rd     <= 5'd0;
-            post_wait <= 1'b0;
-            cq_valid  <= 1'b0;
-            cq_entry  <= 144'd0;
+            aw_wr          <= 5'd0;
+            aw_rd          <= 5'd0;
+            post_wait      <= 1'b0;
+            post_free      <= 1'b0;
+            post_free_slot <= 7'd0;
+            cq_valid       <= 1'b0;
+            cq_entry       <= 144'd0;
         end else if (srst) begin
             aw_wr     <= 5'd0;
             aw_rd     <= 5'd0;
             post_wait <= 1'b0;
+            post_free <= 1'b0;
             cq_valid  <= 1'b0;
         end else begin
             if (ring_push)
                 aw_wr <= aw_wr + 5'd1;
             post_wait <= post_re;
             if (post_wait) begin
-                cq_valid <= 1'b1;
-                cq_entry <= mem_rdata[143:0];
-            end else if (cq_valid && cq_ready) begin
-                cq_valid <= 1'b0;
-                aw_rd    <= aw_rd + 5'd1;
+                cq_valid       <= 1'b1;
+                cq_entry       <= convert ? {4'd3, 4'd0, entry_rdata[135:96], r_fseq,
+                                             entry_rdata[63:0]}
+                                          : entry_rdata[143:0];
+                post_free      <= 1'b1;
+                post_free_slot <= post_raddr;
+            end else begin
+                if (post_free && !seq_free)
+                    post_free <= 1'b0;
+                if (cq_valid && cq_ready) begin
+                    cq_valid <= 1'b0;
+                    aw_rd    <= aw_rd + 5'd1;
+                end
             end
         end
-    end
-
-    always @(posedge clk) begin
-        if (ring_push)
-            aw_tag[aw_wr[3:0]] <= ring_tag;
     end
 
     // ------------------------------------------------------------------
@@ -698,9 +792,9 @@ module cq_post #(
         else if (srst)
             df_free <= 7'd64;
         else
-            df_free <= df_free - {6'd0, link_new} + {6'd0, freeing || dropping};
+            df_free <= df_free - {6'd0, link_new} + {6'd0, leave};
     end
 
-    wire unused = &{1'b0, head_gap[8:0], fence_gap[8:0], mem_rdata[215:212]};
+    wire unused = &{1'b0, head_gap[8:0], fence_gap[8:0]};
 
 endmodule

@@ -660,6 +660,55 @@ module tb_cq;
         drain_on = 1'b1;
         wait_cycles(40);
 
+        // 14 a list left at a soft reset stays gone through a whole turn of the list epochs
+        start(14, "reset_epochs");
+        send_end(10'd21, 7, 16'd8, 32'd500, 1'b1);
+        ok = 1;
+        for (n = 0; n < 15; n = n + 1) begin
+            send_end(10'd20, 1, 16'd8, 32'd100, 1'b1);
+            send_end(10'd20, 2, 16'd8, 32'd200, 1'b1);
+            i = 0;
+            while (df_free != 7'd62 - (n == 0) && i < 3000) begin
+                @(posedge clk);
+                i = i + 1;
+            end
+            if (i == 3000)
+                ok = 0;
+            srst <= 1'b1;
+            repeat (3) @(posedge clk);
+            srst <= 1'b0;
+            repeat (2) @(posedge clk);
+            if (df_free != 7'd64)
+                ok = 0;
+        end
+        check(ok, "entries held before each reset, none after");
+        tk(OP_EDGE, 10'd21, 8'd1, 32'd1000, 1'b0, 144'd0);
+        tk(OP_EDGE, 10'd20, 8'd1, 32'd1000, 1'b0, 144'd0);
+        settle;
+        check(got_count == 0 + planted, "no entry from before a reset posts");
+        send_end(10'd21, 8, 16'd8, 32'd600, 1'b1);
+        tk(OP_EDGE, 10'd21, 8'd1, 32'd1000, 1'b0, 144'd0);
+        settle;
+        check(got_count == 1 && got_is(0, ent(1, 0, 21, 3, 0, 8, 8, 0, 0)) && df_free == 7'd64,
+              "a new entry of the connection posts alone");
+
+        // 15 each verdict settles the first pending end of the list
+        start(15, "verdicts_in_list");
+        send_end(10'd22, 1, 16'd8, 32'd100, 1'b1);
+        fpdu_end(10'd22, 8'd1, 4'd3, 1'b1, 32'd0, 64'd0, 0, 2, 0, 16'd8, 32'd150, 32'd200,
+                 1'b0, 1'b1, 1'b1);
+        send_end(10'd22, 3, 16'd8, 32'd300, 1'b1);
+        fpdu_end(10'd22, 8'd1, 4'd3, 1'b1, 32'd0, 64'd0, 0, 4, 0, 16'd8, 32'd320, 32'd350,
+                 1'b0, 1'b1, 1'b1);
+        tk(OP_VERDICT, 10'd22, 8'd1, 32'd0, 1'b0, 144'd0);
+        tk(OP_VERDICT, 10'd22, 8'd1, 32'd0, 1'b1, 144'd0);
+        tk(OP_EDGE, 10'd22, 8'd1, 32'd400, 1'b0, 144'd0);
+        settle;
+        check(got_count == 4 && got_is(0, ent(1, 0, 22, 3, 0, 8, 1, 0, 0)) &&
+              got_is(1, ent(3, 0, 22, 3, 0, 8, 150 + planted, 0, 0)), "bad verdict on the second entry");
+        check(got_is(2, ent(1, 0, 22, 3, 0, 8, 3, 0, 0)) && got_is(3, ent(1, 0, 22, 3, 0, 8, 4, 0, 0)),
+              "good verdict on the fourth entry");
+
         $display("%0d passed, %0d failed", passed, failed);
         if (failed != 0)
             $fatal(1);

@@ -42,6 +42,46 @@ followed, each run on seed 1:
   only a write enable. Before that the worst path ran from the store's `DOB0` through
   the compare into the write address `ADA5`.
 
+## cq_post: list table and free list, 688 LUT4
+
+The deferred store above still searched 64 slots at once: a registered connection
+compare per slot, head and tail bit vectors, two index encoders and a 64-bit
+lowest-free search. With the 216-bit store word rewritten whole on every list change,
+that came to 2,914 LUT4, 155 CCU2C and 1,358 flip-flops a lane, 6,472 comb cells for
+both lanes counted as LUT4 + 2 x CCU2C + 4 x TRELLIS_DPR16X4.
+
+The unit now finds a connection's list through a per-connection table (1024 x 18,
+head, tail and a reset epoch) and takes slots from a free list (128 x 7), so every
+step reads and writes single words. Entries stay in their slot until they are posted,
+the ring holds slot numbers, and the type 3 form is made when the entry is posted.
+The store is split into an entry memory written once per slot (128 x 176) and a
+36-bit link memory that the lists rewrite. A soft reset moves the table's epoch on
+instead of clearing it, and the table is swept only at power-on and before the epoch
+wraps. The lane's block RAM goes from 6 to 8.
+
+Synthesis alone, `synth_ecp5 -nowidelut` of `cq_post` with the FPGA wrappers:
+
+| Per lane | LUT4 | CCU2C | TRELLIS_DPR16X4 | TRELLIS_FF | DP16KD | Comb cells |
+|---|---|---|---|---|---|---|
+| before | 2,914 | 155 | 3 | 1,358 | 6 | 3,236 |
+| after | 688 | 92 | 5 | 294 | 8 | 892 |
+
+Both lanes come to 1,784 comb cells against 6,472 before. `scripts/ooc/run_ooc.sh`
+at 67 MHz, the old RTL on seed 1 for comparison:
+
+```
+before, seed 1:  cq_post: clock clk 75.5 MHz against 67 MHz, meets
+                 cq_post: CCU2C 155, DP16KD 6, LUT4 2948, TRELLIS_FF 1358; placed TRELLIS_COMB 3334
+after, seed 1:   cq_post: clock clk 74.6 MHz against 67 MHz, meets
+after, seed 2:   cq_post: clock clk 80.5 MHz against 67 MHz, meets
+after, seed 3:   cq_post: clock clk 77.8 MHz against 67 MHz, meets
+                 cq_post: CCU2C 92, DP16KD 8, LUT4 688, TRELLIS_FF 294; placed TRELLIS_COMB 964
+```
+
+The worst path on seed 1 runs from the entry memory's `end_seq` output through the
+sequence compare and the release decision into the free count (7.20 ns logic, 6.20 ns
+routing), the same path as before in a smaller netlist.
+
 ## Results
 
 | Unit | Run | Fmax (MHz) | LUT4 | FF | DP16KD | MULT18X18D |
@@ -52,12 +92,14 @@ followed, each run on seed 1:
 | `cq_post` | registered compare | 70.2 | 3,342 | 1,357 | 6 | 0 |
 | `cq_post` | speculative walk reads, seeds 1, 2, 3 | 73.3, 73.0, 68.4 | 3,551 | 1,358 | 6 | 0 |
 | `cq_post` | final, ring write by state, seeds 1, 2, 3 | 77.5, 73.8, 74.9 | 3,442 | 1,358 | 6 | 0 |
+| `cq_post` | list table and free list, seeds 1, 2, 3 | 74.6, 80.5, 77.8 | 688 | 294 | 8 | 0 |
 
 Final worst paths on seed 1:
 
 ```
 ddp_place: c_ring_log2 -> u_write.p_data CE, 3.83 ns logic, 6.41 ns routing (10.24 ns)
 cq_post:   u_store DOA10 -> df_free DI, 7.03 ns logic, 5.87 ns routing (12.90 ns)
+cq_post:   u_entries DOA0 -> df_free DI, 7.20 ns logic, 6.20 ns routing (13.40 ns), list table
 ```
 
 The `cq_post` path starts with 4.1 ns of block RAM clock-to-output and ends in the
@@ -65,9 +107,12 @@ free count through the release decision.
 
 ## Not met or not checked
 
-- `cq_post` at 3,442 LUTs a lane is above what the plan gives completions (the host
-  unit's 4,000 LUTs cover registers, completions and trace for both lanes). The
-  sorted per-connection lists of the deferred store were not in that estimate.
+- `cq_post` with the register search was at 3,442 LUTs a lane, above what the plan
+  gives completions. With the list table it is 688 a lane, but together with the host
+  block (4,906) the host row's 4,000 LUTs are still exceeded.
+- The list table sweep (1,024 cycles at power-on and every fifteenth soft reset) is
+  covered by the unit test `reset_epochs`. No top-level case makes fifteen soft
+  resets.
 - `cq_queue` and `rq_table` were not timed alone. Both are a block RAM with
   pointer or port logic.
 - Hold time is not reported by an out-of-context run, and no run covered the units
