@@ -221,6 +221,11 @@ Completion queue
 
 Only power-on and CQ_CLEAR reset the queue. A core soft reset keeps it.
 
+After power-on, and after every fifteenth core soft reset, each lane's completion unit
+clears its table of deferred lists, one connection a cycle, and accepts nothing for
+1,024 core cycles (20.5 µs). Segments arriving meanwhile wait in the lane, as they do
+behind any other stall.
+
 Table commands
 --------------
 
@@ -355,6 +360,10 @@ Each lane has 32 counters at ``0x0100 + 32 x lane + index``, read only. They are
 bits and saturate at 2^32 - 1. Only power-on and COUNTER_CLEAR reset them, and a core
 soft reset keeps them. A counter counts the one-cycle pulses of its unit, and
 ``dup_bytes`` adds the byte count given with its pulse.
+
+A counter read takes up to 56 core cycles, because the counters are folded from pending
+counts into memory one at a time. The value read holds every pulse up to that fold. A
+pulse in the same cycle as a COUNTER_CLEAR write is lost.
 
 .. list-table::
    :header-rows: 1

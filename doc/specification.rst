@@ -3026,6 +3026,16 @@ beyond the in-order edge in the deferred store until the tracker reports that th
 has passed them, makes every entry wait until the SDRAM has acknowledged the lane's
 writes before it, and posts entries to the queue in order.
 
+The FPDU end events from placement and the tracker's messages each enter the unit
+through a one-entry register slice (``reg_slice``) in ``ddp_subsystem``. The unit's
+ready depends on the event it is offered, and placement, the tracker and the unit sit
+far apart on the die, so without the slices one combinational path ran from placement
+through the unit into the tracker. A slice takes a word only while it is empty, so
+each stream moves at most one word every two cycles, well above one FPDU event in 8
+cycles. Both streams gain the same one cycle of latency when the unit is idle. Under
+backpressure each slice holds one word more than before, which the poster's ordering
+rules do not depend on; every top-level case passes unchanged with the slices.
+
 Entries
 -------
 

@@ -648,44 +648,107 @@ module ddp_subsystem (
                 .fault_lost  (fault_lost[16*l +: 16])
             );
 
+            // HANDSHAKE SLICES INTO THE COMPLETION POSTER
+            // The poster's ready depends on the offered event, and placement and the
+            // tracker sit apart on the die, so both inputs enter through a register slice.
+            wire         s_fe_valid;
+            wire         s_fe_ready;
+            wire [9:0]   s_fe_conn;
+            wire [7:0]   s_fe_gen;
+            wire [3:0]   s_fe_opcode;
+            wire         s_fe_last;
+            wire         s_fe_tagged;
+            wire         s_fe_term;
+            wire [31:0]  s_fe_stag;
+            wire [7:0]   s_fe_qn;
+            wire [31:0]  s_fe_msn;
+            wire [31:0]  s_fe_mo;
+            wire [15:0]  s_fe_len;
+            wire [31:0]  s_fe_end_seq;
+            wire [31:0]  s_fe_fpdu_seq;
+            wire         s_fe_crc_ok;
+            wire         s_fe_crc_pend;
+            wire         s_fe_beyond;
+            wire [3:0]   s_fe_fault;
+
+            reg_slice #(
+                .W (216)
+            ) u_fe_slice (
+                .clk       (clk),
+                .srst      (srst),
+                .in_valid  (fe_valid),
+                .in_ready  (fe_ready),
+                .in_data   ({fe_conn, fe_gen, fe_opcode, fe_last, fe_tagged, fe_term, fe_stag,
+                             fe_qn, fe_msn, fe_mo, fe_len, fe_end_seq, fe_fpdu_seq, fe_crc_ok,
+                             fe_crc_pend, fe_beyond, fe_fault}),
+                .out_valid (s_fe_valid),
+                .out_ready (s_fe_ready),
+                .out_data  ({s_fe_conn, s_fe_gen, s_fe_opcode, s_fe_last, s_fe_tagged, s_fe_term,
+                             s_fe_stag, s_fe_qn, s_fe_msn, s_fe_mo, s_fe_len, s_fe_end_seq,
+                             s_fe_fpdu_seq, s_fe_crc_ok, s_fe_crc_pend, s_fe_beyond, s_fe_fault})
+            );
+
+            wire         s_tk_valid;
+            wire         s_tk_ready;
+            wire [2:0]   s_tk_op;
+            wire [9:0]   s_tk_conn;
+            wire [7:0]   s_tk_gen;
+            wire [31:0]  s_tk_seq;
+            wire         s_tk_good;
+            wire [143:0] s_tk_entry;
+
+            reg_slice #(
+                .W (198)
+            ) u_tk_slice (
+                .clk       (clk),
+                .srst      (srst),
+                .in_valid  (tk_valid[l]),
+                .in_ready  (tk_ready[l]),
+                .in_data   ({tk_op[3*l +: 3], tk_conn[10*l +: 10], tk_gen[8*l +: 8],
+                             tk_seq[32*l +: 32], tk_good[l], tk_entry[144*l +: 144]}),
+                .out_valid (s_tk_valid),
+                .out_ready (s_tk_ready),
+                .out_data  ({s_tk_op, s_tk_conn, s_tk_gen, s_tk_seq, s_tk_good, s_tk_entry})
+            );
+
             cq_post #(
                 .LANE (l)
             ) u_post (
                 .clk         (clk),
                 .rst_n       (rst_n),
                 .srst        (srst),
-                .fe_valid    (fe_valid),
-                .fe_ready    (fe_ready),
-                .fe_conn     (fe_conn),
-                .fe_gen      (fe_gen),
-                .fe_opcode   (fe_opcode),
-                .fe_last     (fe_last),
-                .fe_tagged   (fe_tagged),
-                .fe_term     (fe_term),
-                .fe_stag     (fe_stag),
-                .fe_qn       (fe_qn),
-                .fe_msn      (fe_msn),
-                .fe_mo       (fe_mo),
-                .fe_len      (fe_len),
-                .fe_end_seq  (fe_end_seq),
-                .fe_fpdu_seq (fe_fpdu_seq),
-                .fe_crc_ok   (fe_crc_ok),
-                .fe_crc_pend (fe_crc_pend),
-                .fe_beyond   (fe_beyond),
-                .fe_fault    (fe_fault),
+                .fe_valid    (s_fe_valid),
+                .fe_ready    (s_fe_ready),
+                .fe_conn     (s_fe_conn),
+                .fe_gen      (s_fe_gen),
+                .fe_opcode   (s_fe_opcode),
+                .fe_last     (s_fe_last),
+                .fe_tagged   (s_fe_tagged),
+                .fe_term     (s_fe_term),
+                .fe_stag     (s_fe_stag),
+                .fe_qn       (s_fe_qn),
+                .fe_msn      (s_fe_msn),
+                .fe_mo       (s_fe_mo),
+                .fe_len      (s_fe_len),
+                .fe_end_seq  (s_fe_end_seq),
+                .fe_fpdu_seq (s_fe_fpdu_seq),
+                .fe_crc_ok   (s_fe_crc_ok),
+                .fe_crc_pend (s_fe_crc_pend),
+                .fe_beyond   (s_fe_beyond),
+                .fe_fault    (s_fe_fault),
                 .fl_req      (fl_req),
                 .fl_ack      (fl_ack),
                 .fl_wtag     (fl_wtag),
                 .pg_valid    (pg_valid),
                 .pg_conn     (pg_conn),
-                .tk_valid    (tk_valid[l]),
-                .tk_ready    (tk_ready[l]),
-                .tk_op       (tk_op[3*l +: 3]),
-                .tk_conn     (tk_conn[10*l +: 10]),
-                .tk_gen      (tk_gen[8*l +: 8]),
-                .tk_seq      (tk_seq[32*l +: 32]),
-                .tk_good     (tk_good[l]),
-                .tk_entry    (tk_entry[144*l +: 144]),
+                .tk_valid    (s_tk_valid),
+                .tk_ready    (s_tk_ready),
+                .tk_op       (s_tk_op),
+                .tk_conn     (s_tk_conn),
+                .tk_gen      (s_tk_gen),
+                .tk_seq      (s_tk_seq),
+                .tk_good     (s_tk_good),
+                .tk_entry    (s_tk_entry),
                 .df_free     (df_free[7*l +: 7]),
                 .wr_ack      (wr_ack[10*l +: 10]),
                 .cq_valid    (cq_valid[l]),
