@@ -8,9 +8,11 @@ netlist=${NETLIST:-build/synth/top.json}
 [ -n "${NETLIST:-}" ] || bash scripts/synth.sh
 out=build/pnr/seed$seed
 mkdir -p "$out"
+rm -f "$out"/report.json "$out"/routed.json "$out"/top.config "$out"/top.bit "$out"/summary.txt
 
+# A run that has not routed within PNR_TIMEOUT seconds is stopped and fails.
 set +e
-nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
+timeout "${PNR_TIMEOUT:-10800}" nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
     --json "$netlist" --lpf constr/top.lpf \
     --placer static --seed "$seed" \
     --report "$out/report.json" --detailed-timing-report --write "$out/routed.json" \
@@ -25,11 +27,15 @@ python3 scripts/pnr_summary.py "$out" | tee "$out/summary.txt" || status=1
 if [ -f "$out/routed.json" ]; then
     python3 scripts/placement_png.py "$out/routed.json" "$out/placement.png"
 fi
+# nextpnr writes the configuration of a routed design even when a clock misses.
 if [ $pnr_status -ne 0 ]; then
     echo "nextpnr exited $pnr_status"
     status=1
+fi
+if [ -f "$out/top.config" ] && grep -q "^Info: Routing complete" "$out/pnr.log"; then
+    ecppack --compress "$out/top.config" "$out/top.bit" && echo "bitstream packed" || status=1
 else
-    ecppack --compress "$out/top.config" "$out/top.bit"
-    echo "bitstream packed"
+    echo "not routed"
+    status=1
 fi
 exit $status

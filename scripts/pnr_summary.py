@@ -22,6 +22,9 @@ TARGETS = [
     (r"osc|clk25", 25.0),
 ]
 
+# Planned use of the requirements: LUTs (one TRELLIS_COMB each) and block RAMs.
+PLANNED = {"TRELLIS_COMB": 47500, "DP16KD": 129}
+
 CLK_TO_Q_NS = 0.39      # SLICE clock to Q, speed 8, from the run's own paths where found
 FF_HOLD_NS = 0.232      # worst SLICE DI hold, Trellis speed 8 cells.json
 CLOCK_SKEW_NS = 0.25    # assumed global clock skew between two registers of one clock
@@ -65,7 +68,9 @@ def main():
     for kind in ("TRELLIS_COMB", "TRELLIS_FF", "DP16KD", "EHXPLLL", "TRELLIS_IO", "DCCA",
                  "MULT18X18D"):
         if kind in use:
-            print("  %-14s %6d of %6d" % (kind, use[kind]["used"], use[kind]["available"]))
+            planned = PLANNED.get(kind)
+            print("  %-14s %6d of %6d%s" % (kind, use[kind]["used"], use[kind]["available"],
+                                            "  (planned %d)" % planned if planned else ""))
 
     # HOLD AND CROSSINGS
     nets = report.get("detailed_net_timings")
