@@ -1703,15 +1703,26 @@ pool. The entry names a record by its 8-bit index in the lane's half.
 The records do not repeat ``left`` and ``right``. With them a record would need 373
 bits, more than the pool's 324, and the state entry holds them already.
 
-Each lane keeps a used map of 256 flip-flops. The lowest free index is registered every
-cycle, and a new island takes it at DECIDE and marks it used at once. A record is
-freed when the sequencer drops the island that names it: when the edge takes the
-island, when two islands merge, when a locate finds nothing, on RST, on a connection
-error other than code 1, and on create and destroy. Only the sequencer changes the map,
-one item at a time, and every item reaches its write unless a soft reset intervenes,
-which clears the whole map in one cycle. The map therefore matches the entries at
-every state write. The record's ``used`` bit is written with the record and read only
-by the destroy scan.
+Each lane hands out records from two places. A counter gives the records that have not
+been taken since the last reset, in index order, and a free list (``mem_sdp`` of 256 x 8
+in the lane) gives the records freed since, oldest first. The counter is used until it
+reaches 256. A new island reads its record index at DECIDE, or at APPLY when a locate
+extends a fully parked island, and the index is taken when the island's record is
+written at APPLY. The next index is ready four cycles after a take, before the next
+DECIDE can use it.
+
+A record is freed when the sequencer drops the island that names it: when the edge
+takes the island, when two islands merge, when a locate finds nothing, on RST, on a
+connection error other than code 1, and on create and destroy. A free writes the
+record with ``used`` 0 in one cycle of the pool port and appends the index to the free
+list. A soft reset restarts the counter and empties the list, so every record is free
+again, and the list needs no clearing because only its pointers are read.
+
+The destroy scan frees a record when its ``used`` bit is set, its tag names the
+connection and its index lies below the counter. Every record below the counter has
+been written since the last reset, with ``used`` 1 when it was taken and 0 when it was
+freed, so the bit is exact there. Records at and above the counter are free whatever
+their stored bit says.
 
 Deferred entry
 --------------
@@ -1766,7 +1777,7 @@ teardown.
        WR. Earlier segments of the connection have returned their done by then.
    * - 5
      - fence
-     - Done when DEC, ECC, ADM, the sequencer and WR are empty.
+     - Done when the sequencer is idle and no state write is pending.
    * - 6, 7
      - reserved
      - Status 4, no effect.
@@ -1853,27 +1864,28 @@ an entry of the current epoch linked to a free record would let another connecti
 take the record, and a later destroy of the first connection would free it under the
 second (pipeline model, counterexample 2).
 
-A core soft reset clears the deferred stores, the acknowledge waits, the tracker's
-parking slot allocation and the used maps, and the free lists are full again. State entries keep their contents.
+A core soft reset clears the deferred stores, the acknowledge waits and the tracker's
+parking slot allocation, and every island record is free again. State entries keep
+their contents.
 The lane clock gate is enabled by ``lane_en | srst``, so it stays open while the core
 is in soft reset and every synchronous reset takes effect. At the first edge with
 ``srst`` high:
 
-- IN, DEC, ECC, ADM and the sequencer are emptied. An order in the MPA unit is lost
-  with the unit's own reset, and no done is expected;
+- IN, the decode steps and the sequencer are emptied. An order in the MPA unit is
+  lost with the unit's own reset, and no done is expected;
 - the write enable clears. A write whose ``we`` was already high in that cycle
   completes at that edge, because address, data and enable were loaded together in
   the cycle before;
 - the write address and data registers have no reset, so no edge can write a zero
   word, and the inverted check bits make an all-zero word uncorrectable in any case;
-- the used map clears.
+- the record counter and the free list restart.
 
 While ``srst`` is high, ``sd_ready`` and ``hc_ready`` are low and every output pulse is
-low. After release an item can be taken in cycle 0 and read in cycle 1. The earliest
-write is a modify's, with ``we`` high in cycle 6, and only while the epoch is
-saturated, because otherwise every entry is of an older epoch. A create waiting
-through the reset writes in cycle 7. No state write happens in cycles 0 to 5 after
-release.
+low. After release an item can be taken in cycle 0 and read in cycle 1. A command is
+admitted once all four words are decoded, in cycle 7, so the earliest write is a
+modify's, with ``we`` high in cycle 12, and only while the epoch is saturated, because
+otherwise every entry is of an older epoch. A create waiting through the reset writes
+in cycle 14 at the earliest. No state write happens in cycles 0 to 11 after release.
 
 Counters
 --------
@@ -1951,19 +1963,31 @@ exactly one lane, the lane that created it, and only that lane writes its entry.
 
 An item, a segment descriptor or a host command, passes three parts in order:
 
-- the front, which reads the state entry, decodes the four SECDED words and runs
-  admission;
-- the sequencer, which holds one item at a time, issues its work orders one by one,
-  applies each done message to a working copy of the entry and decides what follows;
-- the write-back stage, which writes the entry and acknowledges a command.
+- the front, which reads the state entry and passes its four SECDED words through one
+  decoder into the working copy;
+- the sequencer, which runs admission, issues the item's work orders one by one,
+  applies each done message to the working copy and decides what follows;
+- the write-back, which passes the four words of the working copy through one encoder
+  into the write data register, writes the entry and acknowledges a command.
 
-The MPA unit takes one order at a time (``wo_ready`` is high only while it is idle), so
-a lane never has more than one order outstanding, and ``wo_fpdu_max`` is ``df_free``
-sampled at DECIDE. The front reads and decodes the next item while the sequencer waits
-for a done. Two items of the same connection never overlap: the second is not read
-until the first has been written.
+The lane holds one item at a time from its read to its write. The next read is issued
+once the sequencer is idle and no write is pending, so a read always returns what the
+item before it wrote, whatever its connection, and there is no bypass and no
+same-connection check. The MPA unit takes one order at a time (``wo_ready`` is high
+only while it is idle), so a lane never has more than one order outstanding, and
+``wo_fpdu_max`` is ``df_free`` sampled at DECIDE.
 
-Cycles count from the cycle in which the state read is issued.
+The words are decoded in the order 0, 2, 3, 1. Word 0 holds every field that the
+admission of a segment reads apart from the error flags of the other words, words 2 and
+3 hold the islands that CLASS compares, and word 1 holds the middle of the edge context
+that the first order carries. A segment that word 0 admits therefore goes on to PIECE
+while the other words are decoded. Their uncorrectable flags are all known at its first
+DECIDE, and an uncorrectable word sends the item back to admission before anything is
+issued or counted, where it takes the ECC rule. Every other item is admitted once the
+whole entry is decoded.
+
+Cycles count from the cycle in which the state read is issued. The table follows a
+segment that word 0 admits and that ends at the edge in one piece.
 
 .. list-table::
    :header-rows: 1
@@ -1980,16 +2004,17 @@ Cycles count from the cycle in which the state read is issued.
      - RD
      - The read of entry ``conn`` is issued when the issue conditions below hold.
    * - 1
-     - DEC
-     - The 576 bits of read data are registered as they leave the memory.
-   * - 2
-     - ECC
-     - The four SECDED words are decoded, corrected and registered with the four
-       corrected and four uncorrectable flags.
+     - FETCH
+     - Word 0 of the read data is registered as it leaves the memory. Words 2, 3 and
+       1 follow in cycles 2 to 4, taken from the port, which holds its read data until
+       the item's write.
+   * - 2 to 5
+     - DECODE
+     - One word a cycle is decoded, corrected and loaded into the working copy, with
+       its corrected and uncorrectable flags.
    * - 3
      - ADM
-     - Admission runs on the registered entry. The sequencer takes the item at the end
-       of the cycle if it is idle, otherwise the item waits here.
+     - Admission on word 0. Other items wait here until cycle 6.
    * - 4
      - PIECE
      - Offsets of the next untaken byte and of the segment end from ``rcv_nxt``.
@@ -2012,11 +2037,11 @@ Cycles count from the cycle in which the state read is issued.
      - APPLY
      - The done is applied to the working copy, and the island record of an extended
        or new island is written on the pool port.
-   * - 9 + L
+   * - 9 + L to 12 + L
      - WB
-     - The working copy is encoded into the write address and data registers and the
-       write enable is set.
-   * - 10 + L
+     - One word of the working copy a cycle is encoded into the write data register.
+       The address and the write enable are set in the last of these cycles.
+   * - 13 + L
      - WR
      - ``we`` is high on the lane's port and the entry is written at the end of the
        cycle. ``hc_done``, ``sb_free``, ``rb_valid``, ``tr_valid`` and ``cnt_pulse``
@@ -2024,25 +2049,26 @@ Cycles count from the cycle in which the state read is issued.
 
 ``L`` counts cycles from the cycle in which the order is taken to the cycle in which
 ``dn_valid`` is high. For a framed order of one or two aligned words the MPA unit
-gives 17 or 18 (section "MPA unit"). A done that leaves more to do goes to PIECE
-(another piece, 3 cycles to the next order), to the edge advance (2 cycles per island
-taken) or to the completion messages, and reaches WB afterwards. A host command issues
-no order. It goes from ADM to WB, so a modify writes in cycle 5, or through the
-release list and the completion messages for create and destroy.
+gives 17 or 18 (section "MPA unit"), so the next item of the same connection is read
+in cycle 14 + L, 32 cycles after the first read for ``L`` = 18. A done that leaves
+more to do goes to PIECE (another piece, 3 cycles to the next order), to the edge
+advance (4 cycles per island taken) or to the completion messages, and reaches WB
+afterwards. Every change to the island list passes one list step, which costs an
+extend or a FIN held in an island one cycle. An item that writes nothing spends one
+cycle in WB. A host command issues no order. It goes from admission to WB, so a modify
+writes in cycle 12, or through the release list and the completion messages for
+create and destroy.
 
 A read is issued in cycle 0 only when all of these hold:
 
-- DEC, ECC and ADM are empty;
-- neither the sequencer nor WR holds an item of the same connection (the
-  same-connection hazard; lookup misses carry no connection and skip this check);
-- ``we`` of the lane's port is low, because a port reads or writes in a cycle;
+- the sequencer is idle;
+- ``we`` of the lane's port is low, because a port reads or writes in a cycle and the
+  entry being written may be the one to read;
 - ``srst`` is low.
 
-There is no bypass. An item of the same connection reads the entry in the cycle after
-the write, and the memory returns the new contents. DEC and ECC, PIECE, CLASS and
-DECIDE, and DONE and APPLY are separate cycles for timing: the memory's output delay
-and the SECDED correction together took 17.7 ns, and each of the others holds one
-carry chain between registers.
+FETCH and DECODE, PIECE, CLASS and DECIDE, and DONE and APPLY are separate cycles for
+timing: the memory's output delay and the SECDED correction together took 17.7 ns,
+and each of the others holds one carry chain between registers.
 
 .. list-table::
    :header-rows: 1
@@ -2051,19 +2077,20 @@ carry chain between registers.
    * - Stall
      - Cause and end
    * - IN holds
-     - DEC, ECC or ADM busy, same-connection hazard, or ``we`` high in that cycle
+     - the sequencer is busy, or ``we`` is high in that cycle
    * - command waits
      - a descriptor is offered in the same cycle
    * - ADM holds
-     - the sequencer is busy
+     - an item other than a segment that word 0 admits waits for the whole entry
    * - ORD holds
      - ``wo_ready`` low
    * - completion messages
      - each message waits for ``tk_ready``
    * - fence
-     - waits in IN until DEC, ECC, ADM, the sequencer and WR are empty
+     - waits in IN until the sequencer is idle and no write is pending
    * - destroy after an uncorrectable rewrite
-     - scans the lane's 256 pool records, one a cycle, 258 cycles
+     - scans the lane's 256 pool records, one a cycle, 258 cycles and one more for
+       each record it frees
 
 Messages to the completion unit
 -------------------------------
@@ -2246,6 +2273,13 @@ and island links, the rules' pieces, ECC errors other than the all-zero entry at
 power-on, parking slots, the pool scan, read state and receive-buffer records. Its
 reset lasts one cycle, its sequencer issues the order in its first cycle where the RTL
 spends PIECE, CLASS and DECIDE, and it applies a done in one cycle instead of two.
+
+The model's front may read and admit an item while the sequencer holds another, and
+the RTL's front no longer does: it reads only when the sequencer is idle and no write
+is pending. The model's read condition allows every such read but one, a read of the
+connection whose item leaves WR in the same cycle without writing. That item changes
+no state, so the read returns what the model's read one cycle later would. The model
+was not changed for the serial SECDED steps and has not been run again since.
 
 It found two faults, both now rules above: the epoch was checked before the older
 lookup generation (section "Admission"), and the code 1 write kept the island list
@@ -4985,7 +5019,7 @@ CRC), 160 ns at line rate, so the MPA unit and the placement unit accept one FPD
      - one lookup a lane every 18 cycles, both lanes and the host busy
      - 33
    * - tracker, same connection
-     - ``11 + L`` = 29 cycles for one piece at the edge (``L`` = 18)
+     - ``14 + L`` = 32 cycles for one piece at the edge (``L`` = 18)
      - 33
    * - MPA unit
      - 2.7 cycles a 20-byte FPDU, under 5 a 24-byte FPDU
@@ -4997,13 +5031,14 @@ CRC), 160 ns at line rate, so the MPA unit and the placement unit accept one FPD
      - 11 cycles a minimum frame
      - 33
 
-The tracker figure was seen in a smoke simulation with an MPA model of that latency
-(reads in cycles 38 and 67). A segment with more pieces, or one that takes an island,
-adds the cycles of section "Pipeline" and is bounded by the latency budget rather than
-the frame rate. For different connections the front overlaps the sequencer, and a lane
-takes one single-piece segment every ``L + 7`` cycles. The FPDU rate lies inside one
-order and does not pass through the tracker, which sees one done per order whatever
-the FPDU count.
+The tracker unit test measures ``14 + L`` between two reads of one connection, 28 to
+31 cycles for the orders of 1 to 6 bytes that its MPA unit answers in 14 to 17 cycles,
+and 1,590 cycles for 54 such segments against the 33 a segment allowed. A segment with
+more pieces, or one that takes an island, adds the cycles of section "Pipeline" and is
+bounded by the latency budget rather than the frame rate. The front does not overlap
+the sequencer, so a lane takes one single-piece segment every ``14 + L`` cycles for any
+mix of connections. The FPDU rate lies inside one order and does not pass through the
+tracker, which sees one done per order whatever the FPDU count.
 
 Block RAM
 ---------
@@ -5042,6 +5077,10 @@ shape that the FPGA form of the wrapper picks (section "Wrappers").
    * - island pool
      - 512 x 324
      - 18
+     - none
+   * - island free list, one per lane
+     - 256 x 8
+     - 2
      - none
    * - parking buffer, one per lane
      - 1024 x 64
@@ -5093,10 +5132,10 @@ shape that the FPGA form of the wrapper picks (section "Wrappers").
      - host
    * - total
      -
-     - 170
+     - 172
      - 129, of 208
 
-The requirements estimate 129 blocks. The design uses 41 more:
+The requirements estimate 129 blocks. The design uses 43 more:
 
 - the island pool (18), the receive-buffer table (8) and the deferred stores (12),
   which the design review added (rows S2, S3 and R1), 38 blocks;
@@ -5104,9 +5143,11 @@ The requirements estimate 129 blocks. The design uses 41 more:
   that the receive-only prototype does not need, 2 fewer;
 - the SDRAM host buffers (2), the drain FIFO (1), the counter memory (1) and the second
   block of the CRC constant table (1), which a 32-bit word read on two ports in one
-  cycle needs, 5 blocks.
+  cycle needs, 5 blocks;
+- the tracker's free lists of island records (2), which replace a used map of 256
+  flip-flops and its search in each lane, 2 blocks.
 
-That is 129 + 38 - 2 + 5 = 170, which leaves 38 of the 208 blocks free. The counts
+That is 129 + 38 - 2 + 5 + 2 = 172, which leaves 36 of the 208 blocks free. The counts
 follow from the organisations by the wrapper's shape rule, and the wrapper alone was
 checked with yosys ``synth_ecp5`` for the state SRAM, STag table, receive-buffer table,
 frame FIFO data, completion queue, trace buffer and CRC table. No synthesis of the
@@ -5160,18 +5201,21 @@ doubled.
      - 4,000
      - ``host.md`` (trace, drain and crossing synthesized only)
    * - tracker, two lanes
-     - not measured
+     - 13,854 and 1,172 CCU2C
      - 7,000
-     -
+     - ``tracker.md``
 
 The measured units come to 36,465 LUT4 against 40,500 that the requirements give the
 same rows (47,500 less the tracker's 7,000). The completion units (6,884, not foreseen
 at this size by the estimate, because of the sorted per-connection lists of the
 deferred store), the host counters and the SDRAM path are over their rows, and the
-MPA, placement, parser, lookup and receive rows are under. The tracker has not been
-placed and routed. Its SECDED logic alone is four decoders and four encoders a lane,
-2 x 4 x (524 + 173) = 5,576 LUT4, of its 7,000. The whole-design figure needs the
-full synthesis.
+MPA, placement, parser, lookup and receive rows are under. The tracker, with 16,198
+combinational cells (LUT4 and two per CCU2C), is more than twice its row. A lane has
+one SECDED decoder and one encoder stepped over the four words, where four of each
+took 2 x 4 x (524 + 173) = 5,576 LUT4, and it takes island records from a free list in
+block RAM, where a used map and its search took about 1,400 LUT4. The rest is the
+working copy of the entry with its sources, the island list step and the piece
+arithmetic. The whole-design figure needs the full synthesis.
 
 SDRAM
 -----
@@ -5643,8 +5687,9 @@ and the four-state run after reset (``make -C tb/top xcheck``) pass.
        once, removes, retries, generation changes, resets
    * - ``tracker``
      - reference-model segments through the tracker with the MPA unit: in order,
-       islands, parking, fragments, deferral, FIN, generations, epoch, ECC, reset in
-       write-back, the 33-cycle turnaround
+       islands, parking, fragments, deferral, FIN, generations, epoch, ECC (one word
+       uncorrectable after admission, then the pool scan), reset in write-back, the
+       33-cycle turnaround
    * - ``mpa``
      - every order kind, splits at markers, headers and CRC fields, the parser pointer,
        locate cases, fragment and combine, park and replay, every framing error, the
@@ -5675,7 +5720,7 @@ and the four-state run after reset (``make -C tb/top xcheck``) pass.
      - registers, protocol errors, flow control, counters, table commands, fence,
        drain, trace, memory access and timeouts, core and usb resets, pin protocol
 
-The tracker unit test passes 22 of its 24 checks in both forms, and two are listed
+The tracker unit test passes 23 of its 25 checks in both forms, and two are listed
 misses:
 
 - ``fin`` counts only post messages as the tracker's entries, while the tracker sends

@@ -167,7 +167,6 @@ module tracker_lane #(
     localparam Q_REL    = 5'd12;
     localparam Q_CLASS  = 5'd13;
     localparam Q_APPLY  = 5'd14;
-    localparam Q_ADVW   = 5'd15;
     localparam Q_LDEC   = 5'd16;
     localparam Q_PORD   = 5'd17;
     localparam Q_EMSG   = 5'd18;
@@ -176,12 +175,16 @@ module tracker_lane #(
     localparam Q_JORD   = 5'd21;
     localparam Q_CORD   = 5'd22;
     localparam Q_ISL    = 5'd23;
+    localparam Q_FRONT  = 5'd24;
+    localparam Q_ADM    = 5'd25;
 
     // island list steps
-    localparam I_INSERT = 2'd0;
-    localparam I_REMOVE = 2'd1;
-    localparam I_LEFT   = 2'd2;
-    localparam I_NOP    = 2'd3;
+    localparam I_INSERT = 3'd0;
+    localparam I_REMOVE = 3'd1;
+    localparam I_LEFT   = 3'd2;
+    localparam I_NOP    = 3'd3;
+    localparam I_REBASE = 3'd4;
+    localparam I_SETR   = 3'd5;
 
     // piece rule of the order in flight
     localparam R_EDGE   = 3'd0;
@@ -227,58 +230,22 @@ module tracker_lane #(
     assign hc_ready = !srst && !in_valid && !sd_valid;
 
     // ======================================================================
-    // FRONT: READ, DECODE, ADMISSION
+    // FRONT: READ AND DECODE
     // ======================================================================
-
-    reg          d_valid;
-    reg          e_valid;
-    reg  [575:0] e_code;
-    reg          d_cmd;
-    reg  [2:0]   d_op;
-    reg  [9:0]   d_conn;
-    reg  [7:0]   d_gen;
-    reg  [1:0]   d_sel;
-    reg  [71:0]  d_arg;
-    reg  [31:0]  d_seq;
-    reg  [10:0]  d_len;
-    reg  [11:0]  d_src;
-    reg  [5:0]   d_flags;
-    reg          d_hit;
-
-    reg          a_valid;
-    reg          a_cmd;
-    reg  [2:0]   a_op;
-    reg  [9:0]   a_conn;
-    reg  [7:0]   a_gen;
-    reg  [1:0]   a_sel;
-    reg  [71:0]  a_arg;
-    reg  [31:0]  a_seq;
-    reg  [10:0]  a_len;
-    reg  [11:0]  a_src;
-    reg  [5:0]   a_flags;
-    reg          a_hit;
-    reg  [539:0] a_state;
-    reg  [3:0]   a_corr;
-    reg  [3:0]   a_ue;
 
     reg  [4:0]   sq_state;
     reg  [9:0]   sq_conn;
-    reg          wb_valid;
-    reg  [9:0]   wb_conn;
     reg          wr_en;
     reg  [9:0]   wr_addr;
     reg  [575:0] wr_data;
 
     wire sq_idle  = (sq_state == Q_IDLE);
     wire in_fence = in_cmd && (in_op == OP_FENCE);
-    wire in_keyed = in_cmd || in_hit;
 
-    // same-connection hazard
-    wire hazard = in_keyed && ((!sq_idle && (sq_conn == in_conn)) || (wb_valid && (wb_conn == in_conn)));
-
-    wire front    = d_valid || e_valid || a_valid;
-    wire rd_go    = in_valid && !in_fence && !srst && !front && !hazard && !wr_en;
-    wire fence_go = in_valid && in_fence && !srst && !front && sq_idle && !wb_valid;
+    // One item at a time from its read to its write. A read waits for the write of the
+    // item before it, so it always returns what that item wrote and needs no bypass.
+    wire rd_go    = in_valid && !in_fence && !srst && sq_idle && !wr_en;
+    wire fence_go = in_valid && in_fence && !srst && sq_idle && !wr_en;
 
     assign st_en    = rd_go || wr_en;
     assign st_we    = wr_en;
@@ -306,8 +273,6 @@ module tracker_lane #(
                 in_op    <= 3'd0;
                 in_conn  <= sd_hit ? sd_conn : 10'd0;
                 in_gen   <= sd_gen;
-                in_sel   <= 2'd0;
-                in_arg   <= 72'd0;
                 in_seq   <= sd_seq;
                 in_len   <= sd_pay_len;
                 in_src   <= {sd_buf_addr, sd_buf_off};
@@ -330,102 +295,67 @@ module tracker_lane #(
     end
 
     // DECODE
-    // The read data is registered before the decoders, because the macro's output delay
-    // and the correction logic do not fit one cycle together.
-    wire [539:0] dec_data;
-    wire [3:0]   dec_corr;
-    wire [3:0]   dec_ue;
+    // The four words pass one decoder in the order 0, 2, 3, 1, because admission needs
+    // word 0, the island comparison words 2 and 3 and the first order word 1. Each word
+    // is registered before the decoder, since the macro's output delay and the
+    // correction do not fit one cycle. The port holds the read data meanwhile, because
+    // it is not used again before the item's write.
+    reg  [3:0]   fetch;             // word on its way into dec_code, in decode order
+    reg  [3:0]   ld;                // word in the decoder, in decode order
+    reg  [143:0] dec_code;
+    reg  [3:0]   ent_ue;
+    reg  [3:0]   ent_corr;
+    reg          dec_done;
+    wire [134:0] dec_data;
+    wire         dec_corr;
+    wire         dec_ue;
 
-    genvar gw;
-    generate
-        for (gw = 0; gw < 4; gw = gw + 1) begin : g_dec
-            secded_dec u_dec (
-                .code          (e_code[144*gw +: 144]),
-                .data          (dec_data[135*gw +: 135]),
-                .corrected     (dec_corr[gw]),
-                .uncorrectable (dec_ue[gw])
-            );
-        end
-    endgenerate
+    secded_dec u_dec (
+        .code          (dec_code),
+        .data          (dec_data),
+        .corrected     (dec_corr),
+        .uncorrectable (dec_ue)
+    );
 
-    wire a_take;
+    wire [539:0] dec_wide = {4{dec_data}};   // entry bit d of the word in the decoder at d
+    wire [1:0]   dec_word = {ld[1] | ld[2], ld[2] | ld[3]};
+    wire         ue_any   = |ent_ue;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            d_valid <= 1'b0;
-            e_valid <= 1'b0;
-            a_valid <= 1'b0;
+            fetch    <= 4'd0;
+            ld       <= 4'd0;
+            ent_ue   <= 4'd0;
+            ent_corr <= 4'd0;
+            dec_done <= 1'b0;
         end else if (run) begin
             if (srst) begin
-                d_valid <= 1'b0;
-                e_valid <= 1'b0;
-                a_valid <= 1'b0;
+                fetch    <= 4'd0;
+                ld       <= 4'd0;
+                dec_done <= 1'b0;
             end else begin
-                d_valid <= rd_go;
-                e_valid <= d_valid;
-                if (e_valid)
-                    a_valid <= 1'b1;
-                else if (a_take)
-                    a_valid <= 1'b0;
+                fetch <= {fetch[2:0], rd_go};
+                ld    <= fetch;
+                if (rd_go) begin
+                    ent_ue   <= 4'd0;
+                    ent_corr <= 4'd0;
+                    dec_done <= 1'b0;
+                end
+                if (|ld) begin
+                    ent_ue[dec_word]   <= dec_ue;
+                    ent_corr[dec_word] <= dec_corr;
+                end
+                if (ld[3])
+                    dec_done <= 1'b1;
             end
         end
     end
 
     always @(posedge clk) begin
-        if (run) begin
-            if (rd_go) begin
-                d_cmd   <= in_cmd;
-                d_op    <= in_op;
-                d_conn  <= in_conn;
-                d_gen   <= in_gen;
-                d_sel   <= in_sel;
-                d_arg   <= in_arg;
-                d_seq   <= in_seq;
-                d_len   <= in_len;
-                d_src   <= in_src;
-                d_flags <= in_flags;
-                d_hit   <= in_hit;
-            end
-            if (d_valid)
-                e_code <= st_rdata;
-            // d_* holds the item through the decode cycle, since no read is issued meanwhile
-            if (e_valid) begin
-                a_cmd   <= d_cmd;
-                a_op    <= d_op;
-                a_conn  <= d_conn;
-                a_gen   <= d_gen;
-                a_sel   <= d_sel;
-                a_arg   <= d_arg;
-                a_seq   <= d_seq;
-                a_len   <= d_len;
-                a_src   <= d_src;
-                a_flags <= d_flags;
-                a_hit   <= d_hit;
-                a_state <= dec_data;
-                a_corr  <= dec_corr;
-                a_ue    <= dec_ue;
-            end
-        end
+        if (run && (|fetch))
+            dec_code <= ({144{fetch[0]}} & st_rdata[143:0])   | ({144{fetch[1]}} & st_rdata[431:288]) |
+                        ({144{fetch[2]}} & st_rdata[575:432]) | ({144{fetch[3]}} & st_rdata[287:144]);
     end
-
-    // ADMISSION FIELDS
-    wire         a_st_valid  = a_state[0];
-    wire [7:0]   a_st_epoch  = a_state[8:1];
-    wire [7:0]   a_st_gen    = a_state[16:9];
-    wire         a_st_err    = a_state[17];
-    wire [2:0]   a_st_ecode  = a_state[20:18];
-    wire         a_st_closed = a_state[32];
-    wire [31:0]  a_st_rcv    = a_state[68:37];
-    wire         a_any_ue    = |a_ue;
-    wire [7:0]   a_gen_diff  = a_st_gen - a_gen;
-    wire         a_older     = (a_gen_diff != 8'd0) && !a_gen_diff[7];
-    wire         a_syn       = a_flags[1];
-    wire         a_rst       = a_flags[2];
-    wire         a_fin       = a_flags[0];
-    wire [31:0]  a_end       = a_seq + {21'd0, a_len};
-    wire [31:0]  a_rst_off   = a_seq - a_st_rcv;
-    wire         a_rst_in    = (a_rst_off < 32'h00100000);
-    wire         a_has_new   = seq_before(a_st_rcv, a_end) || (a_fin && !seq_before(a_end, a_st_rcv));
 
     // ======================================================================
     // SEQUENCER
@@ -456,7 +386,9 @@ module tracker_lane #(
     // item
     reg          sq_cmd;
     reg  [2:0]   sq_op;
-    reg          sq_sel;
+    reg  [7:0]   sq_gen;            // generation of the lookup or the command
+    reg          sq_hit;
+    reg  [1:0]   sq_sel;
     reg  [71:0]  sq_arg;
     reg  [31:0]  sq_seq;
     reg  [10:0]  sq_len;
@@ -477,12 +409,26 @@ module tracker_lane #(
     reg          took_island;
     reg          rel_slots;
     reg          scan_after;
-    reg  [134:0] rd_word;
-    reg  [7:0]   rd_ecc;
+    reg  [1:0]   wb_word;
+
+    // ADMISSION FIELDS
+    wire [7:0]   gen_diff  = ws_gen - sq_gen;
+    wire         older     = (gen_diff != 8'd0) && !gen_diff[7];
+    wire         seg_syn   = sq_flags[1];
+    wire         seg_rst   = sq_flags[2];
+    wire         seg_fin   = sq_flags[0];
+    wire [31:0]  rst_off   = sq_seq - ws_rcv;
+    wire         rst_in    = (rst_off < 32'h00100000);
+    wire         has_new   = seq_before(ws_rcv, sq_end) || (seg_fin && !seq_before(sq_end, ws_rcv));
+
+    // A segment that word 0 admits goes on to its first piece while words 1 to 3 are
+    // decoded. Their error flags are all known at its first DECIDE, before any order.
+    wire         fast_ok   = !sq_cmd && sq_hit && !ent_ue[0] && ws_valid && !older &&
+                             (ws_epoch == epoch) && (ws_gen == sq_gen) && !ws_err &&
+                             !seg_syn && !seg_rst && !(ws_closed && has_new);
 
     // piece in flight
     reg  [2:0]   rule;
-    reg  [1:0]   isl_sel;
     reg  [2:0]   ins_at;
     reg  [31:0]  piece_end;
     reg  [7:0]   new_rec;
@@ -500,7 +446,7 @@ module tracker_lane #(
     reg          defer_fin;
 
     // island list step
-    reg  [1:0]   iop_kind;
+    reg  [2:0]   iop_kind;
     reg  [1:0]   iop_k;
     reg          iop_merge;
     reg  [19:0]  iop_d;
@@ -529,10 +475,10 @@ module tracker_lane #(
     reg  [31:0]  jn_pcrc;
     reg  [19:0]  jn_left;
     reg          take_comb;
+    reg          take_ctx;
 
     // locate in flight
     reg          lx_ext;            // the piece extends a fully parked island
-    reg  [1:0]   lx_idx;
     reg  [19:0]  lx_a_off;
     reg  [10:0]  lx_park_len;
     reg          lx_refused;
@@ -565,11 +511,14 @@ module tracker_lane #(
     reg          dq_boundary;
 
     // pool
-    reg  [255:0] used;
-    reg  [7:0]   free_idx;
-    reg          free_idx_any;
-    reg          fr_en;             // free request, applied at the next edge
-    reg  [7:0]   fr_idx;
+    reg  [8:0]   fresh;             // records handed out since reset, taken in index order
+    reg  [7:0]   fl_wptr;
+    reg  [7:0]   fl_rptr;
+    reg  [8:0]   fl_count;
+    reg          fl_head_ok;        // fl_head holds the oldest freed record
+    wire [7:0]   fl_head;
+    reg          al_en;             // a record is taken, applied at the next edge
+    reg          fr_en;             // pool_addr is freed: pool write with used 0, then the list
     reg  [7:0]   rl_rec [0:3];      // records to free one by one
     reg  [2:0]   rl_cnt;
     reg          pool_rd;
@@ -580,11 +529,10 @@ module tracker_lane #(
     reg  [7:0]   scan_rec0;
     reg  [7:0]   scan_rec1;
 
-    assign pl_en    = pool_rd || pool_wr;
-    assign pl_we    = pool_wr;
+    assign pl_en    = pool_rd || pool_wr || fr_en;
+    assign pl_we    = pool_wr || fr_en;
     assign pl_addr  = pool_addr;
 
-    assign a_take   = a_valid && sq_idle && !srst;
     assign dn_ready = !srst;
 
     assign wo_conn     = sq_conn;
@@ -596,36 +544,30 @@ module tracker_lane #(
     assign tk_gen  = ws_gen;
     assign tk_good = 1'b1;
 
-    // lowest free record, registered one cycle behind the used map
-    // Two levels of 16 keep the search shallow: the first group with a free record,
-    // then the first free record in it.
-    function [4:0] first_of16;         // {found, index}
-        input [15:0] bits;
-        integer b;
-        begin
-            first_of16 = 5'd0;
-            for (b = 15; b >= 0; b = b - 1)
-                if (bits[b])
-                    first_of16 = {1'b1, b[3:0]};
-        end
-    endfunction
+    // FREE RECORDS
+    // Records never taken since reset come from a counter, freed ones from a list in
+    // order of release. Only the records below the counter have been written with a used
+    // bit since reset, so the destroy scan trusts the bit on those alone.
+    mem_sdp #(
+        .ADDR_W (8),
+        .DATA_W (8)
+    ) u_free (
+        .wclk  (clk),
+        .we    (run && fr_en && !srst),
+        .waddr (fl_wptr),
+        .wdata (pool_addr),
+        .rclk  (clk),
+        .re    (run),
+        .raddr (fl_rptr),
+        .rdata (fl_head)
+    );
 
-    wire [15:0] group_free;
-    genvar gf;
-    generate
-        for (gf = 0; gf < 16; gf = gf + 1) begin : g_group
-            assign group_free[gf] = ~&used[16*gf +: 16];
-        end
-    endgenerate
-
-    // The group flags are registered, so the search spans two cycles. A locate takes
-    // its record at least three cycles after the map last gained a used record.
-    reg  [15:0] group_free_q;
-    wire [4:0]  group_first = first_of16(group_free_q);
-    wire [15:0] group_bits  = ~used[16*group_first[3:0] +: 16];
-    wire [4:0]  bit_first   = first_of16(group_bits);
-    wire [7:0]  first_free  = {group_first[3:0], bit_first[3:0]};
-    wire        free_any    = group_first[4] && bit_first[4];
+    wire        fresh_left   = !fresh[8];
+    wire [7:0]  free_idx     = fresh_left ? fresh[7:0] : fl_head;
+    wire        free_idx_any = fresh_left || fl_head_ok;
+    wire        fl_pop       = al_en && !fresh_left;
+    wire        scan_hit     = scan_chk[1] && ({1'b0, scan_rec1} < fresh) && pl_rdata[0] &&
+                               (pl_rdata[10:1] == sq_conn);
 
     // PARKING SLOT SEARCH
     // Registered every cycle. The table changes only at a park decision, a replay done
@@ -672,6 +614,13 @@ module tracker_lane #(
     integer i;
     integer j;
     integer n;
+    integer k;
+    integer ib;
+    reg [3:0]  isl_below;       // the piece starts below island i
+    always @(*) begin
+        for (ib = 0; ib < 4; ib = ib + 1)
+            isl_below[ib] = (off_pos[19:0] < il[ib]);
+    end
     always @(*) begin
         in_island = 1'b0;
         skip_to   = 20'd0;
@@ -682,11 +631,11 @@ module tracker_lane #(
         right_known = 1'b0;
         for (i = 3; i >= 0; i = i - 1) begin
             if (i < ws_isl_cnt) begin
-                if ((off_pos[19:0] >= il[i]) && (off_pos[19:0] < ir[i])) begin
+                if (!isl_below[i] && (off_pos[19:0] < ir[i])) begin
                     in_island = 1'b1;
                     skip_to   = ir[i];
                 end
-                if (il[i] > off_pos[19:0]) begin
+                if (isl_below[i]) begin
                     has_next = 1'b1;
                     next_isl = i[2:0];
                 end
@@ -725,6 +674,10 @@ module tracker_lane #(
     wire [19:0] dn_end_off   = dn_end_w[19:0];
     wire [19:0] dn_start_off = dn_start_w[19:0];
     wire        dn_short     = dn_seq_end != piece_end;
+    // The island that an extend or a locate meets is the one CLASS found, and CLASS
+    // does not run again before the done is applied.
+    wire [1:0]  isl_sel      = cl_right_of;
+    wire [1:0]  lx_idx       = cl_right_of;
     wire [2:0]  isl_above    = {1'b0, isl_sel} + 3'd1;
     wire        dn_frame_err = !dn_ok && (dn_err != 3'd5) && (dn_err != 3'd6) && (dn_err != 3'd7);
     wire [10:0] dn_lead      = dn_seq_start[10:0] - wo_seq[10:0];
@@ -782,6 +735,51 @@ module tracker_lane #(
     wire        new_lpark     = !lx_refused && (lx_park_len != 11'd0);
     wire [7:0]  new_rec_sel   = lx_ext ? free_idx : new_rec;
 
+    // ISLAND LIST STEP
+    // Every change to the list passes one step: insert at iop_k, remove iop_k (a merge
+    // keeps its left end), set the left or the right end of iop_k, or rebase. Removes and
+    // rebases subtract iop_d from the offsets they keep.
+    wire [79:0] isl_left;
+    wire [79:0] isl_right;
+    wire [31:0] isl_rec;
+    wire [3:0]  isl_lpark;
+    wire [3:0]  isl_rknown;
+    wire [3:0]  isl_part;
+    wire [19:0] isl_d = (iop_kind == I_REMOVE || iop_kind == I_REBASE) ? iop_d : 20'd0;
+
+    genvar gi;
+    generate
+        for (gi = 0; gi < 4; gi = gi + 1) begin : g_isl
+            localparam P = (gi == 0) ? 0 : gi - 1;
+            localparam U = (gi == 3) ? 3 : gi + 1;
+            wire at_k      = (iop_k == gi);
+            wire above;
+            if (gi == 0) begin : g_first
+                assign above = 1'b0;
+            end else begin : g_next
+                assign above = (iop_k < gi);
+            end
+            wire from_prev = (iop_kind == I_INSERT) && above;
+            wire from_up_r = (iop_kind == I_REMOVE) && (above || at_k) && (gi < 3);
+            wire from_up_l = (iop_kind == I_REMOVE) && (above || (at_k && !iop_merge)) && (gi < 3);
+            wire put       = at_k && (iop_kind == I_INSERT);
+            wire put_l     = at_k && (iop_kind == I_INSERT || iop_kind == I_LEFT);
+            wire put_r     = at_k && (iop_kind == I_INSERT || iop_kind == I_SETR);
+            // a replay moves island 0's left end with the edge
+            wire keep_l0   = (gi == 0) && (rule == R_REPLAY) && (iop_kind == I_REBASE);
+
+            wire [19:0] src_l = from_prev ? il[P] : from_up_l ? il[U] : put_l ? e_left : il[gi];
+            wire [19:0] src_r = from_prev ? ir[P] : from_up_r ? ir[U] : put_r ? e_right : ir[gi];
+
+            assign isl_left[20*gi +: 20]  = src_l - (keep_l0 ? 20'd0 : isl_d);
+            assign isl_right[20*gi +: 20] = src_r - isl_d;
+            assign isl_rec[8*gi +: 8]     = from_prev ? irec[P] : from_up_r ? irec[U] : put ? e_rec : irec[gi];
+            assign isl_lpark[gi]          = from_prev ? ilpark[P] : from_up_l ? ilpark[U] : put_l ? e_lpark : ilpark[gi];
+            assign isl_rknown[gi]         = from_prev ? irknown[P] : from_up_r ? irknown[U] : put ? e_rknown : irknown[gi];
+            assign isl_part[gi]           = from_prev ? ipart[P] : from_up_l ? ipart[U] : put ? e_part : ipart[gi];
+        end
+    endgenerate
+
     // STATE IMAGE
     reg [539:0] ws_image;
     always @(*) begin
@@ -805,26 +803,23 @@ module tracker_lane #(
         ws_image[539:496] = ws_rsvd;
     end
 
-    wire [575:0] ws_code;
-    generate
-        for (gw = 0; gw < 4; gw = gw + 1) begin : g_enc
-            secded_enc u_enc (
-                .data (ws_image[135*gw +: 135]),
-                .code (ws_code[144*gw +: 144])
-            );
-        end
-    endgenerate
+    wire         wb_last = !do_write || (wb_word == 2'd3);
+    wire [143:0] enc_code;
+
+    secded_enc u_enc (
+        .data (ws_image[135*wb_word +: 135]),
+        .code (enc_code)
+    );
 
     // record written for an island
     // A join's combine clears the part, which stays open with both lengths.
     wire [16:0]  rec_part  = (rule == R_JOIN) ? {jn_plen, 1'b1} : dq_ctx[240:224];
-    wire [323:0] rec_image = {15'd0, 1'b0, 16'd0, 32'd0, rec_part, dq_ctx[223:0], ws_gen, sq_conn, 1'b1};
+    wire [323:0] rec_image = {15'd0, 1'b0, 16'd0, 32'd0, rec_part, dq_ctx[223:0], ws_gen, sq_conn, !fr_en};
     assign pl_wdata = rec_image;
 
     // completion entries
-    // Entries formed at admission take the item from ADM, because sq_* load in the same edge.
-    wire [143:0] ent_ecc   = {4'd5, 4'd0, LANE[0], a_conn, 4'd0, 1'b0, 8'd0, 16'd0, a_seq, 32'd0, 32'd0};
-    wire [143:0] ent_rst   = {4'd6, 4'd0, LANE[0], a_conn, 4'd0, 1'b0, 8'd0, 16'd0, a_seq, 32'd0, 26'd0, a_flags};
+    wire [143:0] ent_ecc   = {4'd5, 4'd0, LANE[0], sq_conn, 4'd0, 1'b0, 8'd0, 16'd0, sq_seq, 32'd0, 32'd0};
+    wire [143:0] ent_rst   = {4'd6, 4'd0, LANE[0], sq_conn, 4'd0, 1'b0, 8'd0, 16'd0, sq_seq, 32'd0, 26'd0, sq_flags};
     wire [143:0] ent_fin   = {4'd6, 4'd0, LANE[0], sq_conn, 4'd0, 1'b0, 8'd0, 16'd0, sq_end, 32'd0, 26'd0, sq_flags};
 
     task conn_error;
@@ -854,12 +849,12 @@ module tracker_lane #(
         end
     endtask
 
-    // the island records that the entry read at ADM lists
+    // the island records that the entry read lists
     task release_read;
         begin
             for (n = 0; n < 4; n = n + 1)
-                rl_rec[n] <= a_state[332 + 51*n +: 8];
-            rl_cnt <= (a_state[36:34] > 3'd4) ? 3'd4 : a_state[36:34];
+                rl_rec[n] <= irec[n];
+            rl_cnt <= ws_isl_cnt;
         end
     endtask
 
@@ -879,21 +874,24 @@ module tracker_lane #(
             tk_valid     <= 1'b0;
             pool_rd      <= 1'b0;
             pool_wr      <= 1'b0;
-            used         <= 256'd0;
+            fresh        <= 9'd0;
+            fl_wptr      <= 8'd0;
+            fl_rptr      <= 8'd0;
+            fl_count     <= 9'd0;
+            fl_head_ok   <= 1'b0;
+            al_en        <= 1'b0;
             fr_en        <= 1'b0;
-            fr_idx       <= 8'd0;
             rl_cnt       <= 3'd0;
             for (n = 0; n < 4; n = n + 1)
                 rl_rec[n] <= 8'd0;
-            free_idx     <= 8'd0;
-            free_idx_any <= 1'b0;
-            group_free_q <= 16'd0;
-            wb_valid     <= 1'b0;
+            wb_word      <= 2'd0;
             wr_en        <= 1'b0;
             sq_conn      <= 10'd0;
             sq_cmd       <= 1'b0;
             sq_op        <= 3'd0;
-            sq_sel       <= 1'b0;
+            sq_sel       <= 2'd0;
+            sq_gen       <= 8'd0;
+            sq_hit       <= 1'b0;
             sq_arg       <= 72'd0;
             sq_seq       <= 32'd0;
             sq_len       <= 11'd0;
@@ -913,8 +911,6 @@ module tracker_lane #(
             discard      <= 1'b0;
             took_island  <= 1'b0;
             scan_after   <= 1'b0;
-            rd_word      <= 135'd0;
-            rd_ecc       <= 8'd0;
             ws_valid     <= 1'b0;
             ws_epoch     <= 8'd0;
             ws_gen       <= 8'd0;
@@ -938,7 +934,6 @@ module tracker_lane #(
                 ipart[n]   <= 1'b0;
             end
             rule         <= R_EDGE;
-            isl_sel      <= 2'd0;
             ins_at       <= 3'd0;
             piece_end    <= 32'd0;
             new_rec      <= 8'd0;
@@ -982,7 +977,6 @@ module tracker_lane #(
             defer_fin    <= 1'b0;
             rel_slots    <= 1'b0;
             lx_ext       <= 1'b0;
-            lx_idx       <= 2'd0;
             lx_a_off     <= 20'd0;
             lx_park_len  <= 11'd0;
             lx_refused   <= 1'b0;
@@ -1008,7 +1002,8 @@ module tracker_lane #(
             jn_pcrc      <= 32'd0;
             jn_left      <= 20'd0;
             take_comb    <= 1'b0;
-            iop_kind     <= 2'd0;
+            take_ctx     <= 1'b0;
+            iop_kind     <= 3'd0;
             iop_k        <= 2'd0;
             iop_merge    <= 1'b0;
             iop_d        <= 20'd0;
@@ -1039,12 +1034,15 @@ module tracker_lane #(
                 tk_valid <= 1'b0;
                 pool_rd  <= 1'b0;
                 pool_wr  <= 1'b0;
-                used     <= 256'd0;
-                fr_en    <= 1'b0;
-                rl_cnt   <= 3'd0;
-                group_free_q <= 16'd0;
-                free_idx_any <= 1'b0;
-                wb_valid <= 1'b0;
+                fresh      <= 9'd0;
+                fl_wptr    <= 8'd0;
+                fl_rptr    <= 8'd0;
+                fl_count   <= 9'd0;
+                fl_head_ok <= 1'b0;
+                al_en      <= 1'b0;
+                fr_en      <= 1'b0;
+                rl_cnt     <= 3'd0;
+                wb_word  <= 2'd0;
                 wr_en    <= 1'b0;
                 sl_valid <= 4'd0;
                 pk_free_any <= 1'b0;
@@ -1052,14 +1050,17 @@ module tracker_lane #(
             end else begin
                 pool_rd  <= 1'b0;
                 pool_wr  <= 1'b0;
-                wb_valid <= 1'b0;
                 wr_en    <= 1'b0;
                 fr_en        <= 1'b0;
+                al_en        <= 1'b0;
+                if (al_en && fresh_left)
+                    fresh <= fresh + 9'd1;
+                if (fl_pop)
+                    fl_rptr <= fl_rptr + 8'd1;
                 if (fr_en)
-                    used[fr_idx] <= 1'b0;
-                group_free_q <= group_free;
-                free_idx     <= first_free;
-                free_idx_any <= free_any;
+                    fl_wptr <= fl_wptr + 8'd1;
+                fl_count   <= fl_count + {8'd0, fr_en} - {8'd0, fl_pop};
+                fl_head_ok <= (fl_count != 9'd0) && !fl_pop;
                 pk_free_any  <= sl_free_any;
                 pk_free_idx  <= sl_free_idx;
                 park_sum     <= mine_sum;
@@ -1069,25 +1070,70 @@ module tracker_lane #(
                 edge_hdr_ok  <= edge_hdr_full;
                 edge_room    <= edge_len_w - {1'b0, ws_ctx[15:0]};
 
+                // DECODED WORDS INTO THE WORKING COPY
+                if (ld[0]) begin
+                    ws_valid     <= dec_wide[0];
+                    ws_epoch     <= dec_wide[8:1];
+                    ws_gen       <= dec_wide[16:9];
+                    ws_err       <= dec_wide[17];
+                    ws_ecode     <= dec_wide[20:18];
+                    ws_mk_en     <= dec_wide[21];
+                    ws_crc_en    <= dec_wide[22];
+                    ws_mk_base   <= dec_wide[31:23];
+                    ws_closed    <= dec_wide[32];
+                    ws_fin_isl   <= dec_wide[33];
+                    ws_isl_cnt   <= (dec_wide[36:34] > 3'd4) ? 3'd4 : dec_wide[36:34];
+                    ws_rcv       <= dec_wide[68:37];
+                    ws_ctx[65:0] <= dec_wide[134:69];
+                end
+                if (ld[3])
+                    ws_ctx[200:66] <= dec_wide[269:135];
+                if (ld[1]) begin
+                    ws_ctx[222:201] <= dec_wide[291:270];
+                    for (n = 0; n < 2; n = n + 1) begin
+                        il[n]      <= dec_wide[292 + 51*n +: 20];
+                        ir[n]      <= dec_wide[312 + 51*n +: 20];
+                        irec[n]    <= dec_wide[332 + 51*n +: 8];
+                        ilpark[n]  <= dec_wide[340 + 51*n];
+                        irknown[n] <= dec_wide[341 + 51*n];
+                        ipart[n]   <= dec_wide[342 + 51*n];
+                    end
+                    il[2][10:0] <= dec_wide[404:394];
+                end
+                if (ld[2]) begin
+                    il[2][19:11] <= dec_wide[413:405];
+                    for (n = 2; n < 4; n = n + 1) begin
+                        if (n == 3)
+                            il[n]  <= dec_wide[292 + 51*n +: 20];
+                        ir[n]      <= dec_wide[312 + 51*n +: 20];
+                        irec[n]    <= dec_wide[332 + 51*n +: 8];
+                        ilpark[n]  <= dec_wide[340 + 51*n];
+                        irknown[n] <= dec_wide[341 + 51*n];
+                        ipart[n]   <= dec_wide[342 + 51*n];
+                    end
+                    ws_rsvd <= dec_wide[539:496];
+                end
+
                 case (sq_state)
 
                 // ADMISSION
-                Q_IDLE: if (a_take) begin
-                    sq_conn     <= a_conn;
-                    sq_cmd      <= a_cmd;
-                    sq_op       <= a_op;
-                    sq_sel      <= a_sel[0];
-                    sq_arg      <= a_arg;
-                    sq_seq      <= a_seq;
-                    sq_len      <= a_len;
-                    sq_src      <= a_src;
-                    sq_flags    <= a_flags;
-                    sq_end      <= a_end;
-                    pos         <= a_seq;
+                Q_IDLE: if (rd_go) begin
+                    sq_conn     <= in_conn;
+                    sq_cmd      <= in_cmd;
+                    sq_op       <= in_op;
+                    sq_gen      <= in_gen;
+                    sq_hit      <= in_hit;
+                    sq_sel      <= in_sel;
+                    sq_arg      <= in_arg;
+                    sq_seq      <= in_seq;
+                    sq_len      <= in_len;
+                    sq_src      <= in_src;
+                    sq_flags    <= in_flags;
+                    sq_end      <= in_seq + {21'd0, in_len};
+                    pos         <= in_seq;
                     do_write    <= 1'b0;
                     status      <= 3'd0;
-                    pulses      <= {19'd0, 1'b0};
-                    pulses[C_CORR] <= |a_corr;
+                    pulses      <= 20'd0;
                     dup_bytes   <= 11'd0;
                     tr_class    <= 4'd0;
                     tr_drop     <= 1'b0;
@@ -1100,41 +1146,30 @@ module tracker_lane #(
                     seg_lost    <= 1'b0;
                     defer_fin   <= 1'b0;
                     rel_slots   <= 1'b0;
-                    rd_word     <= a_state[135*a_sel +: 135];
-                    rd_ecc      <= {a_ue, a_corr};
+                    sq_state    <= Q_FRONT;
+                end
 
-                    ws_valid    <= a_state[0];
-                    ws_epoch    <= a_state[8:1];
-                    ws_gen      <= a_state[16:9];
-                    ws_err      <= a_state[17];
-                    ws_ecode    <= a_state[20:18];
-                    ws_mk_en    <= a_state[21];
-                    ws_crc_en   <= a_state[22];
-                    ws_mk_base  <= a_state[31:23];
-                    ws_closed   <= a_state[32];
-                    ws_fin_isl  <= a_state[33];
-                    ws_isl_cnt  <= (a_state[36:34] > 3'd4) ? 3'd4 : a_state[36:34];
-                    ws_rcv      <= a_state[68:37];
-                    ws_ctx      <= a_state[291:69];
-                    for (n = 0; n < 4; n = n + 1) begin
-                        il[n]      <= a_state[292 + 51*n +: 20];
-                        ir[n]      <= a_state[312 + 51*n +: 20];
-                        irec[n]    <= a_state[332 + 51*n +: 8];
-                        ilpark[n]  <= a_state[340 + 51*n];
-                        irknown[n] <= a_state[341 + 51*n];
-                        ipart[n]   <= a_state[342 + 51*n];
+                Q_FRONT: if (ld[0]) sq_state <= Q_ADM;
+
+                // ADMISSION
+                // Only a segment that word 0 admits leaves before the whole entry is decoded.
+                Q_ADM: if (!dec_done) begin
+                    if (fast_ok) begin
+                        pulses[C_ADMIT] <= 1'b1;
+                        do_write <= 1'b1;
+                        sq_state <= Q_PIECE;
                     end
-                    ws_rsvd     <= a_state[539:496];
+                end else begin
                     sq_state    <= Q_WB;
 
-                    if (!a_cmd) begin
-                        pulses[C_ADMIT] <= a_hit;
-                        if (!a_hit) begin
+                    if (!sq_cmd) begin
+                        pulses[C_ADMIT] <= sq_hit;
+                        if (!sq_hit) begin
                             // lookup miss, buffer freed only
-                        end else if (a_any_ue) begin
+                        end else if (ue_any) begin
                             ws_valid   <= 1'b1;
                             ws_epoch   <= epoch;
-                            ws_gen     <= a_gen;
+                            ws_gen     <= sq_gen;
                             ws_err     <= 1'b1;
                             ws_ecode   <= 3'd0;
                             ws_mk_en   <= 1'b0;
@@ -1151,28 +1186,28 @@ module tracker_lane #(
                             post_entry <= ent_ecc;
                             discard    <= 1'b1;
                             drop_seg(C_ECC);
-                        end else if (!a_st_valid) begin
+                        end else if (!ws_valid) begin
                             drop_seg(C_NO_STATE);
-                        end else if (a_older) begin
+                        end else if (older) begin
                             drop_seg(C_STALE);
-                        end else if (a_st_epoch != epoch) begin
+                        end else if (ws_epoch != epoch) begin
                             ws_epoch <= epoch;
-                            conn_error(3'd1, 1'b0, a_conn, a_seq);
+                            conn_error(3'd1, 1'b0, sq_conn, sq_seq);
                             pulses[{1'b0, C_EPOCH}] <= 1'b1;
                             pulses[{1'b0, C_CONN_ERR}] <= 1'b0;
                             tr_class <= C_EPOCH;
-                        end else if (a_st_gen != a_gen) begin
-                            conn_error(3'd4, 1'b0, a_conn, a_seq);
+                        end else if (ws_gen != sq_gen) begin
+                            conn_error(3'd4, 1'b0, sq_conn, sq_seq);
                             release_read;
                             pulses[{1'b0, C_GEN}] <= 1'b1;
                             pulses[{1'b0, C_CONN_ERR}] <= 1'b0;
                             tr_class <= C_GEN;
-                        end else if (a_st_err) begin
+                        end else if (ws_err) begin
                             drop_seg(C_CONN_ERR);
-                        end else if (a_syn) begin
+                        end else if (seg_syn) begin
                             drop_seg(C_SYN_RST);
-                        end else if (a_rst) begin
-                            if (a_rst_in) begin
+                        end else if (seg_rst) begin
+                            if (rst_in) begin
                                 release_read;
                                 ws_isl_cnt <= 3'd0;
                                 ws_closed  <= 1'b1;
@@ -1185,7 +1220,7 @@ module tracker_lane #(
                             end else begin
                                 drop_seg(C_SYN_RST);
                             end
-                        end else if (a_st_closed && a_has_new) begin
+                        end else if (ws_closed && has_new) begin
                             drop_seg(C_CLOSED);
                         end else begin
                             do_write <= 1'b1;
@@ -1193,80 +1228,80 @@ module tracker_lane #(
                         end
                     end else begin
                         pulses[C_COMMAND] <= 1'b1;
-                        case (a_op)
+                        case (sq_op)
                         OP_CREATE: begin
-                            if (a_st_valid && !a_any_ue && (a_st_epoch == epoch))
+                            if (ws_valid && !ue_any && (ws_epoch == epoch))
                                 release_read;
                             ws_valid   <= 1'b1;
                             ws_epoch   <= epoch;
-                            ws_gen     <= a_gen;
+                            ws_gen     <= sq_gen;
                             ws_err     <= 1'b0;
                             ws_ecode   <= 3'd0;
-                            ws_mk_en   <= a_arg[32];
-                            ws_crc_en  <= a_arg[33];
-                            ws_mk_base <= a_arg[8:0];
+                            ws_mk_en   <= sq_arg[32];
+                            ws_crc_en  <= sq_arg[33];
+                            ws_mk_base <= sq_arg[8:0];
                             ws_closed  <= 1'b0;
                             ws_fin_isl <= 1'b0;
                             ws_isl_cnt <= 3'd0;
-                            ws_rcv     <= a_arg[31:0];
+                            ws_rcv     <= sq_arg[31:0];
                             ws_ctx     <= {10'd0, 32'hFFFFFFFF, 160'd0, 5'd0, 16'd0};
                             ws_rsvd    <= 44'd0;
                             do_write   <= 1'b1;
-                            discard    <= a_st_valid && !a_any_ue;
+                            discard    <= ws_valid && !ue_any;
                             rel_slots  <= 1'b1;
                         end
                         OP_MODIFY: begin
-                            if (a_any_ue)
+                            if (ue_any)
                                 status <= 3'd3;
-                            else if (!a_st_valid)
+                            else if (!ws_valid)
                                 status <= 3'd2;
-                            else if (a_st_gen != a_gen)
+                            else if (ws_gen != sq_gen)
                                 status <= 3'd1;
-                            else if (a_st_epoch != epoch)
+                            else if (ws_epoch != epoch)
                                 status <= 3'd5;
                             else begin
-                                ws_mk_en  <= a_arg[32];
-                                ws_crc_en <= a_arg[33];
-                                ws_rsvd   <= {a_state[539:528], a_arg[31:0]};
+                                ws_mk_en  <= sq_arg[32];
+                                ws_crc_en <= sq_arg[33];
+                                ws_rsvd   <= {ws_rsvd[43:32], sq_arg[31:0]};
                                 do_write  <= 1'b1;
                             end
                         end
                         OP_DESTROY: begin
-                            if (a_any_ue || (a_st_valid && a_st_gen == a_gen)) begin
+                            if (ue_any || (ws_valid && ws_gen == sq_gen)) begin
                                 ws_valid   <= 1'b0;
                                 ws_isl_cnt <= 3'd0;
-                                if (a_any_ue) begin
-                                    ws_gen   <= a_gen;
+                                if (ue_any) begin
+                                    ws_gen   <= sq_gen;
                                     ws_epoch <= epoch;
                                 end
                                 do_write   <= 1'b1;
                                 discard    <= 1'b1;
                                 rel_slots  <= 1'b1;
                                 // An entry rewritten after an uncorrectable error lost its list.
-                                if (a_any_ue || (a_st_err && a_st_ecode == 3'd0 && a_st_epoch == epoch))
+                                if (ue_any || (ws_err && ws_ecode == 3'd0 && ws_epoch == epoch))
                                     scan_after <= 1'b1;
-                                else if (a_st_epoch == epoch)
+                                else if (ws_epoch == epoch)
                                     release_read;
-                            end else if (!a_st_valid) begin
+                            end else if (!ws_valid) begin
                                 status <= 3'd2;
                             end else begin
                                 status <= 3'd1;
                             end
                         end
                         OP_READ: begin
-                            status <= a_any_ue ? 3'd3 : 3'd0;
+                            status <= ue_any ? 3'd3 : 3'd0;
                         end
                         OP_RBWRITE: begin
                         end
                         default: status <= 3'd4;
                         endcase
-                        if (a_op == OP_DESTROY || a_op == OP_CREATE)
+                        if (sq_op == OP_DESTROY || sq_op == OP_CREATE)
                             sq_state <= Q_REL;
                     end
-                    if (!a_cmd && a_hit && !a_any_ue && a_st_valid && !a_older &&
-                        (a_st_epoch != epoch || a_st_gen != a_gen || (a_rst && a_rst_in)))
+                    if (!sq_cmd && sq_hit && !ue_any && ws_valid && !older &&
+                        (ws_epoch != epoch || ws_gen != sq_gen || (seg_rst && rst_in)))
                         sq_state <= Q_REL;
-                    if (!a_cmd && a_hit && a_any_ue)
+                    if (!sq_cmd && sq_hit && ue_any)
                         sq_state <= Q_REL;
                 end
 
@@ -1302,7 +1337,11 @@ module tracker_lane #(
                 end
 
                 // PIECE RULE
-                Q_DECIDE: begin
+                // A word that turned out uncorrectable after a fast admission sends the item
+                // back to admission. Nothing has been issued or counted for it yet.
+                Q_DECIDE: if (ue_any) begin
+                    sq_state <= Q_ADM;
+                end else begin
                     first_piece <= 1'b0;
                     force_loc   <= 1'b0;
                     if (first_piece && ws_fin_isl && cl_fin_block) begin
@@ -1353,7 +1392,6 @@ module tracker_lane #(
                         wo_fpdu_max <= {1'b0, df_free};
                         ins_at      <= cl_next_isl;
                         lx_ext      <= cl_at_right && !cl_rknown;
-                        lx_idx      <= cl_right_of;
                         lx_a_off    <= off_pos[19:0];
                         wo_ctx      <= edge_ctx_out;
                         if (!class_set) begin
@@ -1372,7 +1410,6 @@ module tracker_lane #(
                             // A fragment island is extended with no FPDU budget, so its part
                             // stops at the edge FPDU's CRC field and stays open.
                             rule      <= R_EXTEND;
-                            isl_sel   <= cl_right_of;
                             wo_kind   <= WO_FRAMED;
                             wo_beyond <= 1'b1;
                             if (part_right)
@@ -1482,26 +1519,26 @@ module tracker_lane #(
                     end else if (rule == R_EDGE || rule == R_REPLAY || rule == R_COMBINE) begin
                         // The edge moves and island offsets follow it. A replay moves island 0's
                         // left with the edge, and a combine ends where it began.
-                        ws_rcv <= dq_seq_end;
-                        ws_ctx <= dq_ctx[222:0];
-                        for (n = 0; n < 4; n = n + 1) begin
-                            if (n != 0 || rule != R_REPLAY)
-                                il[n] <= il[n] - dq_end_off;
-                            ir[n] <= ir[n] - dq_end_off;
-                        end
+                        // The islands are rebased in the list step, which also gives the slot
+                        // search its cycle to see the new edge.
+                        ws_rcv   <= dq_seq_end;
+                        ws_ctx   <= dq_ctx[222:0];
+                        iop_kind <= I_REBASE;
+                        iop_d    <= dq_end_off;
+                        iop_next <= Q_ADV;
                         if (rule == R_COMBINE) begin
                             take_comb <= 1'b1;
                             sq_state  <= Q_TAKE;
                         end else if (rule == R_REPLAY) begin
                             sl_valid[wo_slot] <= 1'b0;
                             took_island       <= 1'b1;
-                            sq_state          <= Q_ADVW;
+                            sq_state          <= Q_ISL;
                         end else begin
                             pos <= dq_seq_end;
                             // A segment that ends here with nothing else to do goes straight to
                             // the write, which keeps the same-connection turnaround in budget.
                             if (ws_isl_cnt != 3'd0)
-                                sq_state <= Q_ADVW;
+                                sq_state <= Q_ISL;
                             else if (dq_seq_end == sq_end && !sq_flags[0] && !post && !discard && !took_island)
                                 sq_state <= Q_WB;
                         end
@@ -1509,7 +1546,10 @@ module tracker_lane #(
                         // the fragment island already ends at the CRC field
                         force_loc <= 1'b1;
                     end else if (rule == R_EXTEND) begin
-                        ir[isl_sel] <= dq_end_off;
+                        iop_kind <= I_SETR;
+                        iop_k    <= isl_sel;
+                        e_right  <= dq_end_off;
+                        sq_state <= Q_ISL;
                         if (ipart[isl_sel]) begin
                             pos       <= dq_seq_end;
                             force_loc <= dq_short;
@@ -1565,7 +1605,7 @@ module tracker_lane #(
                             end else begin
                                 pool_wr       <= 1'b1;
                                 pool_addr     <= new_rec;
-                                used[new_rec] <= 1'b1;
+                                al_en         <= 1'b1;
                                 iop_kind      <= I_INSERT;
                                 iop_k         <= ins_at[1:0];
                                 e_left        <= lx_a_off;
@@ -1605,7 +1645,9 @@ module tracker_lane #(
                         end else if (lx_ext && !lx_refused) begin
                             // parked and framed bytes join the fully parked island, which the
                             // island above merges into unless it begins with parked bytes
-                            ir[lx_idx]      <= dq_end_off;
+                            iop_kind        <= I_SETR;
+                            iop_k           <= lx_idx;
+                            e_right         <= dq_end_off;
                             irknown[lx_idx] <= dq_found;
                             pool_wr         <= dq_found && !ext_meets;
                             pool_addr       <= irec[lx_idx];
@@ -1628,7 +1670,7 @@ module tracker_lane #(
                         end else begin
                             pool_wr           <= 1'b1;
                             pool_addr         <= new_rec_sel;
-                            used[new_rec_sel] <= 1'b1;
+                            al_en             <= 1'b1;
                             iop_kind          <= I_INSERT;
                             iop_k             <= ins_at[1:0];
                             e_left            <= new_left;
@@ -1661,50 +1703,24 @@ module tracker_lane #(
                 // upper one's right end and record, and frees the lower record.
                 Q_ISL: begin
                     sq_state <= iop_next;
-                    case (iop_kind)
-                    I_INSERT: begin
-                        for (n = 0; n < 4; n = n + 1) begin
-                            if (n[1:0] == iop_k) begin
-                                il[n]      <= e_left;
-                                ir[n]      <= e_right;
-                                irec[n]    <= e_rec;
-                                ilpark[n]  <= e_lpark;
-                                irknown[n] <= e_rknown;
-                                ipart[n]   <= e_part;
-                            end else if (n[1:0] > iop_k) begin
-                                il[n]      <= il[n - 1];
-                                ir[n]      <= ir[n - 1];
-                                irec[n]    <= irec[n - 1];
-                                ilpark[n]  <= ilpark[n - 1];
-                                irknown[n] <= irknown[n - 1];
-                                ipart[n]   <= ipart[n - 1];
-                            end
-                        end
-                        ws_isl_cnt <= ws_isl_cnt + 3'd1;
+                    take_ctx <= 1'b0;
+                    if (take_ctx)
+                        ws_ctx <= dq_ctx[222:0];
+                    for (n = 0; n < 4; n = n + 1) begin
+                        il[n]      <= isl_left[20*n +: 20];
+                        ir[n]      <= isl_right[20*n +: 20];
+                        irec[n]    <= isl_rec[8*n +: 8];
                     end
-                    I_REMOVE: begin
-                        for (n = 0; n < 3; n = n + 1) begin
-                            if (n[1:0] >= iop_k) begin
-                                ir[n]      <= ir[n + 1] - iop_d;
-                                irec[n]    <= irec[n + 1];
-                                irknown[n] <= irknown[n + 1];
-                            end
-                            if (n[1:0] > iop_k || (n[1:0] == iop_k && !iop_merge)) begin
-                                il[n]      <= il[n + 1] - iop_d;
-                                ilpark[n]  <= ilpark[n + 1];
-                                ipart[n]   <= ipart[n + 1];
-                            end
-                        end
+                    ilpark  <= isl_lpark;
+                    irknown <= isl_rknown;
+                    ipart   <= isl_part;
+                    if (iop_kind == I_INSERT)
+                        ws_isl_cnt <= ws_isl_cnt + 3'd1;
+                    if (iop_kind == I_REMOVE) begin
                         fr_en      <= 1'b1;
-                        fr_idx     <= irec[iop_k];
+                        pool_addr  <= irec[iop_k];
                         ws_isl_cnt <= ws_isl_cnt - 3'd1;
                     end
-                    I_LEFT: begin
-                        il[iop_k]     <= e_left;
-                        ilpark[iop_k] <= e_lpark;
-                    end
-                    default: ;
-                    endcase
                 end
 
                 // PARK ORDER
@@ -1719,9 +1735,6 @@ module tracker_lane #(
                 end
 
                 // EDGE ADVANCE
-                // One cycle for the registered slot search to see the new edge.
-                Q_ADVW: sq_state <= Q_ADV;
-
                 Q_ADV: begin
                     if (ws_isl_cnt != 3'd0 && il[0] == 20'd0) begin
                         if (ilpark[0] && rp_hit && ir[0] != 20'd0) begin
@@ -1768,8 +1781,12 @@ module tracker_lane #(
                 Q_TAKE: begin
                     if (!pool_rd) begin
                         ws_rcv      <= ws_rcv + {12'd0, ir[0]};
-                        if (irknown[0] && !take_comb)
-                            ws_ctx  <= pl_rdata[241:19];
+                        // The record's context reaches the edge through dq_ctx in the list step,
+                        // which keeps the working copy's sources few.
+                        if (irknown[0] && !take_comb) begin
+                            dq_ctx[222:0] <= pl_rdata[241:19];
+                            take_ctx      <= 1'b1;
+                        end
                         take_comb   <= 1'b0;
                         took_island <= 1'b1;
                         if (ws_isl_cnt == 3'd1 && ws_fin_isl) begin
@@ -1780,7 +1797,7 @@ module tracker_lane #(
                         iop_k     <= 2'd0;
                         iop_merge <= 1'b0;
                         iop_d     <= ir[0];
-                        iop_next  <= Q_ADVW;
+                        iop_next  <= Q_ADV;
                         sq_state  <= Q_ISL;
                     end
                 end
@@ -1821,9 +1838,13 @@ module tracker_lane #(
                         end else if (!seg_lost && ws_isl_cnt != 3'd0 && cl_fin_top && !ws_fin_isl &&
                                      df_free != 7'd0) begin
                             // held by the highest island until the edge passes it
-                            ir[top_isl] <= top_right + 20'd1;
-                            ws_fin_isl       <= 1'b1;
-                            defer_fin        <= 1'b1;
+                            iop_kind   <= I_SETR;
+                            iop_k      <= top_isl;
+                            e_right    <= top_right + 20'd1;
+                            iop_next   <= Q_MSG;
+                            sq_state   <= Q_ISL;
+                            ws_fin_isl <= 1'b1;
+                            defer_fin  <= 1'b1;
                         end else if (!seq_before(sq_end, ws_rcv)) begin
                             drop_seg(C_FIN);
                         end
@@ -1835,11 +1856,11 @@ module tracker_lane #(
                 end
 
                 // RELEASE LIST
-                // One record a cycle through the single free port of the used map.
+                // One record a cycle, each a pool write and a list entry.
                 Q_REL: begin
                     if (rl_cnt != 3'd0) begin
-                        fr_en  <= 1'b1;
-                        fr_idx <= rl_rec[rl_cnt[1:0] - 2'd1];
+                        fr_en     <= 1'b1;
+                        pool_addr <= rl_rec[rl_cnt[1:0] - 2'd1];
                         rl_cnt <= rl_cnt - 3'd1;
                     end else begin
                         if (rel_slots)
@@ -1894,29 +1915,35 @@ module tracker_lane #(
                 end
 
                 // POOL SCAN
-                // One record read a cycle, checked in the next, for an entry without a list.
+                // One record read a cycle, checked two cycles later, for an entry without a
+                // list. A record that is freed takes the port for its write, and the reads
+                // wait that cycle.
                 Q_SCAN: begin
-                    if (!scan_idx[8]) begin
+                    if (scan_hit) begin
+                        fr_en     <= 1'b1;
+                        pool_addr <= scan_rec1;
+                    end else if (!scan_idx[8]) begin
                         pool_rd   <= 1'b1;
                         pool_addr <= scan_idx[7:0];
                         scan_idx  <= scan_idx + 9'd1;
                     end
-                    scan_chk  <= {scan_chk[0], !scan_idx[8]};
+                    scan_chk  <= {scan_chk[0], !scan_hit && !scan_idx[8]};
                     scan_rec0 <= scan_idx[7:0];
                     scan_rec1 <= scan_rec0;
-                    if (scan_chk[1] && used[scan_rec1] && pl_rdata[0] && pl_rdata[10:1] == sq_conn) begin
-                        fr_en  <= 1'b1;
-                        fr_idx <= scan_rec1;
-                    end
                     if (scan_idx[8] && scan_chk == 2'd0)
                         sq_state <= Q_WB;
                 end
 
                 // WRITE-BACK
+                // The encoder takes one word a cycle, and an item that writes nothing passes
+                // in one cycle.
                 Q_WB: begin
-                    wb_valid <= 1'b1;
-                    wr_en    <= do_write;
-                    sq_state <= Q_IDLE;
+                    wb_word <= wb_word + 2'd1;
+                    if (wb_last) begin
+                        wr_en    <= do_write;
+                        wb_word  <= 2'd0;
+                        sq_state <= Q_IDLE;
+                    end
                 end
 
                 default: sq_state <= Q_IDLE;
@@ -1931,10 +1958,10 @@ module tracker_lane #(
         if (run) begin
             if (sq_state == Q_WB) begin
                 wr_addr <= sq_conn;
-                wr_data <= ws_code;
+                for (k = 0; k < 4; k = k + 1)
+                    if (wb_word == k[1:0])
+                        wr_data[144*k +: 144] <= enc_code;
             end
-            if (sq_state == Q_WB)
-                wb_conn <= sq_conn;
         end
     end
 
@@ -1942,7 +1969,7 @@ module tracker_lane #(
     // WRITE-BACK OUTPUTS
     // ======================================================================
 
-    wire wb_load = (sq_state == Q_WB) && !srst;
+    wire wb_load = (sq_state == Q_WB) && wb_last && !srst;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -1962,7 +1989,7 @@ module tracker_lane #(
                 hc_done   <= (wb_load && sq_cmd) || fence_go;
                 sb_free   <= wb_load && !sq_cmd;
                 rb_valid  <= wb_load && sq_cmd && (sq_op == OP_RBWRITE);
-                cnt_pulse <= (wb_load ? pulses : 20'd0) | {1'b0, fence_go, 18'd0};
+                cnt_pulse <= (wb_load ? (pulses | ({19'd0, |ent_corr} << C_CORR)) : 20'd0) | {1'b0, fence_go, 18'd0};
                 tr_valid  <= wb_load;
             end
         end
@@ -1978,15 +2005,16 @@ module tracker_lane #(
         if (run) begin
             if (wb_load || fence_go) begin
                 hc_status     <= fence_go ? 3'd0 : status;
-                hc_rdata      <= rd_word;
-                hc_ecc        <= rd_ecc;
+                hc_ecc        <= {ent_ue, ent_corr};
                 sb_free_words <= {1'b0, sb_count};
-                rb_addr       <= {sq_conn, sq_sel};
+                rb_addr       <= {sq_conn, sq_sel[0]};
                 rb_data       <= sq_arg;
                 cnt_dup_bytes <= dup_bytes;
                 tr_record     <= {LANE[0], tr_event, sq_conn, tr_class, sq_seq, sq_len, ws_rcv,
                                   ws_isl_cnt, ws_err, ws_ecode, status, ws_gen, 17'd0};
             end
+            if ((|ld) && sq_cmd && (sq_op == OP_READ) && (dec_word == sq_sel))
+                hc_rdata <= dec_data;
         end
     end
 

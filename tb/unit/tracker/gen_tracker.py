@@ -446,6 +446,28 @@ def build():
     b.field(s, 21, 519, 0)
     b.verify([], extra_counts={"drop_ecc": 1, "drop_conn_err": 1})
 
+    # An uncorrectable word other than word 0, found after word 0 has admitted the
+    # segment, and a destroy that then scans the pool for the records the entry lost.
+    b.check("ecc_late_word")
+    u = Peer(b, 14, 0xE0, 0x55000000)
+    b.create(u)
+    u.write(6000, max_payload=1024)
+    cuts = u.cut(1460)
+    b.segments(u, [cuts[0], cuts[2]])
+    b.verify([u])
+    b.emit("Q")
+    for bit in (288 + 5, 288 + 6):                 # two bits of word 2
+        b.emit("B %02x %03x %d" % (b.check_id, u.cid, bit))
+    b.segment(u, 0, 10, model=False)
+    b.entry(5, 0, u.cid, u.seq(0), compare_all=False)
+    b.segment(u, 0, 10, model=False)
+    b.field(u, 0, 21, 1 | 2 << 1 | u.gen << 9 | 1 << 17)
+    b.field(u, 21, 519, 0)
+    b.verify([], extra_counts={"drop_ecc": 1, "drop_conn_err": 1})
+    b.destroy(u)                                   # scans the pool
+    b.field(u, 0, 1, 0)
+    b.verify([])
+
     # SAME-CONNECTION TURNAROUND
     # Minimum frames carry at most 6 payload bytes and arrive every 33 core cycles.
     b.check("turnaround_33")

@@ -115,3 +115,97 @@ its part, so no closed part is ever stored. With the state SRAM's 32, the tracke
 ## Not done
 
 Runs 6 to 8 on seed 1 only. No full-design run was made with this RTL.
+
+## Area cut: one decoder and encoder, a free list, one island step
+
+The whole design did not route at 85% logic fill, and the tracker took 23,360
+combinational cells (LUT4 and two per CCU2C) in the flattened synthesis of
+`reasm_tracker`. We cut it in steps, running the tracker unit test in both wrapper forms
+after each and measuring one lane (`tracker_lane`, flattened) with the same yosys flow.
+
+- One SECDED decoder and one encoder a lane. The read data is taken from the port one
+  word a cycle in the order 0, 2, 3, 1 and decoded straight into the working copy. A
+  segment that word 0 admits goes on to PIECE, and an uncorrectable flag of a later
+  word, known by its first DECIDE, sends it back to admission. The write-back encodes
+  one word a cycle into the write data register. The front no longer holds an item
+  while the sequencer works, so the same-connection check, the admission copy of the
+  entry and the 576-bit decode register went, and read state takes its word from the
+  decoder instead of a 4:1 mux of 135 bits. The first try wrote the write data
+  register through a variable part select, which yosys built as a shifter, and saved
+  only 415 cells a lane until each word got its own enable.
+- A free list instead of the used map. Records not taken since reset come from a
+  counter, freed ones from a 256 x 8 `mem_sdp` in the lane. A free writes the record
+  with `used` 0, and the destroy scan trusts that bit below the counter, which the
+  unit test had never reached before. A new check (`ecc_late_word`) now corrupts word
+  2 of an entry with islands, so the late flag and the scan both run. It fails, as it
+  should, with the DECIDE redirect removed.
+- One island list step. Inserts, removes, merges, takes, the rebase after an edge
+  move, and the right end of an extend or a held FIN pass one datapath with one
+  subtractor per field, where the rebase and the remove had 14 and every branch wrote
+  the fields itself.
+- Sharing. CLASS derives "inside" and "next" from one comparison per island, the
+  extend and locate index is CLASS's own, and the context an edge take loads from the
+  pool reaches the working copy through `dq_ctx`. That last change alone took 452 LUT4
+  a lane, because the pool data had been a fifth source of the 223-bit edge context.
+
+| Step (one lane, flattened) | LUT4 | CCU2C | Cells |
+|---|---|---|---|
+| before | 10,362 | 669 | 11,700 |
+| one decoder and one encoder | 10,011 | 637 | 11,285 |
+| free list | 8,582 | 644 | 9,870 |
+| one island list step | 7,601 | 584 | 8,769 |
+| CLASS comparisons, item fields | 7,342 | 584 | 8,510 |
+| edge take through `dq_ctx` | 6,890 | 584 | 8,058 |
+
+Two tries did not pay and were left out: registering the decoder output saved 105
+LUT4 a lane for one more cycle of turnaround, and passing an extend order's record
+context through `dq_ctx` as well cost 33 LUT4 more.
+
+Both lanes, flattened, before and after (`synth_ecp5 -nowidelut -top reasm_tracker`):
+
+| | LUT4 | CCU2C | TRELLIS_DPR16X4 | Cells | TRELLIS_FF | DP16KD |
+|---|---|---|---|---|---|---|
+| before (run 9 RTL) | 20,674 | 1,343 | 0 | 23,360 | 10,920 | 47 |
+| after | 13,854 | 1,172 | 0 | 16,198 | 7,578 | 49 |
+
+The cut is 7,162 cells, 31%, against the 10,360 that the share of 13,000 needed. The
+target is missed by 3,198 cells. The rest of a lane is about 2,000 cells of SECDED
+(decoder 524, its 4:1 word mux 433, encoder and image mux about 600), the island
+step (about 850), the working copy's wide sources and the piece arithmetic (`pos`,
+`ws_rcv`, `cl_b_off` and the duplicate count, about 1,000), and the order context.
+The next candidates are one shared adder for the piece offsets and keeping island
+fields above `isl_cnt` zero so that the image needs no mask.
+
+The same-connection turnaround grew from `11 + L` to `14 + L` cycles, 32 for `L` = 18
+against the 33 of a minimum frame. The unit test's 54 segments of one connection took
+1,428 cycles before and 1,590 after, 28 to 31 cycles between reads for MPA latencies
+of 14 to 17. Different connections no longer overlap in the front, so they take the
+same `14 + L`.
+
+Run 10 is this RTL out of context, with the unit flow's file list:
+
+    FREQ=67 bash scripts/ooc/run_ooc.sh reasm_tracker $(ls rtl/*.v rtl/wrap/fpga/*.v)
+
+Seed 2 was placed and routed by nextpnr-ecp5 directly on the same netlist, with the
+script's options and `--seed 2`.
+
+| Run | Change | Seed | Fmax (MHz) | LUT4 | FF | CCU2C | DP16KD | placed TRELLIS_COMB |
+|---|---|---|---|---|---|---|---|---|
+| 9 | before | 1 | 70.9 | 20,674 | 10,920 | 1,343 | 47 | 23,950 |
+| 10 | one decoder and encoder, free list, island step (final) | 1 | 72.9 | 13,854 | 7,578 | 1,172 | 49 | 16,740 |
+| 10 | the same | 2 | 75.8 | 13,854 | 7,578 | 1,172 | 49 | 16,740 |
+
+Report lines of run 10, seed 1, and the nextpnr line of seed 2:
+
+    reasm_tracker: clock clk 72.9 MHz against 67 MHz, meets
+    reasm_tracker: CCU2C 1172, DP16KD 49, LUT4 13854, TRELLIS_FF 7578; placed TRELLIS_COMB 16740, DP16KD 49
+    Info: Max frequency for clock 'clk': 75.84 MHz (PASS at 67.00 MHz)
+
+On both seeds the critical path runs from lane 1's pool read data through the destroy
+scan's record check into the pool address enable, 13.72 ns on seed 1 with 7.47 ns of
+routing. The decoder now feeds the working copy's multiplexers instead of a register,
+and that path did not come out as the critical one.
+
+The unit test passes 23 of its 25 checks in both forms with the two listed misses,
+and the top-level cases pass, 24 of 24 in each form. The pipeline model was not run
+again, and the lane clock gates are again not timed here.
