@@ -5284,8 +5284,247 @@ about 6 µs (277 to 291 MPA cycles, 5 placement cycles an FPDU) against the 9.6 
 row. The SDRAM is faster than assumed for bulk (465 to 495 MB/s) and for scattered
 writes with random banks (40 ns), and slower when all writes land in one bank (73 ns,
 which leaves the replayed bytes about 300 MB/s instead of 310 MB/s). With these figures
-the replay case comes to about 14.5 µs. The full-length top-level runs that measure
-latency (design review R15, S6) have not been run yet.
+the replay case comes to about 14.5 µs. The top-level measurements below do not bear
+that out, because the estimate leaves out the lane's own write drain.
+
+Measured latency
+~~~~~~~~~~~~~~~~
+
+The top-level testbench times every completion entry of every case. The reference
+model names the frame that makes each entry due, which is the frame that carries the
+FPDU's last byte or the one that closes the hole in front of it (``expect_due.txt``).
+The port driver stamps the time at which the last byte of each frame's TCP segment is
+complete at the RGMII pins, the RXC edge that samples its high nibble, so the pad and
+FCS bytes behind it count against the limit. The testbench pairs every entry that the
+completion queue takes, one that a full queue drops included, with its due line by its
+place in the connection's order, and takes the queue's clock edge as its end. A case
+fails when an entry takes more than 20 µs, when an entry finds no due line or one of
+another type, when it is posted before its frame has reached the pins, and when a due
+line is never met. The top-level test target shows the check failing with a planted
+limit of 0.1 µs and with one due line taken away.
+
+Three cases carry the traffic of the budget on both ports at line rate, eight frames a
+port, and end every frame with a zero-length Send so that each frame makes one entry
+due. We split their worst entries at the lane's handshakes (speed bridge word, work
+order, done message, completion post) in a probe of the same simulation.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Term (µs)
+     - Bulk
+     - Small FPDUs
+     - Replay
+   * - last byte at the pins to the first lane word
+     - 0.24
+     - 0.24
+     - 0.23
+   * - first lane word to the work order (parser, lookup, tracker)
+     - 0.58
+     - 0.58
+     - 0.46
+   * - lane pass of the segment
+     - 4.20
+     - 6.50
+     - 5.32
+   * - replay of the 2,048 parked bytes
+     - 0
+     - 0
+     - 6.26
+   * - end of the last pass to the queue write (write drain, SDRAM, acknowledge)
+     - 6.28
+     - 0.18
+     - 6.78
+   * - total
+     - 11.30
+     - 7.50
+     - 19.05
+
+The bulk case comes from ``latency_bulk_line_rate`` (1,360 bytes of RDMA Write and a
+Send in each frame, lane 1, frame 1), the small-FPDU case from
+``latency_small_fpdus_line_rate`` (59 tagged 24-byte FPDUs and a Send, lane 1, frame
+0) and the replay case from ``latency_replay_under_load`` (lane 0, frame 4).
+
+The wait for the write acknowledge is the term that the derivation misses. A lane
+passes bulk payload at 8 bytes a cycle, but its write path drains at 4 bytes a cycle
+(200 MB/s, section "Write path"), and a burst is written only once its last beat has
+crossed. When the bulk pass ends, lane 1 still holds about 850 bytes, which take
+4.3 µs to drain into the write crossing, and the last burst is acknowledged 1.9 µs
+after its last beat. The entry thus waits 6.3 µs (6.8 µs after the replay), against
+the 3.4 µs (bulk) and 2.1 µs (replay) that the derivation gives the SDRAM, refresh and
+acknowledge rows together. The small-FPDU frame writes 4 bytes an FPDU, far below the
+drain rate, and its lane pass of 6.5 µs makes up most of its latency. The replay case
+takes 19.05 µs with the other lane loaded and 18.94 µs in ``park_replay_latency`` with
+it idle, against 17.4 µs derived, which leaves less than 1 µs to the limit.
+
+``r3_crc_split_offsets`` misses the limit and is a listed miss of the top-level test.
+Lane 1 receives every 64-byte FPDU as three minimum frames (head, tail, middle) about
+0.8 µs apart. The seven work orders that they need (framed, then fragment, locate and
+park of the CRC field, then framed, combine and replay) take about 3.9 µs, against the
+2.4 µs in which the three frames arrive, so frames queue in the frame FIFO and the
+latency grows through the case to 62 µs. The locate, park and replay come from the
+tracker's deviation from the rules (section "Open points") and take about 0.9 µs of
+the 3.9. The rules as written need four orders, which by the times measured here
+would still take about 2.9 µs. Out-of-order minimum frames at line rate are
+therefore not bounded by the latency budget as section "Lane rate" assumes, and a
+longer run of them would fill the frame FIFO.
+
+The worst entry of every case is listed below with the port and frame number that made
+it due. Both wrapper forms give the same time for every entry.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 40 8 9 9
+
+   * - Case
+     - Traffic
+     - Entries
+     - Worst (µs)
+     - Port, frame
+   * - ``five_segment_reorder``
+     - arrival order 1, 3, 5, 2, 4 on lane 0
+     - 3
+     - 9.16
+     - 0, 4
+   * - ``frame_and_stag_faults``
+     - frame, lookup and STag faults on both lanes
+     - 8
+     - 9.37
+     - 1, 2
+   * - ``latency_bulk_line_rate``
+     - bulk frames at line rate on both ports
+     - 16
+     - 11.30
+     - 1, 1
+   * - ``latency_replay_under_load``
+     - 2,048 parked bytes replayed, small FPDUs on port 1
+     - 9
+     - 19.05
+     - 0, 4
+   * - ``latency_small_fpdus_line_rate``
+     - small-FPDU frames at line rate on both ports
+     - 16
+     - 7.50
+     - 1, 0
+   * - ``mc1_parked_joins_header_island``
+     - message model counterexample 1
+     - 8
+     - 5.16
+     - 1, 4
+   * - ``mc2_parked_fin_island``
+     - message model counterexample 2
+     - 4
+     - 4.38
+     - 0, 4
+   * - ``mc3_touching_parked_islands``
+     - message model counterexample 3
+     - 4
+     - 5.26
+     - 0, 6
+   * - ``mc4_fragment_before_extend_parked``
+     - message model counterexample 4
+     - 4
+     - 3.53
+     - 0, 4
+   * - ``park_replay_latency``
+     - 2,048 parked bytes replayed, port 1 idle
+     - 1
+     - 18.94
+     - 0, 4
+   * - ``r12_small_sends_no_drain``
+     - zero-length Sends at line rate, queue full
+     - 700
+     - 8.46
+     - 1, 0
+   * - ``r13_small_fpdus_line_rate``
+     - small FPDUs at line rate, RDMA Writes only
+     - 0
+     - none
+     -
+   * - ``r1_completion_order``
+     - entries deferred behind a hole
+     - 6
+     - 8.68
+     - 1, 2
+   * - ``r2_unmarked_send_between``
+     - fragment parked behind an unmarked Send
+     - 1
+     - 9.55
+     - 0, 4
+   * - ``r3_crc_split_offsets``
+     - FPDUs split at every offset, lane 1 out of order
+     - 8
+     - 61.90
+     - 1, 170
+   * - ``r4_send_and_readreq_same_msn``
+     - Sends and Read Requests in one frame
+     - 4
+     - 3.83
+     - 0, 0
+   * - ``r4_two_fpdu_send_orders``
+     - two-FPDU Send in both orders
+     - 4
+     - 9.61
+     - 0, 1
+   * - ``r5_single_segment_delays``
+     - 64 KB Writes with one segment delayed
+     - 0
+     - none
+     -
+   * - ``r5_slot_exhaustion``
+     - five parked fragments on lane 0
+     - 5
+     - 9.77
+     - 0, 13
+   * - ``send_after_write_ack_order``
+     - Sends behind an 8 KB Write
+     - 3
+     - 6.50
+     - 1, 0
+   * - ``send_variants``
+     - every untagged message kind
+     - 9
+     - 6.66
+     - 1, 1
+   * - ``teardown_with_deferred``
+     - teardown with a deferred entry, re-create
+     - 2
+     - 9.55
+     - 0, 5
+   * - ``top_core_reset``
+     - core soft reset in mid-traffic
+     - 6
+     - 10.36
+     - 0, 11
+   * - ``top_rx_clock_stop``
+     - rx clock stop on port 0
+     - 2
+     - 9.68
+     - 0, 6
+   * - ``top_sdram_reset``
+     - SDRAM soft reset in mid-traffic
+     - 2
+     - 9.87
+     - 0, 11
+   * - ``untagged_buffer_faults``
+     - receive-buffer faults on lane 0
+     - 9
+     - 6.30
+     - 0, 0
+   * - ``write_inorder``
+     - 8 KB RDMA Write in order
+     - 0
+     - none
+     -
+
+These are short cases of at most a few hundred frames a port, and those that keep both
+ports at line rate (the three above, ``r12_small_sends_no_drain`` and
+``r13_small_fpdus_line_rate``) last eight frames a port. The full-length runs at line rate
+(design review R15, S6) are not done, so the worst alignment of both ports' frames with
+refresh, host bursts and the other lane's bursts has not been searched, and the margin
+of the replay case may be smaller there. Cases that carry only RDMA Writes post no
+entry and measure nothing.
 
 Verification
 ============
@@ -5326,7 +5565,7 @@ case.
    * - ``compare.py``
      - comparison of a testbench dump with a case
 
-The model's own tests run with ``python3 -m unittest discover -s tests/ref -t .`` (59
+The model's own tests run with ``python3 -m unittest discover -s tests/ref -t .`` (66
 tests, about 7 s). The cases are regenerated with ``python3 ref/gen_cases.py`` (all
 cases) or with case names as arguments. ``--full --out build/cases`` writes the
 full-size variants.
@@ -5350,8 +5589,10 @@ out-of-order rules step by step, and every park, fragment, joint, replay, island
 by the edge and FIN taken is appended to ``Model.trace``, which the model tests read.
 The model places bytes when the rules place them and does not model time, so it
 predicts the final memory, the order of each connection's entries and the counters,
-but not latency or the order between connections. The write-acknowledge wait is
-reduced to its visible effect, the list in ``expect_deps.txt``.
+but not the order between connections. The write-acknowledge wait is reduced to its
+visible effect, the list in ``expect_deps.txt``, and latency to the frame whose
+processing makes each entry due, the list in ``expect_due.txt``, which the top-level
+testbench times.
 
 Where this specification leaves a point to the model, it decides as follows:
 
@@ -5373,7 +5614,7 @@ whole marker against the framing, because the generator never corrupts a marker.
 Case files
 ----------
 
-A case is a directory ``tests/cases/<name>`` holding seven text files. The first line
+A case is a directory ``tests/cases/<name>`` holding eight text files. The first line
 of each file says that it is generated and by which script, and the description of the
 case follows as comment lines at the top of ``setup.txt``. Every number in
 ``setup.txt`` and the frame files is hexadecimal without a prefix. Lines that begin with
@@ -5397,6 +5638,8 @@ case follows as comment lines at the top of ``setup.txt``. Every number in
      - every counter with its final value
    * - ``expect_deps.txt``
      - memory that must already be written when a completion entry is posted
+   * - ``expect_due.txt``
+     - for every completion entry, the frame whose processing makes it due
 
 The top-level cases of the reset tests (``top_core_reset``, ``top_rx_clock_stop``,
 ``top_sdram_reset``) also hold ``events.txt``, the resets and clock stops to apply.
@@ -5494,6 +5737,12 @@ parse is exit status 2 with the file and line number.
   connection's own order) is written into the completion queue, the bytes ``[address,
   address + length)`` must already be in the SDRAM. A testbench checks it at the
   completion queue write, against the SDRAM model's written flags.
+- Due frames. Each line of ``expect_due.txt`` is ``lane conn index type port frame``.
+  The connection's entry number ``index``, counted as in ``expect_deps.txt``, has
+  completion type ``type`` and is due with frame number ``frame`` of port ``port``,
+  counted from 0 in the port's frame file. The top-level testbench times the entry
+  from that frame (section "Latency") and writes ``latency.txt``, its summary, and
+  ``latency_entries.txt``, one line per entry, into its dump directory.
 
 Cases
 -----
@@ -5541,6 +5790,15 @@ Cases
      - teardown discards a deferred entry and a parked fragment
    * - ``park_replay_latency``
      - 2,048 parked bytes replayed behind a small-FPDU frame
+   * - ``latency_bulk_line_rate``
+     - both ports at line rate, each frame 1,360 bytes of RDMA Write and a zero-length
+       Send
+   * - ``latency_small_fpdus_line_rate``
+     - both ports at line rate, each frame 59 tagged 24-byte FPDUs and a zero-length
+       Send
+   * - ``latency_replay_under_load``
+     - ``park_replay_latency`` on lane 0 while port 1 carries the frames of
+       ``latency_small_fpdus_line_rate``
    * - ``mc1_parked_joins_header_island``
      - a piece parked whole joins an island that begins at a header
    * - ``mc2_parked_fin_island``
@@ -5554,10 +5812,10 @@ Cases
 
 The full-size variants hold all 47 positions of ``r5_single_segment_delays`` (about 17
 MB), 1,200 Sends per connection in ``r12_small_sends_no_drain`` and 200 frames per
-port in ``r13_small_fpdus_line_rate``. The worked example of the design review gives
-47 segments, not 44: with ULPDU_Length 1,038 the 64 FPDUs take 67,344 bytes of
-sequence space (1,044 bytes each plus 132 markers), which is 46 full segments and one
-of 184 bytes. Delayed behind the next segment, every one of the 47 positions completes
+port in ``r13_small_fpdus_line_rate`` and in the three latency cases. The worked
+example of the design review gives 47 segments, not 44: with ULPDU_Length 1,038 the
+64 FPDUs take 67,344 bytes of sequence space (1,044 bytes each plus 132 markers), which
+is 46 full segments and one of 184 bytes. Delayed behind the next segment, every one of the 47 positions completes
 without a drop, and at positions 12 and 25 (counted from 0) the next segment holds no
 locatable header and is parked whole (1,460 bytes). Delayed behind the next two
 segments, position 12 needs 2,068 parked bytes, more than ``PARK_MAX_BYTES``, so the
@@ -5620,11 +5878,17 @@ target in which a corrupted expectation must make it fail. A unit whose RTL does
 yet do everything its test asks lists the failing checks with a reason in its
 ``KNOWN_MISSES`` file, and the run passes only when exactly those fail. The top-level
 testbench (``tb/top``) drives the pins through PHY, SDRAM and FT232H models, runs the
-cases through ``tb/top/run_cases.py`` and judges each with ``ref/compare.py``. CI runs
-every case of ``tests/cases`` that has a ``setup.txt`` (the 24 of section "Cases") in
-both wrapper forms, and all of them pass with no listed miss. Outside CI, the netlist
-smoke test (``make -C tb/top netlist``, ``write_inorder`` on the synthesized netlist)
-and the four-state run after reset (``make -C tb/top xcheck``) pass.
+cases through ``tb/top/run_cases.py`` and judges each with ``ref/compare.py``. With
+``--latency`` it also judges the case's ``latency.txt`` (section "Latency"), and a
+missing or unreadable file fails the case. CI runs every case of ``tests/cases`` that
+has a ``setup.txt`` (the 27 of section "Cases") in both wrapper forms with the latency
+check. All of them pass except ``r3_crc_split_offsets``, whose memory, entries and
+counters compare but whose latency reaches 62 µs, and which is a listed miss. A
+``KNOWN_MISSES`` reason that begins with ``latency:`` lets its case fail on latency
+alone. Outside CI, the netlist smoke test (``make -C tb/top netlist``,
+``write_inorder`` on the synthesized netlist) and the four-state run after reset
+(``make -C tb/top xcheck``) pass. The netlist has no completion queue path for the
+testbench to watch, so the smoke test measures no latency.
 
 .. list-table::
    :header-rows: 1
@@ -5715,7 +5979,7 @@ the reason in ``KNOWN_MISSES``. "Not done" means that the run does not exist yet
      - ``crc32c`` split points and fragment combines; ``crc_spec``; ``mpa``
        ``fragment_r3_combine``; case ``r3_crc_split_offsets``; ``tracker``
        ``fragment_combine``
-     - pass
+     - pass; the case is a listed miss on latency alone (section "Latency")
    * - R4
      - cases ``r4_two_fpdu_send_orders``, ``r4_send_and_readreq_same_msn``; ``place``
        ``untagged_ok``
@@ -5758,8 +6022,10 @@ the reason in ``KNOWN_MISSES``. "Not done" means that the run does not exist yet
      - ``sdram`` ``scattered``, ``scattered_bank``
      - passes
    * - R15
-     - section "Latency"; full-length bulk and small-Send runs measuring latency
-     - not done; no testbench measures latency
+     - section "Latency"; every top-level case timed at the pins; cases
+       ``latency_bulk_line_rate``, ``latency_small_fpdus_line_rate``; full-length bulk
+       and small-Send runs
+     - cases pass at 11.3 and 7.5 µs; full-length runs not done
    * - R16
      - section "Connection state layout"; ``secded``
      - passes
@@ -5786,8 +6052,8 @@ the reason in ``KNOWN_MISSES``. "Not done" means that the run does not exist yet
        ``tracker`` ``destroy_in_flight``
      - pass
    * - S6
-     - section "Latency"; case ``park_replay_latency``
-     - the case passes on memory, entries and counters; its latency is not measured
+     - section "Latency"; cases ``park_replay_latency``, ``latency_replay_under_load``
+     - pass at 18.9 and 19.1 µs; full-length run not done
    * - R18
      - ``mpa`` ``parser_pointer_framed``, ``parser_pointer_park``,
        ``parser_pointer_locate``
@@ -5877,9 +6143,13 @@ These points are not settled. Each gives the readings that the design holds toda
 
        The other reading is the rules as written, which the tracker does not carry
        out yet.
-   * - Latency not measured
-     - Section "Latency" derives the latency from the last byte at the pin to the
-       completion entry, but no testbench measures it. No top-level case times an
-       entry against its segment's last byte (``park_replay_latency`` included), and
-       the full-length runs of design review R15 and S6 are not done. Until they are,
-       the 20 µs limit rests on the derivation and on unit measurements only.
+   * - Latency at line rate
+     - Every top-level case times its entries from the last segment byte at the pins
+       (section "Latency"). In short runs of eight frames a port the bulk,
+       small-FPDU and replay cases take 11.3, 7.5 and 19.1 µs, the replay case with
+       less than 1 µs to spare because the lane's write path drains 4 bytes a cycle
+       behind an 8-byte pass. ``r3_crc_split_offsets`` takes up to 62 µs, because
+       out-of-order minimum frames need more lane time than they take on the wire.
+       The full-length runs of design review R15 and S6 are not done, so the limit
+       is not shown for long runs at line rate or for the worst alignment of the two
+       ports.

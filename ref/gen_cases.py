@@ -10,7 +10,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from iwarpref import wire  # noqa: E402
 from iwarpref.model import CQ_DEPTH  # noqa: E402
 from iwarpref.net import ACK, FIN, PSH, build_frame, fcs  # noqa: E402
-from iwarpref.traffic import Case, pattern  # noqa: E402
+from iwarpref.traffic import MSS, Case, pattern  # noqa: E402
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES = {}
@@ -576,10 +576,21 @@ def park_replay_latency(full):
         "bytes are replayed, and the Send's entry must appear within the latency limit",
         "of the last byte of that frame.",
     ])
+    a = parked_send_setup(c)
+    c.sync()
+    parked_send(a)
+    return c
+
+
+def parked_send_setup(c):
     a = c.connection(1, 0)
     c.stag(STAG_A, base=0x00100000, length=64 * KB, owner=1)
     c.rbuf(1, 0, base=0x00200000, buf_log2=12, ring_log2=2, msn_limit=5)
-    c.sync()
+    return a
+
+
+def parked_send(a):
+    """The traffic of park_replay_latency on connection a."""
     a.write(STAG_A, 0, pattern(150, 2 * KB))
     first = len(a.stream.data)
     to = 4 * KB
@@ -602,6 +613,102 @@ def park_replay_latency(full):
     segments = a.cut_at([first, held, held + 1460, held + 2920])
     start, hole, park1, park2 = segments[:4]
     a.emit([start, park1, park2, hole] + segments[4:])
+
+
+# LATENCY UNDER LOAD
+
+def latency_frames(full):
+    return 200 if full else 8
+
+
+def loaded_connection(c, cid, lane, frames):
+    """A connection with a scattered-write region and a receive queue for one zero-length
+    Send a frame."""
+    tx = c.connection(cid, lane, remote_ip=0x0A000100 + cid, remote_port=0x4000 + cid)
+    stag = (cid << 8) | 0x4C
+    c.stag(stag, base=0x01000000 * cid, length=0x01000000, owner=cid)
+    c.rbuf(cid, 0, base=0x00800000 * cid, buf_log2=6, ring_log2=8, msn_limit=frames + 1)
+    return tx, stag
+
+
+def frames_ending_in_sends(tx, frames, fill):
+    """Segments of at most one MSS, each filled by fill(frame, limit) up to the stream
+    offset limit and closed by a zero-length Send, so every frame makes one entry due."""
+    segments = []
+    for frame in range(frames):
+        start = len(tx.stream.data)
+        fill(frame, start + MSS)
+        tx.send(b"")
+        segments.append((start, len(tx.stream.data) - start))
+        assert segments[-1][1] <= MSS, segments[-1]
+    return segments
+
+
+def small_fpdu_frames(tx, stag, frames):
+    """Tagged FPDUs of 4 bytes at scattered addresses up to the frame's last FPDU."""
+    def fill(frame, limit):
+        index = 0
+        # room for one more FPDU and the Send, each with a marker in front
+        while len(tx.stream.data) + 2 * 28 <= limit:
+            to = ((frame * 60 + index) * 0x1234C) & 0xFFFFFC
+            tx.write(stag, to, pattern(frame * 100 + index, 4))
+            index += 1
+    return frames_ending_in_sends(tx, frames, fill)
+
+
+def bulk_frames(tx, stag, frames):
+    """An RDMA Write of 1,360 bytes in two FPDUs a frame."""
+    def fill(frame, limit):
+        tx.write(stag, frame * 0x800, pattern(300 + frame, 1360))
+    return frames_ending_in_sends(tx, frames, fill)
+
+
+@case
+def latency_small_fpdus_line_rate(full):
+    frames = latency_frames(full)
+    c = Case("latency_small_fpdus_line_rate", [
+        "Both ports at line rate with full frames of 24-byte tagged FPDUs (4 payload",
+        "bytes at a scattered address) that each end with a zero-length Send, %d" % frames,
+        "frames per port. Every Send entry waits for the scattered writes ahead of it,",
+        "so each frame times the small-FPDU case of the latency budget.",
+    ])
+    senders = [loaded_connection(c, cid, lane, frames) for cid, lane in ((1, 0), (2, 1))]
+    c.sync()
+    for tx, stag in senders:
+        tx.emit(small_fpdu_frames(tx, stag, frames))
+    return c
+
+
+@case
+def latency_bulk_line_rate(full):
+    frames = latency_frames(full)
+    c = Case("latency_bulk_line_rate", [
+        "Both ports at line rate with full frames that each hold 1,360 bytes of an RDMA",
+        "Write in two FPDUs and end with a zero-length Send, %d frames per port. Every" % frames,
+        "Send entry waits for the Write bytes ahead of it, so each frame times the bulk",
+        "case of the latency budget.",
+    ])
+    senders = [loaded_connection(c, cid, lane, frames) for cid, lane in ((1, 0), (2, 1))]
+    c.sync()
+    for tx, stag in senders:
+        tx.emit(bulk_frames(tx, stag, frames))
+    return c
+
+
+@case
+def latency_replay_under_load(full):
+    c = Case("latency_replay_under_load", [
+        "The traffic of park_replay_latency on lane 0, 2,048 parked bytes replayed",
+        "behind a frame of small tagged FPDUs, while port 1 carries the frames of",
+        "latency_small_fpdus_line_rate at line rate. The replayed bytes share the SDRAM",
+        "with the other lane's scattered writes, the replay case of the latency budget.",
+    ])
+    frames = latency_frames(full)
+    a = parked_send_setup(c)
+    tx, stag = loaded_connection(c, 2, 1, frames)
+    c.sync()
+    parked_send(a)
+    tx.emit(small_fpdu_frames(tx, stag, frames))
     return c
 
 

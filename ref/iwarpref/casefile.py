@@ -12,6 +12,7 @@ EXPECT_MEMORY = "expect_memory.txt"
 EXPECT_COMPLETIONS = "expect_completions.txt"
 EXPECT_COUNTERS = "expect_counters.txt"
 EXPECT_DEPS = "expect_deps.txt"
+EXPECT_DUE = "expect_due.txt"
 
 # operation name, field count
 OPERATIONS = {
@@ -114,6 +115,23 @@ def write_expected(directory, model):
         out.write(GENERATED + "\n")
         for lane, conn, index, address, length in model.deps:
             out.write("%x %x %x %x %x\n" % (lane, conn, index, address, length))
+    lines = due_lines(model.completions)
+    with open(os.path.join(directory, EXPECT_DUE), "w") as out:
+        out.write(GENERATED + "\n")
+        for line in lines:
+            out.write(line + "\n")
+
+
+def due_lines(entries):
+    """lane conn index type port frame: the frame whose arrival makes each entry due."""
+    lines = []
+    for entry in entries:
+        if entry.index is None or entry.due is None:
+            raise CaseError("entry without a due frame: %s" % entry.describe())
+        port, frame = entry.due
+        lines.append("%x %x %x %x %x %x" % (entry.lane, entry.conn, entry.index, entry.type,
+                                            port, frame))
+    return lines
 
 
 def memory_lines(memory, per_line=32):
@@ -232,6 +250,20 @@ def read_completions(path):
         except ValueError:
             raise CaseError("%s:%d: cannot parse '%s'" % (path, number, text))
     return entries
+
+
+def read_due(path):
+    """(lane, conn, index, type, port, frame) per line of expect_due.txt."""
+    due = []
+    for number, text in _lines(path):
+        fields = text.split()
+        try:
+            if len(fields) != 6:
+                raise ValueError
+            due.append(tuple(int(f, 16) for f in fields))
+        except ValueError:
+            raise CaseError("%s:%d: cannot parse '%s'" % (path, number, text))
+    return due
 
 
 def read_counters(path):

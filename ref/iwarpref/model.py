@@ -51,6 +51,8 @@ class Completion:
     def __init__(self, **fields):
         for name in self.FIELDS:
             setattr(self, name, fields.get(name, 0))
+        self.index = None   # position in the connection's own order, set when posted
+        self.due = None     # (port, frame index) that made the entry due
 
     def encode(self):
         value = (self.type & 0xF) << 140 | (self.code & 0xF) << 136 | (self.lane & 1) << 135
@@ -190,6 +192,8 @@ class Model:
         self.cq_hold = False
         self.cq_posted_while_held = 0
         self.counters = dict.fromkeys(GLOBAL_COUNTERS, 0)
+        self.frames_seen = [0, 0]
+        self.frame = None       # (port, frame index) being processed
 
     # HOST OPERATIONS
 
@@ -237,6 +241,8 @@ class Model:
     # COMPLETIONS
 
     def post(self, conn, entry):
+        """The entry is due with the frame being processed, which either carries the
+        FPDU's last byte or closes the hole in front of it."""
         if self.cq_hold:
             self.cq_posted_while_held += 1
             if self.cq_posted_while_held > CQ_DEPTH:
@@ -244,6 +250,8 @@ class Model:
                 self.counters["cq_overflow"] = 1
         index = conn.entries
         conn.entries += 1
+        entry.index = index
+        entry.due = self.frame
         self.completions.append(entry)
         for address, length in _merge_writes(self.pending_writes.get(conn.id, [])):
             self.deps.append((conn.lane, conn.id, index, address, length))
@@ -263,6 +271,14 @@ class Model:
     # FRAMES AND ADMISSION
 
     def receive(self, port, frame):
+        self.frame = (port, self.frames_seen[port])
+        self.frames_seen[port] += 1
+        try:
+            self.frame_arrived(port, frame)
+        finally:
+            self.frame = None
+
+    def frame_arrived(self, port, frame):
         lane = self.lanes[port]
         segment, drop = parse_frame(frame)
         if drop:

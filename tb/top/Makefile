@@ -21,6 +21,7 @@ CQ_PATH ?= tb_top.u_top.u_subsystem.u_cq
 
 ALL_CASES := $(sort $(notdir $(patsubst %/setup.txt,%,$(wildcard $(ROOT)/tests/cases/*/setup.txt))))
 CI_CASES  := $(ALL_CASES)
+LATENCY_PLANT := r4_send_and_readreq_same_msn
 
 RUN := python3 run_cases.py --jobs $(JOBS)
 
@@ -32,16 +33,17 @@ $(OUT)/sim.vvp: $(RTL) $(WRAP) $(PRIM) $(MODELS) $(DEPS)
 	    2>$(OUT)/build.log || { grep -i error $(OUT)/build.log | head -n 20; exit 1; }
 
 # CI list, after a check that the committed reset cases are what their generator writes;
-# also shows the comparison failing on a planted expected byte
+# also shows the comparison failing on a planted expected byte, and the latency check
+# failing on a 0.1 us limit and a lost due line
 test: $(OUT)/sim.vvp
 	@rm -rf $(OUT)/generated && python3 gen_top_cases.py --out $(OUT)/generated >/dev/null
 	@for case in $$(ls $(OUT)/generated); do diff -r -q $(OUT)/generated/$$case $(ROOT)/tests/cases/$$case \
 	    || { echo "tests/cases/$$case differs from tb/top/gen_top_cases.py"; exit 1; }; done
-	$(RUN) --form $(FORM) --out $(OUT) --timeout 900 --plusargs +limit_us=4000 \
-	    --plant write_inorder $(CI_CASES) -- vvp -n $(OUT)/sim.vvp
+	$(RUN) --form $(FORM) --out $(OUT) --timeout 900 --plusargs +limit_us=4000 --latency \
+	    --plant write_inorder --plant-latency $(LATENCY_PLANT) $(CI_CASES) -- vvp -n $(OUT)/sim.vvp
 
 full: $(OUT)/sim.vvp
-	$(RUN) --form $(FORM) --out $(OUT) $(ALL_CASES) -- vvp -n $(OUT)/sim.vvp
+	$(RUN) --form $(FORM) --out $(OUT) --latency $(ALL_CASES) -- vvp -n $(OUT)/sim.vvp
 
 # The planted dependency must fail a case that passes without it
 plant: $(OUT)/sim.vvp

@@ -164,10 +164,24 @@ def top_core_reset(directory):
     teardown = script.index(("destroy", 1))
     before = casefile.run(script[:teardown], kept)
     model = casefile.run(script, kept)
+    # Frame numbers of the model's run skip the stale frames, and the first stale frame
+    # of each connection makes its connection error due.
+    numbered = []
+    for lane, first, last in stale:
+        skipped = sum(1 for item in c.ports[lane][:first] if item[0] == "frame")
+        numbered.append((lane, skipped, last - first))
+    for entry in model.completions:
+        port, frame = entry.due
+        for lane, skipped, stale_frames in numbered:
+            if lane == port and frame >= skipped:
+                entry.due = (port, frame + stale_frames)
     cut = len(before.completions)
-    for tx, seq, count in errors:
-        model.completions.insert(cut, Completion(type=T_CONN, code=C_EPOCH, lane=tx.lane,
-                                                 conn=tx.cid, msn=seq & 0xFFFFFFFF))
+    for (tx, seq, count), (lane, skipped, _) in zip(errors, numbered):
+        error = Completion(type=T_CONN, code=C_EPOCH, lane=tx.lane, conn=tx.cid,
+                           msn=seq & 0xFFFFFFFF)
+        error.index = sum(1 for entry in before.completions if entry.conn == tx.cid)
+        error.due = (lane, skipped)
+        model.completions.insert(cut, error)
         cut += 1
         counters = model.lanes[tx.lane].counters
         counters["drop_epoch"] += 1

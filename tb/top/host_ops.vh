@@ -200,6 +200,17 @@
     integer dep_checked = 0;
     integer dep_missing = 0;
 
+    // DUE FRAMES
+    localparam MAX_DUE = 16384;
+    integer due_total = 0;
+    integer due_conn  [0:MAX_DUE-1];
+    integer due_index [0:MAX_DUE-1];
+    integer due_type  [0:MAX_DUE-1];
+    integer due_port  [0:MAX_DUE-1];
+    integer due_frame [0:MAX_DUE-1];
+    reg     due_used  [0:MAX_DUE-1];
+    integer due_cursor [0:1023];        // next line that may belong to the connection
+
     // SCENARIO EVENTS
     localparam EV_CORE_RESET  = 1;
     localparam EV_SDRAM_RESET = 2;
@@ -220,6 +231,7 @@
     initial
         for (k_init = 0; k_init < 1024; k_init = k_init + 1) begin
             post_index[k_init] = 0;
+            due_cursor[k_init] = 0;
             conn_live[k_init] = 1'b0;
             conn_lane[k_init] = 1'b0;
             conn_gen[k_init] = 8'd0;
@@ -228,7 +240,7 @@
     integer first_expected = 0;         // first byte address of the expected image
 
     task open_case;
-        integer fd, a0, a1, a2, a3, a4;
+        integer fd, a0, a1, a2, a3, a4, a5;
         begin
             if (!xcheck_only) begin
                 $sformat(path, "%0s/setup.txt", case_dir);
@@ -261,6 +273,37 @@
                         end
                     end
                     $fclose(fd);
+                end
+
+                $sformat(path, "%0s/expect_due.txt", case_dir);
+                fd = $fopen(path, "r");
+                if (fd == 0) begin
+                    fail("cannot open expect_due.txt of the case");
+                end else begin
+                    while (!$feof(fd)) begin
+                        line = 0;
+                        status = $fgets(line, fd);
+                        if (status > 0 && line[8*status-1 -: 8] != "#") begin
+                            count = $sscanf(line, "%h %h %h %h %h %h", a0, a1, a2, a3, a4, a5);
+                            if (count == 6 && due_total >= MAX_DUE) begin
+                                fail("expect_due.txt holds more lines than the testbench keeps");
+                            end else if (count == 6) begin
+                                due_used[due_total]  = 1'b0;
+                                due_conn[due_total]  = a1;
+                                due_index[due_total] = a2;
+                                due_type[due_total]  = a3;
+                                due_port[due_total]  = a4;
+                                due_frame[due_total] = a5;
+                                due_total = due_total + 1;
+                            end else if (count > 0) begin
+                                fail("expect_due.txt line not understood");
+                            end
+                        end
+                    end
+                    $fclose(fd);
+                    // The planted fault loses the last line, so its entry finds no partner
+                    if (plant_due && due_total > 0)
+                        due_total = due_total - 1;
                 end
 
                 $sformat(path, "%0s/expect_memory.txt", case_dir);
@@ -450,11 +493,121 @@
         end
     endtask
 
+    // ================================================================
+    // LATENCY
+    // ================================================================
+
+    // Each entry taken by the completion queue is paired with the frame that the model
+    // says made it due, by its place in the connection's order, and timed from the last
+    // byte of that frame's segment at the pins to the queue's clock edge. An entry taken
+    // while the queue is full is timed in the same way before it is dropped.
+    integer     lat_entries  = 0;
+    integer     lat_exceeded = 0;
+    integer     lat_unpaired = 0;
+    real        lat_worst    = -1.0;
+    integer     lat_worst_line = 0;
+    integer     lat_fd = 0;
+
+    task check_latency;
+        input [143:0] entry;
+        integer conn, k, seen;
+        real    pin, latency;
+        begin
+            conn = entry[134:125];
+            k = due_cursor[conn];
+            while (k < due_total && due_conn[k] != conn)
+                k = k + 1;
+            if (k >= due_total) begin
+                lat_unpaired = lat_unpaired + 1;
+                $sformat(msg, "latency: entry %0d of connection %0d has no due frame", post_index[conn], conn);
+                fail(msg);
+            end else begin
+                due_cursor[conn] = k + 1;
+                due_used[k] = 1'b1;
+                seen = due_port[k] ? u_port1.stamped : u_port0.stamped;
+                if (due_index[k] != post_index[conn] || due_type[k] != entry[143:140]) begin
+                    lat_unpaired = lat_unpaired + 1;
+                    $sformat(msg, "latency: entry %0d type %0d of connection %0d meets due line %0d type %0d",
+                             post_index[conn], entry[143:140], conn, due_index[k], due_type[k]);
+                    fail(msg);
+                end else if (due_frame[k] >= seen) begin
+                    lat_unpaired = lat_unpaired + 1;
+                    $sformat(msg, "latency: entry %0d of connection %0d posted before port %0d frame %0d reached the pins",
+                             post_index[conn], conn, due_port[k], due_frame[k]);
+                    fail(msg);
+                end else begin
+                    pin = due_port[k] ? u_port1.pin_time[due_frame[k]] : u_port0.pin_time[due_frame[k]];
+                    latency = $realtime - pin;
+                    lat_entries = lat_entries + 1;
+                    if (latency > lat_worst) begin
+                        lat_worst = latency;
+                        lat_worst_line = k;
+                    end
+                    if (lat_fd != 0)
+                        $fwrite(lat_fd, "entry %0d %0d %0d %0d %0d %0.1f %0.1f %0.1f\n", conn, due_index[k],
+                                due_type[k], due_port[k], due_frame[k], pin, $realtime, latency);
+                    if (latency > latency_ns) begin
+                        lat_exceeded = lat_exceeded + 1;
+                        $sformat(msg, "latency: entry %0d of connection %0d took %0.1f ns from port %0d frame %0d, limit %0d ns",
+                                 post_index[conn], conn, latency, due_port[k], due_frame[k], latency_ns);
+                        fail(msg);
+                    end
+                end
+            end
+        end
+    endtask
+
 `ifdef CQ_PATH
+    initial begin
+        #1.0;
+        if (!xcheck_only) begin
+            $sformat(path, "%0s/latency_entries.txt", out_dir);
+            lat_fd = $fopen(path, "w");
+        end
+    end
+
     always @(posedge `CQ_PATH.clk)
-        if (`CQ_PATH.post === 1'b1)
+        if (`CQ_PATH.post === 1'b1) begin
+            if (!xcheck_only)
+                check_latency(`CQ_PATH.entry);
             check_deps(`CQ_PATH.entry, `CQ_PATH.write === 1'b1);
+        end
 `endif
+
+    // Summary for run_cases.py, after a check that every due line has met its entry
+    task write_latency;
+        integer fd, k, missing;
+        begin
+            $sformat(path, "%0s/latency.txt", out_dir);
+            fd = $fopen(path, "w");
+`ifdef CQ_PATH
+            missing = 0;
+            for (k = 0; k < due_total; k = k + 1)
+                if (!due_used[k])
+                    missing = missing + 1;
+            if (missing != 0) begin
+                $sformat(msg, "latency: %0d expected entries were never posted", missing);
+                fail(msg);
+            end
+            if (lat_fd != 0)
+                $fclose(lat_fd);
+            $fwrite(fd, "limit_ns %0d\n", latency_ns);
+            $fwrite(fd, "entries %0d\n", lat_entries);
+            $fwrite(fd, "exceeded %0d\n", lat_exceeded);
+            $fwrite(fd, "unpaired %0d\n", lat_unpaired);
+            $fwrite(fd, "missing %0d\n", missing);
+            if (lat_entries == 0)
+                $fwrite(fd, "worst none\n");
+            else
+                $fwrite(fd, "worst %0.1f conn %0d index %0d type %0d port %0d frame %0d\n", lat_worst,
+                        due_conn[lat_worst_line], due_index[lat_worst_line], due_type[lat_worst_line],
+                        due_port[lat_worst_line], due_frame[lat_worst_line]);
+`else
+            $fwrite(fd, "not measured: the completion queue write is not visible in this build\n");
+`endif
+            $fclose(fd);
+        end
+    endtask
 
     // ================================================================
     // BARRIERS
@@ -1033,8 +1186,10 @@
         begin
             if (!finishing) begin
                 finishing = 1'b1;
-                if (!xcheck_only)
+                if (!xcheck_only) begin
                     write_dumps;
+                    write_latency;
+                end
                 u_mem.check_refresh_rate;
                 if (u_mem.errors != 0) begin
                     $sformat(msg, "SDRAM model: %0d errors", u_mem.errors);

@@ -88,6 +88,51 @@ module port_driver #(
         end
     endtask
 
+    // PIN TIMES
+    // The time at which the last byte of each frame's TCP segment is complete at the pins,
+    // that is the RXC edge that takes its high nibble, by frame number in the file. Pad and
+    // FCS bytes follow that byte, so their time counts in the latency.
+    localparam MAX_FRAMES = 4096;
+    real    pin_time [0:MAX_FRAMES-1];
+    integer pin_byte [0:MAX_FRAMES-1];  // PHY queue position of that byte
+    integer marked  = 0;                // frames with a queue position
+    integer stamped = 0;                // frames whose byte has been on the pins
+
+    always @(negedge rxc)
+        while (stamped < marked && pin_byte[stamped] < u_phy.head) begin
+            pin_time[stamped] = $realtime;
+            stamped = stamped + 1;
+        end
+
+    // Frame bytes up to the end of the IPv4 datagram, or up to the FCS when the frame
+    // holds no readable IPv4 header
+    function integer segment_end;
+        input integer length;
+        integer ip, total;
+        begin
+            ip = ({u_phy.frame_buf[12], u_phy.frame_buf[13]} == 16'h8100) ? 18 : 14;
+            total = {u_phy.frame_buf[ip + 2], u_phy.frame_buf[ip + 3]};
+            if ({u_phy.frame_buf[ip - 2], u_phy.frame_buf[ip - 1]} == 16'h0800 && total >= 20 &&
+                ip + total <= length - 4)
+                segment_end = ip + total;
+            else
+                segment_end = length - 4;
+        end
+    endfunction
+
+    // The frame's bytes follow the preamble and SFD, which send_frame queues first
+    task mark_frame;
+        input integer length;
+        begin
+            if (marked >= MAX_FRAMES) begin
+                fail("more frames than the pin-time table holds");
+            end else begin
+                pin_byte[marked] = u_phy.tail + 8 + segment_end(length) - 1;
+                marked = marked + 1;
+            end
+        end
+    endtask
+
     // FRAME FILE
     integer frame_fd;
     integer gap, length, k, value;
@@ -145,6 +190,7 @@ module port_driver #(
                 end
                 if (index == stop_frame && !finished)
                     cut_frame(length);
+                mark_frame(length);
                 u_phy.send_frame(length, -1, gap);
                 frames = frames + 1;
                 index = index + 1;

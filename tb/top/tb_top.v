@@ -11,18 +11,23 @@ module tb_top;
     reg             xcheck_only;        // bring-up and idle only, for the four-state check
     reg             plant_deps;         // add a dependency that no run can meet
     reg             plant_x;            // force one control output unknown
+    reg             plant_due;          // lose the last line of expect_due.txt
     integer         limit_us;
+    integer         latency_ns;         // completion latency limit
 
     initial begin
         xcheck_only = $test$plusargs("xcheck");
         plant_deps  = $test$plusargs("plant_deps");
         plant_x     = $test$plusargs("plant_x");
+        plant_due   = $test$plusargs("plant_due");
         if (!$value$plusargs("case=%s", case_dir))
             case_dir = "";
         if (!$value$plusargs("out=%s", out_dir))
             out_dir = ".";
         if (!$value$plusargs("limit_us=%d", limit_us))
             limit_us = 20000;
+        if (!$value$plusargs("latency_ns=%d", latency_ns))
+            latency_ns = 20000;
     end
 
     // ================================================================

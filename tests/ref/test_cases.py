@@ -14,7 +14,8 @@ from iwarpref import casefile  # noqa: E402
 
 CASES = os.path.join(ROOT, "tests", "cases")
 FILES = (casefile.SETUP,) + casefile.FRAMES + (casefile.EXPECT_MEMORY, casefile.EXPECT_COMPLETIONS,
-                                               casefile.EXPECT_COUNTERS, casefile.EXPECT_DEPS)
+                                               casefile.EXPECT_COUNTERS, casefile.EXPECT_DEPS,
+                                               casefile.EXPECT_DUE)
 
 
 def stale_files(committed, fresh):
