@@ -3456,31 +3456,50 @@ has released DQ before the FPGA drives it (see "SDRAM I/O timing budget"). WRITE
 READ needs no gap. DQM is driven only with WRITE (the inverted byte enables). It is low
 otherwise, so it never masks read data. Read data is captured in the DQ input registers
 at the fourth edge after the READ left its output register (``CAPTURE`` = CL + 1) and
-returned one register later, seven cycles after the controller chose the READ.
+returned one register later, ten cycles after the controller chose the READ.
+
+Write data is not held in registers while a WRITE waits. Its source reads it from block
+RAM when the WRITE has been chosen, so it reaches the controller three cycles after the
+command register. Every command, with its bank and address, passes three more registers
+(``DELAY``) on its way to the I/O cells, so that data and command leave together. All
+commands are delayed alike, so the spacing chosen above, and the bus turnaround, hold at
+the pins.
 
 Write crossing
 --------------
 
-Each lane has a ``wr_cross``: a FIFO of 512 entries of 72 bits (``mem_sdp``, write port
-on the core clock, read port on the sdram clock) holding the placement write request
-beats. Four Gray counters cross, each through one ``sync_bit`` per bit:
+Each lane has a ``wr_cross``, a FIFO of 512 beats with its write port on the core clock
+and its read port on the sdram clock. A beat is stored in two ``mem_sdp`` of 512 words,
+one for the last flag and column (10 bits) and one for the data and byte enables (36
+bits). A third ``mem_sdp`` of 512 x 15 holds the bank and row of each burst, written with
+the burst's last beat at the count of bursts written. All beats of a burst share them, so
+the beats themselves carry only their column. Four Gray counters cross, each through one
+``sync_bit`` per bit:
 
 - the write pointer (core to sdram), one step per written beat;
 - the count of bursts written (core to sdram), one step per last beat;
 - the commit pointer (sdram to core), one step per issued beat, for the full test;
 - the count of bursts issued (sdram to core), the write acknowledge.
 
-Beats are fetched into an eight-entry queue on the sdram side as soon as they have
-crossed, but a burst is offered as a job only when its last beat has crossed too, so a
-WRITE stream never waits on the core clock. The controller reads the first two beats of
-the queue and the arbiter the start of the burst after the head one, for the bank
-look-ahead.
+On the sdram side, columns and last flags are fetched into an eight-entry beat queue as
+soon as they have crossed, and burst starts into a four-entry burst queue once their
+burst has crossed whole. A burst is offered as a job only when its start is queued, so
+a WRITE stream never waits on the core clock. The controller reads the first two beats
+of the beat queue, and the arbiter reads the first two burst starts, the second for the
+bank look-ahead. The queues count their entries one-hot, because their enables and the
+next-cycle flags depend on the take and must stay a gate or two deep.
+
+Data and byte enables are read from block RAM at the commit pointer in the cycle of the
+take, and held in a register for one cycle, so they reach the arbiter two cycles after
+the take. The register is zero in every other cycle, so the arbiter merges its three
+sources with an OR.
 
 A beat leaves the FIFO only when its WRITE has been chosen and placed in the command
 register, which an sdram soft reset does not clear, so the WRITE reaches the pins. The
-commit pointer and the acknowledge count move one cycle later, and only power-on
-clears them. A soft reset of the sdram domain empties the queue and rewinds its fetch
-pointer to the commit pointer, so every beat not yet issued is issued after the reset.
+commit pointer and the issued count move one cycle later, and only power-on clears them.
+A soft reset of the sdram domain empties both queues and rewinds their fetch pointers to
+the commit pointer and the issued count, so every beat not yet issued is issued after
+the reset.
 
 A core soft reset can cut a burst short, which would leave the FIFO with beats that the
 next burst would be taken to continue. While the core soft reset is asserted,
@@ -3488,10 +3507,12 @@ next burst would be taken to continue. While the core soft reset is asserted,
 enables 0, ``wr_last`` 1). The close counts as a burst, so the lane takes its write tag
 from ``wr_tag``, which only power-on clears.
 
-The acknowledge count moves at the edge that launches the burst's last WRITE from its
-I/O register, and the SDRAM samples the WRITE within 8 ns of it. The count reaches the
-core side through two core flip-flops, at least 20 ns later, so a burst counted in
-``wr_ack`` is in the SDRAM.
+The issued count is copied through two registers before it crosses (``LAUNCH`` = 3
+cycles in all), so the acknowledge count moves at the edge that launches the burst's
+last WRITE from its I/O register, and the SDRAM samples the WRITE within 8 ns of it. The
+count reaches the core side through two core flip-flops, at least 20 ns later, so a
+burst counted in ``wr_ack`` is in the SDRAM. The SDRAM unit test checks the launch edge
+exactly, against the commands seen at the controller's pins.
 
 .. list-table::
    :header-rows: 1
@@ -3519,18 +3540,32 @@ core side through two core flip-flops, at least 20 ns later, so a burst counted 
      - 10
      - core
      - bursts issued to the SDRAM, binary, from the Gray count
-   * - ``head_*``, ``second_*``, ``view_next``
-     -
+   * - ``head_valid``, ``head_addr``, ``second_addr``
+     - 1, 24, 24
      - sdram
-     - the first two queued beats, and their valid and last flags for the next cycle
+     - the first two queued beats, with their columns in bits 8:0. ``head_addr`` bits 23:9
+       are the bank and row of the head burst. ``second_addr`` bits 23:9 are not used.
+   * - ``view_next``
+     - 4
+     - sdram
+     - valid and last flags of the first two beats for the next cycle
+   * - ``head_data``, ``head_be``
+     - 32, 4
+     - sdram
+     - data and byte enables of the beat taken two cycles before, zero otherwise
+   * - ``second_data``, ``second_be``
+     - 32, 4
+     - sdram
+     - zero. The ports remain for the top-level wiring.
    * - ``next_valid``, ``next_addr``
      - 1, 24
      - sdram
-     - start of the burst after the one at the head of the queue
+     - the burst after the head burst has crossed whole, and its bank and row in bits
+       23:9 (bits 8:0 zero)
    * - ``whole``
      - 2
      - sdram
-     - complete bursts not yet issued, 0, 1 or 2 for two or more
+     - burst starts queued, 0, 1 or 2 for two or more
    * - ``take``
      - 1
      - sdram
@@ -3547,13 +3582,31 @@ previous cycle or when four lane jobs (``HOST_AGE``) have passed it while it wai
 host chunk is at most 16 words (``HOST_CHUNK``) and never crosses a row, so placement
 waits for at most one chunk, and the host waits for at most four lane jobs per chunk.
 
+The choice is registered and offered in the following cycle, so the controller accepts
+a job from registers alone. After a grant the offer is withdrawn for one cycle and
+chosen again, because the grant changes the state it was chosen from. A lane's offer of
+its second burst stays right when its current job ends meanwhile, because that burst
+then moves to the head. A host offer is masked while ``host_req`` is low, so a withdrawn
+request gets no further chunk. The controller compares a job taken beside a running one
+with the running job's row at once, so a lane's next burst in the same row is matched in
+time for the row hand-over. With a single lane writing 16-word bursts through one row,
+the offer of the next burst is accepted in the cycle before the current burst's last
+WRITE, which is just in time and leaves no margin.
+
+The chunk length is computed in two registered steps from the address and the words
+left, and a chunk is offered only once it follows both. The controller refuses new jobs
+from the cycle in which a refresh falls due, and takes the first job after a refresh one
+cycle late, which keeps the refresh count out of its accept path.
+
 Host port
 ---------
 
 The USB bridge reaches the SDRAM through the host port of ``wr_arbiter``, whose request
 side runs on the usb clock. A request reads or writes 1 to 256 consecutive words.
 ``wr_arbiter`` holds a 256-word write buffer and a 256-word read buffer (two
-``mem_sdp``), and the request crosses by a four-phase handshake with held fields.
+``mem_sdp``), and the request crosses by a four-phase handshake with held fields. Like
+the lanes' data, a host word is read from the write buffer when its WRITE has been
+chosen, so host WRITEs never wait for data.
 
 .. list-table::
    :header-rows: 1
@@ -5068,8 +5121,8 @@ shape that the FPGA form of the wrapper picks (section "Wrappers").
      - 12
      - none
    * - write crossing FIFO, one per lane
-     - 512 x 72
-     - 4
+     - 512 x 10, 512 x 36, 512 x 15
+     - 6
      - SDRAM controller (4)
    * - SDRAM host write and read buffers
      - 256 x 32, two
@@ -5093,20 +5146,20 @@ shape that the FPGA form of the wrapper picks (section "Wrappers").
      - host
    * - total
      -
-     - 170
+     - 172
      - 129, of 208
 
-The requirements estimate 129 blocks. The design uses 41 more:
+The requirements estimate 129 blocks. The design uses 43 more:
 
 - the island pool (18), the receive-buffer table (8) and the deferred stores (12),
   which the design review added (rows S2, S3 and R1), 38 blocks;
 - the frame FIFO's descriptor and time memories (6), against 8 blocks of transmit FIFO
   that the receive-only prototype does not need, 2 fewer;
-- the SDRAM host buffers (2), the drain FIFO (1), the counter memory (1) and the second
-  block of the CRC constant table (1), which a 32-bit word read on two ports in one
-  cycle needs, 5 blocks.
+- the SDRAM host buffers (2), the burst start memories of the write crossings (2), the
+  drain FIFO (1), the counter memory (1) and the second block of the CRC constant table
+  (1), which a 32-bit word read on two ports in one cycle needs, 7 blocks.
 
-That is 129 + 38 - 2 + 5 = 170, which leaves 38 of the 208 blocks free. The counts
+That is 129 + 38 - 2 + 7 = 172, which leaves 36 of the 208 blocks free. The counts
 follow from the organisations by the wrapper's shape rule, and the wrapper alone was
 checked with yosys ``synth_ecp5`` for the state SRAM, STag table, receive-buffer table,
 frame FIFO data, completion queue, trace buffer and CRC table. No synthesis of the
@@ -5152,7 +5205,7 @@ doubled.
      - in the host row
      - ``place_cq.md``
    * - SDRAM crossings, arbiter and controller
-     - 2,598
+     - 1,558
      - 2,500
      - ``sdram.md``
    * - host block (registers, bridge engine, trace, drain, register crossing)
@@ -5164,11 +5217,11 @@ doubled.
      - 7,000
      -
 
-The measured units come to 36,465 LUT4 against 40,500 that the requirements give the
+The measured units come to 35,425 LUT4 against 40,500 that the requirements give the
 same rows (47,500 less the tracker's 7,000). The completion units (6,884, not foreseen
 at this size by the estimate, because of the sorted per-connection lists of the
-deferred store), the host counters and the SDRAM path are over their rows, and the
-MPA, placement, parser, lookup and receive rows are under. The tracker has not been
+deferred store) and the host counters are over their rows, and the MPA, placement,
+parser, lookup, receive and SDRAM rows are under. The tracker has not been
 placed and routed. Its SECDED logic alone is four decoders and four encoders a lane,
 2 x 4 x (524 + 173) = 5,576 LUT4, of its 7,000. The whole-design figure needs the
 full synthesis.

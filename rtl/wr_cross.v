@@ -18,20 +18,21 @@ module wr_cross (
     input         sd_rst_n,
     input         sd_srst,
     output        head_valid,
-    output [23:0] head_addr,
-    output [31:0] head_data,
+    output [23:0] head_addr,    // bank and row of the head burst, column of the head beat
+    output [31:0] head_data,    // beat taken two cycles before, zero otherwise
     output [3:0]  head_be,
-    output [23:0] second_addr,  // the beat after the head
-    output [31:0] second_data,
-    output [3:0]  second_be,
+    output [23:0] second_addr,  // column of the beat after the head in bits 8:0
+    output [31:0] second_data,  // always zero
+    output [3:0]  second_be,    // always zero
     output [3:0]  view_next,    // next cycle: head valid, head last, second valid, second last
-    output        next_valid,   // first beat of the following burst is queued
-    output [23:0] next_addr,
+    output        next_valid,   // the following burst has crossed whole
+    output [23:0] next_addr,    // its bank and row, column zero
     output [1:0]  whole,        // complete bursts not yet issued, at most 2
     input         take          // head beat issued in the previous cycle
 );
 
-    localparam ENTRY_W = 61;
+    localparam ENTRY_W = 10;        // last, column
+    localparam LAUNCH  = 3;         // issued count to the launch of its WRITE, in cycles
 
     function [9:0] gray_to_bin;
         input [9:0] gray;
@@ -110,20 +111,28 @@ module wr_cross (
         end
     end
 
-    wire [71:0] entry_in = close ? {11'd0, 1'b1, 4'b0000, 32'd0, open_addr}
-                                 : {11'd0, wr_last, wr_be, wr_data, wr_addr};
+    wire [ENTRY_W-1:0] entry_in = close ? {1'b1, open_addr[8:0]} : {wr_last, wr_addr[8:0]};
+    wire [35:0]        beat_in  = close ? 36'd0 : {wr_be, wr_data};
+    wire [14:0]        start_in = close ? open_addr[23:9] : wr_addr[23:9];
 
     assign wr_tag = burst_count;
     assign wr_ack = gray_to_bin(ack_gray_sync);
 
-    // FIFO MEMORY
-    reg  [9:0]  fetch_ptr;
-    wire        fetch;
-    wire [71:0] entry_out;
+    // FIFO MEMORIES
+    // Columns and last flags are prefetched into the beat queue, and the bank and row of
+    // each burst, written with its last beat, into the burst queue. Data and byte enables
+    // are read only when their WRITE has been issued, so they never wait in registers.
+    reg  [9:0]         fetch_ptr;
+    reg  [9:0]         burst_ptr;   // next burst start to fetch
+    wire               fetch, fetch_burst;
+    wire [ENTRY_W-1:0] entry_out;
+    wire [14:0]        start_out;
+    reg  [9:0]         commit_ptr;
+    wire [35:0]        beat_out;
 
     mem_sdp #(
         .ADDR_W (9),
-        .DATA_W (72)
+        .DATA_W (ENTRY_W)
     ) u_mem (
         .wclk  (core_clk),
         .we    (push),
@@ -135,78 +144,153 @@ module wr_cross (
         .rdata (entry_out)
     );
 
-    wire [3:0]           count;
-    wire                 count_one, count_two;
-    wire [6*ENTRY_W-1:0] entries;
-    wire                 head_last = entries[60];
+    mem_sdp #(
+        .ADDR_W (9),
+        .DATA_W (36)
+    ) u_data (
+        .wclk  (core_clk),
+        .we    (push),
+        .waddr (write_ptr[8:0]),
+        .wdata (beat_in),
+        .rclk  (sd_clk),
+        .re    (take),
+        .raddr (commit_ptr[8:0]),
+        .rdata (beat_out)
+    );
+
+    // A FIFO never holds more than 512 bursts, so a start is not overwritten before its
+    // burst has been issued
+    mem_sdp #(
+        .ADDR_W (9),
+        .DATA_W (15)
+    ) u_start (
+        .wclk  (core_clk),
+        .we    (push_last),
+        .waddr (burst_count[8:0]),
+        .wdata (start_in),
+        .rclk  (sd_clk),
+        .re    (fetch_burst),
+        .raddr (burst_ptr[8:0]),
+        .rdata (start_out)
+    );
 
     // READ SIDE
-    // Beats are fetched as soon as they have crossed, but a burst is offered as a job only
-    // when its last beat has crossed too. The commit pointer and the acknowledge count move
-    // only when a WRITE has been issued and only power-on clears them. A soft reset rewinds
-    // the fetch pointer to the commit pointer. A take that arrives with the soft reset
-    // belongs to a WRITE chosen before it, which still reaches the pins, so it counts.
-    reg  [9:0] commit_ptr;
-    reg  [9:0] ack_count;
-    reg  [9:0] write_ptr_sd;
+    // Beats are fetched as soon as they have crossed, burst starts once the whole burst
+    // has crossed, and a burst is offered as a job only when its start is queued. The
+    // commit pointer and the issued count move only when a WRITE has been issued and only
+    // power-on clears them. A soft reset rewinds both fetch pointers to them. A take that
+    // arrives with the soft reset belongs to a WRITE chosen before it, which still reaches
+    // the pins, so it counts.
+    reg  [9:0] ack_count;           // bursts issued
+    reg  [9:0] issue_gray;
 
-    wire       room;
+    wire       room, burst_room;
+    wire       head_last;
     wire [9:0] commit_next = commit_ptr + 10'd1;
     wire [9:0] ack_next    = ack_count + 10'd1;
-    wire [9:0] burst_seen  = gray_to_bin(burst_gray_sync);
-    wire [9:0] pending     = burst_seen - ack_count;
-    wire [9:0] pending_end = burst_seen - ack_next;
-    reg  [1:0] whole_q;
 
-    assign fetch = ~sd_srst & room & (write_ptr_sd != fetch_ptr);
-    assign whole = whole_q;
+    // Whether a further beat or burst start has crossed is registered for both outcomes
+    // of this cycle's fetch, so that the fetch itself stays one gate deep
+    reg        beats_left, bursts_left;
+    reg  [9:0] write_seen;          // crossed write pointer, binary
+    reg  [9:0] burst_seen;          // crossed count of bursts written, binary
+    wire [9:0] fetch_inc  = fetch_ptr + 10'd1;
+    wire [9:0] burst_inc  = burst_ptr + 10'd1;
+
+    assign fetch       = ~sd_srst & room & beats_left;
+    assign fetch_burst = ~sd_srst & burst_room & bursts_left;
 
     always @(posedge sd_clk or negedge sd_rst_n) begin
         if (!sd_rst_n) begin
-            commit_ptr     <= 10'd0;
-            commit_gray    <= 10'd0;
-            ack_count      <= 10'd0;
-            ack_gray       <= 10'd0;
-            fetch_ptr      <= 10'd0;
-            write_ptr_sd   <= 10'd0;
-            whole_q        <= 2'd0;
+            commit_ptr   <= 10'd0;
+            commit_gray  <= 10'd0;
+            ack_count    <= 10'd0;
+            issue_gray   <= 10'd0;
+            fetch_ptr    <= 10'd0;
+            burst_ptr    <= 10'd0;
+            beats_left   <= 1'b0;
+            bursts_left  <= 1'b0;
+            write_seen   <= 10'd0;
+            burst_seen   <= 10'd0;
         end else begin
-            write_ptr_sd   <= gray_to_bin(write_gray_sync);
-            // take picks between two counts that are ready before it arrives
-            if (take & head_last)
-                whole_q <= (pending_end == 10'd0) ? 2'd0 : (pending_end == 10'd1) ? 2'd1 : 2'd2;
-            else
-                whole_q <= (pending == 10'd0) ? 2'd0 : (pending == 10'd1) ? 2'd1 : 2'd2;
+            write_seen   <= gray_to_bin(write_gray_sync);
+            burst_seen   <= gray_to_bin(burst_gray_sync);
+            beats_left   <= ~sd_srst & (fetch ? write_seen != fetch_inc : write_seen != fetch_ptr);
+            bursts_left  <= ~sd_srst & (fetch_burst ? burst_seen != burst_inc : burst_seen != burst_ptr);
 
             if (take) begin
                 commit_ptr  <= commit_next;
                 commit_gray <= commit_next ^ (commit_next >> 1);
             end
             if (take & head_last) begin
-                ack_count <= ack_next;
-                ack_gray  <= ack_next ^ (ack_next >> 1);
+                ack_count  <= ack_next;
+                issue_gray <= ack_next ^ (ack_next >> 1);
             end
 
             if (sd_srst)
                 fetch_ptr <= take ? commit_next : commit_ptr;
             else if (fetch)
-                fetch_ptr <= fetch_ptr + 10'd1;
+                fetch_ptr <= fetch_inc;
+
+            if (sd_srst)
+                burst_ptr <= (take & head_last) ? ack_next : ack_count;
+            else if (fetch_burst)
+                burst_ptr <= burst_inc;
         end
     end
 
-    // PREFETCH QUEUE
+    // ACKNOWLEDGE
+    // The issued count is published LAUNCH cycles late, at the edge that launches the
+    // WRITE from its I/O register, so that a burst counted in wr_ack is in the SDRAM.
+    // The stages are plain copies and keep the Gray property.
+    reg [10*LAUNCH-11:0] launch_gray;
+
+    always @(posedge sd_clk or negedge sd_rst_n) begin
+        if (!sd_rst_n) begin
+            launch_gray <= {10*LAUNCH-10{1'b0}};
+            ack_gray    <= 10'd0;
+        end else begin
+            launch_gray <= {launch_gray[10*LAUNCH-21:0], issue_gray};
+            ack_gray    <= launch_gray[10*LAUNCH-11 -: 10];
+        end
+    end
+
+    // BEAT DATA
+    // Zero except in the cycle after a read, so that the arbiter can OR its sources
+    reg        taken;
+    reg [35:0] beat_q;
+
+    always @(posedge sd_clk or negedge sd_rst_n) begin
+        if (!sd_rst_n)
+            taken <= 1'b0;
+        else
+            taken <= take;
+    end
+
+    always @(posedge sd_clk)
+        beat_q <= taken ? beat_out : 36'd0;
+
+    assign head_data   = beat_q[31:0];
+    assign head_be     = beat_q[35:32];
+    assign second_data = 32'd0;
+    assign second_be   = 4'd0;
+
+    // BEAT QUEUE
+    wire                 count_one, count_two;
+    wire [2*ENTRY_W-1:0] entries;
+    wire                 last1 = entries[2*ENTRY_W-1];
 
     beat_queue #(
-        .W (ENTRY_W)
+        .W     (ENTRY_W),
+        .DEPTH (8)
     ) u_queue (
         .clk       (sd_clk),
         .rst_n     (sd_rst_n),
         .clear     (sd_srst),
         .fetch     (fetch),
-        .rdata     (entry_out[ENTRY_W-1:0]),
+        .rdata     (entry_out),
         .take      (take),
         .room      (room),
-        .count     (count),
         .one       (count_one),
         .two       (count_two),
         .entries   (entries),
@@ -216,45 +300,51 @@ module wr_cross (
         .last1_next(view_next[3])
     );
 
-    wire [59:0]        entry0 = entries[59:0];
-    wire [ENTRY_W-1:0] entry1 = entries[ENTRY_W +: ENTRY_W];
-    wire               last1  = entry1[60];
-    wire               last2  = entries[2*ENTRY_W + 60];
-    wire               last3  = entries[3*ENTRY_W + 60];
-    wire [23:0]        addr1  = entry1[23:0];
-    wire [23:0]        addr2  = entries[2*ENTRY_W +: 24];
-    wire [23:0]        addr3  = entries[3*ENTRY_W +: 24];
-    wire               last4  = entries[4*ENTRY_W + 60];
-    wire [23:0]        addr4  = entries[4*ENTRY_W +: 24];
-    wire [23:0]        addr5  = entries[5*ENTRY_W +: 24];
+    assign head_last = entries[ENTRY_W-1];
 
-    assign head_valid = count_one;
-    assign head_addr  = entry0[23:0];
-    assign head_data  = entry0[55:24];
-    assign head_be    = entry0[59:56];
-    assign second_addr  = entry1[23:0];
-    assign second_data  = entry1[55:24];
-    assign second_be    = entry1[59:56];
+    // BURST QUEUE
+    wire        burst_one, burst_two;
+    wire [29:0] starts;             // bank and row of the head burst and of the next
+    wire [3:0]  burst_flags;
 
-    // NEXT BURST START
-    assign next_valid = (head_last & count_two) |
-                        (~head_last & last1 & (count >= 4'd3)) |
-                        (~head_last & ~last1 & last2 & (count >= 4'd4)) |
-                        (~head_last & ~last1 & ~last2 & last3 & (count >= 4'd5)) |
-                        (~head_last & ~last1 & ~last2 & ~last3 & last4 & (count >= 4'd6));
-    assign next_addr  = head_last ? addr1 : last1 ? addr2 : last2 ? addr3 : last3 ? addr4 : addr5;
+    beat_queue #(
+        .W     (15),
+        .DEPTH (4)
+    ) u_bursts (
+        .clk       (sd_clk),
+        .rst_n     (sd_rst_n),
+        .clear     (sd_srst),
+        .fetch     (fetch_burst),
+        .rdata     (start_out),
+        .take      (take & head_last),
+        .room      (burst_room),
+        .one       (burst_one),
+        .two       (burst_two),
+        .entries   (starts),
+        .one_next  (burst_flags[0]),
+        .two_next  (burst_flags[1]),
+        .last0_next(burst_flags[2]),
+        .last1_next(burst_flags[3])
+    );
 
-    // Bits 71:61 of a FIFO entry are always zero
-    wire unused_entry = &{1'b0, entry_out[71:61]};
+    assign head_valid  = count_one;
+    assign head_addr   = {starts[14:0], entries[8:0]};
+    assign second_addr = {starts[14:0], entries[ENTRY_W +: 9]};
+    assign next_valid  = burst_two;
+    assign next_addr   = {starts[29:15], 9'd0};
+    assign whole       = burst_two ? 2'd2 : burst_one ? 2'd1 : 2'd0;
+
+    // Burst starts carry no last flag, and the beat queue's second flag is not needed here
+    wire unused_queue = &{1'b0, burst_flags, count_two, last1};
 
 endmodule
 
-// Eight-entry prefetch queue in front of a memory with one cycle of read latency.
-// The host write path of the SDRAM arbiter uses the same queue, so it lives here.
+// Prefetch queue in front of a memory with one cycle of read latency.
 /* verilator lint_off DECLFILENAME */
 module beat_queue #(
-    parameter W    = 61,
-    parameter LAST = W - 1          // bit that marks the last beat of a burst
+    parameter W     = 10,
+    parameter DEPTH = 8,            // entries, 3 to 8
+    parameter LAST  = W - 1         // bit that marks the last beat of a burst
 ) (
     input              clk,
     input              rst_n,
@@ -263,10 +353,9 @@ module beat_queue #(
     input  [W-1:0]     rdata,       // read data, one cycle after fetch
     input              take,        // head entry consumed
     output             room,        // a read may be issued this cycle
-    output reg [3:0]   count,
-    output reg         one,         // count is at least one
-    output reg         two,         // count is at least two
-    output [6*W-1:0]   entries,     // first six entries, head first
+    output             one,         // count is at least one
+    output             two,         // count is at least two
+    output [2*W-1:0]   entries,     // head entry and the one after it
 
     // NEXT CYCLE
     output             one_next,
@@ -276,37 +365,46 @@ module beat_queue #(
 );
 
     // Read data is registered once before it enters the queue, because the block RAM
-    // output is slow and the next-cycle flags above are used far away.
-    reg  [W-1:0] entry [0:7];
-    reg  [W-1:0] staged;
-    reg          fetched;           // rdata is valid
-    reg          staged_valid;
-    wire [3:0]   kept       = count - {3'd0, take};
-    wire [3:0]   count_next = kept + {3'd0, staged_valid};
+    // output is slow and the next-cycle flags above are used far away. Both counts are
+    // one-hot, because the entry enables, the flags and the fetch depend on take and
+    // must stay shallow.
+    reg  [W-1:0]   entry [0:DEPTH-1];
+    reg  [W-1:0]   staged;
+    reg  [DEPTH:0] level;           // entries held
+    reg  [DEPTH:0] used;            // entries held and reads on their way
+    reg            fetched;         // rdata is valid
+    reg            staged_valid;
+
+    wire [DEPTH:0]   level_down = {1'b0, level[DEPTH:1]};
+    wire [DEPTH:0]   kept       = take ? level_down : level;
+    wire [DEPTH:0]   level_next = staged_valid ? {kept[DEPTH-1:0], 1'b0} : kept;
 
     // The consumer takes an entry one cycle after it has used it, so a queue that is read
-    // every cycle holds one used entry. Eight places keep four unused ones in sight.
-    assign room = (count + {3'd0, fetched} + {3'd0, staged_valid}) < 4'd8;
+    // every cycle holds one used entry and two more are on their way from the memory.
+    wire [DEPTH:0] used_up   = {used[DEPTH-1:0], 1'b0};
+    wire [DEPTH:0] used_down = {1'b0, used[DEPTH:1]};
+
+    assign room = ~used[DEPTH];
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             fetched      <= 1'b0;
             staged_valid <= 1'b0;
-            count        <= 4'd0;
-            one          <= 1'b0;
-            two          <= 1'b0;
+            level        <= {{DEPTH{1'b0}}, 1'b1};
+            used         <= {{DEPTH{1'b0}}, 1'b1};
         end else if (clear) begin
             fetched      <= 1'b0;
             staged_valid <= 1'b0;
-            count        <= 4'd0;
-            one          <= 1'b0;
-            two          <= 1'b0;
+            level        <= {{DEPTH{1'b0}}, 1'b1};
+            used         <= {{DEPTH{1'b0}}, 1'b1};
         end else begin
             fetched      <= fetch;
             staged_valid <= fetched;
-            count        <= count_next;
-            one          <= one_next;
-            two          <= two_next;
+            level        <= level_next;
+            if (fetch & ~take)
+                used <= used_up;
+            else if (take & ~fetch)
+                used <= used_down;
         end
     end
 
@@ -314,21 +412,23 @@ module beat_queue #(
     always @(posedge clk) begin
         if (fetched)
             staged <= rdata;
-        for (i = 0; i < 8; i = i + 1) begin
-            if (staged_valid && kept == i[3:0])
+        for (i = 0; i < DEPTH; i = i + 1) begin
+            if (staged_valid && kept[i])
                 entry[i] <= staged;
-            else if (take && i < 7)
-                entry[i] <= entry[(i + 1) % 8];
+            else if (take && i < DEPTH - 1)
+                entry[i] <= entry[(i + 1) % DEPTH];
         end
     end
 
-    assign entries = {entry[5], entry[4], entry[3], entry[2], entry[1], entry[0]};
+    assign entries = {entry[1], entry[0]};
+    assign one     = ~level[0];
+    assign two     = ~level[0] & ~level[1];
 
-    assign one_next   = ~clear & (count_next != 4'd0);
-    assign two_next   = ~clear & (count_next >= 4'd2);
-    assign last0_next = (staged_valid && kept == 4'd0) ? staged[LAST] :
+    assign one_next   = ~level_next[0];
+    assign two_next   = ~level_next[0] & ~level_next[1];
+    assign last0_next = (staged_valid & kept[0]) ? staged[LAST] :
                         take ? entry[1][LAST] : entry[0][LAST];
-    assign last1_next = (staged_valid && kept == 4'd1) ? staged[LAST] :
+    assign last1_next = (staged_valid & kept[1]) ? staged[LAST] :
                         take ? entry[2][LAST] : entry[1][LAST];
 
 endmodule

@@ -28,14 +28,14 @@ module sdram_ctrl #(
 
     // BEATS OF THE CURRENT JOB
     // The source sees a beat taken one cycle after it was used, so the head and the beat
-    // after it are both offered.
+    // after it are both offered. Data follows two cycles after the take.
     output     [1:0]  cur_src,
     input      [23:0] beat_addr,
     input      [31:0] beat_data,
     input      [3:0]  beat_be,
     input      [23:0] second_addr,
-    input      [31:0] second_data,
-    input      [3:0]  second_be,
+    input      [31:0] second_data,  // unused
+    input      [3:0]  second_be,    // unused
     input      [11:0] views_next,   // per source, next cycle: head valid and last, second valid and last
     output reg        beat_take,
     output reg [1:0]  take_src,
@@ -80,10 +80,12 @@ module sdram_ctrl #(
 
     localparam [4:0] AP_WRITE = T_WR + T_RP - 1;
     localparam [4:0] AP_READ  = T_RP;
-    localparam RD_DEPTH = CAPTURE + 3;
+    localparam DELAY    = 3;        // command stages that wait for the write data
+    localparam RD_DEPTH = CAPTURE + 3 + DELAY;
 
     // INITIALIZATION
     reg [2:0]  state;
+    reg        in_run;              // state is S_RUN
     reg [13:0] powerup_count;
     reg        powered;             // power-up wait done once since power-on
     reg [4:0]  lock;                // no command while nonzero
@@ -91,6 +93,7 @@ module sdram_ctrl #(
     // REFRESH
     reg [9:0]  refi_count;
     reg [2:0]  ref_debt;
+    reg        accept_ok;           // running with no refresh owed, as of the last cycle
 
     // JOBS
     reg        cur_valid, cur_active, cur_write;
@@ -120,11 +123,9 @@ module sdram_ctrl #(
     reg         b_last;
     wire        skip     = beat_take & (take_src == cur_src_q);
     wire [8:0]  b_column = skip ? second_addr[8:0] : beat_addr[8:0];
-    wire [31:0] b_data   = skip ? second_data : beat_data;
-    wire [3:0]  b_be     = skip ? second_be : beat_be;
 
     // COMMAND CHOICE
-    wire running   = (state == S_RUN) & ~srst & lock_free;
+    wire running   = in_run & ~srst & lock_free;
     wire same_bank = cur_valid & (nxt_bank == cur_bank);
     wire nxt_hit   = nxt_match & cur_active & nxt_valid;
     wire col_ap    = b_last & ~nxt_hit;
@@ -133,7 +134,7 @@ module sdram_ctrl #(
     wire do_act_cur = running & cur_valid & ~cur_active & act_free[cur_bank] & rrd_free;
     wire do_act_nxt = running & ~do_act_cur & nxt_valid & ~nxt_active & ~same_bank &
                       act_free[nxt_bank] & rrd_free;
-    wire do_col     = running & ~do_act_cur & ~do_act_nxt & cur_valid & cur_active &
+    wire do_col     = running & ~do_act_nxt & cur_valid & cur_active &
                       rcd_free[cur_bank] & b_valid & (~cur_write | rtw_free) &
                       (~col_ap | ap_free);
     wire do_ref     = running & (ref_debt != 3'd0) & ~cur_valid & ~nxt_valid & (&act_free);
@@ -147,7 +148,7 @@ module sdram_ctrl #(
     wire init_mode   = idle_cmd & (state == S_MODE);
 
     assign ready     = (state == S_RUN) & ~srst;
-    assign job_ready = ready & ~nxt_valid & (ref_debt == 3'd0);
+    assign job_ready = accept_ok & ~srst & ~nxt_valid;
     assign cur_src   = cur_src_q;
 
     // INITIALIZATION SEQUENCE
@@ -156,12 +157,16 @@ module sdram_ctrl #(
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             state         <= S_POWERUP;
+            in_run        <= 1'b0;
             powerup_count <= T_POWERUP[13:0];
             powered       <= 1'b0;
         end else if (srst) begin
             state         <= powered ? S_PRECHARGE : S_POWERUP;
+            in_run        <= 1'b0;
             powerup_count <= T_POWERUP[13:0];
         end else begin
+            if (init_mode)
+                in_run <= 1'b1;
             case (state)
                 S_POWERUP:
                     if (powerup_count == 14'd0) begin
@@ -209,6 +214,15 @@ module sdram_ctrl #(
     // REFRESH TIMER
     wire refi_tick = (state == S_RUN) & (refi_count == T_REFI - 1);
 
+    // A new job is refused from the cycle a refresh falls due. After the refresh the first
+    // job is taken one cycle late, which keeps the debt count out of the accept path.
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            accept_ok <= 1'b0;
+        else
+            accept_ok <= ~srst & (state == S_RUN) & (ref_debt == 3'd0) & ~refi_tick;
+    end
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             refi_count <= 10'd0;
@@ -232,7 +246,9 @@ module sdram_ctrl #(
     // CURRENT AND NEXT JOB
     // The next job's row is opened while the current job bursts. When the next job hits
     // the row that is open, the current job ends without auto-precharge and hands it over.
-    wire promote = finish | ~cur_valid;
+    wire promote  = finish | ~cur_valid;
+    wire job_match = (job_addr[10:9] == cur_bank) & (job_addr[23:11] == cur_row);
+    wire nxt_same  = (nxt_bank == cur_bank) & (nxt_row == cur_row);
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -256,10 +272,11 @@ module sdram_ctrl #(
             nxt_active <= 1'b0;
             nxt_match  <= 1'b0;
         end else begin
-            // Compared from the registers, so it is cleared for the cycle after either job
-            // changes. That can only delay a row hand-over, never make a wrong one.
-            nxt_match <= ~promote & ~(job_valid & job_ready) &
-                         (nxt_bank == cur_bank) & (nxt_row == cur_row);
+            // A job taken beside the current one is compared at once, so that a lane's next
+            // burst in the same row is matched before the current burst ends. Otherwise the
+            // match is cleared for the cycle after a job moves up, which can only delay a
+            // row hand-over, never make a wrong one.
+            nxt_match <= ~promote & ((job_valid & job_ready) ? job_match : nxt_same);
 
             if (promote) begin
                 cur_valid  <= nxt_valid;
@@ -298,7 +315,9 @@ module sdram_ctrl #(
             wire [4:0] ap_wait  = cur_write ? AP_WRITE : AP_READ;
             wire       keep_dec = cur_write ? (act_wait[b] > AP_WRITE) : (act_wait[b] > AP_READ);
             wire [4:0] act_dec  = act_free[b] ? 5'd0 : act_wait[b] - 5'd1;
-            wire [4:0] act_next = act_here ? T_RC - 1 : (ap_here && !keep_dec) ? ap_wait : act_dec;
+            // do_col is the deepest term, so it makes the last choice
+            wire [4:0] act_col  = (col_ap && cur_bank == b && !keep_dec) ? ap_wait : act_dec;
+            wire [4:0] act_next = act_here ? T_RC - 1 : do_col ? act_col : act_dec;
             wire [2:0] rcd_next = act_here ? T_RCD - 1 : rcd_free[b] ? 3'd0 : rcd_wait[b] - 3'd1;
             wire [3:0] ras_next = act_here ? T_RAS - 1 : ras_free[b] ? 4'd0 : ras_wait[b] - 4'd1;
 
@@ -351,7 +370,7 @@ module sdram_ctrl #(
     end
 
     // COMMAND REGISTER
-    // Neither this stage nor the I/O registers see the soft reset, so a command that
+    // Neither these stages nor the I/O registers see the soft reset, so a command that
     // was chosen before the reset still reaches the pins.
     reg [3:0]  cmd_q;
     reg [1:0]  ba_q;
@@ -364,29 +383,26 @@ module sdram_ctrl #(
     reg [1:0]  ba_next;
     reg [12:0] a_next;
 
+    // Bank and address are don't-care with NOP and REFRESH, so outside ACTIVE they follow
+    // the state alone and the column commands' choice does not reach them
+    wire [12:0] a_other  = in_run ? {2'b00, col_ap, 1'b0, b_column} :
+                           (state == S_MODE) ? MODE : 13'h0400;
+    wire [1:0]  ba_other = in_run ? cur_bank : 2'b00;
+
     always @(*) begin
         cmd_next = CMD_NOP;
-        ba_next  = cur_bank;
-        a_next   = {2'b00, col_ap, 1'b0, b_column};
-        if (do_act_cur) begin
+        ba_next  = do_act_nxt ? nxt_bank : ba_other;
+        a_next   = do_act_cur ? cur_row : do_act_nxt ? nxt_row : a_other;
+        if (do_act)
             cmd_next = CMD_ACTIVE;
-            a_next   = cur_row;
-        end else if (do_act_nxt) begin
-            cmd_next = CMD_ACTIVE;
-            ba_next  = nxt_bank;
-            a_next   = nxt_row;
-        end else if (do_col) begin
+        else if (do_col)
             cmd_next = cur_write ? CMD_WRITE : CMD_READ;
-        end else if (do_ref | init_ref) begin
+        else if (do_ref | init_ref)
             cmd_next = CMD_REFRESH;
-        end else if (init_pre) begin
+        else if (init_pre)
             cmd_next = CMD_PRECHARGE;
-            a_next   = 13'h0400;
-        end else if (init_mode) begin
+        else if (init_mode)
             cmd_next = CMD_MODE;
-            ba_next  = 2'b00;
-            a_next   = MODE;
-        end
     end
 
     always @(posedge clk or negedge rst_n) begin
@@ -400,11 +416,37 @@ module sdram_ctrl #(
     end
 
     always @(posedge clk) begin
-        ba_q  <= ba_next;
-        a_q   <= a_next;
-        dq_q  <= b_data;
-        dqm_q <= (do_col & cur_write) ? ~b_be : 4'b0000;
+        ba_q <= ba_next;
+        a_q  <= a_next;
     end
+
+    // DATA DELAY
+    // Write data is read from its source only after the take, and arrives DELAY cycles
+    // after the command register. Every command waits as long, so that the distances
+    // between commands, and the bus turnaround, stay as chosen.
+    reg [4*DELAY-1:0]  cmd_d;
+    reg [DELAY-1:0]    oe_d;
+    reg [15*DELAY-1:0] addr_d;      // bank, address
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            cmd_d <= {DELAY{CMD_INHIBIT}};
+            oe_d  <= {DELAY{1'b0}};
+        end else begin
+            cmd_d <= {cmd_d[4*DELAY-5:0], cmd_q};
+            oe_d  <= {oe_d[DELAY-2:0], oe_q};
+        end
+    end
+
+    always @(posedge clk) begin
+        addr_d <= {addr_d[15*DELAY-16:0], ba_q, a_q};
+        dq_q   <= beat_data;
+        dqm_q  <= oe_d[DELAY-2] ? ~beat_be : 4'b0000;
+    end
+
+    wire [3:0]  cmd_out = cmd_d[4*DELAY-1 -: 4];
+    wire        oe_out  = oe_d[DELAY-1];
+    wire [14:0] addr_out = addr_d[15*DELAY-1 -: 15];
 
     // I/O REGISTERS
     // Every register here is placed in an I/O cell. DQ goes through BB cells, whose
@@ -434,16 +476,16 @@ module sdram_ctrl #(
             io_we_n  <= 1'b1;
         end else begin
             io_cke   <= 1'b1;
-            io_cs_n  <= cmd_q[3];
-            io_ras_n <= cmd_q[2];
-            io_cas_n <= cmd_q[1];
-            io_we_n  <= cmd_q[0];
+            io_cs_n  <= cmd_out[3];
+            io_ras_n <= cmd_out[2];
+            io_cas_n <= cmd_out[1];
+            io_we_n  <= cmd_out[0];
         end
     end
 
     always @(posedge clk) begin
-        io_ba  <= ba_q;
-        io_a   <= a_q;
+        io_ba  <= addr_out[14:13];
+        io_a   <= addr_out[12:0];
         io_dqm <= dqm_q;
     end
 
@@ -466,7 +508,7 @@ module sdram_ctrl #(
                 if (!rst_n)
                     io_t[i] <= 1'b1;
                 else
-                    io_t[i] <= ~oe_q;
+                    io_t[i] <= ~oe_out;
             end
 
             BB u_dq (
@@ -498,8 +540,8 @@ module sdram_ctrl #(
     );
 
     // READ RETURN
-    // A READ chosen in cycle d reaches the pins at edge d+2, its data is captured at
-    // d+2+CAPTURE and leaves here one register later.
+    // A READ chosen in cycle d reaches the pins at edge d+2+DELAY, its data is captured
+    // CAPTURE edges later and leaves here one register later.
     reg [RD_DEPTH-1:0] rd_pipe;
 
     always @(posedge clk or negedge rst_n) begin
@@ -533,6 +575,14 @@ module sdram_ctrl #(
     wire [3:0] view_nxt = view_of(views_next, nxt_src);
     wire       same_src = nxt_src == cur_src_q;
 
+    // Both outcomes of the column command are prepared, and do_col, the deepest term,
+    // only picks one. A column command promotes the next job when it ends the current
+    // one, and then skips the next job's head beat if the source is the same.
+    wire       valid_col  = (b_last | ~cur_valid) ? (same_src ? view_nxt[2] : view_nxt[0]) : view_cur[2];
+    wire       last_col   = (b_last | ~cur_valid) ? (same_src ? view_nxt[3] : view_nxt[1]) : view_cur[3];
+    wire       valid_idle = cur_valid ? view_cur[0] : view_nxt[0];
+    wire       last_idle  = cur_valid ? view_cur[1] : view_nxt[1];
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             b_valid <= 1'b0;
@@ -540,12 +590,9 @@ module sdram_ctrl #(
         end else if (srst) begin
             b_valid <= 1'b0;
             b_last  <= 1'b0;
-        end else if (promote) begin
-            b_valid <= (do_col & same_src) ? view_nxt[2] : view_nxt[0];
-            b_last  <= (do_col & same_src) ? view_nxt[3] : view_nxt[1];
         end else begin
-            b_valid <= do_col ? view_cur[2] : view_cur[0];
-            b_last  <= do_col ? view_cur[3] : view_cur[1];
+            b_valid <= do_col ? valid_col : valid_idle;
+            b_last  <= do_col ? last_col : last_idle;
         end
     end
 
@@ -564,6 +611,6 @@ module sdram_ctrl #(
     end
 
     // Bank and row of a beat come from its job, and the column of a job from its beats
-    wire unused_addr = &{1'b0, beat_addr[23:9], second_addr[23:9], job_addr[8:0]};
+    wire unused_addr = &{1'b0, beat_addr[23:9], second_addr[23:9], job_addr[8:0], second_data, second_be};
 
 endmodule

@@ -43,11 +43,11 @@ module wr_arbiter #(
     output     [23:0] job_addr,
     input      [1:0]  cur_src,
     output     [23:0] beat_addr,
-    output     [31:0] beat_data,
+    output     [31:0] beat_data,    // beat taken two cycles before, zero otherwise
     output     [3:0]  beat_be,
     output     [23:0] second_addr,
-    output     [31:0] second_data,
-    output     [3:0]  second_be,
+    output     [31:0] second_data,  // always zero
+    output     [3:0]  second_be,    // always zero
     output     [11:0] views_next,   // per source, next cycle: head valid and last, second valid and last
     input             beat_take,    // one cycle after the beat was used
     input      [1:0]  take_src,
@@ -111,6 +111,7 @@ module wr_arbiter #(
     reg        h_write;
     reg [23:0] h_addr;              // first word of the next chunk
     reg [8:0]  h_left;              // words not yet handed out
+    reg        h_some;              // h_left is not zero
     reg [8:0]  h_total;
     reg [7:0]  h_index;             // buffer index of the next chunk
     reg [8:0]  returned;            // read words written to the buffer
@@ -120,17 +121,19 @@ module wr_arbiter #(
     reg        c_one;               // c_left is 1
     reg        c_two;               // c_left is 2
 
+    reg  [4:0] row_cap;             // words to the end of the row, at most HOST_CHUNK
+    reg  [4:0] left_cap;            // h_left, at most HOST_CHUNK
+    reg        caps_ok;             // the caps follow h_addr and h_left
     reg  [4:0] chunk;               // length of the next chunk
     reg        chunk_ok;            // chunk follows h_addr and h_left
 
     wire [9:0] row_room   = 10'd512 - {1'b0, h_addr[8:0]};
-    wire [9:0] chunk_max  = (h_left < HOST_CHUNK) ? {1'b0, h_left} : HOST_CHUNK;
-    wire       hc_valid   = busy & req_sync & chunk_ok & (h_left != 9'd0) & ~h_out;
-    wire       withdrawn  = busy & ~req_sync & (h_left != 9'd0);
+    wire       hc_valid   = busy & req_sync & chunk_ok & h_some & ~h_out;
+    wire       withdrawn  = busy & ~req_sync & h_some;
     wire       start      = req_sync & ~ack_q & ~busy & ~srst;
     wire       host_grant = grant & (job_src == SRC_HOST);
     wire       host_take  = beat_take & (take_src == SRC_HOST);
-    wire       done       = busy & (h_write ? (h_left == 9'd0) & ~h_out : returned == h_total);
+    wire       done       = busy & (h_write ? ~h_some & ~h_out : returned == h_total);
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n)
@@ -141,14 +144,21 @@ module wr_arbiter #(
             ack_q <= 1'b0;
     end
 
-    // The chunk length is registered, one cycle after the address and count it follows
+    // The chunk length is built in two registered steps, so it follows the address and
+    // count two cycles late and is marked valid only then
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            row_cap  <= 5'd0;
+            left_cap <= 5'd0;
+            caps_ok  <= 1'b0;
             chunk    <= 5'd0;
             chunk_ok <= 1'b0;
         end else begin
-            chunk    <= (row_room < chunk_max) ? row_room[4:0] : chunk_max[4:0];
-            chunk_ok <= ~start & ~host_grant;
+            row_cap  <= (row_room < HOST_CHUNK) ? row_room[4:0] : HOST_CHUNK[4:0];
+            left_cap <= (h_left < HOST_CHUNK) ? h_left[4:0] : HOST_CHUNK[4:0];
+            caps_ok  <= ~start & ~host_grant;
+            chunk    <= (row_cap < left_cap) ? row_cap : left_cap;
+            chunk_ok <= caps_ok & ~start & ~host_grant;
         end
     end
 
@@ -158,6 +168,7 @@ module wr_arbiter #(
             h_write  <= 1'b0;
             h_addr   <= 24'd0;
             h_left   <= 9'd0;
+            h_some   <= 1'b0;
             h_total  <= 9'd0;
             h_index  <= 8'd0;
             returned <= 9'd0;
@@ -175,6 +186,7 @@ module wr_arbiter #(
                 h_write  <= host_write;
                 h_addr   <= host_addr;
                 h_left   <= {1'b0, host_count} + 9'd1;
+                h_some   <= 1'b1;
                 h_total  <= {1'b0, host_count} + 9'd1;
                 h_index  <= 8'd0;
                 returned <= 9'd0;
@@ -182,6 +194,7 @@ module wr_arbiter #(
                 busy <= 1'b0;
             end else if (withdrawn) begin
                 h_left  <= 9'd0;
+                h_some  <= 1'b0;
                 h_total <= h_total - h_left;
             end
 
@@ -193,6 +206,7 @@ module wr_arbiter #(
                 c_two   <= chunk == 5'd2;
                 h_addr  <= h_addr + {19'd0, chunk};
                 h_left  <= h_left - {4'd0, chunk};
+                h_some  <= h_left != {4'd0, chunk};
                 h_index <= h_index + {3'd0, chunk};
             end else if (host_take) begin
                 c_addr <= c_addr + 24'd1;
@@ -209,27 +223,25 @@ module wr_arbiter #(
     end
 
     // HOST WRITE DATA
+    // A word is read from the write buffer when its WRITE has been issued, like the lanes'
+    // data, and reaches the controller two cycles after the take. The buffer is filled
+    // before the request, so host beats never wait for data. A take during a soft reset
+    // still reads, because its WRITE reaches the pins.
     wire [31:0] wbuf_rdata;
-    reg  [7:0]  fetch_index;
-    reg  [4:0]  fetch_left;
-    wire        room;
-    wire        fetch = ~srst & (fetch_left != 5'd0) & room;
-    wire [3:0]  wq_count;
-    wire        wq_one, wq_two, wq_one_next, wq_two_next, wq_last0_next, wq_last1_next;
-    wire [191:0] wq_entries;
+    reg  [7:0]  take_index;         // buffer index of the beat in use
+    reg         host_taken;
+    reg  [35:0] host_beat;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            fetch_index <= 8'd0;
-            fetch_left  <= 5'd0;
-        end else if (srst) begin
-            fetch_left <= 5'd0;
-        end else if (host_grant && h_write) begin
-            fetch_index <= h_index;
-            fetch_left  <= chunk;
-        end else if (fetch) begin
-            fetch_index <= fetch_index + 8'd1;
-            fetch_left  <= fetch_left - 5'd1;
+            take_index <= 8'd0;
+            host_taken <= 1'b0;
+        end else begin
+            if (host_grant)
+                take_index <= h_index;
+            else if (host_take)
+                take_index <= take_index + 8'd1;
+            host_taken <= host_take & h_write;
         end
     end
 
@@ -242,30 +254,13 @@ module wr_arbiter #(
         .waddr (host_wbuf_addr),
         .wdata (host_wbuf_data),
         .rclk  (clk),
-        .re    (fetch),
-        .raddr (fetch_index),
+        .re    (host_take & h_write),
+        .raddr (take_index),
         .rdata (wbuf_rdata)
     );
 
-    beat_queue #(
-        .W (32)
-    ) u_wq (
-        .clk       (clk),
-        .rst_n     (rst_n),
-        .clear     (srst),
-        .fetch     (fetch),
-        .rdata     (wbuf_rdata),
-        .take      (host_take & h_write),
-        .room      (room),
-        .count     (wq_count),
-        .one       (wq_one),
-        .two       (wq_two),
-        .entries   (wq_entries),
-        .one_next  (wq_one_next),
-        .two_next  (wq_two_next),
-        .last0_next(wq_last0_next),
-        .last1_next(wq_last1_next)
-    );
+    always @(posedge clk)
+        host_beat <= host_taken ? {4'b1111, wbuf_rdata} : 36'd0;
 
     // HOST READ DATA
     mem_sdp #(
@@ -284,20 +279,44 @@ module wr_arbiter #(
 
     // JOB CHOICE
     // Lanes alternate. A waiting host chunk goes first when no lane had a job in the last
-    // cycle or when HOST_AGE lane jobs have passed it. Looking at the last cycle keeps the
-    // lanes' queue logic out of the host's grant path.
-    reg       rr;                   // lane 1 first on the next tie
-    reg [2:0] age;
-    reg       lanes_seen;           // a lane had a job in the last cycle
+    // cycle or when HOST_AGE lane jobs have passed it. The choice is registered and offered
+    // in the next cycle, so that the controller's accept starts from registers. An offer
+    // is withdrawn for one cycle after each grant and recomputed, because the grant
+    // changes the state it was chosen from. A lane's offer stays right when that lane's
+    // job ends meanwhile, because its second burst then moves to the head of the queue.
+    // A host offer is masked while the request is lowered, so a withdrawn request gets no
+    // further chunk.
+    reg        rr;                  // lane 1 first on the next tie
+    reg [2:0]  age;
+    reg        aged;                // age has reached HOST_AGE
+    reg        lanes_seen;          // a lane had a job in the last cycle
+    reg        offer;
+    reg [1:0]  offer_src;
+    reg        offer_write;
+    reg [23:0] offer_addr;
 
     wire lanes_any = c0_valid | c1_valid;
-    wire pick_host = hc_valid & (~lanes_seen | (age >= HOST_AGE));
+    wire pick_host = hc_valid & (~lanes_seen | aged);
     wire pick_l1   = ~pick_host & c1_valid & (~c0_valid | rr);
 
-    assign job_valid = pick_host | lanes_any;
-    assign job_src   = pick_host ? SRC_HOST : pick_l1 ? SRC_L1 : SRC_L0;
-    assign job_write = pick_host ? h_write : 1'b1;
-    assign job_addr  = pick_host ? h_addr : pick_l1 ? c1_addr : c0_addr;
+    assign job_valid = offer & (req_sync | (offer_src != SRC_HOST));
+    assign job_src   = offer_src;
+    assign job_write = offer_write;
+    assign job_addr  = offer_addr;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            offer       <= 1'b0;
+            offer_src   <= SRC_L0;
+            offer_write <= 1'b1;
+            offer_addr  <= 24'd0;
+        end else begin
+            offer       <= ~srst & ~grant & (pick_host | lanes_any);
+            offer_src   <= pick_host ? SRC_HOST : pick_l1 ? SRC_L1 : SRC_L0;
+            offer_write <= ~pick_host | h_write;
+            offer_addr  <= pick_host ? h_addr : pick_l1 ? c1_addr : c0_addr;
+        end
+    end
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -305,39 +324,41 @@ module wr_arbiter #(
             out1       <= 2'd0;
             rr         <= 1'b0;
             age        <= 3'd0;
+            aged       <= 1'b0;
             lanes_seen <= 1'b0;
         end else if (srst) begin
             out0       <= 2'd0;
             out1       <= 2'd0;
             age        <= 3'd0;
+            aged       <= 1'b0;
             lanes_seen <= 1'b0;
         end else begin
             lanes_seen <= lanes_any;
             out0 <= out0 + {1'b0, grant & (job_src == SRC_L0)} - {1'b0, end0};
             out1 <= out1 + {1'b0, grant & (job_src == SRC_L1)} - {1'b0, end1};
-            if (grant && !pick_host)
-                rr <= ~pick_l1;
-            if (host_grant)
-                age <= 3'd0;
-            else if (grant && hc_valid && age != 3'd7)
-                age <= age + 3'd1;
+            if (grant && job_src != SRC_HOST)
+                rr <= job_src == SRC_L0;
+            if (host_grant) begin
+                age  <= 3'd0;
+                aged <= 1'b0;
+            end else if (grant && hc_valid && age != 3'd7) begin
+                age  <= age + 3'd1;
+                aged <= age + 3'd1 >= HOST_AGE;
+            end
         end
     end
 
     // BEATS OF THE CURRENT JOB
-    assign beat_addr  = (cur_src == SRC_L0) ? l0_addr :
-                        (cur_src == SRC_L1) ? l1_addr : c_addr;
-    assign beat_data  = (cur_src == SRC_L0) ? l0_data :
-                        (cur_src == SRC_L1) ? l1_data : wq_entries[31:0];
-    assign beat_be    = (cur_src == SRC_L0) ? l0_be :
-                        (cur_src == SRC_L1) ? l1_be : 4'b1111;
+    // One beat is taken a cycle, so at most one source holds data in any cycle
+    assign beat_addr   = (cur_src == SRC_L0) ? l0_addr :
+                         (cur_src == SRC_L1) ? l1_addr : c_addr;
+    assign second_addr = (cur_src == SRC_L0) ? l0_second_addr :
+                         (cur_src == SRC_L1) ? l1_second_addr : {c_addr[23:9], c_addr[8:0] + 9'd1};
 
-    assign second_addr  = (cur_src == SRC_L0) ? l0_second_addr :
-                          (cur_src == SRC_L1) ? l1_second_addr : c_addr + 24'd1;
-    assign second_data  = (cur_src == SRC_L0) ? l0_second_data :
-                          (cur_src == SRC_L1) ? l1_second_data : wq_entries[63:32];
-    assign second_be    = (cur_src == SRC_L0) ? l0_second_be :
-                          (cur_src == SRC_L1) ? l1_second_be : 4'b1111;
+    assign beat_data   = l0_data | l1_data | host_beat[31:0];
+    assign beat_be     = l0_be | l1_be | host_beat[35:32];
+    assign second_data = 32'd0;
+    assign second_be   = 4'd0;
 
     // The controller keeps the flags of its current source in registers of its own, loaded
     // from these next-cycle values. A chunk granted now cannot be current in the next
@@ -345,17 +366,14 @@ module wr_arbiter #(
     wire h_out_next = h_out & ~(host_take & c_one);
     wire c_one_next = host_take ? c_two : c_one;
     wire c_two_next = host_take ? (c_left == 5'd3) : c_two;
-    wire [3:0] host_view_next = {c_two_next,
-                                 h_out_next & ~c_one_next & (~h_write | wq_two_next),
-                                 c_one_next,
-                                 h_out_next & (~h_write | wq_one_next)};
+    wire [3:0] host_view_next = {c_two_next, h_out_next & ~c_one_next, c_one_next, h_out_next};
 
     assign views_next = {host_view_next, l1_view_next, l0_view_next};
 
     assign l0_take = beat_take & (take_src == SRC_L0);
     assign l1_take = beat_take & (take_src == SRC_L1);
 
-    // Only the first two entries of the host write queue and its flags are read
-    wire unused_queue = &{1'b0, wq_entries[191:64], wq_count, wq_one, wq_two, wq_last0_next, wq_last1_next};
+    // The controller reads data from beat_data alone
+    wire unused_second = &{1'b0, l0_second_data, l0_second_be, l1_second_data, l1_second_be};
 
 endmodule

@@ -3,9 +3,9 @@
 # sdram clock against 167 MHz, core against 67 MHz, usb against 80 MHz.
 set -u
 cd "$(dirname "$0")/../.."
-out=build/ooc/sdram
-mkdir -p "$out"
 seed=${1:-1}
+out=build/ooc/sdram/seed$seed
+mkdir -p "$out"
 
 # WRAPPER
 # The four modules are wired as in the FPGA top level. Pins are plain ports here, so the
@@ -103,7 +103,7 @@ V
 # SYNTHESIS
 if ! yosys -l "$out/synth.log" -p "
     read_verilog -DSYNTHESIS $out/sdram_ooc.v rtl/sync_bit.v rtl/wr_cross.v
-    read_verilog -DSYNTHESIS rtl/shell/wr_arbiter.v rtl/shell/sdram_ctrl.v tb/unit/sdram/BB.v
+    read_verilog -DSYNTHESIS rtl/shell/wr_arbiter.v rtl/shell/sdram_ctrl.v tb/primitives/BB.v
     read_verilog -DSYNTHESIS rtl/wrap/fpga/mem_sdp.v rtl/wrap/fpga/ebr_tile.v
     hierarchy -top sdram_ooc
     setattr -unset syn_useioff

@@ -222,12 +222,11 @@ module tb_sdram;
         if (u_ctrl.cur_valid && !sd_srst) begin
             case ({u_ctrl.cur_src_q, u_ctrl.skip})
                 3'b000: view_expect = {u_x0.count_one, u_x0.head_last};
-                3'b001: view_expect = {u_x0.count_two, u_x0.entries[121]};
+                3'b001: view_expect = {u_x0.count_two, u_x0.last1};
                 3'b010: view_expect = {u_x1.count_one, u_x1.head_last};
-                3'b011: view_expect = {u_x1.count_two, u_x1.entries[121]};
-                3'b100: view_expect = {u_arb.h_out & (~u_arb.h_write | u_arb.wq_one), u_arb.c_one};
-                default: view_expect = {u_arb.h_out & ~u_arb.c_one & (~u_arb.h_write | u_arb.wq_two),
-                                        u_arb.c_two};
+                3'b011: view_expect = {u_x1.count_two, u_x1.last1};
+                3'b100: view_expect = {u_arb.h_out, u_arb.c_one};
+                default: view_expect = {u_arb.h_out & ~u_arb.c_one, u_arb.c_two};
             endcase
             if (view_expect[1] !== u_ctrl.b_valid ||
                 (view_expect[1] && view_expect[0] !== u_ctrl.b_last)) begin
@@ -237,6 +236,70 @@ module tb_sdram;
                              {u_ctrl.b_valid, u_ctrl.b_last}, view_expect);
             end
         end
+
+    // The arbiter ORs the sources' write data, so a source holds data only in the cycle
+    // after its own read, and reads never coincide
+    integer data_errors;
+    reg     read0 = 1'b0, read1 = 1'b0, read_host = 1'b0;
+    initial data_errors = 0;
+    always @(posedge sd_clk) begin
+        if (por_n && ((read0 + read1 + read_host) > 1 ||
+                      (!read0 && {u_x0.head_be, u_x0.head_data} !== 36'd0) ||
+                      (!read1 && {u_x1.head_be, u_x1.head_data} !== 36'd0) ||
+                      (!read_host && u_arb.host_beat !== 36'd0))) begin
+            data_errors = data_errors + 1;
+            if (data_errors <= 5)
+                $display("%t ERROR: write data outside its cycle or from two sources", $realtime);
+        end
+        read0     <= u_x0.taken;
+        read1     <= u_x1.taken;
+        read_host <= u_arb.host_taken;
+    end
+
+    // A lane's acknowledge count must move at the edge that launches its burst's last
+    // WRITE from the I/O registers. Column commands are logged when chosen and matched
+    // in order with the commands seen at the pins.
+    reg  [2:0]  col_log [0:63];     // source, last
+    integer     col_in, col_out, launched0, launched1, launch_errors;
+    reg  [9:0]  ack_bin0, ack_bin1;
+    integer     k;
+    initial begin
+        col_in = 0;
+        col_out = 0;
+        launched0 = 0;
+        launched1 = 0;
+        launch_errors = 0;
+    end
+    always @(negedge sd_clk) begin
+        if (!sdram_cs_n && sdram_ras_n && !sdram_cas_n) begin
+            if (col_out == col_in) begin
+                launch_errors = launch_errors + 1;
+                $display("%t ERROR: column command at the pins that was never chosen", $realtime);
+            end else begin
+                if (!sdram_we_n && col_log[col_out % 64] == 3'b001)
+                    launched0 = launched0 + 1;
+                if (!sdram_we_n && col_log[col_out % 64] == 3'b011)
+                    launched1 = launched1 + 1;
+                col_out = col_out + 1;
+            end
+        end
+        if (u_ctrl.do_col) begin
+            col_log[col_in % 64] = {u_ctrl.cur_src_q, u_ctrl.b_last};
+            col_in = col_in + 1;
+        end
+        ack_bin0[9] = u_x0.ack_gray[9];
+        ack_bin1[9] = u_x1.ack_gray[9];
+        for (k = 8; k >= 0; k = k - 1) begin
+            ack_bin0[k] = ack_bin0[k + 1] ^ u_x0.ack_gray[k];
+            ack_bin1[k] = ack_bin1[k + 1] ^ u_x1.ack_gray[k];
+        end
+        if (ack_bin0 !== launched0[9:0] || ack_bin1 !== launched1[9:0]) begin
+            launch_errors = launch_errors + 1;
+            if (launch_errors <= 5)
+                $display("%t ERROR: acknowledge counts %0d and %0d, last WRITEs launched %0d and %0d",
+                         $realtime, ack_bin0, ack_bin1, launched0 % 1024, launched1 % 1024);
+        end
+    end
 
     // PAGES
     // Every page is a {row, bank} of its own, so the lanes and the host never share a word
@@ -556,7 +619,7 @@ module tb_sdram;
             sd_soft <= 1'b0;
             @(posedge ctrl_ready);
             measuring = 1'b1;
-            while (!(u_x0.pending == 10'd0 && u_x1.pending == 10'd0))
+            while (!(u_x0.burst_seen == u_x0.ack_count && u_x1.burst_seen == u_x1.ack_count))
                 @(posedge sd_clk);
             measuring = 1'b0;
             cyc_per_burst = 1.0 * cycles / (lanes * bursts_each);
@@ -687,7 +750,8 @@ module tb_sdram;
         if (mismatches != 0)
             fail("final memory differs from the expected image");
 
-        total = errors + u_lane0.errors + u_lane1.errors + u_mem.errors + contention + view_errors;
+        total = errors + u_lane0.errors + u_lane1.errors + u_mem.errors + contention + view_errors + data_errors +
+                launch_errors;
         $display("SUMMARY %0s: %0d lane 0 bursts, %0d lane 1 bursts, %0d host requests, %0d soft resets, %0d refreshes, %0d image mismatches, %0d errors",
                  test, u_lane0.bursts, u_lane1.bursts, host_ops, resets_done, u_mem.refreshes, mismatches, total);
         if (total == 0)

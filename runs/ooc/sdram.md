@@ -7,9 +7,10 @@ The script wires the four modules as the top level will, drops the `syn_useioff`
 attributes and the clock `ODDRX1F` (an out-of-context block has no I/O cells) and turns
 the DQ tristate into logic. Clocks are constrained by a pre-pack script: `sd_clk`
 167 MHz, a third above 125 MHz, `core_clk` 67 MHz and `usb_clk` 80 MHz. The script
-fails on any clock below its target or missing from the report, so it fails today.
+fails on any clock below its target or missing from the report. It takes the seed as
+its argument and writes to `build/ooc/sdram/seed<N>`, so two seeds can run side by side.
 
-## Runs
+## First closure attempt (before)
 
 The first run failed at 93.9 MHz. The worst path left the FIFO block RAM (4.26 ns
 clock to out without its output register), took the beat's last flag into the count of
@@ -59,7 +60,7 @@ and it lifted the worst seed to 128.9 MHz. The last wrapper edit alone moved see
 Results move by a few MHz between seeds and between small changes, so single runs
 within about 5 MHz of each other are not told apart here.
 
-Final report lines, seed 1:
+Report lines of that RTL, seed 1:
 
 ```
 PASS sdram_ooc: clock core_clk 117.2 MHz against 67.0 MHz
@@ -70,7 +71,7 @@ PASS sdram_ooc: 57 of 57 SDRAM pins use their I/O logic
 Info: 2.17 ns logic, 5.74 ns routing
 ```
 
-## I/O register packing
+### I/O register packing
 
 The out-of-context run cannot show the I/O registers, so the script also places
 `sdram_ctrl` alone with the SDRAM balls of `constr/top.lpf` and counts the IOLOGIC
@@ -89,7 +90,7 @@ clock and reset. All 57 pins now use their I/O logic (`IOLOGIC: 57/224`). A copy
 the design whose 32 `BB` cells share one tristate register makes the check fail with the
 packing error above.
 
-## Result
+### Result of the first attempt
 
 The 167 MHz target is missed. The 125 MHz clock is met on all four seeds, with 1 to 11%
 margin out of context, which is thin. The worst paths now start at the queues' registered flags or
@@ -104,3 +105,95 @@ the full lanes. The crossing paths (Gray registers to their first flops) routed 
 The LUT count is 2,598 against the 2,500 of the plan, for the two crossings, the
 arbiter and the controller together, and the unit uses 6 block RAMs against 4: the two
 256-word host buffers are not in the plan.
+
+## Area and timing rework
+
+The path was about 3,100 LUT4-equivalent cells (LUT4 + 2 x CCU2C) against the 2,500 of
+the plan, and closed 126 to 139 MHz. Half of the area was the prefetch queues. Each
+lane's queue held 8 beats of 61 bits (address, data, byte enables, last) as a shift
+register, the host write queue 8 words of 32 bits, and the arbiter and controller
+multiplexed both the head beat and the one after it. Most of those bits only wait.
+
+We changed the data path and the job offer:
+
+- Data and byte enables now live in a `mem_sdp` of their own and are read at the commit
+  pointer in the cycle of the take, two cycles before they are needed. The host words
+  are read from the write buffer the same way. Each source zeroes its data register
+  outside the cycle after its read, so the arbiter ORs them. The controller delays every
+  command by three registers (`DELAY`) to meet its data, and the crossing publishes its
+  acknowledge three cycles late (`LAUNCH`) so that it still moves at the WRITE's launch
+  edge. The SDRAM unit test now checks that edge exactly against the pins, and fails
+  with `LAUNCH` set one cycle off.
+- A third `mem_sdp` per lane (512 x 15) holds each burst's bank and row, written with
+  its last beat. A four-entry burst queue gives the arbiter the head burst and the next
+  one from registers, which replaces the scan of the beat queue for the next last flag.
+  The beat queue keeps only last flag and column (10 bits).
+- The arbiter registers its choice and offers it a cycle later. The controller matches
+  a job taken beside a running one against its row at once, which keeps the row
+  hand-over of one lane's bursts (1 activation in 32 bursts, as before).
+- Shallow logic where the reports pointed: one-hot queue counts for the entry enables,
+  next-cycle flags and fetch, the fetch availability registered for both outcomes,
+  the host chunk length in two registered steps, a registered accept flag in the
+  controller, and the beat flags and bank timers built so that `do_col` makes the last
+  choice.
+
+The throughput figures of the unit test did not change (bulk 258.0, 17.28 and 16.19
+cycles a burst, scattered 7.62, 5.15, 4.98, one bank 12.09, 9.07, 9.08).
+
+| Run | sd_clk seeds 1, 2, 3 (MHz) | LUT4 | FF | DP16KD |
+|---|---|---|---|---|
+| before (RTL of the first attempt, rerun) | 126.4, 135.9, 138.7 | 2,598 | 2,312 | 6 |
+| data read at take, host queue removed | 148.0, 147.2, - | 1,713 | 1,596 | 6 |
+| registered job offer, immediate row match | 135.6, 131.0, - | 1,696 | 1,615 | 6 |
+| burst queue from its own memory | 144.9, 146.6, - | 1,538 | 1,549 | 8 |
+| beat flags from count flags, `do_col` last | 155.1, 153.6, - | 1,564 | 1,555 | 8 |
+| chunk length in two steps, accept flag | 150.6, 144.9, - | 1,570 | 1,567 | 8 |
+| one-hot queue level | 149.6, 163.6, - | 1,594 | 1,583 | 8 |
+| one-hot occupancy, registered fetch test | 162.9, 155.5, - | 1,643 | 1,560 | 8 |
+| binary pointers registered before the test | 164.8, 168.4, - | 1,560 | 1,600 | 8 |
+| address and bank outside ACTIVE from the state | 166.9, 168.8, - | 1,596 | 1,600 | 8 |
+| bank timers with `do_col` last | 159.8, -, 157.3 | 1,600 | 1,600 | 8 |
+| final RTL (write `done` from the count flag) | 157.6, 170.7, 156.1 | 1,558 | 1,600 | 8 |
+
+The cell counts are those of the script's flattened synthesis of the whole path. As in
+the first attempt, results move by several MHz between seeds and between changes that
+leave the logic equal, so single runs within about 5 MHz are not told apart.
+
+Report lines of the final RTL, seed 1:
+
+```
+PASS sdram_ooc: clock core_clk 130.2 MHz against 67.0 MHz
+FAIL sdram_ooc: clock sd_clk 157.6 MHz against 167.0 MHz
+PASS sdram_ooc: clock usb_clk 1283.7 MHz against 80.0 MHz
+cells: CCU2C 161, DP16KD 8, L6MUX21 12, LUT4 1558, PFUMX 110, TRELLIS_FF 1600
+PASS sdram_ooc: 57 of 57 SDRAM pins use their I/O logic
+```
+
+## Area
+
+Each unit synthesized alone and flattened (`synth_ecp5 -nowidelut`), the crossing
+counted twice. LUT4-equivalent is LUT4 + 2 x CCU2C.
+
+| Unit | LUT4 before | LUT4 after | CCU2C before | CCU2C after | FF before | FF after | DP16KD before | DP16KD after |
+|---|---|---|---|---|---|---|---|---|
+| `wr_cross`, each | 766 | 429 | 40 | 35 | 762 | 490 | 2 | 3 |
+| `wr_arbiter` | 781 | 429 | 70 | 72 | 422 | 198 | 2 | 2 |
+| `sdram_ctrl` | 385 | 361 | 33 | 35 | 381 | 446 | 0 | 0 |
+| path, two crossings | 2,698 | 1,648 | 183 | 177 | 2,327 | 1,624 | 6 | 8 |
+
+That is 3,064 LUT4-equivalent before and 2,002 after, against the 2,500 of the plan.
+Kept hierarchical (`-noflatten`) the same path counts 3,172 before and 2,135 after.
+No distributed RAM is used.
+
+## Result
+
+The area is under the plan's row. The 167 MHz target is met on one seed of three
+(seed 2, 170.7 MHz) and missed on seeds 1 and 3 (157.6 and 156.1 MHz), so the script
+still fails and the two-of-three goal is not reached.
+The remaining paths all lie inside the controller's column choice: a bank timer flag,
+selected by the current bank and the direction (`ap_free`, `rcd_free`), gates the column
+command, which then chooses the command register, the beat flags and the bank timers,
+six LUT levels with two thirds of the delay in routing. The next step is to keep the
+current job's timer flags in registers of their own, selected when a job moves up, so
+that the column choice starts from them. 125 MHz is met with 25% margin or more on
+every seed.
