@@ -5048,9 +5048,9 @@ full-design run has reported them yet.
      - sdram, core
      - Gray, one step per issued burst
      - 8 ns
-   * - ``wr_cross`` FIFO memory
+   * - ``wr_cross`` FIFO memories (beat, write data, burst start)
      - core, sdram
-     - none; an entry is read only after its write pointer has crossed
+     - none; an entry of any of the three is read only after its write pointer has crossed
      - not timed, inside the block RAM
    * - ``host_req``
      - usb, sdram

@@ -772,18 +772,20 @@ module host_regs #(
     // Cleared synchronously, power-on included, so that the clear and the sweep's take use
     // the flip-flops' own reset input and the increment stays a bare carry chain. The pulse
     // of the take cycle is carried into the fold instead.
+    integer c;
+
     /* verilator lint_off SYNCASYNCNET */ // rst_n also clears the pending counts synchronously
     always @(posedge clk) begin
-        for (i = 0; i < 26; i = i + 1) begin
-            if (!rst_n || clear_lane[0] || sweep == {1'b0, i[4:0]})
-                pend0[i * 6 +: 6] <= 6'd0;
+        for (c = 0; c < 26; c = c + 1) begin
+            if (!rst_n || clear_lane[0] || sweep == {1'b0, c[4:0]})
+                pend0[c * 6 +: 6] <= 6'd0;
             else
-                pend0[i * 6 +: 6] <= pend0[i * 6 +: 6] + {5'd0, pulse0[i]};
+                pend0[c * 6 +: 6] <= pend0[c * 6 +: 6] + {5'd0, pulse0[c]};
 
-            if (!rst_n || clear_lane[1] || sweep == {1'b1, i[4:0]})
-                pend1[i * 6 +: 6] <= 6'd0;
+            if (!rst_n || clear_lane[1] || sweep == {1'b1, c[4:0]})
+                pend1[c * 6 +: 6] <= 6'd0;
             else
-                pend1[i * 6 +: 6] <= pend1[i * 6 +: 6] + {5'd0, pulse1[i]};
+                pend1[c * 6 +: 6] <= pend1[c * 6 +: 6] + {5'd0, pulse1[c]};
         end
     end
     /* verilator lint_on SYNCASYNCNET */
