@@ -168,8 +168,9 @@ Global registers
      - writing 1 to bit i sends a fence request to lane i. Bit i reads 1 from the write
        until the lane's completion unit has raised and dropped its fence busy flag,
        that is, until every segment that entered lane i before the request has been
-       placed and acknowledged. How the request reaches the completion unit is an open
-       point of the specification
+       placed and acknowledged. Write a lane's bit only while it reads 0: a request
+       written while the previous fence of that lane is still busy can read 0 as soon
+       as the previous one ends
    * - 0x000A
      - COUNTER_CLEAR
      - WO

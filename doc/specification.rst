@@ -547,7 +547,12 @@ Tracker messages (tracker to completions)
 -----------------------------------------
 
 The tracker drives ``tk_valid`` with the fields below and holds them until
-``tk_ready``, which the completion unit raises once the message has taken full effect.
+``tk_ready``. The messages reach the completion unit through a one-entry register slice
+(section "Completions"), so ``tk_ready`` means that the slice has taken the message, not
+that it has taken effect. The order of the tracker's messages against the FPDU end
+events of its lane still holds because the slice is refilled one cycle after it
+empties: a waiting message is offered to the idle completion unit one cycle before the
+next FPDU end of a later work order can be. A full-rate slice would break this.
 
 .. list-table::
    :header-rows: 1
@@ -578,7 +583,14 @@ The tracker drives ``tk_valid`` with the fields below and holds them until
      - start the lane's fence (section "Completions")
 
 ``df_free`` (7 bits, 0 to 64) returns the deferred store's free count. It is registered
-and valid from the second cycle after the last handshake.
+and valid from the second cycle after the last handshake. The completion unit counts the
+last FPDU end of an order within about 3 cycles of the MPA unit's done, and the tracker
+samples ``df_free`` at its next DECIDE, 6 or more cycles after the done, so the count
+includes that end. A fence message that enters the slice in that window delays the
+count by the fence's flush (about 6 cycles), so the tracker can then sample a count one
+too high and the store can meet one entry more than it was told to expect, which is
+dropped and counted in ``defer_lost``. This case was read from the RTL and has not been
+simulated.
 
 Placement write request (lane to write crossing)
 ------------------------------------------------
@@ -3770,8 +3782,11 @@ The requester follows these rules:
 1. For a write, fill the write buffer before raising ``host_req``.
 2. Raise ``host_req`` only while ``host_ack`` and ``host_busy`` are low. Hold the
    fields and the write buffer from then until ``host_ack`` is high.
-3. ``host_ack`` high means that every word of a write has been issued to the SDRAM, so
-   any later read returns it, or that the read buffer holds every word of a read.
+3. ``host_ack`` high means that every word of a write has been chosen for the SDRAM, so
+   any later read returns it, or that the read buffer holds every word of a read. The
+   acknowledge register rises two sdram cycles before the last WRITE leaves its I/O
+   register, and the usb synchronizer adds at least two usb cycles, so ``host_ack`` is
+   seen after that WRITE has been launched.
 4. Lower ``host_req`` after ``host_ack``. The read buffer keeps its words until the next
    request is raised.
 5. A request may be withdrawn by lowering ``host_req`` before ``host_ack``, for example
@@ -5214,8 +5229,8 @@ CRC), 160 ns at line rate, so the MPA unit and the placement unit accept one FPD
      - 4 cycles a 20-byte FPDU, 5 a 24-byte FPDU
      - 8
    * - completion unit
-     - 1 cycle an FPDU end without entry, 3 a deferred entry appended to its list, 6 an
-       entry at the edge
+     - 2 cycles an FPDU end without entry, 4 a deferred entry appended to its list, 7 an
+       entry at the edge (each with the cycle of the register slice)
      - 8
    * - speed bridge
      - 11 cycles a minimum frame
@@ -5322,7 +5337,7 @@ shape that the FPGA form of the wrapper picks (section "Wrappers").
      - host
    * - total
      -
-     - 178
+     - 178 (172 after synthesis)
      - 129, of 208
 
 The requirements estimate 129 blocks. The design uses 49 more:
@@ -5343,8 +5358,11 @@ completion unit's list table and free list take two blocks a lane in place of th
 64-slot search in flip-flops, which cost about 2,200 LUT4 a lane. The counts
 follow from the organisations by the wrapper's shape rule, and the wrapper alone was
 checked with yosys ``synth_ecp5`` for the state SRAM, STag table, receive-buffer table,
-frame FIFO data, completion queue, trace buffer and CRC table. No synthesis of the
-whole design has been recorded yet to confirm the total.
+frame FIFO data, completion queue, trace buffer and CRC table. The whole design
+synthesizes to 172 DP16KD (commit 010dca7). Synthesis removes a block whose outputs
+nothing reads, and six such blocks go: both frame FIFO time memories, whose arrival
+times no unit uses, three of the island pool's 18 slices and one of the receive-buffer
+table's 8.
 
 Logic
 -----
