@@ -221,10 +221,13 @@ Completion queue
 
 Only power-on and CQ_CLEAR reset the queue. A core soft reset keeps it.
 
-After power-on, and after every fifteenth core soft reset, each lane's completion unit
-clears its table of deferred lists, one connection a cycle, and accepts nothing for
-1,024 core cycles (20.5 µs). Segments arriving meanwhile wait in the lane, as they do
-behind any other stall.
+After power-on each lane's completion unit clears its table of deferred lists, one
+connection a cycle, and accepts nothing for 1,025 core cycles (20.5 µs). After a core
+soft reset it clears the lists left by older resets in the background, and work offered
+in the first cycle after the reset ends is taken at most 2 cycles later than usual. It
+waits for up to 1,026 core cycles only when 15 core soft resets come so close together
+that fewer than 2,048 of its idle or reset cycles lie between the first and the last.
+Segments arriving meanwhile wait in the lane, as they do behind any other stall.
 
 Table commands
 --------------

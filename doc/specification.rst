@@ -3153,7 +3153,8 @@ through the next-slot field. The list table (``mem_sdp``, 1024 x 18, one word pe
 connection) holds the list's head slot (13:7), tail slot (6:0) and epoch (17:14). A
 list exists only while its epoch equals the unit's epoch register, and epoch 0 marks an
 empty list. The table is read in the cycle in which an operation starts and written at
-most once, in its last cycle.
+most once, in its last cycle. In the other cycles the table scrub of section "Resets and
+limits" may use it.
 
 After a reset, free slots are handed out by a counter in number order. Once all 96
 have been used, they come from the free list (``mem_sdp``, 128 x 7), a FIFO to which
@@ -3229,6 +3230,9 @@ inclusive, 5 cycles when the write path has nothing to close.
      - 2 + ``n``
    * - fence
      - 1 + ``F``
+
+A request offered in a cycle in which the table scrub clears a word starts one cycle
+later, which happens at most once for each list that a soft reset left behind.
 
 An FPDU end therefore takes 3 cycles when it is appended to its list and 6 at the
 edge with an empty write path, within the 8 cycles a lane has for each FPDU. An end
@@ -3336,11 +3340,53 @@ puts the affected connections in error (design review R8).
 
 The completion unit empties its lists by moving its list epoch on, in the first cycle
 after ``srst`` falls, and its slot counter, free list and ring pointers restart. The
-epoch runs from 1 to 15. Before it wraps, and after a power-on reset, the unit writes
-epoch 0 into all 1,024 list table words, one a cycle, so a word left by an older reset
-can never match the current epoch. The unit accepts no FPDU end and no tracker message
-during that sweep, which holds the lane for 1,024 cycles (20.5 µs) after power-on and
-after every fifteenth soft reset. A soft reset during the sweep starts it again.
+epoch runs from 1 to 15 and then starts again at 1, so the table words that lists wrote
+in an epoch must be gone before that epoch is entered again. A scrub removes them in
+the background:
+
+- The scrub reads one table word in every cycle in which no operation uses the table:
+  in IDLE with nothing offered, in ``Q_PUSH`` and ``Q_FENCE`` (entries at the edge and
+  fences, which do not use the table), in ``Q_EPOCH`` and while ``srst`` is high. In the
+  next cycle it writes epoch 0 into the word when the word's epoch is neither 0 nor the
+  current one. A lap is the reads of words 0 to 1,023 in order.
+- An operation reads its word in its last IDLE cycle and writes it at most once, in its
+  last cycle, and the scrub does not read in between. Every state in which the scrub
+  reads is followed by one in which no operation writes the table, so no operation
+  changes a word between the scrub's read and its write. One address register serves
+  the write port for both. A request offered in the cycle of a scrub write starts one
+  cycle later, because its own read of the table may meet that write.
+- ``lap_epoch`` holds the epoch in which the running lap began and ``done_epoch`` the
+  one in which the last finished lap began. ``Q_EPOCH`` enters the next epoch ``e``
+  only when ``e`` differs from ``done_epoch``. Otherwise it waits, and when the running
+  lap also began in ``e``, it starts a new lap at word 0.
+
+A word of an older use of ``e`` is never taken as live. The epochs current since the
+last finished lap began run from ``done_epoch`` up to the current one, and since the unit
+does not enter ``done_epoch`` again, there are at most 15 of them and each appears once.
+If ``e`` is not ``done_epoch``, it has not been current since that lap began. Its words
+were all written before the lap, the lap judged each of them against another epoch and
+cleared it, and no word of ``e`` can be written while ``e`` is not current. So when ``e``
+is entered, every word that carries it belongs to a list made in it. A new lap takes
+over ``done_epoch`` only when it finishes, and it began later, so the argument carries
+over.
+
+A soft reset therefore makes the unit wait only when no whole lap fits between it and
+the 14th soft reset before it, that is when fewer than 2,048 scrub cycles lie between
+the two. The scrub has every cycle of a soft reset and every idle cycle of the unit, so
+on an idle lane resets 6 µs (300 cycles) apart never make it wait. A request offered
+in the first cycle after a reset that does not wait takes the cycles of the table above
+and at most 2 more (``Q_EPOCH`` and one scrub write), 4 for a deferred entry that
+starts its list. After a reset that waits, the unit takes nothing for at most one lap
+and 2 cycles, 1,026 cycles from the first cycle after the reset. The cq unit test ``reset_first_cycle`` checks
+the first case after each of fifteen resets 300 cycles apart, and ``packed_resets``
+the second with fifteen resets of 3 cycles in a row.
+
+After a power-on reset the epoch register holds 15, ``done_epoch`` is 1 and the unit
+waits in ``Q_EPOCH``. Until the first epoch is entered the scrub clears every word
+whatever it holds, because the contents of the memory are undefined at power-on. The
+first lap ends after 1,024 cycles and epoch 1 is entered, so the unit takes nothing for
+1,025 cycles (20.5 µs) after ``rst_n`` is released. Nothing is lost if traffic arrives
+earlier, because the lane waits as for any other stall.
 
 .. list-table::
    :header-rows: 1
@@ -5382,7 +5428,7 @@ doubled.
      - 6,000
      - ``place_cq.md``
    * - completion unit, two
-     - 1,376 (688 each)
+     - 1,386 (693 each)
      - in the host row
      - ``place_cq.md``
    * - SDRAM crossings, arbiter and controller
@@ -5398,9 +5444,9 @@ doubled.
      - 7,000
      - ``tracker.md``
 
-The measured units other than the tracker come to 28,797 LUT4 against 40,500 that the
+The measured units other than the tracker come to 28,807 LUT4 against 40,500 that the
 requirements give the same rows (47,500 less the tracker's 7,000). The host block and
-the completion units together (5,162 against the host row's 4,000) are over their row,
+the completion units together (5,172 against the host row's 4,000) are over their row,
 and the MPA, placement, parser, lookup, receive and SDRAM rows are under. In the host
 block the register block (section "Counter engine") takes 2,052 LUT4 and 246 CCU2C.
 Trial syntheses with one part removed at a time put about 930 logic cells (a CCU2C

@@ -78,7 +78,6 @@ module cq_post #(
     localparam Q_VERDICT   = 4'd10;
     localparam Q_DISCARD   = 4'd11;
     localparam Q_EPOCH     = 4'd12;
-    localparam Q_SWEEP     = 4'd13;
 
     // 64 deferred and 16 ring entries hold at most 80 slots, and one more can wait for
     // the free list. The rest is margin, so an allocation never finds the list empty.
@@ -158,10 +157,21 @@ module cq_post #(
     // One word per connection: epoch (17:14), head slot (13:7), tail slot (6:0). A list
     // exists only while its epoch equals the current one, so a soft reset empties every
     // list by moving the epoch on. Epoch 0 marks an empty list and is never current.
-    // The table is read only in IDLE, and its output then holds the list's head and tail
-    // for the rest of the operation.
+    // An operation reads the table in IDLE, and the output then holds the list's head and
+    // tail for the rest of the operation. The scrub reads only in states that do not use
+    // that output.
     reg  [3:0]  epoch;
-    reg  [9:0]  sweep_index;
+    reg  [9:0]  scrub_index;        // next word the scrub reads
+    reg  [9:0]  table_addr;         // word of the last read, and the write address
+    reg         scrub_check;        // the last read was the scrub's
+    reg  [3:0]  lap_epoch;          // epoch when the running scrub lap began
+    reg  [3:0]  done_epoch;         // epoch when the last finished lap began
+    wire [3:0]  epoch_next  = (epoch == 4'd15) ? 4'd1 : epoch + 4'd1;
+    wire        epoch_clean = epoch_next != done_epoch;
+    wire        scrub_read;
+    wire        scrub_clear;
+    wire        table_re    = (state == Q_IDLE) || scrub_read;
+    wire [9:0]  table_raddr = scrub_read ? scrub_index : key_conn;
     reg         table_we;
     reg         table_keep;
     reg  [1:0]  head_from;          // 0 new slot, 1 list head, 2 walk position
@@ -185,12 +195,12 @@ module cq_post #(
         .DATA_W (18)
     ) u_table (
         .wclk  (clk),
-        .we    (table_we),
-        .waddr ((state == Q_SWEEP) ? sweep_index : key_conn),
-        .wdata ({table_keep ? epoch : 4'd0, set_head, set_tail}),
+        .we    (table_we || scrub_clear),
+        .waddr (table_addr),
+        .wdata ({(table_keep && !scrub_check) ? epoch : 4'd0, set_head, set_tail}),
         .rclk  (clk),
-        .re    (state == Q_IDLE),
-        .raddr (key_conn),
+        .re    (table_re),
+        .raddr (table_raddr),
         .rdata (table_rdata)
     );
 
@@ -300,10 +310,9 @@ module cq_post #(
     reg  [4:0]  aw_rd;
     reg  [6:0]  aw_slot [0:15];
     reg  [9:0]  aw_tag  [0:15];
-    wire [4:0]  aw_count   = aw_wr - aw_rd;
-    wire        ring_space = aw_count != 5'd16;
+    wire        ring_space = aw_wr != {~aw_rd[4], aw_rd[3:0]};
     wire [9:0]  head_gap   = wr_ack - aw_tag[aw_rd[3:0]];
-    wire        head_acked = (aw_count != 5'd0) && !head_gap[9];
+    wire        head_acked = (aw_wr != aw_rd) && !head_gap[9];
 
     // ------------------------------------------------------------------
     // SEQUENCER
@@ -324,7 +333,13 @@ module cq_post #(
     wire         go_fence   = !cur_fe && (tk_op == OP_FENCE);
     wire         go_search  = !cur_fe && (tk_op == OP_EDGE || tk_op == OP_VERDICT ||
                                           tk_op == OP_DISCARD);
-    wire         idle_work  = (fe_valid || tk_valid) && !srst;
+    wire         any_work   = (fe_valid || tk_valid) && !srst;
+
+    // An operation offered while the scrub clears a word starts one cycle later, because
+    // its word may be the one written, and a read and a write of one address in one
+    // cycle give an undefined result.
+    wire         table_busy = scrub_clear;
+    wire         idle_work  = any_work && !table_busy;
 
     // walked word against the new end or the new edge
     wire         seq_early  = seq_before(ins_seq, r_end);
@@ -516,11 +531,6 @@ module cq_post #(
                 end
             end
 
-            Q_SWEEP: begin
-                table_we   = 1'b1;
-                table_keep = 1'b0;
-            end
-
             default: begin
             end
         endcase
@@ -543,9 +553,8 @@ module cq_post #(
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            state       <= Q_SWEEP;
-            epoch       <= 4'd0;
-            sweep_index <= 10'd0;
+            state       <= Q_EPOCH;
+            epoch       <= 4'd15;
             src_fe      <= 1'b0;
             pos         <= 7'd0;
             new_slot    <= 7'd0;
@@ -646,23 +655,11 @@ module cq_post #(
                         state <= Q_IDLE;
                 end
 
-                // Epochs run from 1 to 15. Before one is used again, every table word is
-                // cleared, so a word left by an older reset can never look current.
+                // Epochs run from 1 to 15. An epoch is entered only when a whole scrub lap
+                // has run since it was last left, so no word of its older use is left.
                 Q_EPOCH: begin
-                    sweep_index <= 10'd0;
-                    if (epoch == 4'd0 || epoch == 4'd15) begin
-                        epoch <= 4'd0;
-                        state <= Q_SWEEP;
-                    end else begin
-                        epoch <= epoch + 4'd1;
-                        state <= Q_IDLE;
-                    end
-                end
-
-                Q_SWEEP: begin
-                    sweep_index <= sweep_index + 10'd1;
-                    if (&sweep_index) begin
-                        epoch <= 4'd1;
+                    if (epoch_clean) begin
+                        epoch <= epoch_next;
                         state <= Q_IDLE;
                     end
                 end
@@ -672,6 +669,56 @@ module cq_post #(
                         state <= Q_IDLE;
                 end
             endcase
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // LIST TABLE SCRUB
+    // ------------------------------------------------------------------
+
+    // The scrub reads one word in every cycle in which no operation needs the table port,
+    // soft reset included, and writes epoch 0 into it in the next cycle when its epoch is
+    // neither 0 nor current. Until the first epoch is entered after power-on it clears
+    // every word. The epochs current since the last finished lap began run from
+    // done_epoch to epoch, so the next one holds no word of its older use unless it is
+    // done_epoch itself.
+    reg        blind;
+    wire       lap_end   = scrub_read && (&scrub_index);
+    wire       lap_stale = (state == Q_EPOCH) && !epoch_clean && (epoch_next == lap_epoch);
+
+    assign scrub_read  = srst || (state == Q_EPOCH) || (state == Q_PUSH) || (state == Q_FENCE) ||
+                         ((state == Q_IDLE) && !any_work);
+    assign scrub_clear = scrub_check &&
+                         (blind || ((list_epoch != 4'd0) && (list_epoch != epoch)));
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            scrub_index <= 10'd0;
+            table_addr  <= 10'd0;
+            scrub_check <= 1'b0;
+            lap_epoch   <= 4'd15;
+            done_epoch  <= 4'd1;
+            blind       <= 1'b1;
+        end else begin
+            // An operation reads its word in its last IDLE cycle and writes it at the
+            // end, with no read between, so the address register serves both ports.
+            scrub_check <= scrub_read;
+            if (table_re)
+                table_addr <= table_raddr;
+            if ((state == Q_EPOCH) && !srst && epoch_clean)
+                blind <= 1'b0;
+
+            // A lap that began in the epoch about to be entered cannot clean it, so a new
+            // lap starts at once.
+            if (lap_stale)
+                scrub_index <= 10'd0;
+            else if (scrub_read)
+                scrub_index <= scrub_index + 10'd1;
+
+            if (lap_end)
+                done_epoch <= lap_epoch;
+            if (lap_end || lap_stale)
+                lap_epoch <= epoch;
         end
     end
 
@@ -727,7 +774,6 @@ module cq_post #(
             post_free      <= 1'b0;
             post_free_slot <= 7'd0;
             cq_valid       <= 1'b0;
-            cq_entry       <= 144'd0;
         end else if (srst) begin
             aw_wr     <= 5'd0;
             aw_rd     <= 5'd0;
@@ -740,9 +786,6 @@ module cq_post #(
             post_wait <= post_re;
             if (post_wait) begin
                 cq_valid       <= 1'b1;
-                cq_entry       <= convert ? {4'd3, 4'd0, entry_rdata[135:96], r_fseq,
-                                             entry_rdata[63:0]}
-                                          : entry_rdata[143:0];
                 post_free      <= 1'b1;
                 post_free_slot <= post_raddr;
             end else begin
@@ -755,6 +798,12 @@ module cq_post #(
             end
         end
     end
+
+    // entry register, used only with cq_valid, so it has no reset
+    always @(posedge clk)
+        if (post_wait && !srst)
+            cq_entry <= convert ? {4'd3, 4'd0, entry_rdata[135:96], r_fseq, entry_rdata[63:0]}
+                                : entry_rdata[143:0];
 
     // ------------------------------------------------------------------
     // FENCE
@@ -792,7 +841,7 @@ module cq_post #(
         else if (srst)
             df_free <= 7'd64;
         else
-            df_free <= df_free - {6'd0, link_new} + {6'd0, leave};
+            df_free <= df_free + {{6{link_new && !leave}}, link_new ^ leave};
     end
 
     wire unused = &{1'b0, head_gap[8:0], fence_gap[8:0]};

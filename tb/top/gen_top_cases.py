@@ -189,6 +189,75 @@ def top_core_reset(directory):
     write(directory, c, [("core_reset", 1, 1000)], model=model)
 
 
+@case
+def top_core_reset_wrap(directory):
+    c = Case("top_core_reset_wrap", [
+        "Fifteen core soft resets, so that the completion units reuse their first list",
+        "epoch. Fourteen run 6 us apart while port 1 sends one frame that the lookup",
+        "misses and no connection exists. Connections 1 and 2 then complete a Write and",
+        "a Send each. The fifteenth reset comes 1 us after sync 3, while both ports send",
+        "a 220-byte segment that ends shortly after the reset, followed by 64-byte",
+        "segments, so no segment is in either lane at the reset, as in top_core_reset.",
+        "The first segment of each connection after it posts a connection error (type",
+        "7, code 1) within the latency limit and counts drop_epoch, and its later",
+        "segments count drop_conn_err.",
+    ])
+    c.sync()
+    stranger = c.connection(9, 1, remote_ip=0x0A000009, remote_port=0x4009, create=False)
+    stranger.send(pattern(230, 40))
+    stranger.emit(stranger.cut(), gap=20000)
+    c.sync()
+    a, b = two_lanes(c)
+    c.sync()
+    a.write(STAG_A, 0, pattern(231, 2 * KB))
+    a.send(pattern(232, 400))
+    b.write(STAG_B, 0, pattern(233, 2 * KB))
+    b.send(pattern(234, 300))
+    a.emit(a.cut())
+    b.emit(b.cut())
+    c.sync()
+
+    # Frames that meet the older epoch, kept out of the model's run
+    stale = []
+    errors = []
+    for tx, seed in ((a, 235), (b, 236)):
+        start = len(tx.stream.data)
+        tx.write(tx_stag(tx), 8 * KB, pattern(seed, KB))
+        end = len(tx.stream.data)
+        segments = tx.cut_at(range(start + 220, end, 64), start=start)
+        before = len(c.ports[tx.lane])
+        tx.emit(segments)
+        stale.append((tx.lane, before, len(c.ports[tx.lane])))
+        errors.append((tx, tx.s0 + segments[0][0], len(segments)))
+    c.sync()
+
+    script = c.script + [("end",)]
+    kept = [list(items) for items in c.ports]
+    for lane, first, last in sorted(stale, reverse=True):
+        del kept[lane][first:last]
+    model = casefile.run(script, kept)
+    numbered = []
+    for lane, first, last in stale:
+        skipped = sum(1 for item in c.ports[lane][:first] if item[0] == "frame")
+        numbered.append((lane, skipped, last - first))
+    for entry in model.completions:
+        port, frame = entry.due
+        for lane, skipped, stale_frames in numbered:
+            if lane == port and frame >= skipped:
+                entry.due = (port, frame + stale_frames)
+    for (tx, seq, count), (lane, skipped, _) in zip(errors, numbered):
+        error = Completion(type=T_CONN, code=C_EPOCH, lane=tx.lane, conn=tx.cid,
+                           msn=seq & 0xFFFFFFFF)
+        error.index = sum(1 for entry in model.completions if entry.conn == tx.cid)
+        error.due = (lane, skipped)
+        model.completions.append(error)
+        counters = model.lanes[tx.lane].counters
+        counters["drop_epoch"] += 1
+        counters["drop_conn_err"] += count - 1
+    events = [("core_reset", 0, 3000 + 6000 * k) for k in range(14)] + [("core_reset", 3, 1000)]
+    write(directory, c, events, model=model)
+
+
 def tx_stag(tx):
     return STAG_A if tx.cid == 1 else STAG_B
 

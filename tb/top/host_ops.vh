@@ -214,13 +214,15 @@
     // SCENARIO EVENTS
     localparam EV_CORE_RESET  = 1;
     localparam EV_SDRAM_RESET = 2;
+    localparam MAX_EVENTS = 32;
     integer ev_total = 0;
-    integer ev_kind  [0:7];
-    integer ev_sync  [0:7];
-    integer ev_delay [0:7];
-    integer ev_hold  [0:7];
-    real    ev_due   [0:7];         // negative until the sync point is passed
-    reg     ev_done  [0:7];
+    integer ev_kind  [0:MAX_EVENTS-1];
+    integer ev_sync  [0:MAX_EVENTS-1];
+    integer ev_delay [0:MAX_EVENTS-1];
+    integer ev_hold  [0:MAX_EVENTS-1];
+    real    ev_due   [0:MAX_EVENTS-1];  // negative until the sync point is passed
+    reg     ev_done  [0:MAX_EVENTS-1];
+    integer event_limit = MAX_EVENTS;   // lowered by a plusarg to show the overflow check
 
     // CONNECTIONS AS THE HOST KNOWS THEM
     reg       conn_live [0:1023];
@@ -320,6 +322,8 @@
                     $fclose(fd);
                 end
 
+                if (!$value$plusargs("event_limit=%d", event_limit) || event_limit > MAX_EVENTS)
+                    event_limit = MAX_EVENTS;
                 $sformat(path, "%0s/events.txt", case_dir);
                 fd = $fopen(path, "r");
                 if (fd != 0) begin
@@ -350,13 +354,17 @@
         input integer delay;
         input integer hold;
         begin
-            ev_kind[ev_total]  = kind;
-            ev_sync[ev_total]  = sync_point;
-            ev_delay[ev_total] = delay;
-            ev_hold[ev_total]  = hold;
-            ev_due[ev_total]   = -1.0;
-            ev_done[ev_total]  = 1'b0;
-            ev_total = ev_total + 1;
+            if (ev_total >= event_limit) begin
+                fail("events.txt holds more events than the testbench keeps");
+            end else begin
+                ev_kind[ev_total]  = kind;
+                ev_sync[ev_total]  = sync_point;
+                ev_delay[ev_total] = delay;
+                ev_hold[ev_total]  = hold;
+                ev_due[ev_total]   = -1.0;
+                ev_done[ev_total]  = 1'b0;
+                ev_total = ev_total + 1;
+            end
         end
     endtask
 

@@ -70,6 +70,37 @@ module tb_cq;
     wire [9:0]   pg_conn;
     wire [15:0]  fault_lost;
 
+    // FPDU END OFFERED DIRECTLY
+    // In direct mode the testbench drives the poster's FPDU end port itself, so an end
+    // can be offered in the first cycle after a soft reset.
+    reg          direct = 1'b0;
+    reg          d_valid = 1'b0;
+    reg  [9:0]   d_conn = 10'd0;
+    reg  [31:0]  d_msn = 32'd0;
+    reg  [31:0]  d_end_seq = 32'd0;
+    reg          d_beyond = 1'b0;
+    wire         post_fe_ready;
+    wire         p_valid    = direct ? d_valid : fe_valid;
+    wire [9:0]   p_conn     = direct ? d_conn : fe_conn;
+    wire [7:0]   p_gen      = direct ? 8'd1 : fe_gen;
+    wire [3:0]   p_opcode   = direct ? 4'd3 : fe_opcode;
+    wire         p_last     = direct ? 1'b1 : fe_last;
+    wire         p_tagged   = direct ? 1'b0 : fe_tagged;
+    wire         p_term     = direct ? 1'b0 : fe_term;
+    wire [31:0]  p_stag     = direct ? 32'd0 : fe_stag;
+    wire [7:0]   p_qn       = direct ? 8'd0 : fe_qn;
+    wire [31:0]  p_msn      = direct ? d_msn : fe_msn;
+    wire [31:0]  p_mo       = direct ? 32'd0 : fe_mo;
+    wire [15:0]  p_len      = direct ? 16'd8 : fe_len;
+    wire [31:0]  p_end_seq  = direct ? d_end_seq : fe_end_seq;
+    wire [31:0]  p_fpdu_seq = direct ? d_end_seq - 32'd32 : fe_fpdu_seq;
+    wire         p_crc_ok   = direct ? 1'b1 : fe_crc_ok;
+    wire         p_crc_pend = direct ? 1'b0 : fe_crc_pend;
+    wire         p_beyond   = direct ? d_beyond : fe_beyond;
+    wire [3:0]   p_fault    = direct ? 4'd0 : fe_fault;
+
+    assign fe_ready = post_fe_ready && !direct;
+
     // TRACKER AND QUEUE
     reg          tk_valid = 1'b0;
     wire         tk_ready;
@@ -135,11 +166,11 @@ module tb_cq;
         .LANE (0)
     ) u_post (
         .clk (clk), .rst_n (rst_n), .srst (srst),
-        .fe_valid (fe_valid), .fe_ready (fe_ready), .fe_conn (fe_conn), .fe_gen (fe_gen),
-        .fe_opcode (fe_opcode), .fe_last (fe_last), .fe_tagged (fe_tagged), .fe_term (fe_term),
-        .fe_stag (fe_stag), .fe_qn (fe_qn), .fe_msn (fe_msn), .fe_mo (fe_mo), .fe_len (fe_len),
-        .fe_end_seq (fe_end_seq), .fe_fpdu_seq (fe_fpdu_seq), .fe_crc_ok (fe_crc_ok),
-        .fe_crc_pend (fe_crc_pend), .fe_beyond (fe_beyond), .fe_fault (fe_fault),
+        .fe_valid (p_valid), .fe_ready (post_fe_ready), .fe_conn (p_conn), .fe_gen (p_gen),
+        .fe_opcode (p_opcode), .fe_last (p_last), .fe_tagged (p_tagged), .fe_term (p_term),
+        .fe_stag (p_stag), .fe_qn (p_qn), .fe_msn (p_msn), .fe_mo (p_mo), .fe_len (p_len),
+        .fe_end_seq (p_end_seq), .fe_fpdu_seq (p_fpdu_seq), .fe_crc_ok (p_crc_ok),
+        .fe_crc_pend (p_crc_pend), .fe_beyond (p_beyond), .fe_fault (p_fault),
         .fl_req (fl_req), .fl_ack (fl_ack), .fl_wtag (fl_wtag),
         .pg_valid (pg_valid), .pg_conn (pg_conn),
         .tk_valid (tk_valid), .tk_ready (tk_ready), .tk_op (tk_op), .tk_conn (tk_conn),
@@ -344,6 +375,47 @@ module tb_cq;
                 n = n + 1;
             end
             repeat (30) @(posedge clk);
+        end
+    endtask
+
+    // deferred Send end straight into the poster, held until taken; cycles counts the
+    // cycles of the offer, the handshake cycle included
+    integer cycles, worst;
+
+    task offer_end;
+        input [9:0]  conn;
+        input [31:0] msn;
+        input [31:0] end_seq;
+        begin
+            d_conn    <= conn;
+            d_msn     <= msn;
+            d_end_seq <= end_seq;
+            d_beyond  <= 1'b1;
+            d_valid   <= 1'b1;
+            cycles = 0;
+            @(posedge clk);
+            cycles = 1;
+            while (!post_fe_ready && cycles < 3000) begin
+                @(posedge clk);
+                cycles = cycles + 1;
+            end
+            d_valid <= 1'b0;
+        end
+    endtask
+
+    // soft reset for hold cycles, then an end offered in the first cycle after it
+    task reset_then_offer;
+        input [4:0]  hold;
+        input [9:0]  conn;
+        input [31:0] msn;
+        input [31:0] end_seq;
+        begin
+            srst <= 1'b1;
+            repeat (hold) @(posedge clk);
+            srst <= 1'b0;
+            offer_end(conn, msn, end_seq);
+            if (cycles > worst)
+                worst = cycles;
         end
     endtask
 
@@ -708,6 +780,41 @@ module tb_cq;
               got_is(1, ent(3, 0, 22, 3, 0, 8, 150 + planted, 0, 0)), "bad verdict on the second entry");
         check(got_is(2, ent(1, 0, 22, 3, 0, 8, 3, 0, 0)) && got_is(3, ent(1, 0, 22, 3, 0, 8, 4, 0, 0)),
               "good verdict on the fourth entry");
+
+        // 16 an FPDU end offered in the first cycle after each of fifteen resets is taken at
+        // once, and the list its connection had in the same epoch fifteen resets earlier is gone
+        start(16, "reset_first_cycle");
+        wait_cycles(2100);
+        direct <= 1'b1;
+        offer_end(10'd23, 32'd99, 32'd900);
+        worst = 0;
+        for (n = 0; n < 15; n = n + 1) begin
+            wait_cycles(300);
+            reset_then_offer(5'd20, 10'd23, 32'd100 + n, 32'd1000 + 32'd100 * n);
+        end
+        direct <= 1'b0;
+        $display("MEASURE reset_first_cycle: worst %0d cycles from the first cycle after a reset to the handshake", worst);
+        check(worst + 10 * planted <= 4, "taken within 4 cycles after every reset");
+        tk(OP_EDGE, 10'd23, 8'd1, 32'd3000, 1'b0, 144'd0);
+        settle;
+        check(got_count == 1 && got_is(0, ent(1, 0, 23, 3, 0, 8, 114 + planted, 0, 0)) && df_free == 7'd64,
+              "only the entry of the last epoch posts");
+
+        // 17 fifteen resets in quick succession, the case in which the unit may still wait
+        // for the list-table scrub, stay within the bound of one lap
+        start(17, "packed_resets");
+        direct <= 1'b1;
+        offer_end(10'd24, 32'd199, 32'd900);
+        worst = 0;
+        for (n = 0; n < 15; n = n + 1)
+            reset_then_offer(5'd3, 10'd24, 32'd200 + n, 32'd1000 + 32'd100 * n);
+        direct <= 1'b0;
+        $display("MEASURE packed_resets: worst %0d cycles from the first cycle after a reset to the handshake", worst);
+        check(worst + 2000 * planted <= 1030, "taken within 1,030 cycles after every reset");
+        tk(OP_EDGE, 10'd24, 8'd1, 32'd3000, 1'b0, 144'd0);
+        settle;
+        check(got_count == 1 && got_is(0, ent(1, 0, 24, 3, 0, 8, 214 + planted, 0, 0)) && df_free == 7'd64,
+              "only the entry of the last epoch posts");
 
         $display("%0d passed, %0d failed", passed, failed);
         if (failed != 0)

@@ -82,6 +82,43 @@ The worst path on seed 1 runs from the entry memory's `end_seq` output through t
 sequence compare and the release decision into the free count (7.20 ns logic, 6.20 ns
 routing), the same path as before in a smaller netlist.
 
+## cq_post: list table scrub in place of the sweep
+
+The list table used to be swept whole before its 4-bit epoch wrapped, 1,024 cycles in
+which the unit took nothing. That happened after every fifteenth core soft reset, so an
+entry made due at such a reset was posted more than 20 us after its frame. The sweep is
+now a scrub that reads one word in every cycle in which no operation uses the table and
+clears it in the next cycle when its epoch is stale. An epoch is entered only after a
+whole lap that began after the epoch was last left, and otherwise the unit waits for
+one. Power-on keeps a blocking clear, done by the same scrub.
+
+The scrub needs a read address multiplexer and two lap registers. To stay within the
+area, the table write address now comes from a register that holds the address of the
+last read, which removed the old write address multiplexer, the free count and the
+ring fill test were rewritten as a single adder and two pointer compares, and the
+completion entry register lost its reset. An operation offered in the cycle of a scrub
+write starts one cycle later instead of comparing its address with the scrub's.
+
+| Per lane | LUT4 | CCU2C | TRELLIS_DPR16X4 | TRELLIS_FF | DP16KD | Comb cells |
+|---|---|---|---|---|---|---|
+| before | 688 | 92 | 5 | 294 | 8 | 892 |
+| after | 693 | 89 | 5 | 313 | 8 | 891 |
+
+```
+after, seed 1:   cq_post: clock clk 78.1 MHz against 67 MHz, meets
+after, seed 2:   cq_post: clock clk 77.7 MHz against 67 MHz, meets
+                 cq_post: CCU2C 89, DP16KD 8, LUT4 693, TRELLIS_FF 313; placed TRELLIS_COMB 959, DP16KD 8
+```
+
+The worst path on seed 2 runs from the entry memory's `end_seq` output through the
+sequence compare and the walk decision into the free list's write pointer (6.56 ns
+logic, 6.32 ns routing, 12.87 ns). The scrub's own paths are shorter.
+
+The cq unit tests `reset_first_cycle` and `packed_resets` and the top-level case
+`top_core_reset_wrap` cover the change. With the sweep, the type 7 entries of that case
+were posted 20.44 us and 20.46 us after their frames (the case fails its latency
+check), and with the scrub 0.92 us and 1.04 us after them.
+
 ## Results
 
 | Unit | Run | Fmax (MHz) | LUT4 | FF | DP16KD | MULT18X18D |
@@ -93,6 +130,7 @@ routing), the same path as before in a smaller netlist.
 | `cq_post` | speculative walk reads, seeds 1, 2, 3 | 73.3, 73.0, 68.4 | 3,551 | 1,358 | 6 | 0 |
 | `cq_post` | final, ring write by state, seeds 1, 2, 3 | 77.5, 73.8, 74.9 | 3,442 | 1,358 | 6 | 0 |
 | `cq_post` | list table and free list, seeds 1, 2, 3 | 74.6, 80.5, 77.8 | 688 | 294 | 8 | 0 |
+| `cq_post` | list table scrub, seeds 1, 2 | 78.1, 77.7 | 693 | 313 | 8 | 0 |
 
 Final worst paths on seed 1:
 
@@ -108,11 +146,15 @@ free count through the release decision.
 ## Not met or not checked
 
 - `cq_post` with the register search was at 3,442 LUTs a lane, above what the plan
-  gives completions. With the list table it is 688 a lane, but together with the host
-  block (4,906) the host row's 4,000 LUTs are still exceeded.
-- The list table sweep (1,024 cycles at power-on and every fifteenth soft reset) is
-  covered by the unit test `reset_epochs`. No top-level case makes fifteen soft
-  resets.
+  gives completions. With the list table it is 693 a lane, but together with the host
+  block the host row's 4,000 LUTs are still exceeded.
+- The unit can still wait up to 1,026 cycles after a soft reset when 15 resets come
+  within two laps of scrub cycles (`packed_resets` measures 1,011 cycles to the
+  handshake of a deferred entry). No host
+  sequence that does this was looked for, and no top-level case makes one.
+- The scrub's correctness rests on the argument in the specification and on the unit
+  and top-level tests. It was not model-checked.
+- The scrub run was made on seeds 1 and 2 only.
 - `cq_queue` and `rq_table` were not timed alone. Both are a block RAM with
   pointer or port logic.
 - Hold time is not reported by an out-of-context run, and no run covered the units
