@@ -4980,6 +4980,12 @@ reset (both PLL locks and the reset button), asserted asynchronously and release
 synchronously through two flip-flops. It is the only reset of the crossing FIFO
 pointers, the epoch register and the write and acknowledge counts, and with the host's
 clear command the only reset of the completion queue.
+The core domain's ``rst_n`` reaches about 15,000 flip-flops, so the shell carries it on
+a global net through a DCCA, inverted in front of the buffer so that every flip-flop's
+LSR input is driven by the global itself. A global reaches only clock, reset and enable
+inputs, so logic that needs power-on as data (the counter engine's pending counts, the
+PHY reset pins) takes it from a flop of its own or from the synchronizer directly.
+
 ``srst`` is the domain's soft reset, from its soft reset register bit or, for ``rx0``
 and ``rx1``, from the clock-loss detector. The request is synchronized into its own
 domain and applied synchronously, so a soft reset never changes a register inside the

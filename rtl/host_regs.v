@@ -771,24 +771,31 @@ module host_regs #(
     // PENDING COUNTS
     // Cleared synchronously, power-on included, so that the clear and the sweep's take use
     // the flip-flops' own reset input and the increment stays a bare carry chain. The pulse
-    // of the take cycle is carried into the fold instead.
+    // of the take cycle is carried into the fold instead. Power-on reaches them through a
+    // flop of its own, because rst_n rides a global net that feeds only reset inputs.
     integer c;
+    reg     pend_clear;
 
-    /* verilator lint_off SYNCASYNCNET */ // rst_n also clears the pending counts synchronously
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            pend_clear <= 1'b1;
+        else
+            pend_clear <= 1'b0;
+    end
+
     always @(posedge clk) begin
         for (c = 0; c < 26; c = c + 1) begin
-            if (!rst_n || clear_lane[0] || sweep == {1'b0, c[4:0]})
+            if (pend_clear || clear_lane[0] || sweep == {1'b0, c[4:0]})
                 pend0[c * 6 +: 6] <= 6'd0;
             else
                 pend0[c * 6 +: 6] <= pend0[c * 6 +: 6] + {5'd0, pulse0[c]};
 
-            if (!rst_n || clear_lane[1] || sweep == {1'b1, c[4:0]})
+            if (pend_clear || clear_lane[1] || sweep == {1'b1, c[4:0]})
                 pend1[c * 6 +: 6] <= 6'd0;
             else
                 pend1[c * 6 +: 6] <= pend1[c * 6 +: 6] + {5'd0, pulse1[c]};
         end
     end
-    /* verilator lint_on SYNCASYNCNET */
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin

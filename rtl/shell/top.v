@@ -113,13 +113,27 @@ module top (
     wire rst_n_rx0,   srst_rx0;
     wire rst_n_rx1,   srst_rx1;
 
+    wire rst_n_core_sync;
+    wire rst_core_glb;
+
     rst_sync u_rst_core (
         .clk      (clk_core),
         .por_n    (por_n),
         .soft_req (soft_req_core),
-        .rst_n    (rst_n_core),
+        .rst_n    (rst_n_core_sync),
         .srst     (srst_core)
     );
+
+    // The core power-on reset reaches about 15,000 flip-flops, so it rides a global
+    // net. It is inverted in front of the buffer, so every flip-flop's LSR is driven
+    // by the global itself and not by a fabric inverter behind it.
+    DCCA u_rst_core_glb (
+        .CLKI (~rst_n_core_sync),
+        .CE   (1'b1),
+        .CLKO (rst_core_glb)
+    );
+
+    assign rst_n_core = ~rst_core_glb;
 
     rst_sync u_rst_tx (
         .clk      (clk_tx),
@@ -361,8 +375,8 @@ module top (
     assign phy1_mdc   = mdc[1];
     assign phy0_mdio  = mdio_oe[0] ? mdio_o[0] : 1'bz;
     assign phy1_mdio  = mdio_oe[1] ? mdio_o[1] : 1'bz;
-    assign phy0_rst_n = rst_n_core & ~phy_reset_req[0];
-    assign phy1_rst_n = rst_n_core & ~phy_reset_req[1];
+    assign phy0_rst_n = rst_n_core_sync & ~phy_reset_req[0];
+    assign phy1_rst_n = rst_n_core_sync & ~phy_reset_req[1];
 
     // ================================================================
     // SUBSYSTEM

@@ -7,7 +7,9 @@ module DCCA (
 
     reg enable_q;
 
-    initial enable_q = 1'b0;
+    // A CE tied high passes the input straight through from configuration on, which the
+    // core reset buffer relies on, since its input may never fall before it is needed.
+    initial enable_q = 1'b1;
 
     always @(negedge CLKI)
         enable_q <= CE;
