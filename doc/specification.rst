@@ -2021,11 +2021,13 @@ segment that word 0 admits and that ends at the edge in one piece.
    * - 5
      - CLASS
      - The offsets are compared with the islands (inside one, at the right of one, the
-       next island up) and the end of the piece is chosen.
+       next island up) and the end of the piece is chosen. The record of an island
+       whose ``right`` is the piece's first byte is read from the pool.
    * - 6
      - DECIDE
-     - The piece rule is chosen and the work order registered. An order that needs an
-       island record's context reads the pool here and is registered two cycles later.
+     - The piece rule is chosen and the work order registered. An extend takes its
+       context from the record read at CLASS. A combine reads the pool in its own
+       step and is registered two cycles later.
    * - 7
      - ORD
      - ``wo_valid`` is high until the MPA unit takes the order.
@@ -2050,14 +2052,30 @@ segment that word 0 admits and that ends at the edge in one piece.
 ``L`` counts cycles from the cycle in which the order is taken to the cycle in which
 ``dn_valid`` is high. For a framed order of one or two aligned words the MPA unit
 gives 17 or 18 (section "MPA unit"), so the next item of the same connection is read
-in cycle 14 + L, 32 cycles after the first read for ``L`` = 18. A done that leaves
-more to do goes to PIECE (another piece, 3 cycles to the next order), to the edge
-advance (4 cycles per island taken) or to the completion messages, and reaches WB
-afterwards. Every change to the island list passes one list step, which costs an
-extend or a FIN held in an island one cycle. An item that writes nothing spends one
-cycle in WB. A host command issues no order. It goes from admission to WB, so a modify
-writes in cycle 12, or through the release list and the completion messages for
-create and destroy.
+in cycle 14 + L, 32 cycles after the first read for ``L`` = 18.
+
+A done that ends the segment goes straight to the write-back when the segment carries
+no FIN and no message waits (discard, edge release or post). Three kinds of segment
+take this path, and each is read again in cycle 14 + L:
+
+- in order with no island: APPLY is followed by WB, as in the table;
+- in order below an island that the edge does not reach: the list step rebases the
+  islands in cycle 9 + L and encodes word 0 in the same cycle, because a rebase
+  changes only words 2 and 3, and WB encodes words 1 to 3;
+- an extend: the piece lies beyond the edge and passes FRAG, so DECIDE is in cycle 7
+  and the order is taken in cycle 8. APPLY encodes word 0, which an extend leaves
+  unchanged, the list step that moves the island's ``right`` encodes word 1, and WB
+  encodes words 2 and 3.
+
+Every APPLY loads word 0 into the write data register. A write-back that follows any
+other path encodes all four words again. An extend that makes its island meet the
+next one, and an edge that reaches island 0, take the long way: a done that leaves
+more to do goes to PIECE (another piece, 3 cycles to the next order at the edge and 4
+beyond it), to the edge advance (4 cycles per island taken) or to the completion
+messages, and reaches WB afterwards. Every change to the island list passes one list
+step. An item that writes nothing spends one cycle in WB. A host command issues no
+order. It goes from admission to WB, so a modify writes in cycle 12, or through the
+release list and the completion messages for create and destroy.
 
 A read is issued in cycle 0 only when all of these hold:
 
@@ -5205,7 +5223,7 @@ CRC), 160 ns at line rate, so the MPA unit and the placement unit accept one FPD
      - one lookup a lane every 18 cycles, both lanes and the host busy
      - 33
    * - tracker, same connection
-     - ``14 + L`` = 32 cycles for one piece at the edge (``L`` = 18)
+     - ``14 + L`` = 32 cycles for one piece in order or extending an island (``L`` = 18)
      - 33
    * - MPA unit
      - 2.7 cycles a 20-byte FPDU, under 5 a 24-byte FPDU
@@ -5223,9 +5241,35 @@ CRC), 160 ns at line rate, so the MPA unit and the placement unit accept one FPD
 
 The tracker unit test measures ``14 + L`` between two reads of one connection, 28 to
 31 cycles for the orders of 1 to 6 bytes that its MPA unit answers in 14 to 17 cycles,
-and 1,590 cycles for 54 such segments against the 33 a segment allowed. A segment with
-more pieces, or one that takes an island, adds the cycles of section "Pipeline" and is
-bounded by the latency budget rather than the frame rate. The front does not overlap
+and 1,590 cycles for 54 such segments against the 33 a segment allowed. Three more
+checks count every order as if the MPA unit took 18 cycles and allow 33 a segment:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 14 22 24
+
+   * - Segments of 6 bytes
+     - Count
+     - Measured (cycles)
+     - At ``L`` = 18 (cycles)
+   * - in order, no island
+     - 54
+     - 1,590
+     - 1,728 (32.0 each)
+   * - extending island 0 across a hole at the edge
+     - 50
+     - 1,474
+     - 1,600 (32.0 each)
+   * - in order below an island
+     - 50
+     - 1,470
+     - 1,600 (32.0 each)
+
+The top-level cases ``min_frames_inorder_line_rate`` and ``min_frames_extend_line_rate``
+send minimum frames of one connection at line rate, in order and extending an island,
+and lose no frame. A segment with more pieces, one whose island meets the next, or one
+that takes an island adds the cycles of section "Pipeline" and is bounded by the
+latency budget rather than the frame rate. The front does not overlap
 the sequencer, so a lane takes one single-piece segment every ``14 + L`` cycles for any
 mix of connections. The FPDU rate lies inside one order and does not pass through the
 tracker, which sees one done per order whatever the FPDU count.
@@ -5394,7 +5438,7 @@ doubled.
      - 4,000
      - ``host.md`` (trace, drain and crossing synthesized only)
    * - tracker, two lanes
-     - 13,854 and 1,172 CCU2C
+     - 13,795 and 1,172 CCU2C
      - 7,000
      - ``tracker.md``
 
@@ -5407,7 +5451,7 @@ Trial syntheses with one part removed at a time put about 930 logic cells (a CCU
 counted as two) in the counters, about 580 in the loading of the 256-bit data window
 and about 550 in the read multiplexer.
 
-The tracker, with 16,198 combinational cells (LUT4 and two per CCU2C), is more than
+The tracker, with 16,139 combinational cells (LUT4 and two per CCU2C), is more than
 twice its row. A lane has one SECDED decoder and one encoder stepped over the four
 words, where four of each took 2 x 4 x (524 + 173) = 5,576 LUT4, and it takes island
 records from a free list in block RAM, where a used map and its search took about
@@ -5668,6 +5712,16 @@ it due. Both wrapper forms give the same time for every entry.
      - 4
      - 3.53
      - 0, 4
+   * - ``min_frames_extend_line_rate``
+     - minimum frames extending an island at line rate
+     - 2
+     - 3.96
+     - 0, 800
+   * - ``min_frames_inorder_line_rate``
+     - minimum frames in order at line rate
+     - 2
+     - 1.22
+     - 0, 407
    * - ``park_replay_latency``
      - 2,048 parked bytes replayed, port 1 idle
      - 1
@@ -6048,6 +6102,11 @@ Cases
      - two islands that begin with parked bytes touch
    * - ``mc4_fragment_before_extend_parked``
      - a fragment beside a fully parked island inside the edge FPDU
+   * - ``min_frames_inorder_line_rate``
+     - 900 minimum frames of one connection at line rate on port 0, in order
+   * - ``min_frames_extend_line_rate``
+     - the same stream behind one held segment, so that 700 minimum frames each extend
+       the island at line rate
    * - ``top_core_reset``, ``top_rx_clock_stop``, ``top_sdram_reset``
      - a core soft reset, an rx clock stop and an sdram soft reset in mid-traffic
 
@@ -6150,7 +6209,7 @@ testbench to watch, so the smoke test measures no latency.
      - reference-model segments through the tracker with the MPA unit: in order,
        islands, parking, fragments, deferral, FIN, generations, epoch, ECC (one word
        uncorrectable after admission, then the pool scan), reset in write-back, the
-       33-cycle turnaround
+       33-cycle turnaround in order, extending an island and below an island
    * - ``mpa``
      - every order kind, splits at markers, headers and CRC fields, the parser pointer,
        locate cases, fragment and combine, park and replay, every framing error, the
@@ -6181,7 +6240,7 @@ testbench to watch, so the smoke test measures no latency.
      - registers, protocol errors, flow control, counters, table commands, fence,
        drain, trace, memory access and timeouts, core and usb resets, pin protocol
 
-The tracker unit test passes 23 of its 25 checks in both forms, and two are listed
+The tracker unit test passes 26 of its 28 checks in both forms, and two are listed
 misses:
 
 - ``fin`` counts only post messages as the tracker's entries, while the tracker sends

@@ -841,6 +841,55 @@ def mc4_fragment_before_extend_parked(full):
     return c
 
 
+# SAME-CONNECTION TURNAROUND
+
+MIN_FRAMES = 900
+
+
+def min_frame_stream(c):
+    """One connection on lane 0 carrying 24-byte tagged FPDUs (4 payload bytes), with a
+    zero-length Send after every hundredth, enough for MIN_FRAMES 6-byte segments."""
+    tx = c.connection(1, 0, remote_ip=0x0A000101, remote_port=0x4001)
+    stag = 0x0000014C
+    c.stag(stag, base=0x01000000, length=0x01000000, owner=1)
+    c.rbuf(1, 0, base=0x00800000, buf_log2=6, ring_log2=8, msn_limit=64)
+    c.sync()
+    to = 0
+    while len(tx.stream.data) < MIN_FRAMES * 6:
+        for _ in range(100):
+            tx.write(stag, to, pattern(to, 4), max_payload=4)
+            to += 4
+        tx.send(b"")
+    return tx
+
+
+@case
+def min_frames_inorder_line_rate(full):
+    c = Case("min_frames_inorder_line_rate", [
+        "%d minimum frames at line rate on port 0, each a 6-byte segment of one" % MIN_FRAMES,
+        "connection in sequence order. The tracker must turn the connection around",
+        "within the 33.6 core cycles of a frame, so nothing is lost in the frame FIFO.",
+    ])
+    tx = min_frame_stream(c)
+    tx.emit(tx.cut(6, 0, MIN_FRAMES * 6))
+    return c
+
+
+@case
+def min_frames_extend_line_rate(full):
+    c = Case("min_frames_extend_line_rate", [
+        "Minimum frames at line rate on port 0 behind one held 6-byte segment of the",
+        "same connection. A 600-byte segment locates a header, and each of the %d" % (MIN_FRAMES - 200),
+        "6-byte segments after it extends the island, which must cost no more than",
+        "the 33.6 core cycles of a frame. The held segment arrives last.",
+    ])
+    tx = min_frame_stream(c)
+    head = tx.cut(6, 0, 600)
+    order = head[:-1] + [(600, 600)] + tx.cut(6, 1200, MIN_FRAMES * 6) + head[-1:]
+    tx.emit(order)
+    return c
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("names", nargs="*", help="cases to generate (default all)")

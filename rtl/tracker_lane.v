@@ -155,7 +155,6 @@ module tracker_lane #(
     localparam Q_IDLE   = 5'd0;
     localparam Q_PIECE  = 5'd1;
     localparam Q_DECIDE = 5'd2;
-    localparam Q_POOL   = 5'd3;
     localparam Q_ORDER  = 5'd4;
     localparam Q_WAIT   = 5'd5;
     localparam Q_ADV    = 5'd6;
@@ -674,11 +673,15 @@ module tracker_lane #(
     wire [19:0] dn_end_off   = dn_end_w[19:0];
     wire [19:0] dn_start_off = dn_start_w[19:0];
     wire        dn_short     = dn_seq_end != piece_end;
+    // the done ends the segment, which holds no FIN and leaves no message to send
+    wire        seg_over     = (dq_seq_end == sq_end) && !sq_flags[0] && !post && !discard && !took_island;
     // The island that an extend or a locate meets is the one CLASS found, and CLASS
     // does not run again before the done is applied.
     wire [1:0]  isl_sel      = cl_right_of;
     wire [1:0]  lx_idx       = cl_right_of;
     wire [2:0]  isl_above    = {1'b0, isl_sel} + 3'd1;
+    wire        ext_meets_up = (isl_above < ws_isl_cnt) && (dq_end_off == il[isl_sel + 2'd1]) &&
+                               !ilpark[isl_sel + 2'd1];
     wire        dn_frame_err = !dn_ok && (dn_err != 3'd5) && (dn_err != 3'd6) && (dn_err != 3'd7);
     wire [10:0] dn_lead      = dn_seq_start[10:0] - wo_seq[10:0];
     wire [8:0]  dn_mk_gap    = dn_seq_start[8:0] - ws_mk_base;
@@ -804,6 +807,12 @@ module tracker_lane #(
     end
 
     wire         wb_last = !do_write || (wb_word == 2'd3);
+    // A list step that leads straight to the write-back changes only words 2 and 3, so it
+    // encodes word 0, or word 1 after an extend, whose APPLY changed no word and encoded
+    // word 0. Every APPLY loads word 0, and a later write-back that needs it again
+    // encodes it anew.
+    wire         isl_wb  = (sq_state == Q_ISL) && (iop_next == Q_WB);
+    wire         wb_load_word = (sq_state == Q_WB) || (sq_state == Q_APPLY) || isl_wb;
     wire [143:0] enc_code;
 
     secded_enc u_enc (
@@ -1326,6 +1335,12 @@ module tracker_lane #(
                     cl_fin_block <= fin_block;
                     cl_fin_top   <= fin_at_top;
                     sq_state     <= (off_pos == 32'd0) ? Q_DECIDE : Q_FRAG;
+                    // The record of an island that the piece may extend is read here, so its
+                    // context is on the pool port at DECIDE. An unused read has no effect.
+                    if (at_right && right_known) begin
+                        pool_rd   <= 1'b1;
+                        pool_addr <= irec[right_of];
+                    end
                 end
 
                 // EDGE CONTEXT AT THE PIECE
@@ -1409,14 +1424,16 @@ module tracker_lane #(
                         end else if (cl_at_right && cl_rknown && !force_loc) begin
                             // A fragment island is extended with no FPDU budget, so its part
                             // stops at the edge FPDU's CRC field and stays open.
-                            rule      <= R_EXTEND;
-                            wo_kind   <= WO_FRAMED;
-                            wo_beyond <= 1'b1;
+                            rule        <= R_EXTEND;
+                            wo_kind     <= WO_FRAMED;
+                            wo_beyond   <= 1'b1;
                             if (part_right)
                                 wo_fpdu_max <= 8'd0;
-                            pool_rd   <= 1'b1;
-                            pool_addr <= irec[cl_right_of];
-                            sq_state  <= Q_POOL;
+                            wo_ctx      <= rec_ctx_out;
+                            wo_part_crc <= pl_rdata[231:200];
+                            wo_part_len <= pl_rdata[259:244];
+                            wo_valid    <= 1'b1;
+                            sq_state    <= Q_ORDER;
                         end else if (((frag_hit && !force_loc) || !(cl_at_right && !cl_rknown)) &&
                                      (ws_isl_cnt == 3'd4 || !free_idx_any)) begin
                             drop_seg((ws_isl_cnt == 3'd4) ? C_ISL_FULL : C_POOL);
@@ -1447,24 +1464,21 @@ module tracker_lane #(
                     end
                 end
 
-                // RECORD CONTEXT
-                // The record read stays on the pool port until the done is applied. A
-                // combine carries the record's context with the register to be extended.
-                Q_POOL, Q_CORD, Q_JORD: begin
+                // COMBINE ORDER CONTEXT
+                // A combine carries the record's context with the register to be extended.
+                Q_CORD, Q_JORD: begin
                     if (!pool_rd) begin
                         wo_ctx      <= rec_ctx_out;
                         wo_part_crc <= pl_rdata[231:200];
                         wo_part_len <= pl_rdata[259:244];
                         wo_valid    <= 1'b1;
                         sq_state    <= Q_ORDER;
-                        if (sq_state != Q_POOL) begin
-                            rule      <= (sq_state == Q_CORD) ? R_COMBINE : R_JOIN;
-                            wo_kind   <= WO_COMBINE;
-                            wo_seq    <= ws_rcv;
-                            wo_len    <= 11'd0;
-                            wo_beyond <= (sq_state == Q_JORD);
-                            wo_tag    <= wo_tag + 8'd1;
-                        end
+                        rule        <= (sq_state == Q_CORD) ? R_COMBINE : R_JOIN;
+                        wo_kind     <= WO_COMBINE;
+                        wo_seq      <= ws_rcv;
+                        wo_len      <= 11'd0;
+                        wo_beyond   <= (sq_state == Q_JORD);
+                        wo_tag      <= wo_tag + 8'd1;
                         if (sq_state == Q_JORD)
                             jn_plen <= jn_plen + pl_rdata[259:244];
                     end
@@ -1537,10 +1551,15 @@ module tracker_lane #(
                             pos <= dq_seq_end;
                             // A segment that ends here with nothing else to do goes straight to
                             // the write, which keeps the same-connection turnaround in budget.
-                            if (ws_isl_cnt != 3'd0)
+                            // Below an island that the edge does not reach, the rebase is its
+                            // only list step.
+                            if (ws_isl_cnt != 3'd0) begin
                                 sq_state <= Q_ISL;
-                            else if (dq_seq_end == sq_end && !sq_flags[0] && !post && !discard && !took_island)
+                                if (seg_over && dq_end_off != il[0])
+                                    iop_next <= Q_WB;
+                            end else if (seg_over) begin
                                 sq_state <= Q_WB;
+                            end
                         end
                     end else if (rule == R_EXTEND && ipart[isl_sel] && dq_seq_end == wo_seq) begin
                         // the fragment island already ends at the CRC field
@@ -1550,6 +1569,11 @@ module tracker_lane #(
                         iop_k    <= isl_sel;
                         e_right  <= dq_end_off;
                         sq_state <= Q_ISL;
+                        // Word 0 was encoded in this cycle and word 1 follows in the list step.
+                        if (seg_over && !ext_meets_up) begin
+                            iop_next <= Q_WB;
+                            wb_word  <= 2'd1;
+                        end
                         if (ipart[isl_sel]) begin
                             pos       <= dq_seq_end;
                             force_loc <= dq_short;
@@ -1565,7 +1589,7 @@ module tracker_lane #(
                         // The island now reaches the next one. One that begins with parked
                         // bytes stays separate, a fragment island joins through a combine,
                         // and any other begins at a header.
-                        if (isl_above < ws_isl_cnt && dq_end_off == il[isl_sel + 2'd1] && !ilpark[isl_sel + 2'd1]) begin
+                        if (ext_meets_up) begin
                             if (ipart[isl_sel] && ipart[isl_sel + 2'd1]) begin
                                 pool_wr  <= 1'b0;
                                 jn_new   <= 1'b0;
@@ -1704,6 +1728,8 @@ module tracker_lane #(
                 Q_ISL: begin
                     sq_state <= iop_next;
                     take_ctx <= 1'b0;
+                    if (isl_wb)
+                        wb_word <= wb_word + 2'd1;
                     if (take_ctx)
                         ws_ctx <= dq_ctx[222:0];
                     for (n = 0; n < 4; n = n + 1) begin
@@ -1956,7 +1982,7 @@ module tracker_lane #(
     // write, and the enable, which is reset, decides alone whether an edge writes.
     always @(posedge clk) begin
         if (run) begin
-            if (sq_state == Q_WB) begin
+            if (wb_load_word) begin
                 wr_addr <= sq_conn;
                 for (k = 0; k < 4; k = k + 1)
                     if (wb_word == k[1:0])

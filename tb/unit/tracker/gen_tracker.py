@@ -481,6 +481,51 @@ def build():
     b.emit("M %02x %d 33" % (b.check_id, len(cuts)))
     b.segments(t, cuts)
     b.verify([t])
+
+    # The same budget with every order counted at an MPA latency of 18 cycles: in order,
+    # extending island 0 across a hole at the edge, and in order below an island.
+    b.check("turn_inorder_l18")
+    p = Peer(b, 16, 0x16, 0x47000000)
+    b.create(p)
+    for _ in range(10):
+        p.write(12, max_payload=12)
+    b.emit("Q")
+    cuts = p.cut(6)
+    b.emit("W %02x %d 33" % (b.check_id, len(cuts)))
+    b.segments(p, cuts)
+    b.verify([p])
+
+    b.check("turn_extend")
+    p = Peer(b, 17, 0x17, 0x48000000)
+    b.create(p)
+    for _ in range(60):
+        p.write(12, max_payload=12)
+    b.emit("Q")
+    b.segments(p, [(100, 600)])
+    b.emit("Q")
+    cuts = p.cut(6, 700, 1000)
+    b.emit("W %02x %d 33" % (b.check_id, len(cuts)))
+    b.segments(p, cuts)
+    b.emit("Q")
+    b.segments(p, [(0, 100)])
+    b.segments(p, p.cut(600, 1000))
+    b.verify([p])
+
+    b.check("turn_inorder_island")
+    p = Peer(b, 18, 0x18, 0x49000000)
+    b.create(p)
+    for _ in range(80):
+        p.write(12, max_payload=12)
+    b.emit("Q")
+    b.segments(p, [(2000, 500)])
+    b.emit("Q")
+    cuts = p.cut(6, 0, 300)
+    b.emit("W %02x %d 33" % (b.check_id, len(cuts)))
+    b.segments(p, cuts)
+    b.emit("Q")
+    b.segments(p, p.cut(600, 300, 2000))
+    b.segments(p, p.cut(600, 2500))
+    b.verify([p])
     return b
 
 

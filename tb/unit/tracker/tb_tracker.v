@@ -200,10 +200,27 @@ module tb_tracker;
         if (sb_re)
             sb_rdata <= sbuf[sb_raddr];
 
-    integer last_free = 0;
+    // TURNAROUND WINDOW
+    // From the first descriptor taken after an M or W record to the release of the last
+    // segment it counts. W figures each order as if the MPA unit took 18 cycles.
+    integer t_stop = -1;
+    integer t_end = -1;
+    integer t_orders = 0;
+    integer t_mpa = 0;
+    integer t_taken = 0;
+    integer t_open = 0;
+    reg     t_norm = 1'b0;
+    always @(posedge clk) if (rst_n && !srst) begin
+        if (wo_valid && wo_ready)
+            t_taken = cycle;
+        if (dn_valid && dn_ready && t_open != 0 && t_end < 0) begin
+            t_mpa = t_mpa + cycle - t_taken;
+            t_orders = t_orders + 1;
+        end
+    end
+
     always @(posedge clk) if (rst_n && !srst && sb_free === 1'b1) begin
         progress = cycle;
-        last_free = cycle;
         if (free_head == free_tail) begin
             complain(C_FREE, "sb_free without a descriptor to free");
         end else begin
@@ -212,6 +229,8 @@ module tb_tracker;
                 $display("%0d free of %0d words, expected %0d", cycle, sb_free_words, free_words[free_head % 1024]);
             sb_used = sb_used - free_words[free_head % 1024];
             free_head = free_head + 1;
+            if (free_head == t_stop)
+                t_end = cycle;
         end
     end
 
@@ -888,8 +907,10 @@ module tb_tracker;
                     finish_run("the tracker stopped");
                 end
                 progress = cycle;
-                if (t_count > 0 && t_start < 0)
+                if (t_count > 0 && t_start < 0) begin
                     t_start = cycle;
+                    t_open = 1;
+                end
                 @(negedge clk);
                 sd_valid = 1'b0;
             end
@@ -947,11 +968,20 @@ module tb_tracker;
                 section = f_check;
                 quiesce;
                 if (t_count > 0) begin
-                    // from the first descriptor taken to the write-back of the last
-                    $display("MEASURE %0s: %0d segments of one connection in %0d cycles", names[section],
-                             t_count, last_free - t_start);
-                    note(section, t_start >= 0 && last_free - t_start <= t_count * t_limit);
+                    if (t_start < 0 || t_end < 0) begin
+                        complain(section, "turnaround window not closed");
+                    end else if (t_norm) begin
+                        value = t_end - t_start - t_mpa + 18 * t_orders;
+                        $display("MEASURE %0s: %0d segments of one connection in %0d cycles, %0d orders, %0d cycles at an MPA latency of 18 (%0d allowed)",
+                                 names[section], t_count, t_end - t_start, t_orders, value, t_count * t_limit);
+                        note(section, value <= t_count * t_limit);
+                    end else begin
+                        $display("MEASURE %0s: %0d segments of one connection in %0d cycles", names[section],
+                                 t_count, t_end - t_start);
+                        note(section, t_end - t_start <= t_count * t_limit);
+                    end
                     t_count = 0;
+                    t_open = 0;
                 end
                 verify;
             end
@@ -981,9 +1011,15 @@ module tb_tracker;
                 end else
                     state_write(f_conn, 576'd0);
             end
-            "M": begin
+            "M", "W": begin
                 status = $fscanf(fd, " %h %d %d", f_check, t_count, t_limit);
-                t_start = -1;
+                t_norm   = token == "W";
+                t_start  = -1;
+                t_end    = -1;
+                t_stop   = free_tail + t_count;
+                t_orders = 0;
+                t_mpa    = 0;
+                t_open   = 0;
             end
             "P": begin
                 quiesce;

@@ -209,3 +209,70 @@ and that path did not come out as the critical one.
 The unit test passes 23 of its 25 checks in both forms with the two listed misses,
 and the top-level cases pass, 24 of 24 in each form. The pipeline model was not run
 again, and the lane clock gates are again not timed here.
+
+## Same-connection turnaround
+
+Minimum frames of one connection at line rate arrive every 33.6 core cycles. A 6-byte
+segment that extended an island took `24 + L` cycles from read to read, and an in-order
+segment below an island took `21 + L`, 42 and 39 at `L` = 18. The extend read its
+island record at DECIDE and waited two cycles for it, and both kinds then went from
+the list step through PIECE, CLASS, FRAG, DECIDE, FIN and the message step before the
+write-back. At the top level a run of 700 extends on port 0 overflowed the frame FIFO,
+lost frames and posted its Send entry after 103.00 µs.
+
+The fix has three parts:
+
+- CLASS reads the record of the island whose `right` the piece starts at, so an extend
+  order is registered at DECIDE with the record's context, one cycle after an order
+  at the edge because the piece passes FRAG;
+- a done that ends a segment without FIN or waiting message goes from APPLY through
+  the one list step to the write-back, for an extend whose island does not meet the
+  next one and for an in-order piece whose edge does not reach island 0;
+- that list step encodes a word of the write-back, word 0 after a rebase and word 1
+  after an extend, whose APPLY has already encoded word 0. Both steps change words 2
+  and 3 only.
+
+All three kinds now take `14 + L`. The unit test counts each order at an MPA latency
+of 18 and allows 33 cycles a segment (`W` record of `tests/cases/tracker_vectors`).
+
+| Segments of 6 bytes | before, at `L` = 18 | after, at `L` = 18 | after, measured |
+|---|---|---|---|
+| in order, 54 | 1,728 (32.0 each) | 1,728 (32.0 each) | 1,590 |
+| extending island 0, 50 | 2,100 (42.0 each), fails | 1,600 (32.0 each) | 1,474 |
+| in order below an island, 50 | 1,950 (39.0 each), fails | 1,600 (32.0 each) | 1,470 |
+
+The top-level cases `min_frames_extend_line_rate` and `min_frames_inorder_line_rate`
+pass in both forms. A probe on the tracker read of lane 0 (not committed) gave a mean
+of 33.42 cycles between reads over 798 extends and 33.61 over 899 in-order segments,
+which is the frame spacing, and a frame FIFO `no_fit_count` of 0 on both ports. On the
+RTL before the fix the extend case fails with a 103.00 µs entry and 49 differences.
+The worst entry of every other case is unchanged, `r3_crc_split_offsets` included
+(66.85 µs).
+
+Both lanes, flattened (`synth_ecp5 -nowidelut -top reasm_tracker`, same yosys):
+
+| | LUT4 | CCU2C | TRELLIS_DPR16X4 | Cells | TRELLIS_FF | DP16KD |
+|---|---|---|---|---|---|---|
+| before | 13,771 | 1,168 | 0 | 16,107 | 7,578 | 49 |
+| after | 13,795 | 1,172 | 0 | 16,139 | 7,580 | 49 |
+
+The fix costs 32 cells. The RTL before the fix gives 16,107 cells here, 91 fewer than
+the 16,198 recorded for run 10. We did not look for the cause.
+
+Run 11 is this RTL out of context, seed 1, with the unit flow's file list. It met 67 MHz
+with 0.3 ns to spare. The critical path is the one of run 10, lane 1's pool read data
+into the enable of `pool_addr`, now 14.62 ns (6.42 ns logic, 8.20 ns routing), because
+the CLASS read adds a term to that enable. Another seed was not run, and the router took
+about 45 minutes on a loaded machine.
+
+| Run | Change | Seed | Fmax (MHz) | LUT4 | FF | CCU2C | DP16KD | placed TRELLIS_COMB |
+|---|---|---|---|---|---|---|---|---|
+| 10 | before | 1 | 72.9 | 13,854 | 7,578 | 1,172 | 49 | 16,740 |
+| 11 | record read at CLASS, direct write-back after the list step | 1 | 68.4 | 13,795 | 7,580 | 1,172 | 49 | 16,681 |
+
+    reasm_tracker: clock clk 68.4 MHz against 67 MHz, meets
+    reasm_tracker: CCU2C 1172, DP16KD 49, LUT4 13795, TRELLIS_FF 7580; placed TRELLIS_COMB 16681, DP16KD 49
+
+The unit test passes 26 of its 28 checks in both forms with the two listed misses, the
+top-level cases pass, 28 of 28 and the listed miss in each form, and the lint is clean.
+The pipeline model was not run again.
