@@ -6,7 +6,8 @@ seed=${1:-1}
 # NETLIST names an existing synthesized netlist to place instead of synthesizing now.
 netlist=${NETLIST:-build/synth/top.json}
 [ -n "${NETLIST:-}" ] || bash scripts/synth.sh
-out=build/pnr/seed$seed
+# PNR_OUT names another folder for the run, so that two netlists can be placed side by side.
+out=${PNR_OUT:-build/pnr}/seed$seed
 mkdir -p "$out"
 rm -f "$out"/report.json "$out"/routed.json "$out"/top.config "$out"/top.bit "$out"/summary.txt
 
