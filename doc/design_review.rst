@@ -7,7 +7,10 @@ working concrete cases through it and recomputing its budgets. Each row is a fau
 was shown with a failing case. Rows R1 to R16 come from the first review of the plan,
 rows S1 to S6 from a second reading of the plan and the requirements, and rows from
 R17 on were failing cases found while the units were designed, by their unit tests,
-by the two tracker models and by the budget runs. The last column names the unit test
+by the two tracker models and by the budget runs. Rows R29 to R35 come from a review of
+the area changes (the tracker's stepped SECDED words, the completion poster's block RAM
+lists, the SDRAM write data in block RAM, the counter engine and the register slices)
+by working cases through them. The last column names the unit test
 check (``tb/unit/<name>`` and the check), the top-level case (``tests/cases/<case>``) or
 the run that covers the row. Every check and case named there passes in both wrapper
 forms unless the row says otherwise. A listed miss is a check that exists and fails for
@@ -16,10 +19,11 @@ a reason given in the unit's ``KNOWN_MISSES``.
 The top-level testbench drives each case at the FPGA pins, with the PHY models on
 drifting clocks. It compares the memory, the completion order of each connection and
 the counters with the reference model, and at every completion queue write it checks
-that the memory the entry depends on is already written. No testbench measures latency.
+that the memory the entry depends on is already written, and it times every entry from
+the last byte of its frame at the pins against the 20 µs limit.
 
-Severity is "breaks" when a requirement is broken and "degrades" when a budget or
-margin is lost.
+Severity is "breaks" when a requirement is broken, "degrades" when a budget or margin
+is lost, and "cosmetic" when only a document or a margin statement was wrong.
 
 .. list-table::
    :header-rows: 1
@@ -294,5 +298,56 @@ margin is lost.
      - The FPGA form of a gate passes the clock on, and the gated logic holds its
        registers and memory ports with the gate's enable in both forms.
      - every unit test and top-level case in both forms, and the netlist smoke test.
-       In the full-design placement (runs/pnr) the tracker lanes are part of the core
-       clock; no run has routed yet, so no routed figure confirms it.
+       In the routed full-design run of commit 010dca7 (runs/pnr) the tracker lanes are
+       part of the core clock, which meets 51.7 MHz.
+   * - R29
+     - After the area changes, a 6-byte segment that extends an island costs
+       ``24 + L`` cycles (42 at ``L`` = 18) and an in-order one behind an island
+       ``21 + L``, against 33.6 a minimum frame. About 800 such frames at line rate
+       overflow the frame FIFO, lose 48 placed bytes and post the Send behind the hole
+       after 103 µs.
+     - breaks
+     - CLASS reads the island record and a finished done goes from APPLY through one
+       list step to write-back; both cost ``14 + L``.
+     - ``tb/unit/tracker`` ``turn_extend``, ``turn_inorder_island``; cases
+       ``min_frames_extend_line_rate``, ``min_frames_inorder_line_rate``
+   * - R30
+     - After every fifteenth core soft reset the completion poster cleared its list
+       table for 1,025 cycles and took nothing, 20.5 µs, so entries made due then
+       were posted 21.7 µs after their frames.
+     - breaks
+     - Stale table words are scrubbed in idle cycles, and a new epoch is entered only
+       after a full lap. A stall remains when fifteen resets fall within 2,048 idle
+       cycles.
+     - ``tb/unit/cq`` ``reset_first_cycle``, ``packed_resets``; case
+       ``top_core_reset_wrap``
+   * - R31
+     - The top-level testbench kept 8 scenario events and dropped further ones without
+       an error, so a case with 15 resets ran 8.
+     - degrades
+     - The table holds 32 and a case with more fails on loading.
+     - ``top_core_reset_wrap``, and with ``+event_limit=8`` it fails
+   * - R32
+     - The SDRAM host acknowledge rises two sdram cycles before the last host WRITE
+       leaves its I/O register.
+     - cosmetic
+     - None. The usb synchronizer adds two usb cycles; stated in "Host port".
+     - read and probed in ``tb/unit/sdram``; no committed check
+   * - R33
+     - With the register slices, ``tk_ready`` means taken by the slice. A fence message
+       in the slice just after an order's done can leave ``df_free`` one too high.
+     - degrades
+     - None yet. The specification states the slice's refill rule that the order
+       depends on, and the ``df_free`` case.
+     - read only; not simulated
+   * - R34
+     - The block RAM table sums to 178 and synthesis keeps 172.
+     - cosmetic
+     - Stated: six blocks have no reader and synthesis removes them.
+     - whole-design synthesis of 010dca7
+   * - R35
+     - A FENCE written while the lane's previous fence is busy reads done when the
+       previous one ends.
+     - degrades
+     - The interface description tells the host to write FENCE only while it reads 0.
+     - read only; not simulated

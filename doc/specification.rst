@@ -5718,7 +5718,7 @@ Lane 1 receives every 64-byte FPDU as three minimum frames (head, tail, middle) 
 0.8 µs apart. The seven work orders that they need (framed, then fragment, locate and
 park of the CRC field, then framed, combine and replay) take about 3.9 µs, against the
 2.4 µs in which the three frames arrive, so frames queue in the frame FIFO and the
-latency grows through the case to 62 µs. The locate, park and replay come from the
+latency grows through the case to 66.85 µs (commit 13e0e48; 61.90 µs before the area changes). The locate, park and replay come from the
 tracker's deviation from the rules (section "Open points") and take about 0.9 µs of
 the 3.9. The rules as written need four orders, which by the times measured here
 would still take about 2.9 µs. Out-of-order minimum frames at line rate are
@@ -5820,7 +5820,7 @@ it due. Both wrapper forms give the same time for every entry.
    * - ``r3_crc_split_offsets``
      - FPDUs split at every offset, lane 1 out of order
      - 8
-     - 61.90
+     - 66.85
      - 1, 170
    * - ``r4_send_and_readreq_same_msn``
      - Sends and Read Requests in one frame
@@ -6253,7 +6253,7 @@ cases through ``tb/top/run_cases.py`` and judges each with ``ref/compare.py``. W
 missing or unreadable file fails the case. CI runs every case of ``tests/cases`` that
 has a ``setup.txt`` (the 27 of section "Cases") in both wrapper forms with the latency
 check. All of them pass except ``r3_crc_split_offsets``, whose memory, entries and
-counters compare but whose latency reaches 62 µs, and which is a listed miss. A
+counters compare but whose latency reaches 66.85 µs, and which is a listed miss. A
 ``KNOWN_MISSES`` reason that begins with ``latency:`` lets its case fail on latency
 alone. Outside CI, the netlist smoke test (``make -C tb/top netlist``,
 ``write_inorder`` on the synthesized netlist) and the four-state run after reset
@@ -6519,7 +6519,7 @@ These points are not settled. Each gives the readings that the design holds toda
        (section "Latency"). In short runs of eight frames a port the bulk,
        small-FPDU and replay cases take 11.3, 7.5 and 19.1 µs, the replay case with
        less than 1 µs to spare because the lane's write path drains 4 bytes a cycle
-       behind an 8-byte pass. ``r3_crc_split_offsets`` takes up to 62 µs, because
+       behind an 8-byte pass. ``r3_crc_split_offsets`` takes up to 66.85 µs, because
        out-of-order minimum frames need more lane time than they take on the wire.
        The full-length runs of design review R15 and S6 are not done, so the limit
        is not shown for long runs at line rate or for the worst alignment of the two

@@ -58,6 +58,9 @@ start_step docs python3 scripts/check_docs.py
 # REFERENCE MODEL
 start_step ref python3 -m unittest discover -s tests/ref -t .
 
+# PLACE-AND-ROUTE SUMMARY, on committed reports with planted misses
+start_step pnr-summary python3 tests/scripts/test_pnr_summary.py
+
 # UNIT TESTS, BOTH WRAPPER FORMS
 # The two forms of one unit run one after the other, because some units compare the
 # forms' results in each other's build folders.

@@ -28,7 +28,26 @@ PLANNED = {"TRELLIS_COMB": 47500, "DP16KD": 129}
 CLK_TO_Q_NS = 0.39      # SLICE clock to Q, speed 8, from the run's own paths where found
 FF_HOLD_NS = 0.232      # worst SLICE DI hold, Trellis speed 8 cells.json
 CLOCK_SKEW_NS = 0.25    # assumed global clock skew between two registers of one clock
-CROSSING_BOUND_NS = 8.0  # routed delay bound of a crossing net, one 125 MHz period
+# Routed delay bound of a crossing net: the period of the faster of its two clocks, the
+# specification's rule for Gray buses and the tightest of its rules, with the usb clock
+# taken at the specification's 16 ns.
+CROSSING_PERIOD_NS = [
+    (r"core", 20.0),
+    (r"usb|ft_clk", 16.0),
+    (r"sdram|tx|rx0|rx1|rgmii|phy", 8.0),
+]
+
+
+def crossing_bound(source_event, end_event):
+    bound = None
+    for event in (source_event, end_event):
+        for pattern, period in CROSSING_PERIOD_NS:
+            if re.search(pattern, event):
+                bound = period if bound is None else min(bound, period)
+                break
+        else:
+            return None
+    return bound
 
 
 def load(path):
@@ -89,7 +108,11 @@ def main():
             if "<async>" in (source_event, end_event):
                 continue
             if source_event and end_event and source_event != end_event:
-                crossings.append((high, net["net"], source_event, end_event, end["cell"]))
+                bound = crossing_bound(source_event, end_event)
+                if bound is None:
+                    errors.append("no crossing bound for %s -> %s" % (source_event, end_event))
+                    bound = 0.0
+                crossings.append((high, net["net"], source_event, end_event, end["cell"], bound))
             elif from_register and end["port"] in ("DI", "DI0", "DI1", "M", "M0", "M1"):
                 slack = CLK_TO_Q_NS + low - FF_HOLD_NS - CLOCK_SKEW_NS
                 if worst_hold is None or slack < worst_hold[0]:
@@ -102,13 +125,14 @@ def main():
             print("  worst slack %.3f ns on %s to %s" % worst_hold)
             if worst_hold[0] < 0:
                 errors.append("hold slack %.3f ns on %s" % (worst_hold[0], worst_hold[1]))
-        print("Clock-crossing nets: %d, bound %.1f ns" % (len(crossings), CROSSING_BOUND_NS))
-        for delay, name, src, dst, cell in sorted(crossings, reverse=True)[:12]:
-            flag = "" if delay <= CROSSING_BOUND_NS else "  OVER"
-            print("  %6.3f ns  %s (%s -> %s)%s" % (delay, name, src, dst, flag))
-        over = [c for c in crossings if c[0] > CROSSING_BOUND_NS]
+        print("Clock-crossing nets: %d, each bounded by the faster clock's period" % len(crossings))
+        ranked = sorted(crossings, key=lambda c: c[0] - c[5], reverse=True)
+        for delay, name, src, dst, cell, bound in ranked[:12]:
+            flag = "" if delay <= bound else "  OVER"
+            print("  %6.3f ns of %4.1f  %s (%s -> %s)%s" % (delay, bound, name, src, dst, flag))
+        over = [c for c in crossings if c[0] > c[5]]
         if over:
-            errors.append("%d crossing nets over %.1f ns" % (len(over), CROSSING_BOUND_NS))
+            errors.append("%d crossing nets over their bound" % len(over))
 
     for error in errors:
         print("ERROR: " + error)

@@ -9,7 +9,8 @@ FIFO bridge (FT232H) carries registers, completions, SDRAM access and trace.
 
 The subsystem is ASIC RTL in Verilog-2005. Every memory and clock gate is instanced
 through a wrapper in `rtl/wrap` with an ASIC form (behavioral model) and an FPGA form
-(DP16KD, DCCA), and the tests run in both forms.
+(DP16KD block RAM, clock enable), and the tests run in both forms. The shell carries
+the core power-on reset on a DCCA global buffer.
 
 ## Documents
 
@@ -47,9 +48,12 @@ Outside CI:
 
 ## Status
 
-Test results below come from commit 8c60095, the last change to the design, its tests
-and its cases. Timing figures name their own run records: units in `runs/ooc/`, model
-runs in `runs/model/`, place and route in `runs/pnr/`.
+Test results below come from commit 13e0e48, whose clean checkout passed `make ci`
+(42 steps, 0 failed). Synthesis figures come from the same commit. The routed
+full-design figures come from the netlist of commit 010dca7 (`runs/pnr/full_design.md`),
+which differs from 13e0e48 in the tracker's turnaround, the completion poster's reset
+scrub and the core reset buffer. Timing figures of units name their own run records in
+`runs/ooc/`, model runs are in `runs/model/`.
 
 Met:
 
@@ -60,61 +64,94 @@ Met:
   model of one connection's rules (1.27 M states, 12 s) and the pipeline model of the
   tracker's read-modify-write (28.8 M states, 74 s). Their counterexamples are fixed in
   the rules, and the message model's are reference-model cases (`mc1` to `mc4`).
-- Reference model and traffic generator with 60 tests of its own, and 24 cases, among
-  them those of review rows R1 to R5, R12, R13 and S1 to S6.
+- Reference model and traffic generator with 66 tests of its own, and 30 case folders,
+  among them those of review rows R1 to R5, R12, R13 and S1 to S6.
 - The whole receive path at full size (both 64-bit lanes, 1,024 connections) and the
   shell, lint clean with `-Wall` in both wrapper forms.
-- The top-level testbench at the pins passes all 24 cases in both wrapper forms: both
-  ports with PHY models on drifting clocks, resegmented and reordered RDMA Writes with
-  markers, the arrival orders of R2 and R5, the model's counterexamples, faults,
-  a core reset, an rx clock stop and an SDRAM reset in mid-traffic. Every unit
-  testbench passes in both forms; the tracker's keeps two listed misses (below).
+- The top-level testbench at the pins passes 28 cases in both wrapper forms, with one
+  listed miss: both ports with PHY models on drifting clocks, resegmented and reordered
+  RDMA Writes with markers, the arrival orders of R2 and R5, the model's
+  counterexamples, minimum frames at line rate, faults, core resets (fifteen in one
+  case), an rx clock stop and an SDRAM reset in mid-traffic. It times every completion
+  entry from the last byte of its frame at the pins; the worst passing case is 19.0 µs
+  (replay under load) against the 20 µs limit. Every unit testbench passes in both
+  forms; the tracker's keeps two listed misses (below).
 - Out-of-context timing against 67 MHz for the 50 MHz units: MPA unit 74 to 76 MHz,
-  CRC pair 128 to 134, tracker 68 to 71, parser 103 to 108, lookup 96 to 97,
-  placement 90 to 98, completion posting 74 to 78, register block 85. The receive MAC
-  and frame FIFO meet 167 MHz for their 125 MHz clock.
-- Synthesis of the whole design and packing for the LFE5U-85F-8BG381, every pin on its
-  planned ball with its I/O standard; the smoke test passes on the synthesized netlist,
-  and no control output is unknown after reset in a four-state run.
+  CRC pair 128 to 134, tracker 68.4, parser 103 to 108, lookup 96 to 97, placement 90
+  to 98, completion posting 78, register block 107. The receive MAC and frame FIFO
+  meet 167 MHz for their 125 MHz clock, the USB engine 124 MHz against 80.
+- Synthesis (13e0e48): 40,742 LUT4, 4,719 CCU2C, 208 TRELLIS_DPR16X4, 26,488 flip-flops
+  and 172 DP16KD, against the 47,500 LUTs and 129 block RAMs planned. Packing for the
+  LFE5U-85F-8BG381 with every pin on its planned ball and I/O standard; the smoke test
+  passes on the synthesized netlist, and no control output is unknown after reset in a
+  four-state run.
+- Full-device place and route (010dca7) routed to the end on seed 4 and the bitstream
+  packed: core 51.7 MHz against 50, usb 75.8 against 60, worst estimated hold slack
+  +0.55 ns, every one of 1,046 clock-crossing nets inside its bound.
 - Planted faults: rows drawn by `scripts/mutate.py`, one in the constraints, each caught.
 
 Open:
 
-- Place and route of the whole design does not complete, and its clocks miss after
-  placement (see Known issues and `runs/pnr/full_design.md`).
-- No testbench measures the latency from the last byte at the pin to the completion
-  entry, and the full-length Verilator runs at line rate are not written.
+- The SDRAM clock (110.7 MHz) and both receive clocks (121.8 and 97.0 MHz) miss 125
+  MHz on the routed seed, and three of the four seeds did not finish routing, so the
+  release rule for place and route is not met.
+- The full-length Verilator runs at line rate are not written.
 - Line coverage is not measured.
 
 ## Known issues
 
-- Full-device place and route has not routed: at 85% logic fill router1 still had
-  33,900 overused wires after 95 minutes and router2 stalled near 32,000, and the
-  placer's estimates miss the core clock (34 to 44 MHz against 50), the SDRAM clock
-  (72 to 97 against 125) and the receive clocks (63 to 128 against 125) on every seed
-  (`runs/pnr/full_design.md`). No routed timing, hold or clock-crossing delay exists.
+- Place and route: only seed 4 of commit 010dca7 routed, after 6,846 s of router1; the
+  other seeds still had 30,000 to 65,000 arcs to route when they were stopped, and
+  router2 stalls near 21,000 overused wires. Logic use is 64% of the device, and the
+  tracker in the middle of the die is the densest region. On the routed seed the
+  SDRAM controller's bank-timer decision (110.7 MHz) and the frame FIFO's no-fit test
+  (97.0 and 121.8 MHz) miss 125 MHz, both mostly routing delay
+  (`runs/pnr/full_design.md`).
+- Area: the placed design takes 53,945 logic cells (a carry cell counts two) against
+  the 47,500 LUTs planned, and 172 DP16KD against 129; the tracker alone takes about
+  16,100 logic cells against its 7,000 and is the largest overrun.
+- `r3_crc_split_offsets` is a listed miss of the top-level test: lane 1 gets each
+  64-byte FPDU as three minimum frames and needs seven work orders for them, so frames
+  queue and its completion latency grows to 66.85 µs. The rules as written would still
+  take about 2.9 µs against 2.4 µs of arrival.
+- The latency derivation in the specification omits the lane's 4-byte write path
+  drain; the measured bulk case is 11.3 µs against 7.7 µs derived, and the replay case
+  19.0 µs against 17.4 µs, with 1 µs of margin. The worst alignment of both ports with
+  refresh and host bursts has not been searched.
+- The completion poster can still stall for up to 1,026 cycles when fifteen core soft
+  resets fall within 2,048 idle cycles of the poster.
+- A fence message that enters the poster's register slice just after an order's done
+  can leave `df_free` one too high, so one deferred entry more than announced can be
+  dropped and counted (read from the RTL, not simulated).
+- A FENCE written while the lane's previous fence is still busy can read done when the
+  previous one ends; `doc/interface.rst` tells the host to write it only while it reads
+  0.
+- Writes inside one SDRAM burst must have consecutive addresses, as the write-crossing
+  format states; the write path takes bank and row from the burst's first beat, and no
+  top-level check watches the rule.
 - Tracker deviations from the rules: fragments and extends of fragment islands stop at
   the edge FPDU's CRC field and the rest is located as a new piece, so that CRC field
   can take a parking slot the rules would not use; a FIN at the edge is taken only when
   no islands exist; drop counters pulse at most once per segment; a framing-error entry
-  carries the segment's sequence number rather than the FPDU start.
+  carries the segment's sequence number rather than the FPDU start. An extend that
+  reaches the next island, or an edge that reaches island 0, still takes more than the
+  33-cycle segment budget.
 - Tracker unit test, listed misses: `fin` (the testbench counts only post messages as
   the tracker's entries, the tracker sends a held FIN's entry as a defer message) and
   `deferral` (the MPA unit counts every FPDU end against the order's budget, the
   reference model only ends that make a deferred entry).
-- LUTs: the tracker takes about 20,700 LUT4 against the 7,000 estimated and completion
-  posting about 3,400 per lane; the whole design synthesizes to about 48,000 LUT4 and
-  4,500 carry cells against the 47,500 estimated.
-- Block RAM: 153 DP16KD against the 129 estimated; the island pool, the receive-buffer
-  table and the deferred stores were added by the second review.
+- The tracker pipeline model was not rerun after the tracker's read and write-back were
+  stepped over four words; the specification lists the one read the model does not
+  allow.
 - A marker between two FPDUs is taken as covered by neither FPDU's CRC. That reading
   was not checked against the text of RFC 5044, and a public protocol dissector reads
   it the other way.
 - The tracker counts SYN and RST drops in one class, so `drop_rst` always reads 0.
 - Lookup inserts take the first free way; at half load 27 of 1,024 inserts fail and
   the host must move an entry. No relocating insert exists.
-- The SDRAM arbiter and controller close 126 to 139 MHz out of context against the
-  167 MHz margin target for a 125 MHz unit.
+- The SDRAM path closes 167 MHz out of context on one seed of three (156.1 to 170.7).
+- The top-level testbench's dependency file keeps at most 16,384 lines and drops the
+  rest without an error.
 - The I/O timing budgets of the SDRAM, the FT232H and the RGMII inputs use assumed
   figures, marked as such; nextpnr has no input-delay constraint, so the RGMII input
   capture is not timed.

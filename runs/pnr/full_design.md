@@ -1,75 +1,118 @@
-# Full-design place and route, first attempt
+# Full-design place and route
 
-The netlist is `synth_ecp5 -nowidelut` of commit c0ac6cb (the tracker without parking,
-fragments and combine, and before the parser, completion-poster and USB-bridge fixes
-that followed). It was placed with `nextpnr-ecp5 --85k --package CABGA381 --speed 8
---placer static` on seeds 1 to 4 (`make pnr-seeds`, with `NETLIST` naming the saved
-netlist), and seed 1 also with `--router router2`, and once with the default heap
-placer and router2 to see whether another flow routes. No run routed to the end within
-the session, so no routed timing, hold or crossing figure exists yet.
+Every run here is `make pnr-seeds` (scripts/pnr_seeds.sh and scripts/pnr.sh): yosys
+`synth_ecp5 -nowidelut`, then `nextpnr-ecp5 --85k --package CABGA381 --speed 8 --placer
+static` with router1, no allow-fail option, seeds 1 to 4 side by side on one core each.
+The summary lines below come from scripts/pnr_summary.py on the run's own report.
 
-## Use
+## Second attempt: commit 010dca7, seed 4 routed
 
-From the heap-placer run's log:
+Between the two attempts the tracker, the completion poster, the host block and the
+SDRAM write path were rebuilt for area (runs/ooc/tracker.md, place_cq.md, host.md,
+sdram.md), and register slices now cut the combinational handshake that ran from
+placement through the completion poster into the tracker.
 
-    Info:         TRELLIS_COMB:   71306/  83640    85%
-    Info:           TRELLIS_FF:   32392/  83640    38%
-    Info:               DP16KD:     164/    208    78%
-    Info:           TRELLIS_IO:     110/    365    30%
-    Info:              EHXPLLL:       2/      4    50%
+| Netlist | LUT4 | CCU2C | TRELLIS_COMB placed | DP16KD | TRELLIS_FF |
+|---|---|---|---|---|---|
+| c0ac6cb (first attempt) | 57,322 | 5,048 | 71,306 (85%) | 164 | 32,534 |
+| 010dca7 (this attempt) | 40,579 | 4,734 | 53,945 (64%) | 172 | 26,446 |
 
-yosys counts 47,823 LUT4 and 4,518 CCU2C for the same netlist, against the 47,500 LUTs
-the requirements estimate. Logic cells are 85% of the device, and the tracker alone
-covers the lower third of it (purple in `placement_static_seed1.png`; orange is the MPA
-units, red placement, blue completion posting, green the host block, cyan the lookup,
-pink the parsers, yellow the SDRAM path).
+The requirements plan about 47,500 LUTs and 129 block RAMs. The LUT4 count is under the
+plan and the placed logic cells (a carry cell takes two) are over it, by 6,445. The
+block RAMs are 43 over the plan (specification, section "Block RAM").
 
-## Clocks after placement (nextpnr's estimate, MHz)
+Seed 4 routed to the end in 6,846 s of router1 and the bitstream packed. From its
+summary:
 
-| Clock | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 | Heap, seed 1 |
-|---|---|---|---|---|---|---|
-| core | 50 | 39.9 | 33.9 | 44.2 | 39.3 | 39.5 |
-| sdram | 125 | 86.2 | 72.3 | 96.7 | 92.2 | 71.2 |
-| rx0 (phy0_rxc) | 125 | 124.0 | 93.3 | 117.2 | 128.3 | 86.5 |
-| rx1 (phy1_rxc) | 125 | 117.0 | 80.9 | 75.2 | 100.5 | 63.1 |
-| usb | 60 | 67.5 | 63.7 | 63.2 | 63.7 | 59.8 |
+    Clocks
+      clock                                            target   achieved result
+      $glbnet$clk_core                                   50.0       51.7 met
+      $glbnet$clk_sdram                                 125.0      110.7 MISSED
+      $glbnet$phy0_rxc$TRELLIS_IO_IN                    125.0      121.8 MISSED
+      $glbnet$phy1_rxc$TRELLIS_IO_IN                    125.0       97.0 MISSED
+      $glbnet$usb_clk$TRELLIS_IO_IN                      60.0       75.8 met
+    Hold (direct register-to-register nets, skew 0.25 ns assumed)
+      worst slack 0.547 ns on u_sdram.addr_d[22] to u_sdram.addr_d_TRELLIS_FF_Q_39
+    Clock-crossing nets: 1046, each bounded by the faster clock's period
+      12.744 ns of 16.0  u_subsystem.u_drain.g_sync[9].u_wr.d_TRELLIS_FF_DI_Q_LUT4_D_Z[10] (usb -> core)
+       4.905 ns of  8.0  u_arbiter.ack_q_LUT4_A_Z_CCU2C_S0_S1_LUT4_B_Z[2] (usb -> sdram)
 
-Every clock but usb misses on every seed. Out of context the same units close with
-margin (runs/ooc), so the loss comes from placement spread and congestion, not from
-the units' own paths.
+The transmit clocks (tx and its shifted copy) drive only output registers and have no
+register-to-register path to report. The critical paths, from the log:
 
-## Routing
+| Clock | Path | Logic | Routing |
+|---|---|---|---|
+| core, 51.7 MHz | MPA framer, FPDU end sum into the payload-end compare | 2.91 ns | 16.43 ns |
+| sdram, 110.7 MHz | controller bank timers, `lock_next` through `act_next` (10 LUTs) | 2.56 ns | 6.48 ns |
+| rx1, 97.0 MHz | frame FIFO write pointer into the no-fit test | 2.02 ns | 8.29 ns |
+| rx0, 121.8 MHz | the same path in port 0 | 2.02 ns | 6.20 ns |
+| usb, 75.8 MHz | trace memory output (4.26 ns clock to out) into the transmit mux | 5.70 ns | 7.49 ns |
 
-Overused wires of router1 on seed 1, from its log:
+Routing dominates every path. Out of context the SDRAM controller closed 156 to 171 MHz
+and the receive port above 167 MHz, so the misses come from placement spread across
+the die, not from logic depth. The placer estimated 40.2 MHz for core on this seed, and
+routing gave 51.7, about a quarter faster.
 
-| Time (s) | 1,000 | 2,100 | 3,100 | 4,400 | 5,700 | 6,700 |
-|---|---|---|---|---|---|---|
-| Overused wires | 107,000 | 70,800 | 50,900 | 43,100 | 33,900 | 30,600 |
+The other seeds did not finish. Seeds 2 and 3 were stopped after about 2,900 s of
+routing to free cores for the trials below, with 65,000 and 64,000 arcs left. Seed 1
+still had 31,700 arcs left after 7,100 s. Remaining arcs against routing time:
 
-Router2 on the same placement stalled between 31,700 and 39,300 overused wires from
-its sixth to its eleventh iteration; on the heap placement it stood at 58,500 after
-seven. The runs were stopped with the session.
-An earlier netlist, whose lane clock gates were DCCA buffers, showed the same
-congestion and also split the tracker lanes into clocks of their own, with 20.6 ns
-paths to the core clock that nextpnr did not check (design review R28).
+| Seed | 600 s | 1,200 s | 2,400 s | 3,600 s | end |
+|---|---|---|---|---|---|
+| 1 | 136,000 | 102,000 | 74,000 | 55,000 | 31,700 at 7,100 s, still running |
+| 2 | 134,000 | 103,000 | 71,000 | 56,000 | stopped |
+| 4 | | | | | routed at 6,846 s |
+
+Placement estimates (MHz):
+
+| Seed | core | sdram | rx0 | rx1 | usb |
+|---|---|---|---|---|---|
+| 1 | 41.3 | 101.2 | 106.5 | 95.2 | 63.2 |
+| 2 | 44.9 | 90.7 | 119.0 | 114.5 | 61.3 |
+| 3 | 43.7 | 93.3 | 112.3 | 90.9 | 57.6 |
+| 4 | 40.2 | 89.2 | 102.4 | 80.9 | 67.2 |
+
+The placement picture is `placement_static_seed4.png` (purple tracker, orange MPA
+units, red placement, blue completion posting, green host block, cyan lookup, pink
+parsers, yellow SDRAM path).
+
+## Trials on the same design
+
+- Router2 (`--router router2 --threads 2`, seed 1, a netlist with the core reset on a
+  global buffer) brought overused wires from 80,659 to 20,639 in eight iterations and
+  then stalled between 20,600 and 21,600 for three more; it was stopped.
+- The heap placer with `--placer-heap-beta 0.65` (maximum density 65%) estimated core
+  45.3, sdram 87.7, rx0 74.5, rx1 68.8 and usb 58.9 MHz, worse on the port clocks than
+  the static placer, and it routed no faster; it was stopped after 650 s of routing.
+- The core power-on reset drove 15,487 flip-flop LSR inputs through one fabric
+  inverter. Putting it on a DCCA (commit 7a0c27b) removed about 10,000 arcs, but
+  nextpnr gives its eight fabric globals to the eight clocks first, so the reset is
+  routed by router1 through the global wires, and seeds 1 and 2 followed the same
+  trajectory as without it.
+
+## First attempt: commit c0ac6cb, nothing routed
+
+The netlist had 57,322 LUT4 and 5,048 CCU2C, 71,306 placed logic cells (85%), with
+the tracker alone covering the lower third of the die
+(`placement_first_attempt_seed1.png`). Placement estimated core 33.9 to 44.2 MHz on
+the four seeds. Router1 on seed 1 still had 30,600 arcs left after 6,700 s (107,000
+at 1,000 s), router2 stalled between 31,700 and 39,300 overused wires, and the runs
+were stopped with the session. An earlier note called router1's figures overused
+wires; they are arcs left to route.
 
 ## Units out of context
 
-The same units placed and routed alone (scripts/ooc/run_ooc.sh, static placer, target
-67 MHz for the 50 MHz clock), from their own records in runs/ooc:
+| Unit | Target | Result | Record |
+|---|---|---|---|
+| MPA unit with its CRC unit | 67 MHz | 73.7 to 76.2 MHz | mpa.md |
+| CRC pair with the shared table | 67 MHz | 128.2 to 133.9 MHz | crc32c.md |
+| tracker, both lanes (commit 13e0e48) | 67 MHz | 68.4 MHz | tracker.md |
 
-| Unit | Seed 1 | Seed 2 | Seed 3 | LUT4 |
-|---|---|---|---|---|
-| MPA unit with its CRC unit | 76.2 | 73.7 | 74.7 | 6,012 |
-| CRC pair with the shared table | 133.9 | 128.2 | | 3,475 |
-| tracker, both lanes | 70.9 | 68.4 | | 20,674 |
+## Open
 
-## Cause and next step
-
-At 85% logic fill, with 576-bit state words, two 256-bit FPDU contexts per lane and
-the SECDED decoders between them, the device does not route in an hour. The tracker
-is about three times its 7,000-LUT estimate (runs/ooc/tracker.md) and is the first
-place to cut: one SECDED decoder shared by the two lanes' reads, the piece logic
-stepped over more cycles within the 33-cycle segment budget, and the island record
-and context widths held in block RAM rather than registers. The completion poster
-(3,400 LUT4 a lane) is the second. The target stays at 57% logic use as planned.
+- sdram, rx0 and rx1 miss 125 MHz on the routed seed, and only one of four seeds
+  routed, so the release rule (the committed seed and one other meeting every clock)
+  is not met.
+- The design at the landing commit differs from 010dca7 in the tracker's turnaround,
+  the completion poster's reset scrub and the core reset buffer; its own run is in
+  the section below.
