@@ -262,7 +262,9 @@
                         status = $fgets(line, fd);
                         if (status > 0 && line[8*status-1 -: 8] != "#") begin
                             count = $sscanf(line, "%h %h %h %h %h", a0, a1, a2, a3, a4);
-                            if (count == 5 && dep_total < MAX_DEPS) begin
+                            if (count == 5 && dep_total >= MAX_DEPS) begin
+                                fail("expect_deps.txt holds more lines than the testbench keeps");
+                            end else if (count == 5) begin
                                 dep_used[dep_total]  = 1'b0;
                                 dep_conn[dep_total]  = a1;
                                 dep_index[dep_total] = a2;

@@ -150,8 +150,6 @@ Open:
 - Lookup inserts take the first free way; at half load 27 of 1,024 inserts fail and
   the host must move an entry. No relocating insert exists.
 - The SDRAM path closes 167 MHz out of context on one seed of three (156.1 to 170.7).
-- The top-level testbench's dependency file keeps at most 16,384 lines and drops the
-  rest without an error.
 - The I/O timing budgets of the SDRAM, the FT232H and the RGMII inputs use assumed
   figures, marked as such; nextpnr has no input-delay constraint, so the RGMII input
   capture is not timed.
