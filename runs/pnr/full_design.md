@@ -76,6 +76,16 @@ The placement picture is `placement_static_seed4.png` (purple tracker, orange MP
 units, red placement, blue completion posting, green host block, cyan lookup, pink
 parsers, yellow SDRAM path).
 
+## Where routing congests
+
+A bounding-box demand estimate of a seed 1 placement of commit 13e0e48 (cell places
+dumped by a pre-route script, each net's half perimeter spread over its box, global
+nets left out) gives 8 x 8-tile blocks a median demand of 66 and a maximum of 177. The
+six densest blocks, 150 to 177, all hold the tracker lanes, 250 to 470 of their cells
+each. The tracker alone routed in 640 s out of context with 2.15 routing passes per
+arc, against 1.15 for the MPA unit, so its own connectivity, not the fill of the
+die, sets the routing time.
+
 ## Trials on the same design
 
 - Router2 (`--router router2 --threads 2`, seed 1, a netlist with the core reset on a
