@@ -48,8 +48,9 @@ Outside CI:
 
 ## Status
 
-Test results below come from commit 13e0e48, whose clean checkout passed `make ci`
-(42 steps, 0 failed). Synthesis figures come from the same commit. The routed
+Test results below come from commit cde5f57, whose clean checkout passed `make ci`
+(43 steps, 0 failed, about 13 minutes). Synthesis figures come from commit 13e0e48,
+whose RTL is the same. The routed
 full-design figures come from the netlist of commit 010dca7 (`runs/pnr/full_design.md`),
 which differs from 13e0e48 in the tracker's turnaround, the completion poster's reset
 scrub and the core reset buffer. Timing figures of units name their own run records in
