@@ -5526,7 +5526,11 @@ twice its row. A lane has one SECDED decoder and one encoder stepped over the fo
 words, where four of each took 2 x 4 x (524 + 173) = 5,576 LUT4, and it takes island
 records from a free list in block RAM, where a used map and its search took about
 1,400 LUT4. The rest is the working copy of the entry with its sources, the island list
-step and the piece arithmetic. The whole-design figure needs the full synthesis.
+step and the piece arithmetic.
+
+The whole design synthesizes to 40,742 LUT4 and 4,719 CCU2C (commit 13e0e48), under
+the 47,500 LUTs of the requirements. Placed, with a carry cell taking two logic cells,
+it is 54,062 logic cells, 64% of the device, and 6,562 over the plan.
 
 SDRAM
 -----
