@@ -5866,6 +5866,11 @@ it due. Both wrapper forms give the same time for every entry.
      - 6
      - 10.36
      - 0, 11
+   * - ``top_core_reset_wrap``
+     - fifteen core soft resets, the last in mid-traffic
+     - 4
+     - 8.59
+     - 0, 1
    * - ``top_rx_clock_stop``
      - rx clock stop on port 0
      - 2
@@ -6183,6 +6188,9 @@ Cases
        the island at line rate
    * - ``top_core_reset``, ``top_rx_clock_stop``, ``top_sdram_reset``
      - a core soft reset, an rx clock stop and an sdram soft reset in mid-traffic
+   * - ``top_core_reset_wrap``
+     - fifteen core soft resets, so that the completion units reuse their first list
+       epoch, the last while both ports send
 
 The full-size variants hold all 47 positions of ``r5_single_segment_delays`` (about 17
 MB), 1,200 Sends per connection in ``r12_small_sends_no_drain`` and 200 frames per
