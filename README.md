@@ -50,10 +50,9 @@ Outside CI:
 
 Test results below come from commit cde5f57, whose clean checkout passed `make ci`
 (43 steps, 0 failed, about 13 minutes). Synthesis figures come from commit 13e0e48,
-whose RTL is the same. The routed
-full-design figures come from the netlist of commit 010dca7 (`runs/pnr/full_design.md`),
-which differs from 13e0e48 in the tracker's turnaround, the completion poster's reset
-scrub and the core reset buffer. Timing figures of units name their own run records in
+whose RTL is the same, and so do the routed
+full-design figures (`runs/pnr/full_design.md`, which also keeps the runs of earlier
+netlists). Timing figures of units name their own run records in
 `runs/ooc/`, model runs are in `runs/model/`.
 
 Met:
@@ -86,28 +85,30 @@ Met:
   LFE5U-85F-8BG381 with every pin on its planned ball and I/O standard; the smoke test
   passes on the synthesized netlist, and no control output is unknown after reset in a
   four-state run.
-- Full-device place and route (010dca7) routed to the end on seed 4 and the bitstream
-  packed: core 51.7 MHz against 50, usb 75.8 against 60, worst estimated hold slack
-  +0.55 ns, every one of 1,046 clock-crossing nets inside its bound.
+- Full-device place and route of the landing RTL routed to the end on the committed
+  seed (1) in 4,047 s and the bitstream packed: usb 75.0 MHz against 60, worst
+  estimated hold slack +0.55 ns, every one of 1,046 clock-crossing nets inside its
+  bound. The netlist of 010dca7 also routed, on seed 4, with core 51.7 MHz.
 - Planted faults: rows drawn by `scripts/mutate.py`, one in the constraints, each caught.
 
 Open:
 
-- The SDRAM clock (110.7 MHz) and both receive clocks (121.8 and 97.0 MHz) miss 125
-  MHz on the routed seed, and three of the four seeds did not finish routing, so the
-  release rule for place and route is not met.
+- On the routed committed seed, core (49.5 MHz against 50), sdram (124.2 against
+  125), rx0 (124.97 against 125) and rx1 (107.0 against 125) miss, and seeds 2 to 4
+  had not finished routing at landing, so the release rule for place and route is not
+  met.
 - The full-length Verilator runs at line rate are not written.
 - Line coverage is not measured.
 
 ## Known issues
 
-- Place and route: only seed 4 of commit 010dca7 routed, after 6,846 s of router1; the
-  other seeds still had 30,000 to 65,000 arcs to route when they were stopped, and
-  router2 stalls near 21,000 overused wires. Logic use is 64% of the device, and the
-  tracker in the middle of the die is the densest region. On the routed seed the
-  SDRAM controller's bank-timer decision (110.7 MHz) and the frame FIFO's no-fit test
-  (97.0 and 121.8 MHz) miss 125 MHz, both mostly routing delay
-  (`runs/pnr/full_design.md`).
+- Place and route takes over an hour of router1 a seed and not every seed finishes:
+  of the landing RTL, seed 1 routed in 4,047 s and seeds 2 to 4 still had 18,000 to
+  38,000 arcs left after 4,100 s; of 010dca7 only seed 4 of four routed, and router2
+  stalls near 21,000 overused wires. Logic use is 64% of the device, and the tracker
+  lanes are the densest region. The missed clocks are routing-dominated: the MPA
+  framer (core, 16.1 of 20.2 ns routing), the SDRAM bank timers and the frame FIFO's
+  no-fit and memory-enable logic (`runs/pnr/full_design.md`).
 - Area: the placed design takes 53,945 logic cells (a carry cell counts two) against
   the 47,500 LUTs planned, and 172 DP16KD against 129; the tracker alone takes about
   16,100 logic cells against its 7,000 and is the largest overrun.

@@ -5,6 +5,48 @@ Every run here is `make pnr-seeds` (scripts/pnr_seeds.sh and scripts/pnr.sh): yo
 static` with router1, no allow-fail option, seeds 1 to 4 side by side on one core each.
 The summary lines below come from scripts/pnr_summary.py on the run's own report.
 
+## Landing design: commit 13e0e48, seed 1 routed
+
+The RTL of the landing commit (13e0e48; later commits change only documents, scripts
+and testbenches) adds the tracker's shorter turnaround, the completion poster's reset
+scrub and the core reset on a DCCA. Its netlist has 40,742 LUT4, 4,719 CCU2C and 172
+DP16KD, 54,062 placed logic cells (64%). Seed 1, the committed seed, routed to the end
+in 4,047 s of router1 and the bitstream packed. From its summary:
+
+    Clocks
+      clock                                            target   achieved result
+      $glbnet$clk_core                                   50.0       49.5 MISSED
+      $glbnet$clk_sdram                                 125.0      124.2 MISSED
+      $glbnet$phy0_rxc$TRELLIS_IO_IN                    125.0      125.0 MISSED
+      $glbnet$phy1_rxc$TRELLIS_IO_IN                    125.0      107.0 MISSED
+      $glbnet$usb_clk$TRELLIS_IO_IN                      60.0       75.0 met
+    Hold (direct register-to-register nets, skew 0.25 ns assumed)
+      worst slack 0.547 ns on u_sdram.ba_q[0] to u_sdram.addr_d_TRELLIS_FF_Q_16
+    Clock-crossing nets: 1046, each bounded by the faster clock's period
+       5.206 ns of  8.0  u_usb.host_write_..._LUT4_B_Z[5] (usb -> sdram)
+
+rx0 reaches 124.97 MHz, which the summary rounds to 125.0 and still counts as missed.
+
+| Clock | Path | Logic | Routing |
+|---|---|---|---|
+| core, 49.5 MHz | MPA framer, from `piece_pos` | 4.04 ns | 16.14 ns |
+| sdram, 124.2 MHz | soft reset into the bank timers (`act_next`) | 2.56 ns | 5.50 ns |
+| rx1, 107.0 MHz | frame FIFO write pointer into the no-fit count enable | 2.02 ns | 7.33 ns |
+| rx0, 125.0 MHz | frame FIFO write pointer into the data memory enable | 2.35 ns | 5.65 ns |
+| usb, 75.0 MHz | trace memory output into the transmit mux | 5.88 ns | 7.45 ns |
+
+Placement estimates (MHz) and routing, all four seeds:
+
+| Seed | core | sdram | rx0 | rx1 | usb | routing |
+|---|---|---|---|---|---|---|
+| 1 | 36.1 | 103.5 | 114.0 | 94.6 | 68.9 | complete, 4,047 s |
+| 2 | 37.9 | 105.5 | 105.4 | 116.1 | 57.8 | 19,000 arcs left at 4,150 s |
+| 3 | 41.0 | 84.5 | 121.7 | 122.7 | 63.3 | 37,900 arcs left at 4,140 s |
+| 4 | 41.0 | 86.8 | 113.1 | 93.5 | 60.2 | 18,000 arcs left at 4,220 s |
+
+Routing again gave a core clock about 37% above the placer's estimate (36.1 to 49.5 MHz). The placement
+picture is `placement_13e0e48_seed1.png`.
+
 ## Second attempt: commit 010dca7, seed 4 routed
 
 Between the two attempts the tracker, the completion poster, the host block and the
@@ -72,7 +114,7 @@ Placement estimates (MHz):
 | 3 | 43.7 | 93.3 | 112.3 | 90.9 | 57.6 |
 | 4 | 40.2 | 89.2 | 102.4 | 80.9 | 67.2 |
 
-The placement picture is `placement_static_seed4.png` (purple tracker, orange MPA
+The placement picture is `placement_010dca7_seed4.png` (purple tracker, orange MPA
 units, red placement, blue completion posting, green host block, cyan lookup, pink
 parsers, yellow SDRAM path).
 
@@ -120,9 +162,8 @@ wires; they are arcs left to route.
 
 ## Open
 
-- sdram, rx0 and rx1 miss 125 MHz on the routed seed, and only one of four seeds
-  routed, so the release rule (the committed seed and one other meeting every clock)
-  is not met.
-- The design at the landing commit differs from 010dca7 in the tracker's turnaround,
-  the completion poster's reset scrub and the core reset buffer; its own run is in
-  the section below.
+- On 010dca7, sdram, rx0 and rx1 miss 125 MHz on the routed seed, and only one of
+  four seeds routed. The release rule (the committed seed and one other meeting every
+  clock) is met by neither netlist.
+- On the landing design's committed seed every clock but usb misses, core by 0.5 MHz,
+  sdram by 0.8 MHz and rx0 by 0.03 MHz; rx1 misses by 18 MHz.
