@@ -48,7 +48,7 @@ Outside CI:
 
 ## Status
 
-Test results below come from commit cde5f57, whose clean checkout passed `make ci`
+Test results below come from commit befa1ab, whose clean checkout passed `make ci`
 (43 steps, 0 failed, about 13 minutes). Synthesis figures come from commit 13e0e48,
 whose RTL is the same, and so do the routed
 full-design figures (`runs/pnr/full_design.md`, which also keeps the runs of earlier
