@@ -81,9 +81,11 @@ Rules that verification needs:
   count x 4 data bytes, also when its status is 1 or 2, so the framing of the next
   command is kept. It is done in chunks of at most 256 words, in address order.
   After a timeout the remaining chunks are not written, and chunks written before
-  stay written. A memory read sends its data only with status 0. Its status is that
-  of its first chunk; should a later chunk time out, that chunk and the rest read as
-  zero.
+  stay written. A usb soft reset that cuts a memory write writes a chunk whole if all
+  its data had arrived and its SDRAM request was raised before the reset, and nothing
+  of a chunk whose data had not all arrived. A memory read sends its data only with
+  status 0. Its status is that of its first chunk; should a later chunk time out, that
+  chunk and the rest read as zero.
 - A drain sends ``n = min(maximum, entries held when the command reaches the queue)``
   entries, oldest first, each 18 bytes of the 144-bit entry. Every entry sent has left
   the queue. A drain whose register-bus request times out sends n = 0. A maximum of 0
@@ -139,18 +141,22 @@ Global registers
      - RO
      -
      - bit 0 PLL 0 locked, 1 PLL 1 locked, 2 rx0 clock lost, 3 rx1 clock lost, 4 reset
-       epoch advance waiting (``epoch_hold``), 5 SDRAM controller ready. A PLL that
-       loses lock resets every domain, so bits 0 and 1 read 1 whenever the block
-       answers. Bit 4 reads 1 after a core soft reset that found a lane's state sweep
-       254 resets behind. The lanes then take no segment and no table command until
-       the sweeps have caught up, 26,640 core cycles (533 µs) at most, so segments
-       wait in front of them as behind any other stall and a tracker command ends
-       within its 65,535-cycle limit
+       epoch advance waiting (``epoch_hold``), 5 SDRAM controller ready (1 once the
+       power-on initialization is done, 0 from the start of an sdram soft reset until
+       its re-initialization has ended). A PLL that loses lock resets every domain,
+       so bits 0 and 1 read 1 whenever the block answers. Bit 4 reads 1 after a core
+       soft reset that found a lane's state sweep 254 resets behind. The lanes then
+       take no segment and no table command until the sweeps have caught up, 26,640
+       core cycles (533 µs) at most, so segments wait in front of them as behind any
+       other stall and a tracker command ends within its 65,535-cycle limit
    * - 0x0005
      - CLOCK_LOSS
      - W1C
      - 0
-     - bits 0, 1: rx0, rx1 clock was lost since the bit was last cleared
+     - bits 0, 1: a loss of the rx0, rx1 clock began since the bit was last cleared;
+       power-on counts as one, so both read 1 once the block answers. A write of 1
+       during a loss clears the bit until the next loss begins; STATUS bits 2 and 3
+       give the present state
    * - 0x0006
      - PORT_ENABLE
      - RW
@@ -313,6 +319,10 @@ Further results: 8 unknown target or op (nothing done), 14 cut by a core soft re
 15 the unit neither took nor finished the command within 65,535 core cycles (1.3 ms),
 after which the request is withdrawn.
 
+A connection's state must be created (tracker op 0) before its lookup entry is
+inserted. A segment that reaches a state entry never written since power-on takes the
+uncorrectable-entry rule (``drop_ecc`` and a type 5 entry).
+
 A lookup insert cut by a core soft reset has either made all of its moves and placed
 the id or changed nothing. A read of the id (lookup op 3) tells which.
 
@@ -333,7 +343,8 @@ Trace
      - W/R
      - 0
      - write bit 0 = 1 arms (clears the buffer and TRACE_LOST, and restarts a running
-       capture), bit 1 = 1 stops. Read: bit 0 running, bit 1 triggered
+       capture), bit 1 = 1 stops. A write with both bits set arms, and the capture runs.
+       Read: bit 0 running, bit 1 triggered
    * - 0x0041
      - TRACE_TRIGGER
      - RW
@@ -350,7 +361,8 @@ Trace
      - RW
      - 4096
      - records from the trigger on, the trigger record included, 1 to 4,096 (0 means
-       4,096); capture stops when they are written
+       4,096); capture stops when they are written. The register reads back the value
+       written, so a written 0 reads 0
    * - 0x0044
      - TRACE_HELD
      - RO
@@ -492,7 +504,9 @@ pulse in the same cycle as a COUNTER_CLEAR write is lost.
        ``drop_park_slot``, ``drop_park_limit``, ``drop_defer_full``, ``dup_seg``
      - tracker
      - in this order, one per class of the tracker's counter table. ``drop_syn``
-       counts class 7 (SYN) and ``drop_rst`` the tracker's RST drop pulse
+       counts class 7 (SYN) and ``drop_rst`` the tracker's RST drop pulse.
+       ``dup_seg`` also counts a segment without payload and without FIN, and a
+       segment without payload that carries a FIN counts nothing
    * - 26
      - ``dup_bytes``
      - tracker

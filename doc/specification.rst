@@ -724,8 +724,9 @@ format and are not produced (case ``top_trace_capture`` reads the records back).
    * - 113:110
      - ``class``
      - event 0: class of the first piece (0 in order, 1 extend, 2 extend parked,
-       3 fragment, 4 locate, 5 duplicate, 6 control); event 3: the drop class of
-       section "Counters", 7 for a SYN or an RST
+       3 fragment, 4 locate, 5 duplicate, 6 control), and 5 for a segment without a
+       new byte, also when it carries a FIN, taken or not (a taken FIN shows in
+       ``edge``); event 3: the drop class of section "Counters", 7 for a SYN or an RST
    * - 109:78
      - ``seq``
      - sequence number of the first byte
@@ -964,10 +965,11 @@ Both tables are ``mem_tdp`` memories with both ports used by the engine.
 Bits 98:2 of a key entry are the 97-bit hash key {lane, remote address, local address,
 remote port, local port}. A lane forms its key from its own lane number and the
 descriptor's ``src_ip``, ``dst_ip``, ``src_port`` and ``dst_port``. ``h`` is the CRC-32C
-of the key taken as 13 bytes, most significant bit first, with the lane in bit 0 of the
-first byte and zeros above it, initial value all ones and no final inversion. Bucket 1
-is ``h[9:0]``, bucket 2 is ``h[19:10]`` and the tag is ``h[26:20]``. Each hash bit is a
-fixed XOR of key bits, computed in one cycle. For example, lane 1 with remote address
+of the key taken as 13 bytes, most significant byte first and each byte fed least
+significant bit first (the reflected register, polynomial 0x82F63B78), with the lane in
+bit 0 of the first byte and zeros above it, initial value all ones and no final
+inversion. Bucket 1 is ``h[9:0]``, bucket 2 is ``h[19:10]`` and the tag is
+``h[26:20]``. Each hash bit is a fixed XOR of key bits, computed in one cycle. For example, lane 1 with remote address
 10.0.0.1, local address 10.0.0.2, remote port 4791 and local port 5000 gives
 ``h = 0xF097D74C``, bucket 1 0x34C, bucket 2 0x1F5 and tag 0x09.
 
@@ -1503,7 +1505,9 @@ Bytes before ``rcv_nxt`` and bytes inside an island are duplicates. They are rem
 and what remains of ``[seq, seq + pay_len)`` is cut into pieces at every island bound.
 The pieces are processed in increasing order, each against the state that the
 previous piece left. A segment whose bytes are all duplicates (and that carries no
-new FIN) counts ``dup_seg``. Trimmed bytes add to ``dup_bytes``.
+new FIN) counts ``dup_seg``, and so does a segment without payload and without FIN. A
+segment without payload that carries a FIN counts nothing here, whether the FIN is
+taken or was taken before. Trimmed bytes add to ``dup_bytes``.
 
 A piece ``[a, b)`` has a left neighbour when ``a = rcv_nxt`` (the edge) or when ``a``
 is the ``right`` of an island, and a right neighbour when ``b`` is the ``left`` of an
@@ -2151,7 +2155,8 @@ A state entry last written N core soft resets ago gives these results:
   ``drop_epoch``, posts one type 7 entry with code 1 and ``msn`` the segment's
   ``seq``, and rewrites the entry with the current epoch, ``err`` 1, ``err_code`` 1
   and no islands. Later segments count ``drop_conn_err`` until the host re-creates the
-  connection, a modify returns status 5, and a destroy frees nothing but the entry;
+  connection. A modify returns status 5 only until that first segment has rewritten the
+  entry, and 0 after it. A destroy frees nothing but the entry;
 - a segment offered while an advance waits is not taken until the advance is made, and
   then counts as arriving after it.
 
@@ -5069,9 +5074,11 @@ that words left by a drain that a usb soft reset cut short are dropped. It then
 assembles each entry from four words and hands it to the engine, which sends it as 18
 bytes. The core side has only the power-on reset, like the completion queue. Entries
 moved into the FIFO have left the queue, so a usb reset in the middle of a drain loses
-them. At 60 MHz the engine sends one byte a cycle while TXE# allows, so the drain is
-limited by the FT232H's 40 MB/s, about 2.2 million entries a second, and not by the
-FIFO.
+them. The engine sends an entry's 18 bytes one a cycle while TXE# allows and then
+waits 7 usb cycles while the next entry's four words are read from the FIFO, so with
+TXE# low throughout it moves an entry every 25 usb cycles (about 43 MB/s, 2.4 million
+entries a second). The drain is therefore limited by the FT232H's 40 MB/s, about 2.2
+million entries a second.
 
 Trace capture
 -------------
@@ -5104,7 +5111,10 @@ Resets
 
 - usb soft reset: the engine, the byte queues, the pins (D released, RD#, WR#, OE#,
   SIWU# high) and the usb sides of the crossings return to idle. A command cut by it is
-  dropped. Crossing pointers and the acknowledge registers keep their values. The
+  dropped, except that a memory write chunk whose data had all arrived and whose SDRAM
+  request was raised before the reset is written whole, because a request left raised
+  is served (section "Resets" of the SDRAM controller). Nothing of a chunk whose data
+  had not all arrived is written. Crossing pointers and the acknowledge registers keep their values. The
   register block starts this reset 1,024 core cycles after the write that asks for it,
   so that the write's response can leave first.
 - core soft reset: ``host_regs`` ends a running table command with status 14, clears
@@ -6005,7 +6015,9 @@ CRC), 160 ns at line rate, so the MPA unit and the placement unit accept one FPD
      - 33
 
 The tracker's rate is set by its orders, each taking ``L`` cycles in the MPA unit
-(``L`` = 18 for a framed order of one or two aligned words, ``Lc`` = 6 plus the CRC
+(``L`` = 16 + ``w`` for a framed order of ``w`` aligned words, at least 18, so 18 for one
+or two words and 20 for the four words that the smallest FPDUs span from lane offset 6,
+``Lc`` = 6 plus the CRC
 unit's combine time for a combine, 9 for a part of 2 bytes, ``Lp`` = ``w + 6`` for a
 park of ``w`` buffer words), and by the sequencer's own steps around them (section
 "Pipeline"). A run of segments of one connection passes the bypass, so each of them
@@ -6056,7 +6068,9 @@ progress (section "Reset epoch and core soft reset"), up to 5 cycles.
 
 All kinds but the swapped pair fit the 33 cycles of a minimum frame. The swapped pair
 needs three orders in series for two segments, so it misses by 11 cycles a pair, and
-so does every order of arrival that parks and replays at that rate. The figures hold
+so does every order of arrival that parks and replays at that rate. At the pins a
+swapped pair of 24-byte FPDUs in 82-byte frames takes 46.2 cycles a segment (RTL of
+c55d03d). The figures hold
 for a run of one connection. A segment that reads its entry adds 8 cycles, so the
 multi-order kinds above exceed 33 when two connections alternate segment by segment
 (the FPDU in three takes 39 a segment). Single-piece segments of alternating
