@@ -5543,7 +5543,10 @@ user I/O of the package, when the bank or special function in the table disagree
 the database, when an interface leaves its banks or changes its pin count, when an I/O
 standard does not match its bank's VCCIO, when a clock input is not on a PCLKT or PLL
 input ball, when a drive strength is set on a 2.5 V pin, or when a ball or signal
-appears twice. ``scripts/check_pins.sh`` runs the check on the committed table,
+appears twice. It also reads the clock table of section "Clocks, PLL settings and
+resets" and fails when a clock input's frequency differs from it, when a clock on a
+ball is in one table and not the other, or when a row of that table cannot be read.
+``scripts/check_pins.sh`` runs the check on the committed table,
 compares the regenerated LPF with the committed one, and feeds
 ``tests/cases/pins_bad.csv`` (five planted faults) to the check, which must reject it
 with each fault named.

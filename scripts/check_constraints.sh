@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
-# The committed LPF must be exactly what the pin table generates, and every port of the
-# top level must have a ball and an I/O standard in it.
+# The pin table must pass its check, clocks against the specification's clock table
+# included, the committed LPF must be exactly what the table generates, and every port
+# of the top level must have a ball and an I/O standard in it.
 set -eu
 cd "$(dirname "$0")/.."
 out=build/constr

@@ -50,7 +50,8 @@ synth_job=$!
 start_step lint bash scripts/lint.sh
 start_step constraints bash scripts/check_constraints.sh
 start_step constraints/bad-table-rejected bash -c \
-    'python3 scripts/gen_pins.py tests/cases/pins_bad.csv > build/ci/pins_bad.out 2>&1; [ $? -ne 0 ] && grep -q "FAIL, 8 errors" build/ci/pins_bad.out'
+    'python3 scripts/gen_pins.py tests/cases/pins_bad.csv > build/ci/pins_bad.out 2>&1; [ $? -ne 0 ] && grep -q "FAIL, 10 errors" build/ci/pins_bad.out'
+start_step constraints/clocks python3 tests/scripts/test_gen_pins.py
 
 # DOCUMENTS
 start_step docs python3 scripts/check_docs.py
@@ -58,8 +59,9 @@ start_step docs python3 scripts/check_docs.py
 # REFERENCE MODEL
 start_step ref python3 -m unittest discover -s tests/ref -t .
 
-# PLACE-AND-ROUTE SUMMARY, on committed reports with planted misses
+# PLACE-AND-ROUTE SUMMARY AND RELEASE RULE, on committed reports with planted misses
 start_step pnr-summary python3 tests/scripts/test_pnr_summary.py
+start_step pnr-release python3 tests/scripts/test_pnr_release.py
 
 # FLOORPLAN, which must refuse a design without the tracker's blocks
 start_step floorplan/bad-design-rejected bash -c \

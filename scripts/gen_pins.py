@@ -2,11 +2,15 @@
 import argparse
 import csv
 import json
+import os
 import re
 import sys
 
 IODB = "/usr/local/share/trellis/database/ECP5/LFE5U-85F/iodb.json"
 PACKAGE = "CABGA381"
+SPEC = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))),
+                    "doc", "specification.rst")
+CLOCK_SECTION = "Clocks, PLL settings and resets"
 
 # BANK PLAN
 BANK_VCCIO = {0: "3.3", 1: "3.3", 2: "3.3", 3: "3.3", 6: "2.5", 7: "2.5"}
@@ -115,6 +119,119 @@ def check(rows, balls):
     return errors
 
 
+# CLOCK TABLE OF THE SPECIFICATION
+def section_lines(text, title):
+    """The lines of the section under the given title, up to the next heading."""
+    lines = text.split("\n")
+    underline = re.compile(r"^([=\-~^*+#])\1{2,}$")
+    headings = [n for n in range(1, len(lines))
+                if underline.match(lines[n]) and lines[n - 1].strip()
+                and len(lines[n]) >= len(lines[n - 1].rstrip())]
+    starts = [n for n in headings if lines[n - 1].strip() == title]
+    if len(starts) != 1:
+        return None
+    ends = [n - 1 for n in headings if n > starts[0]]
+    return lines[starts[0] + 1:ends[0] if ends else len(lines)]
+
+
+def list_table_rows(lines):
+    """Cells of each row of the only list-table in lines, or an error."""
+    marks = [n for n, line in enumerate(lines) if line.strip() == ".. list-table::"]
+    if len(marks) != 1:
+        return None, f"{len(marks)} list-tables before the next heading, expected the clock table alone"
+    rows = []
+    for line in lines[marks[0] + 1:]:
+        stripped = line.strip()
+        if not rows and (not stripped or stripped.startswith(":")):
+            continue
+        if not stripped:
+            break
+        if stripped.startswith("* - "):
+            rows.append([stripped[4:].strip()])
+        elif stripped.startswith("- ") and rows:
+            rows[-1].append(stripped[2:].strip())
+        elif stripped == "-" and rows:
+            rows[-1].append("")
+        elif rows and line.startswith("       "):
+            rows[-1][-1] = (rows[-1][-1] + " " + stripped).strip()
+        else:
+            return None, f"clock table line not understood: '{stripped}'"
+    return rows, None
+
+
+def spec_clocks(path):
+    """Pin clocks of the specification's clock table by ball: {ball: (clock, MHz)}."""
+    try:
+        with open(path) as f:
+            text = f.read()
+    except OSError as error:
+        return None, [f"{path}: {error.strerror}"]
+    lines = section_lines(text, CLOCK_SECTION)
+    if lines is None:
+        return None, [f"{path}: no single section '{CLOCK_SECTION}'"]
+    rows, problem = list_table_rows(lines)
+    if problem:
+        return None, [f"{path}: {problem}"]
+    if not rows or rows[0] != ["Clock", "Frequency", "Source", "Use"]:
+        return None, [f"{path}: clock table header is not Clock, Frequency, Source, Use"]
+    errors = []
+    clocks = {}
+    for number, cells in enumerate(rows[1:], 1):
+        where = f"{path}: clock table row {number}"
+        if len(cells) != 4:
+            errors.append(f"{where}: {len(cells)} cells, expected 4")
+            continue
+        name_cell, frequency, source, _ = cells
+        if not re.fullmatch(r"``\w+``(\s*(,|and)\s*``\w+``)*", name_cell):
+            errors.append(f"{where}: clock names not understood: '{name_cell}'")
+            continue
+        names = re.findall(r"``(\w+)``", name_cell)
+        match = re.fullmatch(r"(\d+(?:\.\d+)?) MHz(, .*)?", frequency)
+        if not match:
+            errors.append(f"{where}: frequency not understood: '{frequency}'")
+            continue
+        # Balls of the package are a row letter and a column number (F2, B11).
+        balls = re.findall(r"\b([A-Z][0-9]{1,2})\b", source)
+        if balls and len(balls) != len(names):
+            errors.append(f"{where}: {len(names)} clocks on {len(balls)} balls: '{source}'")
+            continue
+        for name, ball in zip(names, balls):
+            if ball in clocks:
+                errors.append(f"{where}: ball {ball} named twice")
+            clocks[ball] = (name, float(match.group(1)))
+    if not clocks and not errors:
+        errors.append(f"{path}: the clock table names no clock on a ball")
+    return clocks, errors
+
+
+def check_clocks(rows, clocks):
+    errors = []
+    found = set()
+    for line, row in rows:
+        if not row["clock_mhz"]:
+            continue
+        signal = row["signal"]
+        ball = row["ball"]
+        if ball not in clocks:
+            errors.append(f"line {line}: {signal}: clock on ball {ball}, which the specification's "
+                          "clock table does not name")
+            continue
+        found.add(ball)
+        name, mhz = clocks[ball]
+        try:
+            figure = float(row["clock_mhz"])
+        except ValueError:
+            continue
+        if abs(figure - mhz) > 1e-6:
+            errors.append(f"line {line}: {signal}: {row['clock_mhz']} MHz, the specification's "
+                          f"clock table gives {mhz:g} MHz for {name}")
+    for ball in sorted(set(clocks) - found):
+        name, mhz = clocks[ball]
+        errors.append(f"clock {name} ({mhz:g} MHz on ball {ball}) of the specification's clock "
+                      "table has no clock row in the pin table")
+    return errors
+
+
 def read_table(path):
     rows = []
     with open(path, newline="") as f:
@@ -171,12 +288,17 @@ def main():
     parser.add_argument("table")
     parser.add_argument("-o", "--output", help="LPF to write; without it the table is only checked")
     parser.add_argument("--iodb", default=IODB)
+    parser.add_argument("--spec", default=SPEC, help="specification whose clock table the clocks must match")
     parser.add_argument("--name", help="table name written into the LPF header")
     args = parser.parse_args()
 
     balls = load_iodb(args.iodb)
     rows = read_table(args.table)
     errors = check(rows, balls)
+    clocks, spec_errors = spec_clocks(args.spec)
+    errors += spec_errors
+    if clocks is not None:
+        errors += check_clocks(rows, clocks)
     for error in errors:
         print(f"{args.table}: {error}", file=sys.stderr)
     if errors:

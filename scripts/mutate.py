@@ -72,6 +72,14 @@ def _lpf_freq(text):
     return text[:match.start(2)] + ("%g" % value) + text[match.end(2):]
 
 
+def _pin_clock(text):
+    match = re.search(r",([\d.]+)\s*$", text)
+    if not match or text.count(",") != 9:
+        return None
+    value = float(match.group(1)) * 0.5
+    return text[:match.start(1)] + ("%g" % value) + text[match.end(1):]
+
+
 def _lpf_iotype(text):
     if "LVCMOS25" in text:
         return text.replace("LVCMOS25", "LVCMOS33", 1)
@@ -93,11 +101,13 @@ OPERATORS = {
     "invert-if": _invert_if,
     "lpf-freq": _lpf_freq,
     "lpf-iotype": _lpf_iotype,
+    "pin-clock": _pin_clock,
 }
 
 RTL_OPERATORS = ["eq-ne", "ne-eq", "and-or", "or-and", "plus-minus", "lt-le",
                  "gt-ge", "const-off", "stuck-zero", "invert-if"]
 LPF_OPERATORS = ["lpf-freq", "lpf-iotype"]
+PIN_OPERATORS = ["pin-clock"]
 
 
 # TABLE
@@ -149,7 +159,7 @@ def is_code(text):
 def draw(args):
     rows = read_table()
     rng = random.Random(args.seed)
-    operators = LPF_OPERATORS if args.lpf else RTL_OPERATORS
+    operators = LPF_OPERATORS if args.lpf else PIN_OPERATORS if args.pins else RTL_OPERATORS
     candidates = []
     for path in args.files:
         rel = os.path.relpath(os.path.abspath(path), ROOT)
@@ -264,6 +274,7 @@ def main():
     d.add_argument("--seed", type=int, required=True)
     d.add_argument("--check", required=True)
     d.add_argument("--lpf", action="store_true")
+    d.add_argument("--pins", action="store_true", help="pin table (clock figures)")
     d.add_argument("files", nargs="+")
     r = sub.add_parser("run")
     r.add_argument("--only", nargs="*")

@@ -46,7 +46,7 @@ Outside CI:
 | `make model` | both Murphi models of the tracker (installs nothing: needs `rumur` from Debian) |
 | `make ooc` | out-of-context timing of each unit |
 | `make pnr SEED=n` | full-device place and route on one seed, with the summary and a placement picture |
-| `make pnr-seeds` | the committed seed and three others side by side |
+| `make pnr-seeds` | the committed seed and three others side by side, judged against the release rule by `scripts/pnr_release.py` |
 | `make long` | full-length line-rate runs of the whole design in Verilator (`runs/long/`) |
 | `make coverage` | line coverage of the RTL by the top-level cases in Verilator (`runs/coverage/`) |
 | `make netlist` | the smoke test on the synthesized netlist: three cases side by side, or the 44 cases that read no internal signal with `NETLIST_CASES=all` |
