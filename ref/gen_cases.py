@@ -9,9 +9,9 @@ import textwrap
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from iwarpref import wire  # noqa: E402
-from iwarpref.model import CQ_DEPTH  # noqa: E402
-from iwarpref.net import ACK, FIN, PSH, RST, SYN, build_frame, fcs  # noqa: E402
+from iwarpref import casefile, trace, wire  # noqa: E402
+from iwarpref.model import CQ_DEPTH, PARK_MAX_BYTES  # noqa: E402
+from iwarpref.net import ACK, FIN, PSH, RST, SYN, build_frame, fcs, parse_frame  # noqa: E402
 from iwarpref.traffic import MSS, Case, pattern  # noqa: E402
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -1400,6 +1400,298 @@ def tracker_framing_error_later_fpdu(full):
     tx.write(stag, 2 * KB, pattern(754, 500))
     segments = tx.cut(1000)
     tx.emit([segments[1], segments[0]] + segments[2:])
+    return c
+
+
+# EDGE ORDER, REFUSED PIECES, LONG CRC PARTS, REPLAY LATENCY
+
+@case
+def edge_release_before_replay(full):
+    c = Case("edge_release_before_replay", textwrap.wrap(
+        "Completions stay in sequence order when the edge takes a fragment island and "
+        "then replays the parked island that touches it. One connection without markers "
+        "on lane 0, one-FPDU Sends of 4 payload bytes (28-byte FPDUs). Segments, as "
+        "offsets from S0: [0, 20) completes the edge header, [22, 56) forms a fragment "
+        "island with the end of FPDU 0 and all of FPDU 1, [78, 190) is parked whole "
+        "inside FPDU 2, [56, 78) extends the fragment island up to the parked one, and "
+        "[20, 22) closes the edge hole. The entries of FPDUs 0 and 1, released by the "
+        "take, must post ahead of those of FPDUs 2 to 5 from the replay. The rest of the "
+        "stream follows in order.", 84))
+    a = c.connection(1, 0, markers=False)
+    c.rbuf(1, 0, base=0x00200000, buf_log2=4, ring_log2=4, msn_limit=16)
+    c.sync()
+    for index in range(10):
+        a.send(pattern(800 + index, 4))
+    assert [end - start for start, end, _ in a.stream.fpdus] == [28] * 10
+    a.emit([(0, 20), (22, 34), (78, 112), (56, 22), (20, 2)] + a.cut(start=190))
+    return c
+
+
+RANDOM_TOUCHING_SEEDS = (5, 47)
+
+
+def touching_order(c, cid, lane, seed):
+    """Sixty one-FPDU Sends of 0 or 4 bytes without markers, cut into segments of 4 to
+    40 bytes and shuffled within windows of 1 to 6 segments."""
+    rng = random.Random(seed)
+    tx = c.connection(cid, lane, remote_ip=0x0A000100 + cid, remote_port=0x4000 + cid,
+                      markers=False)
+    c.rbuf(cid, 0, base=0x00200000 * cid, buf_log2=4, ring_log2=8, msn_limit=255)
+    for index in range(60):
+        tx.send(pattern(index, rng.choice((0, 4))))
+    cuts = []
+    position = 0
+    while position < len(tx.stream.data):
+        position += rng.randint(4, 40)
+        cuts.append(position)
+    segments = tx.cut_at(cuts)
+    return tx, [segments[i] for i in window_order(rng, len(segments), 6)]
+
+
+@case
+def edge_release_random_order(full):
+    c = Case("edge_release_random_order", [])
+    orders = [touching_order(c, cid, lane, seed)
+              for (cid, lane), seed in zip(((1, 0), (2, 1)), RANDOM_TOUCHING_SEEDS)]
+    c.sync()
+    for tx, order in orders:
+        tx.emit(order)
+    model = c.finish()
+    assert model.drops() == 0
+    for cid in (1, 2):
+        steps = [(event, lo, hi) for conn, event, lo, hi in model.trace if conn == cid]
+        assert any(first[0] == "take" and second[0] == "replay" and first[2] == second[1]
+                   for first, second in zip(steps, steps[1:])), cid
+    frames = [sum(1 for item in port if item[0] == "frame") for port in c.ports]
+    c.description = textwrap.wrap(
+        "Minimum frames at line rate on both ports, %d and %d of them, each a segment of "
+        "4 to 40 bytes of one connection without markers per port, carrying sixty "
+        "one-FPDU Sends of 0 or 4 bytes. Arrival order: the segments shuffled within "
+        "windows of 1 to 6 (seeds %d and %d). On each connection the edge at least once "
+        "takes an island whose FPDU ends wait in the deferred store and then replays "
+        "a parked island that touches it, so the released entries must post ahead of "
+        "the replay's." % (tuple(frames) + RANDOM_TOUCHING_SEEDS), 84)
+    return c
+
+
+def fpdu_holding(tx, position):
+    """(first byte as sent, end) of the FPDU of tx's stream that holds position."""
+    for start, end, _ in tx.stream.fpdus:
+        first = wire.fpdu_first(start, tx.stream.markers)
+        if first <= position < end:
+            return first, end
+    raise ValueError("no FPDU holds %d" % position)
+
+
+@case
+def refused_extend_parked_posts_once(full):
+    c = Case("refused_extend_parked_posts_once", textwrap.wrap(
+        "A piece that extends a fully parked island and is refused posts nothing. "
+        "Connection 1 on lane 0 carries 120-byte one-FPDU Sends with markers. It gets "
+        "three framed islands that begin at the FPDUs holding markers 2, 4 and 6, and a "
+        "200-byte island parked whole between markers 7 and 8. Connection 2 of the same "
+        "lane parks three pieces, so the lane's four slots and connection 1's four "
+        "islands are in use. Then the piece that extends the parked island, holds marker "
+        "8 and has FPDU ends after it arrives. Its leading part finds no free slot and its "
+        "framed part no fifth island, so the piece is dropped and counted drop_isl_full, "
+        "and nothing of it is framed or deferred. Connection 1's stream then arrives in order "
+        "up to the parked island, a framed island begins at the FPDU holding marker 10, "
+        "and the rest follows in order. Every Send posts its entry exactly once. "
+        "Connection 2's Write then completes.", 84))
+    a = c.connection(1, 0)
+    b = c.connection(2, 0, remote_ip=0x0A000003, remote_port=0x4001)
+    c.rbuf(1, 0, base=0x00200000, buf_log2=7, ring_log2=6, msn_limit=64)
+    c.stag(STAG_B, base=0x00300000, length=4 * KB, owner=2)
+    c.sync()
+    for index in range(48):
+        a.send(pattern(820 + index, 120))
+    b.write(STAG_B, 0, pattern(819, 3 * KB))
+    period = wire.MARKER_PERIOD
+
+    framed = [fpdu_holding(a, marker * period) for marker in (2, 4, 6)]
+    header = fpdu_holding(a, 8 * period)[0]
+    right = header - 40
+    parked = (right - 200, right)
+    extend = (right, 1000)
+    assert 7 * period + wire.MARKER_BYTES <= parked[0]
+    assert right + 1000 >= 8 * period + wire.MARKER_BYTES
+    assert any(right < end <= right + 1000 for _, end, _ in a.stream.fpdus)
+    later = fpdu_holding(a, 10 * period)
+    a.emit([(first, end - first) for first, end in framed] + [(parked[0], 200)])
+    b.emit([(600, 100), (800, 100), (1100, 100)])
+    a.emit([extend])
+    a.emit(a.cut(end=parked[0]))
+    a.emit([(later[0], later[1] - later[0])])
+    a.emit(a.cut(start=right))
+    b.emit(b.cut())
+    model = c.finish()
+    assert model.lanes[0].counters["drop_isl_full"] == 1 and model.peaks()["slots"] == 4
+    return c
+
+
+@case
+def crc_part_64k(full):
+    c = Case("crc_part_64k", textwrap.wrap(
+        "CRC parts of 65,536 bytes and more. A tagged Read Response FPDU with L set and "
+        "ULPDU_Length 65,522 is 66,040 bytes as sent with its markers, and a small Write "
+        "in front of it puts its first byte F at S0 + 520, so every marker pointer in it "
+        "is encodable. Connection 1 on lane 0 gets [F, F + 499), then the FPDU from "
+        "F + 500 to its end in 1,460-byte segments, which form a fragment island, then "
+        "the byte at F + 499. The island's CRC part is 65,536 bytes. Connection 2 on lane "
+        "1 does the same with the hole at F + 100, a part of 65,935 bytes. Each good FPDU "
+        "must post its type 2 entry.", 84))
+    senders = []
+    for cid, lane, hole in ((1, 0, 499), (2, 1, 100)):
+        tx = c.connection(cid, lane, remote_ip=0x0A000100 + cid, remote_port=0x4000 + cid)
+        stag = (cid << 8) | 0x64
+        # Both regions hold the same bytes, so the memory image holds them once
+        c.stag(stag, base=0x00100000, length=66 * KB, owner=cid)
+        senders.append((tx, stag, hole))
+    c.sync()
+    for tx, stag, hole in senders:
+        tx.write(stag, 64 * KB, pattern(840, 490), max_payload=4096)
+        first = len(tx.stream.data)
+        _, end = tx.read_response(stag, 0, pattern(841, 65508), max_payload=65508)
+        assert first == 520 and end - first == 66040
+        tx.emit([(0, first), (first, hole)] + tx.cut(start=first + hole + 1)
+                + [(first + hole, 1)])
+    return c
+
+
+@case
+def latency_replay_small_sends(full):
+    c = Case("latency_replay_small_sends", textwrap.wrap(
+        "The replay case of the latency budget with an entry for every FPDU. A connection "
+        "without markers on lane 0 carries one-FPDU Sends of 0 or 4 payload bytes (24- "
+        "and 28-byte FPDUs). The most bytes the rules allow, PARK_MAX_BYTES (%s), are "
+        "parked behind a 1,440-byte hole in segments of at most 1,400 bytes, then the segment "
+        "at S0 closes the hole. Every Send's entry becomes due with that segment and must "
+        "be posted within the latency limit of its last byte, while port 1 carries the "
+        "frames of latency_small_fpdus_line_rate at line rate." % format(PARK_MAX_BYTES, ","),
+        84))
+    frames = latency_frames(full)
+    a = c.connection(1, 0, markers=False)
+    c.rbuf(1, 0, base=0x00200000, buf_log2=4, ring_log2=8, msn_limit=255)
+    other, stag = loaded_connection(c, 2, 1, frames)
+    c.sync()
+
+    hole = 1440
+    total = hole + PARK_MAX_BYTES
+    fpdus = total // 26
+    longer = min((count for count in range(fpdus + 1) if (total - 28 * count) % 24 == 0),
+                 key=lambda count: abs(2 * count - fpdus))
+    sizes = [4] * longer + [0] * ((total - 28 * longer) // 24)
+    random.Random(707).shuffle(sizes)
+    assert len(sizes) < 255
+    for index, size in enumerate(sizes):
+        a.send(pattern(860 + index, size))
+    assert len(a.stream.data) == total
+    a.emit(a.cut(1400, hole) + [(0, hole)])
+    other.emit(small_fpdu_frames(other, stag, frames))
+    return c
+
+
+@case
+def framing_error_leading_marker(full):
+    c = Case("framing_error_leading_marker", textwrap.wrap(
+        "A framing error in an FPDU that begins with a marker, in a segment that begins "
+        "at that marker. Good Writes and Sends end exactly at the marker F = S0 + 1024, "
+        "and the FPDU led by the marker at F has ULPDU_Length 6, too short for its "
+        "tagged header. On connection 1 (lane 0) that marker also holds FPDUPTR 8 "
+        "instead of 0. On connection 2 (lane 1) the marker is right. The segment that "
+        "begins at F carries a good Write after the bad FPDU. Each connection posts one "
+        "type 7 entry with code 2 whose msn is F, and its later segments count "
+        "drop_conn_err.", 84))
+    rng = random.Random(1030)
+    # The reference model checks no FPDUPTR, so the bad FPDU is also too short for its
+    # header, which the model takes as the framing error.
+    bad = wire.control(True, True, wire.OP_WRITE) + bytes(4)
+    senders = []
+    for cid, lane in ((1, 0), (2, 1)):
+        tx = c.connection(cid, lane, remote_ip=0x0A000100 + cid, remote_port=0x4000 + cid)
+        stag = (cid << 8) | 0x6A
+        c.stag(stag, base=0x00100000 * cid, length=64 * KB, owner=cid)
+        c.rbuf(cid, 0, base=0x00800000 * cid, buf_log2=10, ring_log2=4, msn_limit=15)
+        senders.append((tx, stag))
+    c.sync()
+    for tx, stag in senders:
+        rng.seed(1030)
+        to = fill_to_marker(tx, stag, rng, 0)
+        to = fill_to_marker(tx, stag, rng, to)
+        marker = len(tx.stream.data)
+        assert marker == 2 * wire.MARKER_PERIOD
+        tx.raw(bad)
+        if tx.lane == 0:
+            tx.stream.data[marker + 2:marker + 4] = (8).to_bytes(2, "big")
+        tx.write(stag, to, pattern(to, 1500))
+        tx.emit(tx.cut_at([400, marker, marker + 1000]))
+    return c
+
+
+class TracedCase(Case):
+    """A case with trace captures: events.txt for the testbench and the expected records
+    in expect_trace.txt."""
+
+    def __init__(self, name, description, events):
+        Case.__init__(self, name, description)
+        self.events = events
+
+    def write(self, directory):
+        Case.write(self, directory)
+        model = casefile.run(self.script, self.ports, FinTracingModel)
+        trace.write_expected(os.path.join(directory, "expect_trace.txt"), model,
+                             casefile.GENERATED)
+        with open(os.path.join(directory, "events.txt"), "w") as out:
+            out.write(casefile.GENERATED + "\n")
+            for event in self.events:
+                out.write(" ".join([event[0]] + ["%x" % value for value in event[1:]]) + "\n")
+
+
+class FinTracingModel(trace.TracingModel):
+    """The tracing model, with the record of an empty FIN segment that is dropped whole
+    as drop_fin (event 3, class 8)."""
+
+    def frame_arrived(self, port, frame):
+        segment, drop = parse_frame(frame)
+        before = dict(self.lanes[port].counters)
+        super().frame_arrived(port, frame)
+        if drop or segment.flags & (FIN | RST) != FIN or segment.payload:
+            return
+        cid = self.lookup.get((port, segment.src_ip, segment.dst_ip, segment.src_port,
+                               segment.dst_port))
+        grown = [name for name, value in self.lanes[port].counters.items()
+                 if value != before[name]]
+        if cid in self.connections and grown == ["drop_fin"]:
+            conn = self.connections[cid]
+            self.unclassified -= 1
+            self.records.append(trace.Record(port, trace.EV_DROP, cid,
+                                             trace.DROP_CLASSES["drop_fin"], segment.seq, 0,
+                                             conn.seq(conn.edge)))
+
+
+@case
+def trace_fin_drop_class(full):
+    c = TracedCase("trace_fin_drop_class", textwrap.wrap(
+        "The trace record of a FIN that is not taken. Connection 1 on lane 0 gets the "
+        "first of six segments of a Write, cut every 1,000 bytes, and then the third and "
+        "fifth, which form islands beyond the edge. An empty segment with FIN at the "
+        "stream's end, "
+        "which no island reaches, counts drop_fin. A capture armed on event 3 with two "
+        "records before the trigger must hold the two island segments and the FIN's "
+        "record with event 3 and class 8. The missing segments then arrive, the last "
+        "one with the FIN, which the edge takes.", 84),
+        [("trace_arm", 0, 0x0000B, 2, 1), ("trace_read", 1)])
+    a = c.connection(1, 0)
+    c.stag(STAG_A, base=0x00100000, length=8 * KB, owner=1)
+    c.sync()
+    a.write(STAG_A, 0, pattern(880, 5800))
+    segments = a.cut(1000)
+    end = len(a.stream.data)
+    a.emit([segments[0], segments[2], segments[4]])
+    a.emit([(end, 0)], flags=ACK | FIN)
+    c.sync()
+    a.emit([segments[1], segments[3]])
+    a.emit(segments[5:], flags=ACK | PSH | FIN)
     return c
 
 
