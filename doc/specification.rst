@@ -1556,18 +1556,27 @@ piece whose header is known by then. The two islands touch, and the edge replays
 parked one before it combines the fragment's part.
 
 Three decisions are taken before the order is issued, from the state alone, so that
-nothing placed ever has to be taken back:
+nothing placed ever has to be taken back and every entry is posted once:
 
-- A piece needs a free island unless it is in order, extends an island, or extends a
-  fully parked island with parking allowed. It needs one even when it will join the
-  island on its right. Without one it is dropped, as ``drop_isl_full`` when
-  ``isl_cnt = ISL_MAX`` and as ``drop_pool_empty`` when the lane has no free record.
-  A new island takes a record from the lane's free list and tags it with ``conn`` and
-  ``gen``.
+- A piece needs a free island unless it is in order or extends an island. It needs one
+  even when it will join the island on its right. Without one it is dropped, as
+  ``drop_isl_full`` when ``isl_cnt = ISL_MAX`` and as ``drop_pool_empty`` when the lane
+  has no free record. A new island takes a record from the lane's free list and tags it
+  with ``conn`` and ``gen``.
+- A piece that extends a fully parked island needs a free island only when its leading
+  part may be refused, because the framed bytes behind a refused part form a new
+  island. The locate order frames those bytes and defers their FPDU ends before ``h``
+  is known, so the test is made before it, with the whole piece standing for the
+  leading part: the piece holds a whole marker, and either no slot is free or the
+  connection's parked bytes plus ``b - a`` exceed ``PARK_MAX_BYTES``. Such a piece is
+  dropped without an order when it finds no island, even if the locate would have
+  found ``h = a``. A piece without a whole marker gets no locate and never needs one.
 - Parking is allowed when a slot is free and the connection's parked bytes plus the
   leading part, ``h - a``, stay within ``PARK_MAX_BYTES``. The test is made when the
   locate order has returned ``h``, before the park order is issued, so it counts only
-  bytes that would be stored. Bytes that may not be parked are dropped as
+  bytes that would be stored. It is the one decision taken after an order, and the
+  island test above makes sure that its outcome never needs an island that is not
+  there. Bytes that may not be parked are dropped as
   ``drop_park_slot`` or ``drop_park_limit``, and the island then begins at ``h``.
 - A piece that would leave an island with ``right - rcv_nxt > ISL_RANGE`` is dropped
   (``drop_range``).
@@ -1628,7 +1637,10 @@ repeats while island 0 exists and ``rcv_nxt = left``:
 
 The island offsets in the state are relative to ``rcv_nxt`` and are rebased whenever
 the edge moves. Every edge move releases the deferred entries that it passes (see
-"Deferred completions").
+"Deferred completions") before the next order is issued, so they join the acknowledge
+wait ahead of the entries that the edge produces after it. Within the loop this means
+that the edge release of a take or a replay goes out before the replay or combine
+order that follows it.
 
 CRC parts
 ---------
@@ -2555,7 +2567,9 @@ fixed:
 
 Any other island at the edge goes through the edge advance step, which reads the
 pool in its own cycle: a fully parked island is replayed and taken, and an island that
-begins at a header is taken, 4 cycles for each island taken.
+begins at a header is taken, 4 cycles for each island taken. A replay or combine order
+that follows a take or a replay in the same advance waits until the edge message of
+the move so far has been taken (section "Edge advance").
 
 A read is issued in cycle 0 only when all of these hold:
 
@@ -2599,7 +2613,8 @@ Messages of one item go in this order, each held until ``tk_ready``: discard
 (``tk_op`` 2, on destroy, create over a valid entry, RST, an uncorrectable rewrite and
 connection errors other than code 1), then verdict (``tk_op`` 1, after an edge combine
 with a closed part, ``tk_good`` when ``V`` is 0), then edge (``tk_op`` 0, after the
-edge took an island, with the new ``rcv_nxt``), then post (``tk_op`` 3, type 5, type 6
+edge took an island, with the new ``rcv_nxt``, and inside the edge advance before a
+replay or combine order), then post (``tk_op`` 3, type 5, type 6
 for a FIN at the edge or an RST, type 7). An end event reaches the completion unit
 before the MPA unit returns the order's done, because the done waits for ``pl_idle``,
 so ``df_free`` already counts it.
@@ -2711,21 +2726,29 @@ may destroy the connection between segments. It asserts:
 - order: completions are posted in sequence order, each only when every payload cell
   of its FPDU and of all FPDUs before it has been acknowledged by the SDRAM;
 - messages: a done without an outstanding order, a second end event of an FPDU, a
-  replay of a slot that does not hold the cells, a full deferred store and an edge
-  that passes an unresolved part are errors, and so is reading any idle field;
+  replay of a slot that does not hold the cells, a full deferred store, an edge
+  that passes an unresolved part and a located piece that needs an island after its
+  order was issued are errors, and so is reading any idle field;
 - progress: from every reachable state the run can still end with the FIN passed and
   all four completions posted, or with the connection destroyed, everything it held
   released and the acknowledge wait drained.
 
-Each of its 26 cover points must be reached, or the run fails. The final run explores
-1,327,812 states in 16 s on three threads. The model leaves out the reset epoch,
-generations other than the destroy, RST, SYN, framing errors in the stream, connection
-errors, ECC errors, ``ISL_RANGE``, protection faults, segments cut inside a 4-byte
-group or inside a marker, a CRC field split across segments and the stall of a full
-acknowledge wait. A locate takes the located FPDU from the stream, so the FPDUPTR
+Each of its 27 cover points must be reached, or the run fails. The final run explores
+1,313,936 states in 10 s on three threads (run record). With the island need of an
+extend-parked piece left to after the locate, the run fails within a few thousand
+states: segment 5 is parked, segment 2 parks [3, 4) and takes the second slot, and
+its piece [5, 9) locates FPDU 2, finds no slot for [5, 8) and has no island left for
+[8, 9).
+
+The model leaves out the reset epoch, generations other than the destroy, RST, SYN,
+framing errors in the stream, connection errors, ECC errors, ``ISL_RANGE``, protection
+faults, segments cut inside a 4-byte group or inside a marker, a CRC field split
+across segments and the stall of a full acknowledge wait. A locate takes the located FPDU from the stream, so the FPDUPTR
 values, the marker checks and a sender that counts FPDUPTR from ULPDU_Length are not
 checked here, and no FPDU of the stream holds both a leading and a later marker. Work orders run one at
-a time, as the rules require for orders beyond the edge.
+a time, as the rules require for orders beyond the edge. An edge move releases its
+deferred entries in the same step, so the order of an edge message against a replay
+that follows it in the edge advance is left to the testbenches.
 
 It found four faults in earlier versions of the rules. Each is now a rule above and a
 case of the reference model:

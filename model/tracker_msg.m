@@ -141,7 +141,7 @@ var
   p_ledge: boolean;
   p_lisl: isl_t;
   p_risl: isl_t;
-  p_parkok: boolean;
+  p_pool: boolean;                      -- the pool was empty at the classification
   p_slot: slot_t;
   p_h: pos_t;
   p_found: boolean;
@@ -277,6 +277,14 @@ begin
     if slot[s].valid then n := n + slot[s].len; endif;
   endfor;
   return n;
+end;
+
+function holds_marker(a: pos_t; b: pos_t): boolean;
+begin
+  for q: pos_t do
+    if q >= a & q < b & (cell(q) = C_MKL | cell(q) = C_MKI) then return true; endif;
+  endfor;
+  return false;
 end;
 
 function store_used(): budget_t;
@@ -441,7 +449,7 @@ begin
   undefine p_ledge;
   undefine p_lisl;
   undefine p_risl;
-  undefine p_parkok;
+  undefine p_pool;
   undefine p_slot;
   undefine p_h;
   undefine p_found;
@@ -613,6 +621,7 @@ begin
   if lx < ISL_MAX & start = p_a then
     at := lx;
   else
+    assert icnt < ISL_MAX & !p_pool "piece needs an island after its order";
     isl_insert(start, at);
     isl[at].lpark := took_park;
     isl[at].part := false;
@@ -720,7 +729,7 @@ rule "classify piece"
   ts = T_PIECE
 ==>
 var a: pos_t; b: pos_t; moved: boolean; lx: icnt_t; rx: icnt_t; needs_new: boolean;
-    fs: boolean; s0: slot_t;
+    fs: boolean;
 begin
   a := cursor;
   if a < rcv then a := rcv; endif;
@@ -776,21 +785,22 @@ begin
         send_order(K_FRAGMENT, a, b, true);
       endif;
     else
+      -- Parking is allowed on the leading part after the locate. Extending a fully
+      -- parked island needs an island when that part may be refused, and the whole
+      -- piece stands for it here.
       fs := false;
       for t: slot_t do
-        if !fs & !slot[t].valid then
-          fs := true;
-          s0 := t;
-        endif;
+        if !slot[t].valid then fs := true; endif;
       endfor;
-      p_parkok := fs & parked_total() + (b - a) <= PARK_MAX;
-      if p_parkok then p_slot := s0; endif;
-      needs_new := lx = ISL_MAX | !p_parkok;
+      needs_new := lx = ISL_MAX |
+                   (holds_marker(a, b) & (!fs | parked_total() + (b - a) > PARK_MAX));
       if needs_new & (icnt = ISL_MAX | pool_busy) then
         cover "piece dropped, fifth island" icnt = ISL_MAX;
         cover "piece dropped, pool empty" pool_busy & icnt < ISL_MAX;
+        cover "extend of a parked island dropped" lx < ISL_MAX;
         clear_plan();
       else
+        p_pool := pool_busy;
         send_order(K_LOCATE, a, b, true);
       endif;
     endif;
@@ -888,7 +898,7 @@ rule "done"
   done.valid
 ==>
 var lx: icnt_t; at: isl_t; e: fpdu_t; hit: boolean; d: done_t; x: isl_t; y: isl_t;
-    plen: pos_t;
+    plen: pos_t; fs: boolean; s0: slot_t;
 begin
   assert ts = T_WAIT "done message while no order is outstanding";
   d := done;
@@ -939,7 +949,15 @@ begin
     p_endp := d.endp;
     if d.found then p_ctx := d.ctx; endif;
     if !d.found then p_endp := p_b; endif;
-    if p_h > p_a & p_parkok then
+    fs := false;
+    for t: slot_t do
+      if !fs & !slot[t].valid then
+        fs := true;
+        s0 := t;
+      endif;
+    endfor;
+    if p_h > p_a & fs & parked_total() + (p_h - p_a) <= PARK_MAX then
+      p_slot := s0;
       order.slot := p_slot;
       cover "leading cells parked" d.found;
       cover "whole piece parked" !d.found;

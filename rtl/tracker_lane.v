@@ -508,6 +508,7 @@ module tracker_lane #(
     reg          cl_small;
     reg  [15:0]  cl_frag_off;
     reg          cl_frag_in;        // the piece starts inside the edge FPDU
+    reg          cl_may_refuse;     // the piece's leading part may find no slot
     reg          cl_fin_block;
     reg          cl_fin_top;
     reg  [9:0]   cl_frag_mk;
@@ -705,6 +706,7 @@ module tracker_lane #(
     end
 
     wire        pos_done    = (off_pos == off_end);
+    wire        edge_at_isl = (ws_isl_cnt != 3'd0) && (il[0] == 20'd0);
     wire        pos_behind  = off_pos[31];
     wire        pos_far     = !pos_behind && (off_pos[31:20] != 12'd0);
     wire [19:0] next_left   = il[next_isl];
@@ -806,6 +808,8 @@ module tracker_lane #(
     wire [10:0] ldec_park_len = (dq_found && dq_mkonly && dq_lead <= 11'd4) ? 11'd0 : dq_lead;
     wire [12:0] ldec_total    = {1'b0, park_sum} + {2'd0, ldec_park_len};
     wire        ldec_over     = ldec_total > 13'd2048;
+    wire [12:0] piece_total   = {1'b0, park_sum} + {2'd0, piece_len};
+    wire        piece_over    = piece_total > 13'd2048;
     wire        ext_meets     = !dq_short && ext_meets_up && !cl_up_part;
     wire        new_meets     = !dq_short && cl_next_in && end_at_next && !cl_next_lpark && !cl_next_part;
     wire        lx_keeps      = !(lx_refused && (!dq_found || dq_seq_start == piece_end));
@@ -1156,6 +1160,7 @@ module tracker_lane #(
             edge_hdr_ok  <= 1'b0;
             edge_room    <= 17'd0;
             cl_frag_in   <= 1'b0;
+            cl_may_refuse <= 1'b0;
             cl_fin_block <= 1'b0;
             cl_fin_top   <= 1'b0;
             jn_new       <= 1'b0;
@@ -1533,6 +1538,7 @@ module tracker_lane #(
                     cl_frag_off <= ws_ctx[15:0] + gap_data[15:0];
                     cl_frag_mk  <= ws_ctx[222:213] + cl_mk[9:0];
                     cl_frag_in  <= gap_data < {1'b0, edge_room};
+                    cl_may_refuse <= !no_marker && (!pk_free_any || piece_over);
                     sq_state    <= Q_DECIDE;
                 end
 
@@ -1614,8 +1620,11 @@ module tracker_lane #(
                             wo_part_len <= pl_rdata[259:244];
                             wo_valid    <= 1'b1;
                             sq_state    <= Q_ORDER;
-                        end else if ((frag_hit || !(cl_at_right && !cl_rknown)) &&
+                        end else if ((frag_hit || !(cl_at_right && !cl_rknown) || cl_may_refuse) &&
                                      (ws_isl_cnt == 3'd4 || !free_idx_any)) begin
+                            // A piece at the right of a fully parked island needs a record
+                            // when its leading part may be refused, because the locate frames
+                            // and defers before the parking allowance is known.
                             drop_seg((ws_isl_cnt == 3'd4) ? C_ISL_FULL : C_POOL);
                             seg_lost <= 1'b1;
                             pos      <= rcv_sum;
@@ -1629,8 +1638,8 @@ module tracker_lane #(
                             wo_valid    <= 1'b1;
                             sq_state    <= Q_ORDER;
                         end else begin
-                            // A piece at the right of a fully parked island takes no record
-                            // unless its leading part may not be parked (decided at APPLY).
+                            // A piece at the right of a fully parked island takes a record
+                            // only when its leading part is refused.
                             rule      <= R_LOCATE;
                             new_rec   <= free_idx;
                             wo_kind   <= WO_LOCATE;
@@ -1912,10 +1921,6 @@ module tracker_lane #(
                                 iop_merge <= 1'b1;
                                 iop_d     <= 20'd0;
                             end
-                        end else if (lx_ext && (ws_isl_cnt == 3'd4 || !free_idx_any)) begin
-                            // Framed bytes behind a refused leading part find no record. They
-                            // have been placed already and are placed again when resent.
-                            drop_seg((ws_isl_cnt == 3'd4) ? C_ISL_FULL : C_POOL);
                         end else if (new_meets) begin
                             // the island above grows down over the piece
                             iop_kind <= I_LEFT;
@@ -1994,8 +1999,13 @@ module tracker_lane #(
 
                 // EDGE ADVANCE
                 Q_ADV: begin
-                    if (ws_isl_cnt != 3'd0 && il[0] == 20'd0) begin
-                        if (ilpark[0] && rp_hit && ir[0] != 20'd0) begin
+                    if (edge_at_isl) begin
+                        if (took_island && ((ilpark[0] && rp_hit && ir[0] != 20'd0) ||
+                                            (irknown[0] && ipart[0]))) begin
+                            // The move so far is released before a replay or combine order, so
+                            // that no entry at the edge overtakes the entries it releases.
+                            sq_state <= Q_EMSG;
+                        end else if (ilpark[0] && rp_hit && ir[0] != 20'd0) begin
                             // parked bytes at the edge, replayed in sequence order
                             rule        <= R_REPLAY;
                             wo_kind     <= WO_REPLAY;
@@ -2079,7 +2089,7 @@ module tracker_lane #(
                                 verdict <= 1'b0;
                             end else begin
                                 took_island <= 1'b0;
-                                sq_state    <= Q_PIECE;
+                                sq_state    <= edge_at_isl ? Q_ADV : Q_PIECE;
                             end
                         end
                     end else if (verdict) begin
@@ -2095,6 +2105,11 @@ module tracker_lane #(
                 // FIN
                 Q_FIN: begin
                     sq_state <= Q_MSG;
+                    // The duplicate class goes first, so that a FIN drop below replaces it.
+                    if (!class_set && !tr_drop) begin
+                        pulses[{1'b0, C_DUP}] <= !sq_flags[0];
+                        tr_class      <= 4'd5;
+                    end
                     if (sq_flags[0]) begin
                         if (ws_rcv == sq_end) begin
                             // The edge passes the FIN whatever islands lie beyond, and their
@@ -2123,10 +2138,6 @@ module tracker_lane #(
                         end else if (!seq_before(sq_end, ws_rcv)) begin
                             drop_seg(C_FIN);
                         end
-                    end
-                    if (!class_set && !tr_drop) begin
-                        pulses[{1'b0, C_DUP}] <= !sq_flags[0];
-                        tr_class      <= 4'd5;
                     end
                 end
 

@@ -705,6 +705,12 @@ class Model:
             left = None
         parked = 0
         if context is None:
+            # A piece that extends a fully parked island needs a record when its leading
+            # part may be refused, because the locate frames the rest before the parking
+            # allowance is known. The whole piece stands for the unknown leading part.
+            if left is not None and self.holds_marker(conn, lo, hi) \
+                    and self.park_refused(conn, hi - lo) and not self.record_free(conn):
+                return lo
             context = self.locate(conn, lo, hi, chunk)
             parked = (hi if context is None else fpdu_first(context, conn.markers)) - lo
 
@@ -713,11 +719,7 @@ class Model:
         if left is None and not self.record_free(conn):
             return lo
         if parked:
-            refused = None
-            if lane.slots_used >= PARK_SLOTS or parked > PARK_SLOT_BYTES:
-                refused = "drop_park_slot"
-            elif conn.parked_bytes + parked > PARK_MAX_BYTES:
-                refused = "drop_park_limit"
+            refused = self.park_refused(conn, parked)
             if refused:
                 lane.counters[refused] += 1
                 first = hi if context is None else fpdu_first(context, conn.markers)
@@ -806,6 +808,19 @@ class Model:
             lane.counters["drop_pool_empty"] += 1
             return False
         return True
+
+    def park_refused(self, conn, length):
+        """The counter that refuses to park `length` more bytes, or None."""
+        lane = self.lanes[conn.lane]
+        if lane.slots_used >= PARK_SLOTS or length > PARK_SLOT_BYTES:
+            return "drop_park_slot"
+        if conn.parked_bytes + length > PARK_MAX_BYTES:
+            return "drop_park_limit"
+        return None
+
+    def holds_marker(self, conn, lo, hi):
+        """[lo, hi) holds a whole marker, so a locate order is issued for it."""
+        return conn.markers and lo + (-lo) % MARKER_PERIOD + MARKER_BYTES <= hi
 
     def locate(self, conn, lo, hi, chunk):
         """ULPDU_Length position of the first FPDU that a whole marker in [lo, hi)

@@ -431,6 +431,40 @@ class FaultTest(unittest.TestCase):
         self.assertEqual(counters(model), {"drop_isl_full": 1})
         self.assertEqual([i.left for i in model.connections[1].islands], starts[2:9:2])
 
+    def test_extend_parked_needs_a_record_before_the_locate(self):
+        """A piece that extends a fully parked island and may find no parking slot is
+        dropped before its locate when no island is free, so nothing of it is framed."""
+        case = Case("extend_parked", [])
+        senders = []
+        for cid in range(1, 5):
+            tx = case.connection(cid, 0, remote_port=0x4000 + cid)
+            case.rbuf(cid, 0, base=cid << 16, buf_log2=12, ring_log2=4, msn_limit=17)
+            for index in range(8):
+                tx.send(pattern(cid * 10 + index, 1000))
+            senders.append(tx)
+        case.sync()
+        a = senders[0]
+        starts = [start for start, _, _ in a.stream.fpdus]
+        # a fully parked island behind an incomplete edge header, three located islands,
+        # and one parked piece of each other connection, so the four slots are taken
+        a.emit([(0, 10), (600, 400)] + [(starts[k], 600) for k in (3, 5, 7)])
+        for tx in senders[1:]:
+            tx.emit([(600, 400)])
+        model = case.finish()
+        self.assertEqual(model.lanes[0].slots_used, m.PARK_SLOTS)
+        self.assertEqual(len(model.connections[1].islands), m.ISL_MAX)
+        placed = len(model.memory)
+        # the piece holds the marker that locates FPDU 1 at starts[1]
+        a.emit([(1000, 1200)])
+        model = case.finish()
+        self.assertEqual(counters(model), {"drop_isl_full": 1})
+        self.assertEqual(len(model.memory), placed)
+        for tx in senders:
+            tx.emit(tx.cut())
+        model = case.finish()
+        self.assertEqual(len(model.completions), 32)
+        self.assertEqual(len({entry.hex() for entry in model.completions}), 32)
+
     def test_fragment_behind_a_short_tagged_head(self):
         """A tagged header is complete at 16 bytes and an untagged one at 20, so a piece
         inside the edge FPDU is a fragment from then on and is parked before."""

@@ -780,6 +780,52 @@ def build():
             b.segments(p, arrival)
             b.verify([p])
             b.destroy(p)
+
+    # The edge takes a fragment island and then replays the parked island above it. The
+    # take releases the entries of FPDUs 0 and 1 before the replay ends FPDU 2.
+    b.check("release_before_replay")
+    r = Peer(b, 60, 0x90, 0x70000000, markers=False)
+    b.create(r)
+    for _ in range(12):
+        r.send(4)
+    b.segments(r, [(0, 20), (22, 34), (78, 112), (56, 22), (20, 2)])
+    b.segments(r, r.cut(600))
+    b.verify([r])
+
+    # A piece that extends a fully parked island finds no slot for its leading part and
+    # no island for the FPDUs behind it. It is dropped before its locate, so the FPDUs it
+    # holds end once, when they are resent.
+    b.check("extend_parked_no_island")
+    peers = [Peer(b, cid, 0x91, 0x71000000 + (cid << 16)) for cid in range(61, 65)]
+    for peer in peers:
+        b.create(peer)
+        for _ in range(8):
+            peer.send(1000)
+    a = peers[0]
+    starts = [start for start, _, _ in a.stream.fpdus]
+    drops = dict(b.counters)
+    b.segments(a, [(0, 10), (600, 400)] + [(starts[k], 600) for k in (3, 5, 7)])
+    for peer in peers[1:]:
+        b.segments(peer, [(600, 400)])
+    b.segments(a, [(1000, 1200)])
+    for peer in peers:
+        b.segments(peer, peer.cut(1460))
+    b.verify(peers)
+    assert b.counters["drop_isl_full"] == drops["drop_isl_full"] + 1
+    assert b.counters["drop_park_slot"] == drops["drop_park_slot"]
+
+    # A FIN that no island reaches is dropped, and its trace record carries class 8.
+    b.check("fin_drop_trace")
+    f3 = Peer(b, 66, 0x92, 0x72000000)
+    b.create(f3)
+    f3.send(3000)
+    cuts = f3.cut(1000)
+    b.segment(f3, cuts[1][0], cuts[1][1])          # an island beyond the edge
+    b.segment(f3, len(f3.stream.data), 0, flags=ACK | FIN)
+    b.emit("D %02x 3 8" % b.check_id)
+    b.segments(f3, cuts)
+    b.verify([f3])
+    assert b.counters["drop_fin"] == 1
     return b
 
 

@@ -442,6 +442,24 @@ module tb_tracker;
         df_free <= DEFER - df_count;
     end
 
+    // ENDS AT THE EDGE
+    // An FPDU end at the edge finds no deferred entry of its connection that the edge has
+    // passed, because every edge move releases its entries before the next order.
+    integer dk;
+    always @(posedge clk) if (rst_n && !srst && pe_valid === 1'b1 && pe_ready && !pe_beat &&
+                              pe_kind == 2'd2 && !pe_beyond) begin
+        for (dk = 0; dk < DEFER; dk = dk + 1)
+            if (df_used[dk] && df_conn[dk] == pe_conn && df_gen[dk] == pe_gen &&
+                !seq_before(pe_end_seq, df_seq[dk]))
+                complain(section, "FPDU end at the edge ahead of a deferred entry that the edge passed");
+    end
+
+    // LAST TRACE RECORD
+    reg [127:0] tr_last = 128'd0;
+    always @(posedge clk)
+        if (rst_n && tr_valid === 1'b1)
+            tr_last <= tr_record;
+
     // EPOCH HOLD
     // The lanes sweep while an advance waits, which counts as progress.
     integer hold_start = 0;
@@ -1022,6 +1040,16 @@ module tb_tracker;
                 te_stag[te_n] = f_stag;
                 te_all[te_n]  = f_all[0];
                 te_n = te_n + 1;
+            end
+            "D": begin
+                // event and class of the last trace record, once the lane is quiet
+                status = $fscanf(fd, " %h %h %h", f_check, f_type, f_code);
+                section = f_check;
+                quiesce;
+                if (tr_last[126:124] !== f_type[2:0] || tr_last[113:110] !== f_code[3:0])
+                    complain(section, "trace record with the wrong event or class");
+                else
+                    note(section, 1'b1);
             end
             "K": begin
                 status = $fscanf(fd, " %h %d %d", f_check, n, value);

@@ -6,6 +6,53 @@ number of times, two islands, two parking slots, two deferred entries, a four-en
 acknowledge wait, any FPDU with a bad CRC, host destroy between segments). Rumur
 v2025.02.02, verifier built with `gcc -O2 -mcx16`.
 
+## Island need of an extend-parked piece
+
+The model tested the parking allowance at the classification, on the whole piece,
+while the rules and the RTL test it after the locate, on the leading part `[a, h)`.
+The RTL also decided only after the locate whether a piece that extends a fully
+parked island needs an island, so a refused piece had already been framed and its
+FPDU ends deferred when it was dropped, and the resent FPDUs posted their entries a
+second time. The model could not show this, because under its own parking test the
+island need was known before the order.
+
+The model now follows the rules as settled:
+
+- the parking allowance is tested when the locate's done returns `h`, on `h - a`;
+- a piece that extends a fully parked island needs an island when it holds a marker
+  cell and either no slot is free or the parked cells plus the whole piece pass
+  `PARK_MAX`, and without one it is dropped before the locate;
+- `finish_locate` asserts "piece needs an island after its order" when a located piece
+  needs an island that the classification did not secure (the pool choice made there
+  is kept in `p_pool`);
+- a cover point "extend of a parked island dropped" was added, 27 in all.
+
+    MODEL_THREADS=3 bash scripts/run_model.sh model/tracker_msg.m
+    PASS tracker_msg: 1313936 states, 3362928 rules fired in 10s. (10 s wall)
+
+All 27 cover points are hit; the new one 1,404 times. With the island need of an
+extend-parked piece taken out of the classification (planted fault
+`extend_parked_island_late`, the order of the earlier RTL), the run fails:
+
+    PASS extend_parked_island_late: planted fault found (Assertion failed:
+    build/model/faults/extend_parked_island_late.m:624.5-75: piece needs an island
+    after its order), 5049 states, 8231 rules fired in 0s.
+
+Its trace: segment 5 ([4, 5)) is parked whole, segment 2 parks [3, 4) in the second
+slot, and its piece [5, 9) extends the parked island, locates FPDU 2 at cell 8, finds
+no slot for [5, 8) and has no island left for [8, 9).
+
+| Model | States | Rules fired | Time | Result |
+|---|---|---|---|---|
+| parking tested on the whole piece at classification (before) | 1,327,812 | 3,400,724 | 16 s | pass |
+| parking on the leading part, island need before the locate (after) | 1,313,936 | 3,362,928 | 10 s | pass |
+| after, with the island need left to after the locate (planted) | 5,049 | 8,231 | 0 s | fail, as required |
+
+The pipeline model was not run again. It leaves out parking and replay and holds one
+island per connection, so neither this rule nor the edge message that the edge advance
+now sends before a replay or combine order reaches it. Its planted faults were run
+(`scripts/model_faults.sh`, all caught).
+
 ## Leading markers
 
 The rules now take a marker at an FPDU's first byte (FPDUPTR 0) as part of that FPDU
@@ -82,7 +129,7 @@ and pool exhaustion is a choice made at each classification.
 | two-entry network, pool toggled at any time | 15.1 M | not reported | over 300 s | fail (time limit, liveness unproved) |
 | arrival at an idle tracker, pool chosen at classification | 247,260 | 600,324 | 3 s | pass |
 | wider stream, ten segments, host destroy, markers between FPDUs | 1,268,808 | 3,257,468 | 12 s (15 threads) | pass |
-| leading markers inside their FPDU (final) | 1,327,812 | 3,400,724 | 16 s (3 threads) | pass |
+| leading markers inside their FPDU | 1,327,812 | 3,400,724 | 16 s (3 threads) | pass |
 
 The wider stream first missed the cover point "parked cells join an island's left",
 and a tenth segment ([12,17)) was added to reach it.
@@ -97,6 +144,7 @@ model under build/ and requires the run to fail.
 | `no_flush_at_fpdu_end` | an FPDU end event no longer flushes the write-combining buffer | "completion before its data is in memory" |
 | `locate_past_leading_marker` | a locate frames from the cell after a leading marker, as under the earlier reading | "context does not match the stream" |
 | `leading_marker_outside_crc` | the CRC of an FPDU starts after its leading marker | "CRC verdict differs from the stream" |
+| `extend_parked_island_late` | an extend of a fully parked island is issued whatever its island need | "piece needs an island after its order" |
 
     MODEL_THREADS=3 bash scripts/model_faults.sh
     PASS leading_marker_outside_crc: planted fault found (Assertion failed:
