@@ -88,6 +88,15 @@ Rules that verification needs:
   entries, oldest first, each 18 bytes of the 144-bit entry. Every entry sent has left
   the queue. A drain whose register-bus request times out sends n = 0. A maximum of 0
   gives n = 0.
+- A usb soft reset in the middle of a drain loses all n entries of that drain. Those
+  not yet sent leave the queue at the latest when the next drain command reaches it,
+  which then counts only the entries behind them, or at a CQ_CLEAR write. CQ_COUNT
+  and CQ_HEAD show them as held until then. Should the core answer a drain after its
+  register-bus request timed out, that drain's entries are lost the same way.
+- A command cut by a usb soft reset sends nothing more, and the next response starts
+  with its opcode with bit 7 set. A register write that the core took before the reset
+  is applied, and the result of a register access cut by the reset is never given to
+  a later command.
 - A trace read sends records ``first`` to ``first + count - 1``, counted from the
   oldest record held, each 18 bytes of the 144-bit record.
 

@@ -4986,10 +4986,11 @@ Register bus crossing
 ``reg_cross`` carries one access at a time with a four-phase handshake. The usb side
 loads address, write data, the space bit and a new one-bit tag into held registers,
 raises ``req`` one cycle later, and waits for ``ack``. The core side starts the access
-when the synchronized ``req`` is high, holds the read data, the error bit and the tag
-in its own registers and raises ``ack``. The usb side takes the result when the
-synchronized ``ack`` is high with the current tag, drops ``req``, and before the next
-access waits until ``ack`` has fallen and 8 usb cycles have passed since ``req`` fell.
+when the synchronized ``req`` is high and copies the tag at that moment. When the
+access ends, it holds the read data, the error bit and that tag in its own registers
+and raises ``ack``. The usb side takes the result when the synchronized ``ack`` is high
+with the current tag, drops ``req``, and before the next access waits until ``ack`` has
+fallen and 8 usb cycles have passed since ``req`` fell.
 
 An access that gets no acknowledge within 65,535 usb cycles (1.09 ms) ends with status
 2, and ``req`` falls. A core domain in soft reset serves nothing, so an access waits
@@ -4999,6 +5000,13 @@ tag, and the usb side drops the request, waits for the acknowledge to fall and r
 its own request again. A core soft reset abandons an access that has not finished, and
 the request, still raised, starts it again after the reset. Only power-on clears the
 acknowledge, so an access is never acknowledged twice.
+
+A usb soft reset drops ``req`` but cannot stop an access that the core has already
+started. A counter read waits up to 54 core cycles for the sweep, long enough for the
+usb side to come out of reset and load the next request, which changes the held
+address under the running read. The tag is copied at the start so that this read still
+ends with the old tag. The usb side drops it like a late acknowledge and runs its own
+request afterwards.
 
 Counter engine
 --------------
@@ -5058,20 +5066,33 @@ Completion drain
 ----------------
 
 The drain command asks the core side of ``cq_drain``, through the register bus with the
-space bit set and ``max`` in the address field, for up to ``max`` entries. The core side answers with ``n``, the smaller
-of ``max`` and the queue count, and with the FIFO word position at which the answer was
-given. It then reads the entries from the head of the queue, removes each from the
-queue, and writes it to the FIFO as four 36-bit words, 7 core cycles an entry. A new
-drain is answered only after every entry of the previous one is in the FIFO.
+space bit set and ``max`` in the address field, for up to ``max`` entries. The core side
+answers with ``n``, the smaller of ``max`` and the queue count, and with the FIFO word
+position at which the answer was given. It then reads the entries from the head of the
+queue, removes each from the queue, and writes it to the FIFO as four 36-bit words, 7
+core cycles an entry. A request is answered as soon as the entry being written is
+complete in the FIFO, at most 6 core cycles after it arrives.
 
 The usb side first skips FIFO words up to the returned position, one word a cycle, so
 that words left by a drain that a usb soft reset cut short are dropped. It then
 assembles each entry from four words and hands it to the engine, which sends it as 18
-bytes. The core side has only the power-on reset, like the completion queue. Entries
-moved into the FIFO have left the queue, so a usb reset in the middle of a drain loses
-them. At 60 MHz the engine sends one byte a cycle while TXE# allows, so the drain is
+bytes. At 60 MHz the engine sends one byte a cycle while TXE# allows, so the drain is
 limited by the FT232H's 40 MB/s, about 2.2 million entries a second, and not by the
 FIFO.
+
+The core side has only the power-on reset, like the completion queue, so a usb soft
+reset does not stop a drain. The usb side reads at most one entry ahead, so a cut drain
+longer than the FIFO (128 entries) stops with the FIFO full and entries still to move.
+The engine starts a drain only after it has finished the previous one, so a request
+that finds entries still to move comes after the usb side gave that drain up (a usb
+soft reset, or the engine's entry time limit). The core side then removes those
+entries from the queue in the answer cycle and takes ``n`` from the entries behind
+them. A CQ_CLEAR write also ends a drain that still has entries to move.
+
+A usb soft reset in the middle of a drain therefore loses every entry of that drain.
+Entries already in the FIFO are skipped by the next drain, and entries not yet moved
+are removed by the next drain request or by CQ_CLEAR. Until then CQ_COUNT still counts
+them.
 
 Trace capture
 -------------
@@ -5104,9 +5125,13 @@ Resets
 
 - usb soft reset: the engine, the byte queues, the pins (D released, RD#, WR#, OE#,
   SIWU# high) and the usb sides of the crossings return to idle. A command cut by it is
-  dropped. Crossing pointers and the acknowledge registers keep their values. The
-  register block starts this reset 1,024 core cycles after the write that asks for it,
-  so that the write's response can leave first.
+  dropped. The engine's byte source is reset with its state, because the header states
+  load only the header bytes and their count, so the next response starts with its
+  opcode with bit 7 set. A register access or a drain that the core has already taken
+  still runs to its end in the core domain (sections "Register bus crossing" and
+  "Completion drain"). Crossing pointers and the acknowledge registers keep their
+  values. The register block starts this reset 1,024 core cycles after the write that
+  asks for it, so that the write's response can leave first.
 - core soft reset: ``host_regs`` ends a running table command with status 14, clears
   the fence states and serves no register access until the reset ends. The trace is
   cleared and disarmed. Control registers, counters, the completion queue and the
@@ -5859,7 +5884,8 @@ full-design run has reported them yet.
      - 16 ns
    * - ``reg_cross`` request fields and tag
      - usb, core
-     - held from one usb cycle before ``req`` rises until ``ack`` is seen
+     - held from one usb cycle before ``req`` rises until ``ack`` is seen or a usb soft
+       reset drops ``req``; the core samples the tag once, when it starts the access
      - 16 ns
    * - ``reg_cross`` response fields and tag
      - core, usb
@@ -7443,15 +7469,16 @@ each setting we compared (0, 4 and 30%). The earlier testbench failed it in Veri
        flush tag, small-FPDU rate, soft reset
    * - ``cq``
      - posting order, waits for the write acknowledge, deferral order, CRC verdicts,
-       teardown and generations, a full store, queue overflow, fence, arbitration,
-       soft reset
+       teardown and generations, a full store, queue overflow and pointers, fence,
+       arbitration, soft reset
    * - ``sdram``
      - random traffic at three delay settings, scattered and bulk throughput with
        bounds, soft resets, host access under full load, a planted flipped byte, and a
        planted burst with a skipped word that the burst rule check must stop
    * - ``host``
      - registers, protocol errors, flow control, counters, table commands, fence,
-       drain, trace, memory access and timeouts, core and usb resets, pin protocol
+       drain, trace, memory access and timeouts, core and usb resets, a usb reset that
+       cuts a drain of 300, a response in its data phase or a counter read, pin protocol
 
 The tracker unit test passes 37 of its 39 checks at commit a40961e in the asic form,
 and two are listed misses: ``turn_park_replay`` takes 78.3 cycles at ``L`` = 18 for a
@@ -7554,8 +7581,8 @@ review table names the checks, cases and runs that cover them.
      - pass
    * - S4
      - ``rst_sync`` in every domain; cases ``top_core_reset``, ``top_rx_clock_stop``,
-       ``top_sdram_reset``; ``rx_shell``, ``sdram`` ``srst``, ``host`` ``core_reset``
-       and ``usb_reset``
+       ``top_sdram_reset``; ``rx_shell``, ``sdram`` ``srst``, ``host`` ``core_reset``,
+       ``usb_reset``, ``drain_cut``, ``usb_cut_data`` and ``usb_cut_access``
      - pass
    * - S5
      - case ``teardown_with_deferred``; ``cq`` ``teardown_discard``, ``generation``;

@@ -3,6 +3,7 @@ module cq_drain (
     // CORE DOMAIN
     input              core_clk,
     input              core_rst_n,      // power-on only, the drain lives as long as the queue
+    input              clear,           // the queue was emptied by the host
     input              go,              // held until go_ack
     input      [15:0]  go_max,
     output reg         go_ack,
@@ -61,26 +62,33 @@ module cq_drain (
     localparam [1:0] C_PUSH = 2'd3;
 
     reg  [1:0]   c_state;
-    reg  [15:0]  left;
+    reg  [9:0]   left;
     reg  [1:0]   part;
     reg  [143:0] hold;
 
     wire [9:0] rd_ptr_core = gray_to_bin(rd_gray_sync);
     wire [9:0] used        = wr_ptr - rd_ptr_core;
     wire       room4       = used <= 10'd508;
-    wire [15:0] count_ext  = {6'd0, dr_count};
     wire       push        = c_state == C_PUSH;
     wire [9:0] wr_next     = wr_ptr + 10'd1;
 
+    // A request that finds entries of the previous drain still unmoved comes after the usb
+    // side gave that drain up (a usb soft reset or its entry time limit). Those entries are
+    // removed in the answer cycle, so the new drain starts behind them and never waits.
+    wire        answer  = c_state == C_IDLE && go && !go_ack;
+    wire        cut     = answer && left != 10'd0;
+    wire [9:0]  after   = (clear || dr_count <= left) ? 10'd0 : dr_count - left;
+    wire [15:0] give    = (go_max < {6'd0, after}) ? go_max : {6'd0, after};
+
     assign dr_rd_en     = c_state == C_READ;
     assign dr_rd_index  = 9'd0;
-    assign dr_advance   = c_state == C_TAKE;
-    assign dr_advance_n = 10'd1;
+    assign dr_advance   = c_state == C_TAKE || cut;
+    assign dr_advance_n = cut ? left : 10'd1;
 
     always @(posedge core_clk or negedge core_rst_n) begin
         if (!core_rst_n) begin
             c_state <= C_IDLE;
-            left    <= 16'd0;
+            left    <= 10'd0;
             part    <= 2'd0;
             hold    <= 144'd0;
             go_ack  <= 1'b0;
@@ -93,12 +101,12 @@ module cq_drain (
 
             case (c_state)
                 C_IDLE: begin
-                    if (go && !go_ack && left == 16'd0) begin
+                    if (answer) begin
                         go_ack  <= 1'b1;
-                        go_n    <= (go_max < count_ext) ? go_max : count_ext;
+                        go_n    <= give;
                         go_mark <= wr_ptr;
-                        left    <= (go_max < count_ext) ? go_max : count_ext;
-                    end else if (left != 16'd0 && room4) begin
+                        left    <= give[9:0];
+                    end else if (left != 10'd0 && room4) begin
                         c_state <= C_READ;
                     end
                 end
@@ -108,7 +116,7 @@ module cq_drain (
                 C_TAKE: begin
                     hold    <= dr_rd_data;
                     part    <= 2'd0;
-                    left    <= left - 16'd1;
+                    left    <= left - 10'd1;
                     c_state <= C_PUSH;
                 end
 
@@ -123,6 +131,10 @@ module cq_drain (
 
                 default: c_state <= C_IDLE;
             endcase
+
+            // nothing is left to move once the host has emptied the queue
+            if (clear)
+                left <= 10'd0;
         end
     end
 

@@ -21,6 +21,8 @@ module cq_queue (
     input      [9:0]   dr_advance_n,    // entries to remove, clipped to dr_count
 
     // STATUS
+    output     [9:0]   head,            // read pointer
+    output     [9:0]   tail,            // write pointer
     output reg         overflow,
     output reg [31:0]  lost,
     output             posted           // an entry was written this cycle
@@ -46,6 +48,8 @@ module cq_queue (
     wire [9:0] drop  = !dr_advance ? 10'd0 : (dr_advance_n > count) ? count : dr_advance_n;
 
     assign dr_count = count;
+    assign head     = rd_ptr;
+    assign tail     = wr_ptr;
     assign posted   = write;
 
     always @(posedge clk or negedge rst_n) begin

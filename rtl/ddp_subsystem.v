@@ -860,6 +860,8 @@ module ddp_subsystem (
     // ================================================================
 
     wire         cq_clear;
+    wire [9:0]   cq_head;
+    wire [9:0]   cq_tail;
     wire [9:0]   dr_count;
     wire         dr_rd_en;
     wire [8:0]   dr_rd_index;
@@ -887,6 +889,8 @@ module ddp_subsystem (
         .dr_rd_data   (dr_rd_data),
         .dr_advance   (dr_advance),
         .dr_advance_n (dr_advance_n),
+        .head         (cq_head),
+        .tail         (cq_tail),
         .overflow     (cq_overflow),
         .lost         (cq_lost),
         .posted       ()
@@ -901,6 +905,7 @@ module ddp_subsystem (
     cq_drain u_drain (
         .core_clk       (clk),
         .core_rst_n     (rst_n),
+        .clear          (cq_clear),
         .go             (drain_go),
         .go_max         (drain_max),
         .go_ack         (drain_ack),
@@ -1063,8 +1068,8 @@ module ddp_subsystem (
         .fault_lost1     (fault_lost[31:16]),
         .defer_lost0     (defer_lost[15:0]),
         .defer_lost1     (defer_lost[31:16]),
-        .cq_head         (10'd0),
-        .cq_tail         (10'd0),
+        .cq_head         (cq_head),
+        .cq_tail         (cq_tail),
         .cq_count        (dr_count),
         .cq_lost         (cq_lost),
         .cq_clear        (cq_clear),

@@ -172,7 +172,10 @@ module reg_cross #(
 
     // Only power-on clears the acknowledge. A core soft reset abandons an access that
     // has not finished, and the still raised request starts it again afterwards.
+    // The tag is taken when the access starts. A usb soft reset can load the next request
+    // while an access it cut is still running, and that access must not answer it.
     reg busy;
+    reg busy_tag;
 
     assign c_valid = busy & ~core_srst;
     assign c_space = h_space;
@@ -183,6 +186,7 @@ module reg_cross #(
     always @(posedge core_clk or negedge core_rst_n) begin
         if (!core_rst_n) begin
             busy      <= 1'b0;
+            busy_tag  <= 1'b0;
             ack       <= 1'b0;
             ack_tag   <= 1'b0;
             ack_error <= 1'b0;
@@ -195,7 +199,7 @@ module reg_cross #(
             if (c_done) begin
                 busy      <= 1'b0;
                 ack       <= 1'b1;
-                ack_tag   <= tag;
+                ack_tag   <= busy_tag;
                 ack_error <= c_error;
                 ack_rdata <= c_rdata;
             end
@@ -203,7 +207,8 @@ module reg_cross #(
             if (!req_sync)
                 ack <= 1'b0;
         end else if (req_sync) begin
-            busy <= 1'b1;
+            busy     <= 1'b1;
+            busy_tag <= tag;
         end
     end
 

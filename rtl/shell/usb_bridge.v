@@ -423,8 +423,14 @@ module usb_bridge #(
             dr_flush       <= 1'b0;
             dr_mark        <= 10'd0;
         end else if (srst) begin
+            // header states send from out and leave the byte source alone
             state        <= E_OP;
+            ret          <= E_OP;
+            out          <= 24'd0;
             out_left     <= 5'd0;
+            out_src      <= SRC_OUT;
+            out_pos      <= 5'd0;
+            taking       <= 1'b0;
             rb_start     <= 1'b0;
             host_req     <= 1'b0;
             host_wbuf_we <= 1'b0;

@@ -119,6 +119,7 @@ module tb_cq;
     wire         p1_ready;
     reg  [143:0] p1_entry = 144'd0;
     wire [9:0]   dr_count;
+    wire [9:0]   cq_head, cq_tail;
     reg          dr_rd_en = 1'b0;
     reg  [8:0]   dr_rd_index = 9'd0;
     wire [143:0] dr_rd_data;
@@ -187,6 +188,7 @@ module tb_cq;
         .p1_valid (p1_valid), .p1_ready (p1_ready), .p1_entry (p1_entry),
         .dr_count (dr_count), .dr_rd_en (dr_rd_en), .dr_rd_index (dr_rd_index),
         .dr_rd_data (dr_rd_data), .dr_advance (dr_advance), .dr_advance_n (dr_advance_n),
+        .head (cq_head), .tail (cq_tail),
         .overflow (cq_overflow), .lost (cq_lost), .posted (cq_posted)
     );
 
@@ -633,12 +635,15 @@ module tb_cq;
         // 9 overflow keeps the first 512 entries and counts the rest exactly
         start(9, "overflow");
         drain_on = 1'b0;
+        n = cq_head;
+        check(cq_tail == cq_head, "head and tail equal while empty");
         host_rbuf(10'd15, 1'b0, 1'b1, 26'h0, 5'd6, 4'd15, 32'd1000);
         for (i = 1; i <= 600; i = i + 1)
             send_end(10'd15, i, 16'd0, 32'd24 * i, 1'b0);
         wait_cycles(200);
         check(dr_count == 10'd512 && cq_overflow, "queue full and overflow set");
         check(cq_lost == 88 + planted, "88 lost");
+        check(cq_head == n[9:0] && cq_tail == n[9:0] + 10'd512, "tail 512 ahead of head");
         peek_all;
         ok = (got_count == 512);
         for (i = 0; i < 512; i = i + 1)
@@ -650,6 +655,7 @@ module tb_cq;
         cq_clear <= 1'b0;
         @(posedge clk);
         check(dr_count == 0 && !cq_overflow && cq_lost == 0, "host clear empties the queue");
+        check(cq_head == 10'd0 && cq_tail == 10'd0, "host clear returns both pointers to 0");
         got_count = 0;
 
         // 10 fence completes when earlier data is acknowledged

@@ -1019,6 +1019,165 @@
         end
     endtask
 
+    // Waits for the usb soft reset to pass, then drops what the cut command left at the
+    // host. No byte of it can follow once the reset has ended.
+    task pass_usb_reset;
+        integer k;
+        begin
+            k = 0;
+            while (!usb_srst && k < 3000) begin
+                @(posedge usb_clk);
+                k = k + 1;
+            end
+            check(usb_srst, "usb soft reset started");
+            u_ft.tx_room = 1024;
+            wait (!usb_srst);
+            @(posedge usb_clk);
+            u_ft.from_head = u_ft.from_tail;
+        end
+    endtask
+
+    // A drain of 300 held back by the FT232H and cut by a usb soft reset: its entries are
+    // lost, and the next drain returns only the entries posted after it
+    task t_drain_cut;
+        reg [15:0] n;
+        begin
+            begin_test("drain_cut");
+            expect_write(R_CQ_CTRL, 32'h1);
+            post_entries(3000, 300);
+            expect_read(R_CQ_COUNT, 32'd300, "300 held");
+            expect_write(R_SOFT, 32'h2);
+            drain(16'd300, n);
+            check(n == 16'd300, "the cut drain announces 300");
+            pass_usb_reset;
+            post_entries(4000, 5);
+            drain_check(16'd20, 5, 4000);
+            expect_read(R_CQ_COUNT, 32'd0, "cut drain's entries gone");
+            expect_read(R_CQ_HEAD, 32'd305, "head");
+            expect_read(R_CQ_TAIL, 32'd305, "tail");
+            expect_read(R_ID, 32'h4444_5052, "register access after the cut drain");
+
+            // the same with the rest of the cut drain removed by a queue clear
+            post_entries(3000, 300);
+            expect_write(R_SOFT, 32'h2);
+            drain(16'd400, n);
+            check(n == 16'd300, "the second cut drain announces 300");
+            pass_usb_reset;
+            expect_write(R_CQ_CTRL, 32'h1);
+            post_entries(5000, 3);
+            drain_check(16'd20, 3, 5000);
+            quiet_bridge(200);
+            end_test("drain_cut");
+        end
+    endtask
+
+    // A usb soft reset cuts a response in its data phase, with the FT232H taking no byte
+    // or only the header. The next response must start with its own opcode.
+    task t_usb_cut_data;
+        integer kind;
+        reg [7:0]  status;
+        reg [31:0] data;
+        begin
+            begin_test("usb_cut_data");
+            wait_sdram;
+            expect_write(R_CQ_CTRL, 32'h1);
+            post_entries(6000, 8);
+            expect_write(R_TR_TRIG, 32'd0);
+            expect_write(R_TR_PRE, 32'd0);
+            expect_write(R_TR_POST, 32'd8);
+            expect_write(R_TR_CTRL, 32'h1);
+            wait (trace_running);
+            repeat (8)
+                inject(2'b01, event_of(3'd1, 10'h21, 32'd77), 127'd0, 2);
+            repeat (20) @(posedge core_clk);
+            expect_read(R_TR_HELD, 32'd8, "eight records held");
+
+            for (kind = 0; kind < 4; kind = kind + 1) begin
+                expect_write(R_SOFT, 32'h2);
+                case (kind)
+                    0: begin
+                        u_ft.tx_room = 0;
+                        u_ft.put(8'h02);
+                        u_ft.put16(R_ID);
+                    end
+                    1: begin
+                        u_ft.tx_room = 2;
+                        u_ft.put(8'h04);
+                        u_ft.put24(24'h000400);
+                        u_ft.put16(16'd0);
+                    end
+                    2: begin
+                        u_ft.tx_room = 2;
+                        u_ft.put(8'h06);
+                        u_ft.put16(16'd0);
+                        u_ft.put16(16'd8);
+                    end
+                    default: begin
+                        u_ft.tx_room = 3;
+                        u_ft.put(8'h05);
+                        u_ft.put16(16'd4);
+                    end
+                endcase
+                pass_usb_reset;
+                reg_read(R_ID, status, data);
+                check(status == 8'd0 && data == 32'h4444_5052, "register read after the cut response");
+                if (data != 32'h4444_5052)
+                    $display("      after cut %0d: status %0d data 0x%08h", kind, status, data);
+            end
+            quiet_bridge(200);
+            end_test("usb_cut_data");
+        end
+    endtask
+
+    // A usb soft reset cuts a counter read while the core waits for the sweep, and the
+    // next read is loaded into the crossing before the cut access ends. It must get its
+    // own data. The read is sent at a sweep of times before the reset.
+    integer cut_start_tag, cut_served;
+
+    initial begin
+        cut_start_tag = -1;
+        cut_served    = 0;
+    end
+
+    always @(posedge core_clk) begin
+        if (c_valid && cut_start_tag < 0)
+            cut_start_tag = u_cross.tag;
+        if (c_done) begin
+            if (cut_start_tag >= 0 && u_cross.tag != cut_start_tag)
+                cut_served = cut_served + 1;
+            cut_start_tag = -1;
+        end
+    end
+
+    task t_usb_cut_access;
+        integer wait_left, position, served0;
+        reg [15:0] addr;
+        reg [7:0]  status;
+        reg [31:0] data;
+        begin
+            begin_test("usb_cut_access");
+            expect_write(R_SCRATCH, 32'h7E57_AB1E);
+            served0 = cut_served;
+            for (wait_left = 40; wait_left >= 10; wait_left = wait_left - 2) begin
+                expect_write(R_SOFT, 32'h2);
+                wait (u_regs.usb_wait == wait_left);
+                position = ({26'd0, u_regs.sweep[5]} * 27 + u_regs.sweep[4:0] + 5) % 54;
+                addr = 16'h0100 + (position / 27) * 32 + position % 27;
+                u_ft.put(8'h02);
+                u_ft.put16(addr);
+                pass_usb_reset;
+                reg_read(R_SCRATCH, status, data);
+                check(status == 8'd0 && data == 32'h7E57_AB1E, "read after the cut counter read");
+                if (data != 32'h7E57_AB1E)
+                    $display("      usb_wait %0d: status %0d data 0x%08h", wait_left, status, data);
+            end
+            check(cut_served > served0, "a cut access ended after the next one was loaded");
+            $display("      %0d cut accesses ended after the next one was loaded", cut_served - served0);
+            quiet_bridge(200);
+            end_test("usb_cut_access");
+        end
+    endtask
+
     // The expected ID is wrong on purpose, so this test must fail
     task t_planted;
         begin

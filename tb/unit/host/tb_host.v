@@ -148,7 +148,7 @@ module tb_host;
     wire [53:0]   mdio_cmd;
     wire [31:0]   mdio_rdata;
     wire          cq_clear;
-    wire [9:0]    cq_count;
+    wire [9:0]    cq_count, cq_head, cq_tail;
     wire [31:0]   cq_lost;
     wire          hc_valid, tc_unused;
     reg           hc_ready = 1'b0, hc_done = 1'b0;
@@ -196,7 +196,7 @@ module tb_host;
         .dup_bytes1(dup_bytes1), .rx_bad({16'd22, 16'd11}), .rx_no_fit({16'd24, 16'd13}),
         .rx_abort({16'd26, 16'd15}), .fault_lost0(16'd17), .fault_lost1(16'd28),
         .defer_lost0(16'd19), .defer_lost1(16'd30),
-        .cq_head(u_cq.rd_ptr), .cq_tail(u_cq.wr_ptr), .cq_count(cq_count), .cq_lost(cq_lost),
+        .cq_head(cq_head), .cq_tail(cq_tail), .cq_count(cq_count), .cq_lost(cq_lost),
         .cq_clear(cq_clear),
         .hc_valid(hc_valid), .hc_ready(hc_ready), .hc_op(hc_op), .hc_conn(hc_conn), .hc_wdata(hc_wdata),
         .hc_done(hc_done), .hc_status(hc_status), .hc_where(2'd2), .hc_bucket1(10'h34C),
@@ -230,11 +230,11 @@ module tb_host;
         .p1_valid(1'b0), .p1_ready(), .p1_entry(144'd0),
         .dr_count(cq_count), .dr_rd_en(dr_rd_en), .dr_rd_index(dr_rd_index), .dr_rd_data(dr_rd_data),
         .dr_advance(dr_advance), .dr_advance_n(dr_advance_n),
-        .overflow(), .lost(cq_lost), .posted()
+        .head(cq_head), .tail(cq_tail), .overflow(), .lost(cq_lost), .posted()
     );
 
     cq_drain u_drain (
-        .core_clk(core_clk), .core_rst_n(core_rst_n),
+        .core_clk(core_clk), .core_rst_n(core_rst_n), .clear(cq_clear),
         .go(drain_go), .go_max(drain_max), .go_ack(drain_ack), .go_n(drain_n), .go_mark(drain_mark),
         .dr_count(cq_count), .dr_rd_en(dr_rd_en), .dr_rd_index(dr_rd_index), .dr_rd_data(dr_rd_data),
         .dr_advance(dr_advance), .dr_advance_n(dr_advance_n),
@@ -692,6 +692,9 @@ module tb_host;
         if (selected("late_take"))      t_late_take;
         if (selected("core_reset"))     t_core_reset;
         if (selected("usb_reset"))      t_usb_reset;
+        if (selected("drain_cut"))      t_drain_cut;
+        if (selected("usb_cut_data"))   t_usb_cut_data;
+        if (selected("usb_cut_access")) t_usb_cut_access;
         if (plant)                      t_planted;
 
         check_model;
