@@ -208,6 +208,13 @@ module ft232h_model #(
         end
     endtask
 
+    // Drops every byte that the FPGA has written and the host has not read
+    task purge;
+        begin
+            from_head = from_tail;
+        end
+    endtask
+
     function integer pending;
         input dummy;
         begin

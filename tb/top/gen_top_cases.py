@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Reset scenario cases of the top-level testbench, written to tests/cases/top_*/."""
+"""Reset and host scenario cases of the top-level testbench, written to tests/cases/top_*/."""
 
 import argparse
 import os
@@ -671,6 +671,170 @@ def top_register_reset_values(directory):
     a.send(pattern(345, 200))
     a.emit(a.cut())
     write(directory, c, [("reset_values", 0)])
+
+
+def host_words(model, address, count, seed):
+    """The words that the testbench's memory write puts at a word address, in the
+    expected image."""
+    for k in range(count):
+        value = (seed ^ (k * 0x01010101) ^ (k << 20)) & 0xFFFFFFFF
+        for b in range(4):
+            model.memory[4 * (address + k) + b] = (value >> (8 * b)) & 0xFF
+
+
+def write_completions(directory, entries):
+    with open(os.path.join(directory, casefile.EXPECT_COMPLETIONS), "w") as out:
+        out.write(GENERATED + "\n")
+        for entry in entries:
+            out.write("%s  # %s\n" % (entry.hex(), entry.describe()))
+
+
+FILL_WORD = 0x100000
+FILL_SEED = 0x6A3C0000
+
+
+@case
+def top_usb_reset_in_drain(directory):
+    c = Case("top_usb_reset_in_drain", [
+        "A usb soft reset in the middle of a drain. Connection 1 posts 300 entries while",
+        "the host holds the queue. The host writes SOFT_RESET bit 1 and asks for a drain",
+        "of 300, which the reset cuts about 20 us later, and drops the bytes it got.",
+        "The cut drain's entries are lost. Five more Sends are then posted, and a drain",
+        "of at most 20 must return exactly those five, after which a register read of",
+        "ID and a write and read of SCRATCH answer with status 0.",
+    ])
+    c.hold_cq()
+    a = c.connection(1, 0)
+    c.rbuf(1, 0, base=0x00300000, buf_log2=6, ring_log2=9, msn_limit=306)
+    c.sync()
+    for k in range(300):
+        a.send(pattern(400 + k, 8))
+    a.emit(a.cut())
+    c.sync()
+
+    # The idle time after the new Sends keeps the script waiting until the drain has run
+    start = len(a.stream.data)
+    for k in range(5):
+        a.send(pattern(700 + k, 8))
+    a.emit(a.cut(start=start), gap=25000)
+
+    model = casefile.run(c.script + [("end",)], c.ports)
+    write(directory, c, [("drain_cut", 1, 300), ("drain_after_cut", 1, 80000, 20, 5)], model=model)
+    write_completions(directory, [entry for entry in model.completions
+                                  if not (entry.conn == 1 and entry.index < 300)])
+
+
+@case
+def top_usb_reset_cuts_response(directory):
+    c = Case("top_usb_reset_cuts_response", [
+        "usb soft resets (SOFT_RESET bit 1) that cut a response, each followed, with the",
+        "bus quiet, by a register read of ID that must answer exactly 82 00 52 50 44 44.",
+        "The host lets the FT232H take only the first bytes of the response, so that the",
+        "reset finds the engine in the middle of it: a register read of ID of which the",
+        "FT232H has taken no byte or 1 byte, and a memory read of 1,024 words of which it",
+        "has taken 2 bytes (the header) or 7. No byte of a cut response may arrive after",
+        "the reset. Connection 1 then completes a Send.",
+    ])
+    a = c.connection(1, 0)
+    c.rbuf(1, 0, base=0x00300000, buf_log2=12, ring_log2=2, msn_limit=5)
+    c.sync()
+    a.send(pattern(410, 300))
+    a.emit(a.cut())
+    model = casefile.run(c.script + [("end",)], c.ports)
+    host_words(model, FILL_WORD, 1024, FILL_SEED)
+    events = [("memory_fill", 0, FILL_WORD, 1024, FILL_SEED)]
+    events += [("usb_cut", 0, 0, keep) for keep in (0, 1)]
+    events += [("usb_cut", 0, 1, keep) for keep in (2, 7)]
+    write(directory, c, events, model=model)
+
+
+@case
+def top_sdram_reset_long(directory):
+    c = Case("top_sdram_reset_long", [
+        "An SDRAM soft reset (SOFT_RESET bit 2) held for 250 us with the lanes idle, in",
+        "which about 32 refreshes fall due, while the SDRAM model allows eight owed.",
+        "Both ports first place a Write and a Send each, and the host writes 1,024 words.",
+        "These words must read back unchanged after the hold, the SDRAM model's refresh",
+        "checks must pass, and a second Write and Send on each port complete normally.",
+    ])
+    a, b = two_lanes(c)
+    c.sync()
+    a.write(STAG_A, 0, pattern(420, 4 * KB))
+    a.send(pattern(421, 300))
+    b.write(STAG_B, 0, pattern(422, 4 * KB))
+    b.send(pattern(423, 200))
+    a.emit(a.cut())
+    b.emit(b.cut())
+    c.sync()
+    start_a, start_b = len(a.stream.data), len(b.stream.data)
+    a.write(STAG_A, 8 * KB, pattern(424, 4 * KB))
+    a.send(pattern(425, 300))
+    b.write(STAG_B, 8 * KB, pattern(426, 4 * KB))
+    b.send(pattern(427, 200))
+    a.emit(a.cut(start=start_a))
+    b.emit(b.cut(start=start_b))
+    model = casefile.run(c.script + [("end",)], c.ports)
+    host_words(model, FILL_WORD, 1024, FILL_SEED)
+    write(directory, c, [("memory_fill", 1, FILL_WORD, 1024, FILL_SEED), ("sdram_hold", 1, 250000)],
+          model=model)
+
+
+@case
+def top_cq_pointers(directory):
+    c = Case("top_cq_pointers", [
+        "CQ_HEAD and CQ_TAIL against CQ_COUNT. Connection 1 posts five one-FPDU Sends",
+        "while the host holds the queue. After a FENCE the registers read 0, 5 and 5,",
+        "and after a drain of 2 they read 2, 5 and 3.",
+    ])
+    c.hold_cq()
+    a = c.connection(1, 0)
+    c.rbuf(1, 0, base=0x00300000, buf_log2=12, ring_log2=3, msn_limit=6)
+    c.sync()
+    for k in range(5):
+        a.send(pattern(430 + k, 100))
+    a.emit(a.cut())
+    c.sync()
+    write(directory, c, [("cq_pointers", 1, 0, 5, 2)])
+
+
+# PORT_ENABLE bit 0 cleared six times, 15 to 40 us apart, for 0 to 3 us (delay after the
+# sync point, hold, in ns). The second list steps the toggles by a sixth of a frame time.
+TOGGLES = ((23000, 0), (40000, 0), (62000, 2500), (80000, 0), (118000, 1000), (150000, 0))
+TOGGLES_CRC = ((20000, 0), (45960, 3000), (71920, 1000), (97880, 2000), (123840, 500), (149800, 1500))
+
+
+def toggled_lane(c, crc):
+    a = c.connection(1, 0, crc=crc)
+    c.stag(STAG_A, base=0x00100000, length=64 * KB, owner=1)
+    c.rbuf(1, 0, base=0x00300000, buf_log2=12, ring_log2=2, msn_limit=5)
+    c.sync()
+    a.write(STAG_A, 0, pattern(440 if crc else 450, 60 * KB))
+    a.write(STAG_A, 60 * KB, pattern(441 if crc else 451, 2 * KB))
+    a.send(pattern(442 if crc else 452, 200))
+    a.emit(a.cut(size=1400))
+    return [("port_toggle", 0, delay, hold, 0) for delay, hold in (TOGGLES_CRC if crc else TOGGLES)]
+
+
+@case
+def top_port_enable_toggle(directory):
+    c = Case("top_port_enable_toggle", [
+        "PORT_ENABLE bit 0 cleared and set again six times, 15 to 40 us apart, for 0 to",
+        "3 us, while connection 1 (CRC off) sends 62 KB of RDMA Writes and a Send in",
+        "1,400-byte segments at line rate on port 0. Frames that arrive while the lane",
+        "is disabled wait in the frame FIFO, so the memory image, completions and",
+        "counters are those of the run without toggles, and the lane's fence completes.",
+    ])
+    write(directory, c, toggled_lane(c, False))
+
+
+@case
+def top_port_enable_toggle_crc(directory):
+    c = Case("top_port_enable_toggle_crc", [
+        "PORT_ENABLE toggles as in top_port_enable_toggle, at other times and with CRC",
+        "on. The Write and the Send that follow the toggles have good CRCs and must post",
+        "no CRC error (type 3).",
+    ])
+    write(directory, c, toggled_lane(c, True))
 
 
 def main():

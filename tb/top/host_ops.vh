@@ -220,11 +220,18 @@
     localparam EV_FENCE_AGAIN = 6;
     localparam EV_TRACE_PEEK  = 7;
     localparam EV_FENCE_STORM = 8;
-    localparam EV_TRACE_ARM   = 9;      // this and the kinds below run at their sync point,
-    localparam EV_TRACE_READ  = 10;     // before the ports are released
-    localparam EV_TRACE_RESET = 11;
-    localparam EV_HOST_SWEEP  = 12;
-    localparam EV_RESET_VALUES = 13;
+    localparam EV_PORT_TOGGLE = 9;
+    localparam EV_DRAIN_AFTER_CUT = 10;
+    localparam EV_TRACE_ARM   = 11;     // this and the kinds below run at their sync point,
+    localparam EV_TRACE_READ  = 12;     // before the ports are released
+    localparam EV_TRACE_RESET = 13;
+    localparam EV_HOST_SWEEP  = 14;
+    localparam EV_RESET_VALUES = 15;
+    localparam EV_DRAIN_CUT   = 16;
+    localparam EV_USB_CUT     = 17;
+    localparam EV_MEMORY_FILL = 18;
+    localparam EV_SDRAM_HOLD  = 19;
+    localparam EV_CQ_POINTERS = 20;
     localparam MAX_EVENTS = 512;
     integer ev_total = 0;
     integer ev_kind  [0:MAX_EVENTS-1];
@@ -381,6 +388,29 @@
                             ev_arg2[ev_total - 1] = a3;
                         end else if (word == "reset_values" && count == 2) begin
                             add_event(EV_RESET_VALUES, a0, 0, 0);
+                        end else if (word == "port_toggle" && count == 5) begin
+                            add_event(EV_PORT_TOGGLE, a0, a1, a2);
+                            ev_arg[ev_total - 1] = a3;
+                        end else if (word == "drain_cut" && count == 3) begin
+                            add_event(EV_DRAIN_CUT, a0, 0, a1);
+                        end else if (word == "drain_after_cut" && count == 5) begin
+                            add_event(EV_DRAIN_AFTER_CUT, a0, a1, 0);
+                            ev_arg[ev_total - 1] = a2;
+                            ev_arg2[ev_total - 1] = a3;
+                        end else if (word == "usb_cut" && count == 4) begin
+                            add_event(EV_USB_CUT, a0, 0, a2);
+                            ev_arg[ev_total - 1] = a1;
+                        end else if (word == "memory_fill" && count == 5) begin
+                            add_event(EV_MEMORY_FILL, a0, 0, 0);
+                            ev_arg[ev_total - 1] = a1;
+                            ev_arg2[ev_total - 1] = a2;
+                            ev_hold[ev_total - 1] = a3;
+                        end else if (word == "sdram_hold" && count == 3) begin
+                            add_event(EV_SDRAM_HOLD, a0, 0, a1);
+                        end else if (word == "cq_pointers" && count == 5) begin
+                            add_event(EV_CQ_POINTERS, a0, 0, a3);
+                            ev_arg[ev_total - 1] = a1;
+                            ev_arg2[ev_total - 1] = a2;
                         end else if (word == "check_state" && count == 1) begin
                             state_check = 1'b1;
                         end else if (word != "rx_stop" && word != "rx_reset") begin
@@ -465,8 +495,6 @@
     task cq_drain; /*verilator no_inline_task*/
         input [15:0] max;
         reg [15:0]  n;
-        reg [143:0] entry;
-        integer i, b;
         begin
             u_ft.put(8'h05);
             u_ft.put16(max);
@@ -477,6 +505,15 @@
             n[15:8] = rsp_byte;
             if (n > max)
                 fail("drain returned more entries than asked for");
+            drain_entries(n);
+        end
+    endtask
+
+    task drain_entries; /*verilator no_inline_task*/
+        input [15:0] n;
+        reg [143:0] entry;
+        integer i, b;
+        begin
             for (i = 0; i < n; i = i + 1) begin
                 for (b = 0; b < 18; b = b + 1) begin
                     usb_get;
@@ -1473,6 +1510,20 @@
                 host_sweep(ev_hold[e], ev_arg[e], ev_arg2[e]);
             end else if (ev_kind[e] == EV_RESET_VALUES) begin
                 check_reset_values;
+            end else if (ev_kind[e] == EV_PORT_TOGGLE) begin
+                port_toggle(ev_arg[e], ev_hold[e]);
+            end else if (ev_kind[e] == EV_DRAIN_CUT) begin
+                drain_cut(ev_hold[e]);
+            end else if (ev_kind[e] == EV_DRAIN_AFTER_CUT) begin
+                drain_after_cut(ev_arg[e], ev_arg2[e]);
+            end else if (ev_kind[e] == EV_USB_CUT) begin
+                usb_cut(ev_arg[e], ev_hold[e]);
+            end else if (ev_kind[e] == EV_MEMORY_FILL) begin
+                memory_fill(ev_arg[e], ev_arg2[e], ev_hold[e]);
+            end else if (ev_kind[e] == EV_SDRAM_HOLD) begin
+                sdram_hold(ev_hold[e]);
+            end else if (ev_kind[e] == EV_CQ_POINTERS) begin
+                cq_pointers(ev_arg[e], ev_arg2[e], ev_hold[e]);
             end else begin
                 $display("%t event: sdram soft reset for %0d ns", $realtime, ev_hold[e]);
                 reg_write(A_SOFT_RESET, 32'h4);
@@ -2667,5 +2718,325 @@
             window_load(window_next, 4);
             table_expect(T_LOOKUP, 1'b0, LK_WRITE, id);
             table_expect(T_LOOKUP, 1'b0, LK_INSERT, id);
+        end
+    endtask
+
+    // ================================================================
+    // PORT ENABLE TOGGLES
+    // ================================================================
+
+    // A hold of 0 queues the clearing and the setting write back to back
+    task port_toggle; /*verilator no_inline_task*/
+        input integer lane;
+        input integer hold;
+        reg [31:0] cleared;
+        integer k;
+        begin
+            $display("%t event: PORT_ENABLE bit %0d cleared for %0d ns", $realtime, lane, hold);
+            cleared = 32'h3 & ~(32'h1 << lane);
+            if (hold == 0) begin
+                u_ft.put(8'h01);
+                u_ft.put16(A_PORTS);
+                u_ft.put32(cleared);
+                u_ft.put(8'h01);
+                u_ft.put16(A_PORTS);
+                u_ft.put32(32'h3);
+                for (k = 0; k < 2; k = k + 1) begin
+                    usb_expect(8'h81);
+                    usb_get;
+                    if (rsp_byte != 8'd0) begin
+                        $sformat(msg, "register write of PORT_ENABLE: status %0d", rsp_byte);
+                        fail(msg);
+                    end
+                end
+            end else begin
+                reg_write(A_PORTS, cleared);
+                #(hold);
+                reg_write(A_PORTS, 32'h3);
+            end
+        end
+    endtask
+
+    // ================================================================
+    // USB SOFT RESETS THAT CUT A RESPONSE
+    // ================================================================
+
+    // The usb soft reset starts 1,024 core cycles (20.5 us) after the write that asks for
+    // it. The host judges the cut at the pins, so it waits well past that point.
+    localparam real USB_CUT_NS = 30000.0;
+
+    // The host takes the drain's bytes as they come until the reset has cut it, then
+    // drops them, as a host that has lost its framing would.
+    task drain_cut; /*verilator no_inline_task*/
+        input integer held;
+        integer polls, got, late;
+        reg [15:0] n;
+        reg ok;
+        real start;
+        begin
+            polls = 0;
+            reg_read(A_CQ_COUNT);
+            while (rd_data != held && polls < 100) begin
+                #(POLL_NS);
+                reg_read(A_CQ_COUNT);
+                polls = polls + 1;
+            end
+            if (rd_data != held) begin
+                $sformat(msg, "CQ_COUNT reads %0d before the cut drain, expected %0d", rd_data, held);
+                fail(msg);
+            end
+
+            $display("%t event: usb soft reset in a drain of %0d entries", $realtime, held);
+            reg_write(A_SOFT_RESET, 32'h2);
+            start = $realtime;
+            u_ft.put(8'h05);
+            u_ft.put16(held);
+            usb_expect(8'h85);
+            usb_get;
+            n[7:0] = rsp_byte;
+            usb_get;
+            n[15:8] = rsp_byte;
+            if (n != held) begin
+                $sformat(msg, "the drain to be cut answered n = %0d, expected %0d", n, held);
+                fail(msg);
+            end
+            got = 0;
+            while ($realtime - start < USB_CUT_NS) begin
+                u_ft.get(rsp_byte, ok, 1);
+                got = got + ok;
+            end
+            #(2000.0);
+            got = got + u_ft.pending(0);
+            u_ft.purge;
+            #(3000.0);
+            late = u_ft.pending(0);
+            u_ft.purge;
+            if (got >= 18 * held) begin
+                $sformat(msg, "the usb soft reset did not cut the drain: all %0d entry bytes arrived", got);
+                fail(msg);
+            end
+            if (late != 0) begin
+                $sformat(msg, "%0d bytes of the cut drain arrived after the usb soft reset", late);
+                fail(msg);
+            end
+            $display("%t the usb soft reset cut the drain after %0d entry bytes, the host dropped them",
+                     $realtime, got);
+            window_known = 8'd0;
+        end
+    endtask
+
+    // After the cut drain: a drain that must return exactly the entries posted since, and
+    // register accesses that must answer with status 0. A register bus that no longer
+    // answers would cost 1.09 ms a read for the rest of the run, so the run ends there.
+    task drain_after_cut; /*verilator no_inline_task*/
+        input integer max;
+        input integer wanted;
+        reg [7:0]  opcode;
+        reg [15:0] n;
+        integer bad;
+        real start, took;
+        begin
+            $display("%t event: drain of at most %0d after the cut drain", $realtime, max);
+            start = $realtime;
+            u_ft.put(8'h05);
+            u_ft.put16(max);
+            usb_get;
+            opcode = rsp_byte;
+            took = $realtime - start;
+            usb_get;
+            n[7:0] = rsp_byte;
+            usb_get;
+            n[15:8] = rsp_byte;
+            if (opcode == 8'h85 && n <= max)
+                drain_entries(n);
+            drain_got = n;
+            if (opcode != 8'h85 || n != wanted) begin
+                $sformat(msg, "the drain after the cut drain answered %h, n = %0d after %0.1f us, expected 85 and the %0d entries posted since",
+                         opcode, n, took / 1000.0, wanted);
+                fail(msg);
+            end
+            if (opcode != 8'h85) begin
+                #(5000.0);
+                u_ft.purge;
+            end
+            bad = 0;
+            reg_read_any(A_ID);
+            if (rd_status !== 8'd0 || rd_data !== ID_VALUE) begin
+                $sformat(msg, "register read of ID after the cut drain: status %0d, data %h", rd_status, rd_data);
+                fail(msg);
+                bad = bad + 1;
+            end
+            reg_write_any(A_SCRATCH, 32'h3C5A_96E1);
+            if (rd_status !== 8'd0) begin
+                $sformat(msg, "register write of SCRATCH after the cut drain: status %0d", rd_status);
+                fail(msg);
+                bad = bad + 1;
+            end
+            reg_read_any(A_SCRATCH);
+            if (rd_status !== 8'd0 || rd_data !== 32'h3C5A_96E1) begin
+                $sformat(msg, "register read of SCRATCH after the cut drain: status %0d, data %h", rd_status, rd_data);
+                fail(msg);
+                bad = bad + 1;
+            end
+            if (bad != 0) begin
+                fail("register accesses fail after the cut drain, the run ends here");
+                finish_run;
+            end
+            reg_write(A_SCRATCH, 32'd0);
+        end
+    endtask
+
+    // Region written by memory_fill
+    integer filled_address = 0;
+    integer filled_count = 0;
+    integer filled_seed = 0;
+
+    // The host lets the FT232H take only `keep` bytes of the response, so that the reset
+    // finds the engine at that byte. Kind 0 is a register read of ID, kind 1 a memory read
+    // of 1,024 words of the region that memory_fill wrote.
+    reg [47:0] id_bytes;
+
+    task usb_cut; /*verilator no_inline_task*/
+        input integer kind;
+        input integer keep;
+        integer sent, late, k;
+        reg ok;
+        real start;
+        begin
+            $display("%t event: usb soft reset after %0d bytes of a %0s", $realtime, keep,
+                     kind ? "memory read of 1,024 words" : "register read of ID");
+            if (kind && filled_count != 1024)
+                fail("usb_cut of a memory read needs a memory_fill of 1,024 words first");
+            reg_write(A_SOFT_RESET, 32'h2);
+            start = $realtime;
+            u_ft.tx_room = keep;
+            if (kind) begin
+                u_ft.put(8'h04);
+                u_ft.put24(filled_address);
+                u_ft.put16(16'd0);
+            end else begin
+                u_ft.put(8'h02);
+                u_ft.put16(A_ID);
+            end
+            #(USB_CUT_NS - ($realtime - start));
+            sent = u_ft.pending(0);
+            u_ft.tx_room = 1024;
+            #(3000.0);
+            late = u_ft.pending(0) - sent;
+            if (sent != keep) begin
+                $sformat(msg, "%0d bytes of the response before the usb soft reset, expected %0d", sent, keep);
+                fail(msg);
+            end
+            if (late != 0) begin
+                $sformat(msg, "%0d bytes of the cut response arrived after the usb soft reset", late);
+                fail(msg);
+            end
+            u_ft.purge;
+
+            // With the bus quiet, a register read of ID must be answered byte for byte
+            u_ft.put(8'h02);
+            u_ft.put16(A_ID);
+            id_bytes = 48'hxx_xx_xx_xx_xx_xx;
+            ok = 1'b1;
+            for (k = 0; k < 6 && ok; k = k + 1) begin
+                u_ft.get(rsp_byte, ok, 2000);
+                if (ok)
+                    id_bytes[47 - 8*k -: 8] = rsp_byte;
+            end
+            #(5000.0);
+            late = u_ft.pending(0);
+            u_ft.purge;
+            if (id_bytes !== 48'h82_00_52_50_44_44) begin
+                $sformat(msg, "register read of ID after the cut: %h %h %h %h %h %h, expected 82 00 52 50 44 44",
+                         id_bytes[47:40], id_bytes[39:32], id_bytes[31:24], id_bytes[23:16], id_bytes[15:8],
+                         id_bytes[7:0]);
+                fail(msg);
+            end
+            if (late != 0) begin
+                $sformat(msg, "%0d bytes followed the response of the register read of ID after the cut", late);
+                fail(msg);
+            end
+            window_known = 8'd0;
+        end
+    endtask
+
+    // ================================================================
+    // SDRAM SOFT RESET HELD LONG
+    // ================================================================
+
+    task memory_fill; /*verilator no_inline_task*/
+        input integer address;
+        input integer count;
+        input integer seed;
+        begin
+            $display("%t event: memory write of %0d words at %h", $realtime, count, address);
+            memory_write(address, count, seed, 8'd0);
+            filled_address = address;
+            filled_count = count;
+            filled_seed = seed;
+        end
+    endtask
+
+    // The region that memory_fill wrote must read back unchanged after the hold
+    task sdram_hold; /*verilator no_inline_task*/
+        input integer hold;
+        integer polls;
+        begin
+            $display("%t event: sdram soft reset held for %0d ns", $realtime, hold);
+            if (filled_count == 0)
+                fail("sdram_hold needs a memory_fill first");
+            reg_write(A_SOFT_RESET, 32'h4);
+            #(hold);
+            reg_write(A_SOFT_RESET, 32'h0);
+            memory_check(filled_address, filled_count, filled_seed);
+            polls = 0;
+            reg_read(A_STATUS);
+            while (!rd_data[5] && polls < 100) begin
+                reg_read(A_STATUS);
+                polls = polls + 1;
+            end
+            if (!rd_data[5])
+                fail("SDRAM controller not ready after its soft reset");
+            $display("%t sdram soft reset released, %0d words read back", $realtime, filled_count);
+        end
+    endtask
+
+    // ================================================================
+    // COMPLETION QUEUE POINTERS
+    // ================================================================
+
+    task cq_expect; /*verilator no_inline_task*/
+        input [9:0] head;
+        input [9:0] tail;
+        input [8*24-1:0] when;
+        reg [31:0] got_head, got_tail;
+        begin
+            reg_read(A_CQ_HEAD);
+            got_head = rd_data;
+            reg_read(A_CQ_TAIL);
+            got_tail = rd_data;
+            reg_read(A_CQ_COUNT);
+            if (got_head !== head || got_tail !== tail || rd_data !== ((tail - head) & 10'h3FF)) begin
+                $sformat(msg, "%0s: CQ_HEAD, CQ_TAIL, CQ_COUNT read %0d, %0d, %0d, expected %0d, %0d, %0d", when,
+                         got_head, got_tail, rd_data, head, tail, (tail - head) & 10'h3FF);
+                fail(msg);
+            end
+        end
+    endtask
+
+    task cq_pointers; /*verilator no_inline_task*/
+        input integer head;
+        input integer tail;
+        input integer count;
+        begin
+            $display("%t event: completion queue pointers around a drain of %0d", $realtime, count);
+            fence(2'b11);
+            cq_expect(head, tail, "before the drain");
+            cq_drain(count);
+            if (drain_got != count) begin
+                $sformat(msg, "a drain of %0d returned %0d entries", count, drain_got);
+                fail(msg);
+            end
+            cq_expect(head + count, tail, "after the drain");
         end
     endtask
