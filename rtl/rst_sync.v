@@ -6,7 +6,8 @@ module rst_sync #(
     input      por_n,       // power-on reset, asynchronous
     input      soft_req,    // soft or clock-loss reset request, any domain
     output     rst_n,       // asserted asynchronously, released synchronously
-    output reg srst         // synchronous soft reset
+    output reg srst,        // synchronous soft reset
+    output     srst_next    // srst of the next cycle
 );
 
     (* async_reg = "true" *) reg [1:0] por_sync;
@@ -30,6 +31,8 @@ module rst_sync #(
         .d     (soft_req),
         .q     (soft_sync)
     );
+
+    assign srst_next = soft_sync | (hold != 5'd0);
 
     // Hold the soft reset for HOLD_CYCLES after the request drops, so a request that
     // was raised while this clock was stopped is still applied for a full interval.

@@ -111,7 +111,7 @@ module top (
     wire rst_n_core,  srst_core;
     wire rst_n_tx,    srst_tx;
     wire rst_n_sdram, srst_sdram;
-    wire rst_n_usb,   srst_usb;
+    wire rst_n_usb,   srst_usb,   srst_next_usb;
     wire rst_n_rx0,   srst_rx0;
     wire rst_n_rx1,   srst_rx1;
 
@@ -119,11 +119,12 @@ module top (
     wire rst_core_glb;
 
     rst_sync u_rst_core (
-        .clk      (clk_core),
-        .por_n    (por_n),
-        .soft_req (soft_req_core),
-        .rst_n    (rst_n_core_sync),
-        .srst     (srst_core)
+        .clk       (clk_core),
+        .por_n     (por_n),
+        .soft_req  (soft_req_core),
+        .rst_n     (rst_n_core_sync),
+        .srst      (srst_core),
+        .srst_next ()
     );
 
     // The core power-on reset reaches about 15,000 flip-flops, so it rides a global
@@ -138,43 +139,48 @@ module top (
     assign rst_n_core = ~rst_core_glb;
 
     rst_sync u_rst_tx (
-        .clk      (clk_tx),
-        .por_n    (por_n),
-        .soft_req (soft_req_tx),
-        .rst_n    (rst_n_tx),
-        .srst     (srst_tx)
+        .clk       (clk_tx),
+        .por_n     (por_n),
+        .soft_req  (soft_req_tx),
+        .rst_n     (rst_n_tx),
+        .srst      (srst_tx),
+        .srst_next ()
     );
 
     rst_sync u_rst_sdram (
-        .clk      (clk_sdram),
-        .por_n    (por_n),
-        .soft_req (soft_req_sdram),
-        .rst_n    (rst_n_sdram),
-        .srst     (srst_sdram)
+        .clk       (clk_sdram),
+        .por_n     (por_n),
+        .soft_req  (soft_req_sdram),
+        .rst_n     (rst_n_sdram),
+        .srst      (srst_sdram),
+        .srst_next ()
     );
 
     rst_sync u_rst_usb (
-        .clk      (clk_usb),
-        .por_n    (por_n),
-        .soft_req (soft_req_usb),
-        .rst_n    (rst_n_usb),
-        .srst     (srst_usb)
+        .clk       (clk_usb),
+        .por_n     (por_n),
+        .soft_req  (soft_req_usb),
+        .rst_n     (rst_n_usb),
+        .srst      (srst_usb),
+        .srst_next (srst_next_usb)
     );
 
     rst_sync u_rst_rx0 (
-        .clk      (clk_rx0),
-        .por_n    (por_n),
-        .soft_req (soft_req_rx[0] | rx_lost[0]),
-        .rst_n    (rst_n_rx0),
-        .srst     (srst_rx0)
+        .clk       (clk_rx0),
+        .por_n     (por_n),
+        .soft_req  (soft_req_rx[0] | rx_lost[0]),
+        .rst_n     (rst_n_rx0),
+        .srst      (srst_rx0),
+        .srst_next ()
     );
 
     rst_sync u_rst_rx1 (
-        .clk      (clk_rx1),
-        .por_n    (por_n),
-        .soft_req (soft_req_rx[1] | rx_lost[1]),
-        .rst_n    (rst_n_rx1),
-        .srst     (srst_rx1)
+        .clk       (clk_rx1),
+        .por_n     (por_n),
+        .soft_req  (soft_req_rx[1] | rx_lost[1]),
+        .rst_n     (rst_n_rx1),
+        .srst      (srst_rx1),
+        .srst_next ()
     );
 
     // ================================================================
@@ -616,6 +622,7 @@ module top (
         .clk            (clk_usb),
         .rst_n          (rst_n_usb),
         .srst           (srst_usb),
+        .srst_next      (srst_next_usb),
         .usb_d_i        (usb_d),
         .usb_d_o        (usbc_d_o),
         .usb_d_oe       (usbc_d_oe),

@@ -5,6 +5,7 @@ module usb_bridge #(
     input              clk,             // FT232H CLKOUT
     input              rst_n,
     input              srst,
+    input              srst_next,
 
     // FT232H PINS
     input      [7:0]   usb_d_i,
@@ -190,7 +191,9 @@ module usb_bridge #(
             oe_on   <= 1'b0;
             pin_siwu_n <= 1'b1;
             unflushed  <= 1'b0;
-        end else if (srst) begin
+        end else if (srst || srst_next) begin
+            // Idle from the edge at which srst rises, so that no strobe is low in the
+            // first cycle of the reset and no byte moves while it lasts.
             mode       <= M_IDLE;
             pin_drive  <= 1'b0;
             pin_rd_n <= 1'b1;

@@ -13,7 +13,7 @@ mkdir -p "$out"
 sed 's/(\* syn_useioff \*) //' rtl/shell/usb_bridge.v >"$out/usb_bridge.v"
 cat >"$out/usb_ooc.v" <<'V'
 module usb_ooc (
-    input          usb_clk, usb_rst_n, usb_srst, core_clk, core_rst_n, core_srst,
+    input          usb_clk, usb_rst_n, usb_srst, usb_srst_next, core_clk, core_rst_n, core_srst,
     input  [7:0]   usb_d_i,
     input          usb_rxf_n, usb_txe_n,
     output [7:0]   usb_d_o,
@@ -62,7 +62,7 @@ module usb_ooc (
         .u_rd_en(tr_rd_en), .u_rd_index(tr_rd_index), .u_rd_data(tr_rd_data));
 
     usb_bridge u_bridge (
-        .clk(usb_clk), .rst_n(usb_rst_n), .srst(usb_srst),
+        .clk(usb_clk), .rst_n(usb_rst_n), .srst(usb_srst), .srst_next(usb_srst_next),
         .usb_d_i(usb_d_i), .usb_d_o(usb_d_o), .usb_d_oe(usb_d_oe), .usb_rxf_n(usb_rxf_n),
         .usb_txe_n(usb_txe_n), .usb_rd_n(usb_rd_n), .usb_wr_n(usb_wr_n), .usb_oe_n(usb_oe_n),
         .usb_siwu_n(usb_siwu_n),

@@ -37,14 +37,14 @@ module tb_host;
     reg  force_core_soft = 1'b0;
     wire soft_req_core, soft_req_usb, soft_req_sdram, soft_req_tx;
     wire [1:0] soft_req_rx, phy_reset, port_enable;
-    wire core_rst_n, core_srst, sd_rst_n, sd_srst, usb_rst_n, usb_srst;
+    wire core_rst_n, core_srst, sd_rst_n, sd_srst, usb_rst_n, usb_srst, usb_srst_next;
 
     rst_sync u_core_rst (.clk(core_clk), .por_n(por_n), .soft_req(soft_req_core | force_core_soft),
                          .rst_n(core_rst_n), .srst(core_srst));
     rst_sync u_sd_rst   (.clk(sd_clk),   .por_n(por_n), .soft_req(soft_req_sdram),
                          .rst_n(sd_rst_n),   .srst(sd_srst));
     rst_sync u_usb_rst  (.clk(usb_clk),  .por_n(por_n), .soft_req(soft_req_usb),
-                         .rst_n(usb_rst_n),  .srst(usb_srst));
+                         .rst_n(usb_rst_n),  .srst(usb_srst), .srst_next(usb_srst_next));
 
     // ================================================================
     // FT232H AND BRIDGE
@@ -98,7 +98,7 @@ module tb_host;
     wire [143:0] tr_rd_data;
 
     usb_bridge #(.TIMEOUT(4000)) u_bridge (
-        .clk(usb_clk), .rst_n(usb_rst_n), .srst(usb_srst),
+        .clk(usb_clk), .rst_n(usb_rst_n), .srst(usb_srst), .srst_next(usb_srst_next),
         .usb_d_i(usb_d), .usb_d_o(d_o), .usb_d_oe(d_oe), .usb_rxf_n(usb_rxf_n), .usb_txe_n(usb_txe_n),
         .usb_rd_n(rd_n), .usb_wr_n(wr_n), .usb_oe_n(oe_n), .usb_siwu_n(siwu_n),
         .rb_start(rb_start), .rb_space(rb_space), .rb_write(rb_write), .rb_addr(rb_addr),
