@@ -5154,10 +5154,9 @@ Resets
 ------
 
 - usb soft reset: the engine, the byte queues, the pins (D released, RD#, WR#, OE#,
-  SIWU# high) and the usb sides of the crossings return to idle. The pin registers and
-  the byte queues take the reset one cycle early, from ``srst_next`` of the domain's
-  ``rst_sync``, so that no strobe is low in the first cycle of the reset and no byte
-  moves while it lasts. A command cut by it is dropped, except that a memory write chunk whose data had all arrived and whose SDRAM
+  SIWU# high) and the usb sides of the crossings return to idle. The pin registers take
+  the reset one cycle early, from ``srst_next`` of the domain's ``rst_sync``, so that no
+  strobe is low in the first cycle of the reset and no byte moves while it lasts. A command cut by it is dropped, except that a memory write chunk whose data had all arrived and whose SDRAM
   request was raised before the reset is written whole, because a request left raised
   is served (section "Resets" of the SDRAM controller). Nothing of a chunk whose data
   had not all arrived is written. The engine's byte source is reset with its state,

@@ -192,8 +192,8 @@ module usb_bridge #(
             pin_siwu_n <= 1'b1;
             unflushed  <= 1'b0;
         end else if (srst || srst_next) begin
-            // Idle from the edge at which srst rises, so that no strobe is low in the
-            // first cycle of the reset and no byte moves while it lasts.
+            // Pins idle from the edge at which srst rises, so that no strobe is low in
+            // the first cycle of the reset and no byte moves while it lasts.
             mode       <= M_IDLE;
             pin_drive  <= 1'b0;
             pin_rd_n <= 1'b1;
