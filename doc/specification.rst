@@ -295,7 +295,7 @@ island bounds, a locate followed by a park, a replay of parked bytes, a combine)
      - 1
      - the bytes lie beyond the in-order edge, copied to ``pe_beyond``
    * - ``wo_part_crc``, ``wo_part_len``
-     - 32, 16
+     - 32, 17
      - combine: the CRC part and its length in bytes as sent
    * - ``wo_fpdu_max``
      - 8
@@ -338,10 +338,10 @@ FPDU.
    * - 224
      - ``part``
      - the FPDU's CRC is being folded as a part from a zero register
-   * - 240:225
+   * - 241:225
      - ``part_len``
      - bytes as sent folded into the part
-   * - 255:241
+   * - 255:242
      - spare
      - zero
 
@@ -390,7 +390,7 @@ placement unit has accepted it and reports ``pl_idle``.
        discard; for a combine, ``wo_ctx`` with ``crc`` replaced by the result and
        ``part``, ``part_len`` cleared
    * - ``dn_frag_crc``, ``dn_frag_len``
-     - 32, 16
+     - 32, 17
      - the CRC part folded by the order and its length in bytes as sent; the combine
        result for a combine; zero when no part was folded
    * - ``dn_fpdus``
@@ -1640,10 +1640,12 @@ the register after ``B`` from zero,
 ``R(A || B) = R(A) * x^(8 |B|) mod P  XOR  R0(B)``
 
 where ``|B|`` counts bytes as sent, markers inside the FPDU included (a leading marker
-too). The check value is ``V = R XOR C'`` with ``R`` taken after the last pad byte and
-``C'`` the bitwise inverse of the received CRC field, and the CRC is good exactly when
-``V = 0``. An order that ends inside the CRC field returns ``R`` with the received
-bytes already XORed in, and the next order XORs the rest.
+too). A part can hold a whole FPDU, which is up to 66,040 bytes as sent with
+ULPDU_Length 65,524 and markers, so every part length is carried in 17 bits. The check
+value is ``V = R XOR C'`` with ``R`` taken after the last pad byte and ``C'`` the
+bitwise inverse of the received CRC field, and the CRC is good exactly when ``V = 0``.
+An order that ends inside the CRC field returns ``R`` with the received bytes already
+XORed in, and the next order XORs the rest.
 
 - A fragment order folds the FPDU from a zero register, so its part is ``R0(B)`` and
   ``part_len = |B|``. Extending the island continues the same part. When the island
@@ -1804,7 +1806,7 @@ lies in word ``d / 135``, data bit ``d mod 135``, and word ``w`` is bits ``144w`
 at a time through a 4:1 multiplexer, whose inputs for one bit then come from one macro
 or its neighbour. Every island lives in the pool, the
 first one too, because the edge context (255 bits with ``rcv_nxt``) leaves no room for
-a second context of 241 bits. Island bounds are held in the entry as offsets from
+a second context of 242 bits. Island bounds are held in the entry as offsets from
 ``rcv_nxt``, so classification needs this one read, and the records carry only what a
 piece that touches the island needs.
 
@@ -1949,36 +1951,36 @@ pool. The entry names a record by its 8-bit index in the lane's half.
      - 10:1, 18:11
      - owner tag
    * - ``ctx``
-     - 241
-     - 259:19
-     - context at ``right``, bits 240:0 of the FPDU context (``fpdu_off`` to
+     - 242
+     - 260:19
+     - context at ``right``, bits 241:0 of the FPDU context (``fpdu_off`` to
        ``part_len``)
    * - spare
-     - 10
-     - 269:260
+     - 9
+     - 269:261
      - zero
    * - ``vpart``
      - 32
      - 301:270
      - ``V_part`` once the edge FPDU's end has been framed in the island
    * - ``vpart_len``
-     - 16
-     - 317:302
+     - 17
+     - 318:302
      - length of that part
    * - ``vpart_ok``
      - 1
-     - 318
+     - 319
      - ``vpart`` is final
    * - spare
-     - 5
-     - 323:319
+     - 4
+     - 323:320
      - zero
 
 The closed part lies in the pool's last three 18-bit slices (bits 323:270). A part that
 moves into another island's record is written there alone (``pl_part``), so the
 record it joins needs no read.
 
-The records do not repeat ``left`` and ``right``. With them a record would need 373
+The records do not repeat ``left`` and ``right``. With them a record would need 375
 bits, more than the pool's 324, and the state entry holds them already.
 
 Each lane hands out records from two places. A counter gives the records that have not
@@ -3299,7 +3301,7 @@ a beat first and bit 0 of each byte first.
      - starts a combine, ignored while ``c_busy``
    * - ``c_crc``, ``c_len``
      - in
-     - 32, 16
+     - 32, 17
      - register to advance and the number of zero bytes to advance it by
    * - ``c_busy``
      - out
@@ -3344,11 +3346,12 @@ constant ``x^(8 * 2^k)`` for each set bit k of ``c_len``, one multiplication a c
 table read is issued per set bit, lowest first, its data is registered, and the 32 x 32
 carry-less product is reduced by a fixed matrix. ``c_done`` is asserted exactly
 ``popcount(c_len) + 3`` cycles after the cycle of ``c_req``, or 2 cycles after it when
-``c_len`` is zero, so a combine takes at most 19 cycles. A new request is accepted in
+``c_len`` is zero. A part length of at most 66,040 has at most 16 set bits, so a combine
+takes at most 19 cycles. A new request is accepted in
 the ``c_done`` cycle.
 
 ``crc32c_consts`` holds ``x^(8 * 2^k) mod P`` for k = 0 to 31 as reflected registers,
-with two read ports, one per lane. Entries 16 to 31 are not read by a 16-bit length.
+with two read ports, one per lane. Entries 17 to 31 are not read by a 17-bit length.
 It is generated with its contents by ``scripts/gen_crc_consts.py``, which also checks
 the constants against a bytewise CRC of zero bytes, and it instances ``mem_rom``.
 

@@ -12,7 +12,7 @@ module crc32c_unit (
 
     input         c_req,
     input  [31:0] c_crc,
-    input  [15:0] c_len,
+    input  [16:0] c_len,
     output        c_busy,
     output        c_done,
     output [31:0] c_result,
@@ -146,7 +146,7 @@ module crc32c_unit (
     // One table constant per set bit of the length, lowest first, one product a cycle.
     reg        busy;
     reg        done;
-    reg [15:0] pending;       // length bits not yet issued to the table
+    reg [16:0] pending;       // length bits not yet issued to the table
     reg        table_valid;   // k_data holds a constant this cycle
     reg        factor_valid;
     reg [31:0] factor;
@@ -156,12 +156,12 @@ module crc32c_unit (
     integer    m;
     always @(*) begin
         lowest_bit = 5'd0;
-        for (m = 15; m >= 0; m = m - 1)
+        for (m = 16; m >= 0; m = m - 1)
             if (pending[m])
                 lowest_bit = m[4:0];
     end
 
-    wire issue  = busy && (pending != 16'd0);
+    wire issue  = busy && (pending != 17'd0);
     wire finish = busy && !issue && !table_valid;
 
     // Polynomial product of two reflected registers, reduced by the table above
@@ -199,7 +199,7 @@ module crc32c_unit (
         if (!rst_n) begin
             busy         <= 1'b0;
             done         <= 1'b0;
-            pending      <= 16'd0;
+            pending      <= 17'd0;
             table_valid  <= 1'b0;
             factor_valid <= 1'b0;
             factor       <= 32'd0;
@@ -214,7 +214,7 @@ module crc32c_unit (
                 end
             end else begin
                 if (issue)
-                    pending <= pending & (pending - 16'd1);
+                    pending <= pending & (pending - 17'd1);
                 table_valid  <= issue;
                 factor_valid <= table_valid;
                 if (table_valid)

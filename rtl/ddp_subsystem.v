@@ -254,7 +254,7 @@ module ddp_subsystem (
     wire [15:0]  wo_tag;
     wire [1:0]   wo_beyond;
     wire [63:0]  wo_part_crc;
-    wire [31:0]  wo_part_len;
+    wire [33:0]  wo_part_len;
     wire [15:0]  wo_fpdu_max;
 
     wire [1:0]   dn_valid;
@@ -265,7 +265,7 @@ module ddp_subsystem (
     wire [63:0]  dn_seq_end;
     wire [511:0] dn_ctx;
     wire [63:0]  dn_frag_crc;
-    wire [31:0]  dn_frag_len;
+    wire [33:0]  dn_frag_len;
 
     wire [1:0]   tk_valid;
     wire [1:0]   tk_ready;
@@ -565,7 +565,7 @@ module ddp_subsystem (
                 .wo_tag       (wo_tag[8*l +: 8]),
                 .wo_beyond    (wo_beyond[l]),
                 .wo_part_crc  (wo_part_crc[32*l +: 32]),
-                .wo_part_len  (wo_part_len[16*l +: 16]),
+                .wo_part_len  (wo_part_len[17*l +: 17]),
                 .wo_fpdu_max  (wo_fpdu_max[8*l +: 8]),
                 .dn_valid     (dn_valid[l]),
                 .dn_ready     (dn_ready[l]),
@@ -576,7 +576,7 @@ module ddp_subsystem (
                 .dn_seq_end   (dn_seq_end[32*l +: 32]),
                 .dn_ctx       (dn_ctx[256*l +: 256]),
                 .dn_frag_crc  (dn_frag_crc[32*l +: 32]),
-                .dn_frag_len  (dn_frag_len[16*l +: 16]),
+                .dn_frag_len  (dn_frag_len[17*l +: 17]),
                 .dn_fpdus     (),
                 .dn_last_wtag (),
                 .pe_valid     (pe_valid),

@@ -16,7 +16,7 @@ module mpa_frame (
     input      [10:0]  pass_mk_in,
     input              pass_lead,      // the FPDU at the first byte began with a marker
     input              pass_part,
-    input      [15:0]  pass_part_len,
+    input      [16:0]  pass_part_len,
     input      [31:0]  pass_crc,       // seed of the first beat, and R when none is fed
     input      [11:0]  pass_unmarked,  // bytes of the pass that are not marker bytes
     input      [31:0]  pass_fpdu_seq,
@@ -52,7 +52,7 @@ module mpa_frame (
     output reg [31:0]  f_check,        // received CRC bytes, inverted, XORed into their places
     output reg         f_pop,          // R comes from the result queue
     output reg         f_part,
-    output reg [15:0]  f_part_len,
+    output reg [16:0]  f_part_len,
     output reg [159:0] f_hdr,
     output reg         f_tagged,
     output reg [15:0]  f_pay_end,      // ULPDU_Length + 2
@@ -64,7 +64,7 @@ module mpa_frame (
     output     [4:0]   st_hdr_cnt,
     output     [10:0]  st_mk_in,
     output             st_part,
-    output     [15:0]  st_part_len,
+    output     [16:0]  st_part_len,
     output     [31:0]  st_check,
     output             st_fed,
     output     [31:0]  st_rbase,
@@ -88,7 +88,7 @@ module mpa_frame (
     reg [10:0]  mk_in;
     reg         lead;         // this FPDU began with a marker
     reg         part;
-    reg [15:0]  part_len;
+    reg [16:0]  part_len;
     reg [31:0]  check;
     reg         fed;          // a beat of this FPDU was fed in this pass
     reg         load_pend;
@@ -330,7 +330,7 @@ module mpa_frame (
     wire [3:0]  unmk_bytes  = (lo_fpdu ? {1'b0, count4(lo_mask)} : 4'd0) + {1'b0, count4(hi_mask)};
     wire [3:0]  fed_lo      = (lo_feed && !hi_fresh) ? {1'b0, count4(lo_mask)} : 4'd0;
     wire [3:0]  fed_hi      = (hi_feed && !hi_fresh) ? {1'b0, count4(hi_mask)} : 4'd0;
-    wire [15:0] part_sum    = part_len + {12'd0, fed_lo} + {12'd0, fed_hi};
+    wire [16:0] part_sum    = part_len + {13'd0, fed_lo} + {13'd0, fed_hi};
 
     // received CRC bytes, inverted
     wire [31:0] lo_rx  = ~w_data[31:0]  & {{8{lo_mask[3]}}, {8{lo_mask[2]}}, {8{lo_mask[1]}}, {8{lo_mask[0]}}};
@@ -365,7 +365,7 @@ module mpa_frame (
             mk_in     <= 11'd0;
             lead      <= 1'b0;
             part      <= 1'b0;
-            part_len  <= 16'd0;
+            part_len  <= 17'd0;
             check     <= 32'd0;
             fed       <= 1'b0;
             load_pend <= 1'b0;
@@ -446,7 +446,7 @@ module mpa_frame (
                     mk_in     <= 11'd0;
                     lead      <= 1'b0;
                     part      <= 1'b0;
-                    part_len  <= 16'd0;
+                    part_len  <= 17'd0;
                     check     <= 32'd0;
                     fed       <= 1'b0;
                     load_pend <= 1'b1;
@@ -459,7 +459,7 @@ module mpa_frame (
                     mk_in     <= 11'd0;
                     lead      <= 1'b0;
                     part      <= 1'b0;
-                    part_len  <= 16'd0;
+                    part_len  <= 17'd0;
                     check     <= 32'd0;
                     fed       <= hi_any;
                     load_pend <= !hi_any;
@@ -504,7 +504,7 @@ module mpa_frame (
             f_check      <= 32'd0;
             f_pop        <= 1'b0;
             f_part       <= 1'b0;
-            f_part_len   <= 16'd0;
+            f_part_len   <= 17'd0;
             f_hdr        <= 160'd0;
             f_tagged     <= 1'b0;
             f_pay_end    <= 16'd0;

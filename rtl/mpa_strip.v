@@ -23,7 +23,7 @@ module mpa_strip (
     input      [31:0]  f_check,
     input              f_pop,
     input              f_part,
-    input      [15:0]  f_part_len,
+    input      [16:0]  f_part_len,
     /* verilator lint_off UNUSEDSIGNAL */ // ULPDU_Length, versions and reserved bits are not event fields
     input      [159:0] f_hdr,
     /* verilator lint_on UNUSEDSIGNAL */
@@ -57,7 +57,7 @@ module mpa_strip (
     output reg [7:0]   fpdus,
     output reg         frag_done,
     output reg [31:0]  frag_crc,
-    output reg [15:0]  frag_len,
+    output reg [16:0]  frag_len,
     output             busy
 );
 
@@ -166,7 +166,7 @@ module mpa_strip (
     reg [31:0] e_check;
     reg        e_pop;
     reg        e_part;
-    reg [15:0] e_part_len;
+    reg [16:0] e_part_len;
     reg [63:0] e_b1_data;
     reg [3:0]  e_b1_count;
     reg        e_b1_last;
@@ -268,7 +268,7 @@ module mpa_strip (
             e_check      <= 32'd0;
             e_pop        <= 1'b0;
             e_part       <= 1'b0;
-            e_part_len   <= 16'd0;
+            e_part_len   <= 17'd0;
             e_b1_data    <= 64'd0;
             e_b1_count   <= 4'd0;
             e_b1_last    <= 1'b0;
@@ -349,12 +349,12 @@ module mpa_strip (
             fpdus     <= 8'd0;
             frag_done <= 1'b0;
             frag_crc  <= 32'd0;
-            frag_len  <= 16'd0;
+            frag_len  <= 17'd0;
         end else if (srst || pass_start) begin
             fpdus     <= 8'd0;
             frag_done <= 1'b0;
             frag_crc  <= 32'd0;
-            frag_len  <= 16'd0;
+            frag_len  <= 17'd0;
         end else if (emit && pick[3]) begin
             fpdus <= fpdus + 8'd1;
             if (e_part) begin

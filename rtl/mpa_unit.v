@@ -21,7 +21,7 @@ module mpa_unit (
     input      [7:0]   wo_tag,
     input              wo_beyond,
     input      [31:0]  wo_part_crc,
-    input      [15:0]  wo_part_len,
+    input      [16:0]  wo_part_len,
     input      [7:0]   wo_fpdu_max,
 
     // done message
@@ -34,7 +34,7 @@ module mpa_unit (
     output reg [31:0]  dn_seq_end,
     output reg [255:0] dn_ctx,
     output reg [31:0]  dn_frag_crc,
-    output reg [15:0]  dn_frag_len,
+    output reg [16:0]  dn_frag_len,
     output reg [7:0]   dn_fpdus,
     output reg [9:0]   dn_last_wtag,
 
@@ -127,7 +127,7 @@ module mpa_unit (
     reg [7:0]   o_tag;
     reg         o_beyond;
     reg [31:0]  o_part_crc;
-    reg [15:0]  o_part_len;
+    reg [16:0]  o_part_len;
     reg [7:0]   o_fpdu_max;
 
     wire accept = wo_valid && wo_ready;
@@ -148,7 +148,7 @@ module mpa_unit (
             o_tag      <= 8'd0;
             o_beyond   <= 1'b0;
             o_part_crc <= 32'd0;
-            o_part_len <= 16'd0;
+            o_part_len <= 17'd0;
             o_fpdu_max <= 8'd0;
         end else if (accept) begin
             o_kind     <= wo_kind;
@@ -177,7 +177,7 @@ module mpa_unit (
     wire [31:0]  ctx_crc      = o_ctx[212:181];
     wire [10:0]  ctx_mk_in    = o_ctx[223:213];
     wire         ctx_part     = o_ctx[224];
-    wire [15:0]  ctx_part_len = o_ctx[240:225];
+    wire [16:0]  ctx_part_len = o_ctx[241:225];
 
     // ------------------------------------------------------------------
     // SUBMODULE WIRES
@@ -291,7 +291,7 @@ module mpa_unit (
     reg  [10:0]  pass_mk_in;
     reg          pass_lead;
     reg          pass_part;
-    reg  [15:0]  pass_part_len;
+    reg  [16:0]  pass_part_len;
     reg  [31:0]  pass_crc;
     reg  [11:0]  pass_unmarked;
     reg  [31:0]  pass_fpdu_seq;
@@ -305,12 +305,14 @@ module mpa_unit (
     wire [63:0]  f_data;
     wire [2:0]   f_pay_first;
     wire [3:0]   f_pay_count;
-    wire [15:0]  f_piece_pos, f_part_len, f_pay_end;
+    wire [15:0]  f_piece_pos, f_pay_end;
+    wire [16:0]  f_part_len;
     wire [11:0]  f_piece_room;
     wire [31:0]  f_end_seq, f_check, f_fpdu_seq;
     wire [159:0] f_hdr;
 
-    wire [15:0]  st_fpdu_off, st_part_len;
+    wire [15:0]  st_fpdu_off;
+    wire [16:0]  st_part_len;
     wire [159:0] st_hdr;
     wire [4:0]   st_hdr_cnt;
     wire [10:0]  st_mk_in;
@@ -398,7 +400,7 @@ module mpa_unit (
     wire [7:0]  strip_fpdus;
     wire        frag_done;
     wire [31:0] frag_crc;
-    wire [15:0] frag_len;
+    wire [16:0] frag_len;
     wire        strip_busy;
 
     mpa_strip u_strip (
@@ -666,7 +668,7 @@ module mpa_unit (
             pass_mk_in    <= 11'd0;
             pass_lead     <= 1'b0;
             pass_part     <= 1'b0;
-            pass_part_len <= 16'd0;
+            pass_part_len <= 17'd0;
             pass_crc      <= 32'd0;
             pass_unmarked <= 12'd0;
             pass_fpdu_seq <= 32'd0;
@@ -838,7 +840,7 @@ module mpa_unit (
                         pass_mk_in    <= 11'd0;
                         pass_lead     <= 1'b0;
                         pass_part     <= 1'b0;
-                        pass_part_len <= 16'd0;
+                        pass_part_len <= 17'd0;
                         pass_crc      <= 32'hFFFFFFFF;
                         pass_fpdu_seq <= pass_seq;
                     end else begin
@@ -850,9 +852,11 @@ module mpa_unit (
                         pass_mk_in    <= ctx_mk_in;
                         pass_lead     <= (ctx_lead != 11'd0);
                         pass_part     <= kind_frag || ctx_part;
-                        pass_part_len <= kind_frag ? 16'd0 : ctx_part_len;
+                        pass_part_len <= kind_frag ? 17'd0 : ctx_part_len;
                         pass_crc      <= kind_frag ? 32'd0 : ctx_new ? 32'hFFFFFFFF : ctx_crc;
-                        pass_fpdu_seq <= pass_seq - {16'd0, ctx_off} - {21'd0, ctx_mk_in - ctx_lead};
+                        // A boundary context on a marker position has mk_in 0 and lead 4, so
+                        // the lead is added in 32 bits, never subtracted from mk_in.
+                        pass_fpdu_seq <= pass_seq - {16'd0, ctx_off} - {21'd0, ctx_mk_in} + {21'd0, ctx_lead};
                     end
                     state <= ST_PASS_C;
                 end
@@ -910,9 +914,9 @@ module mpa_unit (
     // ------------------------------------------------------------------
 
     wire [31:0]  end_crc   = (st_fed ? s_crc : st_rbase) ^ st_check;
-    wire [255:0] pass_ctx  = {15'd0, st_part_len, st_part, st_mk_in, end_crc, st_hdr, st_hdr_cnt, st_fpdu_off};
+    wire [255:0] pass_ctx  = {14'd0, st_part_len, st_part, st_mk_in, end_crc, st_hdr, st_hdr_cnt, st_fpdu_off};
     wire [31:0]  joined    = c_result ^ o_part_crc;
-    wire [255:0] join_ctx  = {15'd0, 16'd0, 1'b0, o_ctx[223:213], joined, o_ctx[180:0]};
+    wire [255:0] join_ctx  = {14'd0, 17'd0, 1'b0, o_ctx[223:213], joined, o_ctx[180:0]};
     wire         pass_bad  = passed && ((st_stop && !st_cut) || st_ptr_bad);
 
     reg          dn_hold;
@@ -929,7 +933,7 @@ module mpa_unit (
             dn_seq_end   <= 32'd0;
             dn_ctx       <= 256'd0;
             dn_frag_crc  <= 32'd0;
-            dn_frag_len  <= 16'd0;
+            dn_frag_len  <= 17'd0;
             dn_fpdus     <= 8'd0;
             dn_last_wtag <= 10'd0;
         end else if (srst) begin
@@ -950,11 +954,11 @@ module mpa_unit (
             end else if (passed && !err_set && !pass_bad) begin
                 dn_ctx      <= pass_ctx;
                 dn_frag_crc <= frag_done ? frag_crc : st_part ? end_crc : 32'd0;
-                dn_frag_len <= frag_done ? frag_len : st_part ? st_part_len : 16'd0;
+                dn_frag_len <= frag_done ? frag_len : st_part ? st_part_len : 17'd0;
             end else begin
                 dn_ctx      <= o_ctx;
                 dn_frag_crc <= 32'd0;
-                dn_frag_len <= 16'd0;
+                dn_frag_len <= 17'd0;
             end
         end else if (dn_hold && dn_ready) begin
             dn_hold <= 1'b0;

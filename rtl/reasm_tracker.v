@@ -50,7 +50,7 @@ module reasm_tracker (
     output     [15:0]  wo_tag,
     output     [1:0]   wo_beyond,
     output     [63:0]  wo_part_crc,
-    output     [31:0]  wo_part_len,
+    output     [33:0]  wo_part_len,
     output     [15:0]  wo_fpdu_max,
 
     // DONE MESSAGES, lane 1 in the upper half
@@ -62,7 +62,7 @@ module reasm_tracker (
     input      [63:0]  dn_seq_end,
     input      [511:0] dn_ctx,
     input      [63:0]  dn_frag_crc,
-    input      [31:0]  dn_frag_len,
+    input      [33:0]  dn_frag_len,
 
     // COMPLETIONS UNIT, lane 1 in the upper half
     output     [1:0]   tk_valid,
@@ -281,7 +281,7 @@ module reasm_tracker (
                 .wo_tag        (wo_tag[8*i +: 8]),
                 .wo_beyond     (wo_beyond[i]),
                 .wo_part_crc   (wo_part_crc[32*i +: 32]),
-                .wo_part_len   (wo_part_len[16*i +: 16]),
+                .wo_part_len   (wo_part_len[17*i +: 17]),
                 .wo_fpdu_max   (wo_fpdu_max[8*i +: 8]),
                 .dn_valid      (dn_valid[i]),
                 .dn_ready      (lane_dn_ready[i]),
@@ -291,7 +291,7 @@ module reasm_tracker (
                 .dn_seq_end    (dn_seq_end[32*i +: 32]),
                 .dn_ctx        (dn_ctx[256*i +: 256]),
                 .dn_frag_crc   (dn_frag_crc[32*i +: 32]),
-                .dn_frag_len   (dn_frag_len[16*i +: 16]),
+                .dn_frag_len   (dn_frag_len[17*i +: 17]),
                 .tk_valid      (lane_tk_valid[i]),
                 .tk_ready      (tk_ready[i]),
                 .tk_op         (tk_op[3*i +: 3]),

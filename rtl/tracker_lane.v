@@ -49,8 +49,8 @@ module tracker_lane #(
     output     [7:0]   pl_addr,
     output     [323:0] pl_wdata,
     output             pl_part,          // write the closed part's slices alone
-    // The destroy scan matches a record by connection alone, and bits 269:260 and
-    // 323:319 are spare.
+    // The destroy scan matches a record by connection alone, and bits 269:261 and
+    // 323:320 are spare.
     /* verilator lint_off UNUSEDSIGNAL */
     input      [323:0] pl_rdata,
     /* verilator lint_on UNUSEDSIGNAL */
@@ -72,7 +72,7 @@ module tracker_lane #(
     output reg [7:0]   wo_tag,
     output reg         wo_beyond,
     output reg [31:0]  wo_part_crc,
-    output reg [15:0]  wo_part_len,
+    output reg [16:0]  wo_part_len,
     output reg [7:0]   wo_fpdu_max,
 
     // DONE MESSAGE
@@ -83,10 +83,10 @@ module tracker_lane #(
     input      [31:0]  dn_seq_start,
     input      [31:0]  dn_seq_end,
     /* verilator lint_off UNUSEDSIGNAL */
-    input      [255:0] dn_ctx,           // bits 255:241 are spare
+    input      [255:0] dn_ctx,           // bits 255:242 are spare
     /* verilator lint_on UNUSEDSIGNAL */
     input      [31:0]  dn_frag_crc,
-    input      [15:0]  dn_frag_len,
+    input      [16:0]  dn_frag_len,
 
     // COMPLETIONS UNIT
     output reg         tk_valid,
@@ -515,13 +515,13 @@ module tracker_lane #(
     reg  [16:0]  edge_room;         // bytes as sent from the edge to the edge FPDU's end
     reg          jn_new;            // joining a new fragment piece, not an island
     reg  [1:0]   jn_y;
-    reg  [15:0]  jn_plen;
+    reg  [16:0]  jn_plen;
     reg  [31:0]  jn_pcrc;
     reg  [19:0]  jn_left;
     reg          take_comb;
     reg          take_ctx;
-    reg  [48:0]  cl_vpart;          // vpart_ok, vpart_len, vpart of the record an extend reads
-    reg  [48:0]  rv_part;           // the same fields for the record written
+    reg  [49:0]  cl_vpart;          // vpart_ok, vpart_len, vpart of the record an extend reads
+    reg  [49:0]  rv_part;           // the same fields for the record written
     reg          jy_final;          // the upper island of a join holds a closed part
     reg  [31:0]  jy_crc;
     reg          cb_final;          // the edge combine gives V
@@ -557,9 +557,9 @@ module tracker_lane #(
     reg          dq_pass_err;       // dn_err 1 to 3, dq_seq_start is the FPDU with the error
     reg  [31:0]  dq_seq_start;
     reg  [31:0]  dq_seq_end;
-    reg  [240:0] dq_ctx;
+    reg  [241:0] dq_ctx;
     reg  [31:0]  dq_frag_crc;
-    reg  [15:0]  dq_frag_len;
+    reg  [16:0]  dq_frag_len;
     reg  [19:0]  dq_end_off;
     reg  [19:0]  dq_start_off;
     reg          dq_short;
@@ -787,13 +787,13 @@ module tracker_lane #(
     // Orders at the edge, fragments and locates carry the edge context, a fragment with
     // its offsets advanced through the gap and a zero register.
     wire        frag_sel      = (sq_state == Q_DECIDE) && (off_pos != 32'd0) && frag_hit;
-    wire [255:0] edge_ctx_out = {15'd0, 16'd0, frag_sel, 1'b0,
+    wire [255:0] edge_ctx_out = {14'd0, 17'd0, frag_sel, 1'b0,
                                  frag_sel ? cl_frag_mk : ws_ctx[222:213],
                                  frag_sel ? 32'd0 : ws_ctx[212:181], ws_ctx[180:16],
                                  frag_sel ? cl_frag_off : ws_ctx[15:0]};
     wire [31:0]  rec_crc_sel  = (sq_state == Q_CORD) ? ws_ctx[212:181] :
                                 (sq_state == Q_JORD) ? jn_pcrc : pl_rdata[231:200];
-    wire [255:0] rec_ctx_out  = {15'd0, pl_rdata[259:232], rec_crc_sel, pl_rdata[199:19]};
+    wire [255:0] rec_ctx_out  = {14'd0, pl_rdata[260:232], rec_crc_sel, pl_rdata[199:19]};
 
     // FIN AND THE HIGHEST ISLAND
     wire [1:0]  top_isl      = ws_isl_cnt[1:0] - 2'd1;
@@ -906,12 +906,12 @@ module tracker_lane #(
     // record written for an island
     // A join's combine clears the part, which stays open with both lengths unless the
     // upper island's part was closed.
-    wire [16:0]  rec_part  = (rule == R_JOIN && !jy_final) ? {jn_plen, 1'b1} : dq_ctx[240:224];
-    wire [323:0] rec_image = {5'd0, rv_part, 10'd0, rec_part, dq_ctx[223:0], ws_gen, sq_conn, !fr_en};
+    wire [17:0]  rec_part  = (rule == R_JOIN && !jy_final) ? {jn_plen, 1'b1} : dq_ctx[241:224];
+    wire [323:0] rec_image = {4'd0, rv_part, 9'd0, rec_part, dq_ctx[223:0], ws_gen, sq_conn, !fr_en};
     // the closed part of a fragment order or of an extend of a fragment island
-    wire [48:0]  dn_vpart  = {1'b1, dq_frag_len, dq_frag_crc};
-    wire [48:0]  ext_vpart = cl_vpart[48] ? cl_vpart :
-                             (cl_right_part && !dq_ctx[224]) ? dn_vpart : 49'd0;
+    wire [49:0]  dn_vpart  = {1'b1, dq_frag_len, dq_frag_crc};
+    wire [49:0]  ext_vpart = cl_vpart[49] ? cl_vpart :
+                             (cl_right_part && !dq_ctx[224]) ? dn_vpart : 50'd0;
     assign pl_wdata = rec_image;
     assign pl_part  = pool_part;
 
@@ -1091,7 +1091,7 @@ module tracker_lane #(
             dq_pass_err  <= 1'b0;
             dq_seq_start <= 32'd0;
             dq_seq_end   <= 32'd0;
-            dq_ctx       <= 241'd0;
+            dq_ctx       <= 242'd0;
             dq_end_off   <= 20'd0;
             dq_start_off <= 20'd0;
             dq_short     <= 1'b0;
@@ -1137,9 +1137,9 @@ module tracker_lane #(
             dq_mkonly    <= 1'b0;
             wo_slot      <= 2'd0;
             wo_part_crc  <= 32'd0;
-            wo_part_len  <= 16'd0;
-            cl_vpart     <= 49'd0;
-            rv_part      <= 49'd0;
+            wo_part_len  <= 17'd0;
+            cl_vpart     <= 50'd0;
+            rv_part      <= 50'd0;
             jy_final     <= 1'b0;
             jy_crc       <= 32'd0;
             pool_part    <= 1'b0;
@@ -1148,7 +1148,7 @@ module tracker_lane #(
             verdict_good <= 1'b0;
             dirty        <= 1'b0;
             dq_frag_crc  <= 32'd0;
-            dq_frag_len  <= 16'd0;
+            dq_frag_len  <= 17'd0;
             cl_mk        <= 12'd0;
             cl_small     <= 1'b0;
             cl_frag_off  <= 16'd0;
@@ -1160,7 +1160,7 @@ module tracker_lane #(
             cl_fin_top   <= 1'b0;
             jn_new       <= 1'b0;
             jn_y         <= 2'd0;
-            jn_plen      <= 16'd0;
+            jn_plen      <= 17'd0;
             jn_pcrc      <= 32'd0;
             jn_left      <= 20'd0;
             take_comb    <= 1'b0;
@@ -1608,10 +1608,10 @@ module tracker_lane #(
                             rule        <= R_EXTEND;
                             wo_kind     <= WO_FRAMED;
                             wo_beyond   <= 1'b1;
-                            cl_vpart    <= cl_right_part ? pl_rdata[318:270] : 49'd0;
+                            cl_vpart    <= cl_right_part ? pl_rdata[319:270] : 50'd0;
                             wo_ctx      <= rec_ctx_out;
                             wo_part_crc <= pl_rdata[231:200];
-                            wo_part_len <= pl_rdata[259:244];
+                            wo_part_len <= pl_rdata[260:244];
                             wo_valid    <= 1'b1;
                             sq_state    <= Q_ORDER;
                         end else if ((frag_hit || !(cl_at_right && !cl_rknown)) &&
@@ -1663,10 +1663,10 @@ module tracker_lane #(
                 Q_CORD, Q_JORD: begin
                     if (!pool_rd) begin
                         wo_ctx      <= rec_ctx_out;
-                        wo_part_crc <= pl_rdata[318] ? pl_rdata[301:270] : pl_rdata[231:200];
-                        wo_part_len <= pl_rdata[318] ? pl_rdata[317:302] : pl_rdata[259:244];
-                        cb_final    <= pl_rdata[318];
-                        jy_final    <= pl_rdata[318];
+                        wo_part_crc <= pl_rdata[319] ? pl_rdata[301:270] : pl_rdata[231:200];
+                        wo_part_len <= pl_rdata[319] ? pl_rdata[318:302] : pl_rdata[260:244];
+                        cb_final    <= pl_rdata[319];
+                        jy_final    <= pl_rdata[319];
                         jy_crc      <= pl_rdata[231:200];
                         wo_valid    <= 1'b1;
                         sq_state    <= Q_ORDER;
@@ -1677,7 +1677,7 @@ module tracker_lane #(
                         wo_beyond   <= (sq_state == Q_JORD);
                         wo_tag      <= wo_tag + 8'd1;
                         if (sq_state == Q_JORD)
-                            jn_plen <= jn_plen + (pl_rdata[318] ? pl_rdata[317:302] : pl_rdata[259:244]);
+                            jn_plen <= jn_plen + (pl_rdata[319] ? pl_rdata[318:302] : pl_rdata[260:244]);
                     end
                 end
 
@@ -1696,7 +1696,7 @@ module tracker_lane #(
                     dq_pass_err  <= !dn_ok && (dn_err != 3'd0) && (dn_err < 3'd4);
                     dq_seq_start <= dn_seq_start;
                     dq_seq_end   <= dn_seq_end;
-                    dq_ctx       <= dn_ctx[240:0];
+                    dq_ctx       <= dn_ctx[241:0];
                     dq_frag_crc  <= dn_frag_crc;
                     dq_frag_len  <= dn_frag_len;
                     dq_end_off   <= dn_end_off;
@@ -1796,7 +1796,7 @@ module tracker_lane #(
                                 pool_wr  <= 1'b0;
                                 jn_new   <= 1'b0;
                                 jn_y     <= isl_sel + 2'd1;
-                                jn_plen  <= dq_ctx[240:225];
+                                jn_plen  <= dq_ctx[241:225];
                                 jn_pcrc  <= dq_ctx[212:181];
                                 sq_state <= Q_JPOOL;
                             end else if (!dq_boundary) begin
@@ -1820,7 +1820,7 @@ module tracker_lane #(
                         // A budget that stops the pass at the CRC field leaves the rest of
                         // the piece to drop_defer_full, as for an extend.
                         pos     <= dq_short ? piece_end : dq_seq_end;
-                        rv_part <= dq_ctx[224] ? 49'd0 : dn_vpart;
+                        rv_part <= dq_ctx[224] ? 50'd0 : dn_vpart;
                         if (dq_short) begin
                             piece_pulse[C_DEFER] <= 1'b1;
                             seg_lost <= 1'b1;
@@ -1830,7 +1830,7 @@ module tracker_lane #(
                                 // both lie in the edge FPDU: the parts combine and the island joins
                                 jn_new   <= 1'b1;
                                 jn_y     <= cl_next_isl;
-                                jn_plen  <= dq_ctx[240:225];
+                                jn_plen  <= dq_ctx[241:225];
                                 jn_pcrc  <= dq_ctx[212:181];
                                 jn_left  <= lx_a_off;
                                 sq_state <= Q_JPOOL;
@@ -1879,12 +1879,12 @@ module tracker_lane #(
                         sq_state  <= Q_ISL;
                         // A closed upper part stays closed, and its record keeps the context
                         // at its right.
-                        rv_part   <= jy_final ? {1'b1, jn_plen, dq_frag_crc} : 49'd0;
+                        rv_part   <= jy_final ? {1'b1, jn_plen, dq_frag_crc} : 50'd0;
                         if (jy_final)
                             dq_ctx[212:181] <= jy_crc;
                     end else if (rule == R_LOCATE) begin
                         pos      <= piece_end;
-                        rv_part  <= 49'd0;
+                        rv_part  <= 50'd0;
                         sq_state <= Q_ISL;
                         if (dq_short) begin
                             piece_pulse[C_DEFER] <= 1'b1;

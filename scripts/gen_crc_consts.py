@@ -48,7 +48,8 @@ def self_check(entries):
     final = crc_bytes(0xFFFFFFFF, bytes(32)) ^ 0xFFFFFFFF
     assert final.to_bytes(4, "little") == bytes.fromhex("aa36918a"), hex(final)
     assert crc_bytes(0xFFFFFFFF, b"123456789") ^ 0xFFFFFFFF == 0xE3069283
-    for k in range(8):
+    # k = 16 is the highest entry that a part length of 17 bits uses
+    for k in list(range(8)) + [16]:
         register = 0x9E3779B9
         assert multiply(register, entries[k]) == crc_bytes(register, bytes(1 << k)), k
 

@@ -12,7 +12,7 @@ module crc32c_pair (
 
     input  [1:0]  c_req,
     input  [63:0] c_crc,
-    input  [31:0] c_len,
+    input  [33:0] c_len,
     output [1:0]  c_busy,
     output [1:0]  c_done,
     output [63:0] c_result
@@ -36,7 +36,7 @@ module crc32c_pair (
                 .s_crc    (s_crc[32*lane +: 32]),
                 .c_req    (c_req[lane]),
                 .c_crc    (c_crc[32*lane +: 32]),
-                .c_len    (c_len[16*lane +: 16]),
+                .c_len    (c_len[17*lane +: 17]),
                 .c_busy   (c_busy[lane]),
                 .c_done   (c_done[lane]),
                 .c_result (c_result[32*lane +: 32]),

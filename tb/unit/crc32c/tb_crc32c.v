@@ -20,7 +20,7 @@ module tb_crc32c;
     wire [31:0] s_crc   [0:1];
     reg         c_req   [0:1];
     reg  [31:0] c_crc   [0:1];
-    reg  [15:0] c_len   [0:1];
+    reg  [16:0] c_len   [0:1];
     wire        c_busy  [0:1];
     wire        c_done  [0:1];
     wire [31:0] c_result[0:1];
@@ -106,13 +106,13 @@ module tb_crc32c;
 
     // x^(8n) by square and multiply, reflected (x^0 is bit 31)
     function [31:0] ref_power;
-        input [15:0] n;
+        input [16:0] n;
         reg   [31:0] square;
         integer i;
         begin
             ref_power = 32'h80000000;
             square    = 32'h00800000;
-            for (i = 0; i < 16; i = i + 1) begin
+            for (i = 0; i < 17; i = i + 1) begin
                 if (n[i])
                     ref_power = ref_multiply(ref_power, square);
                 square = ref_multiply(square, square);
@@ -122,7 +122,7 @@ module tb_crc32c;
 
     function [31:0] ref_zeros;
         input [31:0] state;
-        input [15:0] n;
+        input [16:0] n;
         integer i;
         begin
             for (i = 0; i < n; i = i + 1)
@@ -229,7 +229,7 @@ module tb_crc32c;
     task automatic combine;
         input integer    which;
         input [31:0]     value;
-        input [15:0]     length;
+        input [16:0]     length;
         output [31:0]    result;
         integer waited, bits, i;
         begin
@@ -249,7 +249,7 @@ module tb_crc32c;
             end
             result = c_result[which];
             bits = 0;
-            for (i = 0; i < 16; i = i + 1)
+            for (i = 0; i < 17; i = i + 1)
                 bits = bits + length[i];
             if (waited > max_cycles)
                 max_cycles = waited;
@@ -264,12 +264,12 @@ module tb_crc32c;
     task combine_check;
         input integer which;
         input [31:0]  value;
-        input [15:0]  length;
+        input [16:0]  length;
         reg   [31:0]  result, want;
         begin
             combine(which, value, length, result);
             want = ref_multiply(value, ref_power(length));
-            if (length <= 16'd2048)
+            if (length <= 17'd2048 || (length >= 17'd65535 && length <= 17'd66040))
                 check_word("combine zeros", want, ref_zeros(value, length));
             check_word("combine", result, want ^ (planted("combine") ? 32'd1 : 32'd0));
         end
@@ -278,7 +278,7 @@ module tb_crc32c;
     // TEST SEQUENCE
     integer start, split, resume, total, hole_start, hole_end, n, which;
     reg [31:0] saved, prefix_reg, fragment_reg, hole_reg, joined, result0, result1, want0, want1;
-    reg [15:0] len0, len1;
+    reg [16:0] len0, len1;
 
     initial begin
         if (!$value$plusargs("seed=%d", seed))
@@ -296,7 +296,7 @@ module tb_crc32c;
             s_mask[n]  = 8'd0;
             c_req[n]   = 1'b0;
             c_crc[n]   = 32'd0;
-            c_len[n]   = 16'd0;
+            c_len[n]   = 17'd0;
         end
         repeat (3) @(negedge clk);
         rst_n = 1'b1;
@@ -373,17 +373,21 @@ module tb_crc32c;
             check_word("fragment joined", joined ^ fragment_reg, ref_message(32'hFFFFFFFF, 0, total));
         end
 
-        // Combine alone: every power of two, edges and random lengths on both lanes
+        // Combine alone: every power of two, edges and random lengths on both lanes.
+        // A part can be a whole FPDU with markers, up to 66,040 bytes.
         for (which = 0; which < 2; which = which + 1) begin
-            combine_check(which, $random(seed), 16'd0);
-            combine_check(which, $random(seed), 16'd1);
-            combine_check(which, $random(seed), 16'hFFFF);
-            combine_check(which, 32'hFFFFFFFF, 16'd1460);
-            combine_check(which, 32'h00000000, 16'd777);
-            for (n = 0; n < 16; n = n + 1)
-                combine_check(which, $random(seed), 16'd1 << n);
+            combine_check(which, $random(seed), 17'd0);
+            combine_check(which, $random(seed), 17'd1);
+            combine_check(which, $random(seed), 17'hFFFF);
+            combine_check(which, $random(seed), 17'h10000);
+            combine_check(which, $random(seed), 17'd66040);
+            combine_check(which, $random(seed), 17'h1FFFF);
+            combine_check(which, 32'hFFFFFFFF, 17'd1460);
+            combine_check(which, 32'h00000000, 17'd777);
+            for (n = 0; n < 17; n = n + 1)
+                combine_check(which, $random(seed), 17'd1 << n);
             for (n = 0; n < 100; n = n + 1)
-                combine_check(which, $random(seed), (n < 50) ? ($random(seed) & 16'h07FF) : $random(seed));
+                combine_check(which, $random(seed), (n < 50) ? ($random(seed) & 17'h007FF) : $random(seed));
         end
 
         // Both lanes on the table in the same cycles

@@ -261,6 +261,14 @@ def build():
     v.combine_line(name, crc32c_raw(0xFFFFFFFF, covered[:700]), 348,
                    crc32c_raw(0, covered[700:]) ^ field ^ 0xFFFFFFFF, expect=0)
 
+    # PARTS OF 65,536 BYTES OR MORE
+    # A part may hold a whole FPDU of 66,040 bytes as sent (ULPDU_MAX with markers).
+    name = "combine_len_over_16_bits"
+    for length in (65536, 65537, 66040, 131071):
+        v.combine_line(name, rng.getrandbits(32), length)
+    v.combine_line(name, 0xFFFFFFFF, 66040)
+    v.combine_line(name, 0, 66040)
+
     return v
 
 
@@ -278,7 +286,8 @@ def write(v, out):
     with open(os.path.join(out, "combine.hex"), "w") as f:
         f.write(HEADER + "\n")
         for check, flags, crc, length, xor, expect in v.combine:
-            f.write("%02x%01x%08x%04x%08x%08x\n" % (check, flags, crc, length, xor, expect))
+            assert length < 1 << 17
+            f.write("%02x%01x%08x%05x%08x%08x\n" % (check, flags, crc, length, xor, expect))
 
 
 def main():

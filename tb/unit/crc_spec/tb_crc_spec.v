@@ -18,7 +18,7 @@ module tb_crc_spec;
 
     // VECTORS
     reg [147:0] stream_vec  [0:MAX_STREAM-1];    // check, flags, seed, data, mask, expected
-    reg [123:0] combine_vec [0:MAX_COMBINE-1];   // check, flags, crc, length, xor, expected
+    reg [127:0] combine_vec [0:MAX_COMBINE-1];   // check, flags, crc, length, xor, expected
     reg [8*40-1:0] names    [0:MAX_CHECKS-1];
     integer check_count, stream_count, combine_count, capture_total;
 
@@ -80,7 +80,7 @@ module tb_crc_spec;
             wire [31:0] s_crc;
             reg         c_req = 1'b0;
             reg  [31:0] c_crc = 32'd0;
-            reg  [15:0] c_len = 16'd0;
+            reg  [16:0] c_len = 17'd0;
             wire        c_busy, c_done;
             wire [31:0] c_result;
             reg         junk = 1'b0;
@@ -120,7 +120,7 @@ module tb_crc_spec;
             integer i, j, n, slot, expected_cycles;
             reg     done_seen;
             reg [147:0] line;
-            reg [123:0] op;
+            reg [127:0] op;
             reg [31:0]  expected, result;
 
             initial begin
@@ -171,7 +171,7 @@ module tb_crc_spec;
                 @(negedge clk);
                 for (j = 0; j < combine_count; j = j + 1) begin
                     op = combine_vec[l ? combine_count - 1 - j : j];
-                    slot = l * MAX_CHECKS + op[123:116];
+                    slot = l * MAX_CHECKS + op[127:120];
                     compares[slot] = compares[slot] + 1;
                     if (j % 2 == 1) begin
                         result = c_result;
@@ -181,12 +181,12 @@ module tb_crc_spec;
                         end
                     end
                     c_req = 1'b1;
-                    c_crc = op[112] ? captured[op[87:80]] : op[111:80];
-                    c_len = op[79:64];
+                    c_crc = op[116] ? captured[op[91:84]] : op[115:84];
+                    c_len = op[80:64];
                     expected_cycles = 3;
-                    for (n = 0; n < 16; n = n + 1)
+                    for (n = 0; n < 17; n = n + 1)
                         expected_cycles = expected_cycles + c_len[n];
-                    if (c_len == 16'd0)
+                    if (c_len == 17'd0)
                         expected_cycles = 2;
                     n = 0;
                     done_seen = 1'b0;
@@ -211,13 +211,13 @@ module tb_crc_spec;
                     count(l, C_TIMING, n == expected_cycles);
                     if (n != expected_cycles && errors[l * MAX_CHECKS + C_TIMING] <= 3)
                         $display("lane%0d combine_timing: length %0d done after %0d cycles, expected %0d", l,
-                                 op[79:64], n, expected_cycles);
-                    result = c_result ^ (op[113] ? captured[op[39:32]] : op[63:32]);
-                    expected = planted(op[31:0], op[123:116]);
+                                 op[83:64], n, expected_cycles);
+                    result = c_result ^ (op[117] ? captured[op[39:32]] : op[63:32]);
+                    expected = planted(op[31:0], op[127:120]);
                     if (c_done !== 1'b1 || result !== expected) begin
                         if (errors[slot] < 3)
                             $display("lane%0d %0s: combine len %0d done %b after %0d cycles, result %h, expected %h",
-                                     l, names[op[123:116]], op[79:64], c_done, n, result, expected);
+                                     l, names[op[127:120]], op[83:64], c_done, n, result, expected);
                         errors[slot] = errors[slot] + 1;
                     end
                     c_req = 1'b0;
@@ -262,7 +262,7 @@ module tb_crc_spec;
             errors[k]   = 0;
         end
         stream_vec[stream_count - 1]   = 148'bx;
-        combine_vec[combine_count - 1] = 124'bx;
+        combine_vec[combine_count - 1] = 128'bx;
         $readmemh({dir, "/stream.hex"}, stream_vec, 0, stream_count - 1);
         $readmemh({dir, "/combine.hex"}, combine_vec, 0, combine_count - 1);
         if (^stream_vec[stream_count - 1] === 1'bx || ^combine_vec[combine_count - 1] === 1'bx) begin

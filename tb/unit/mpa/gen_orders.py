@@ -49,7 +49,7 @@ def ctx_word(fpdu_off=0, hdr=b"", crc=MASK32, mk_in_fpdu=0, part=0, part_len=0):
     for i in range(hdr_cnt, 20):
         mask &= ~(0xFF << (21 + 8 * i))
     if not part:
-        mask &= ~(0xFFFF << 225)
+        mask &= ~(0x1FFFF << 225)
     return value, mask
 
 
@@ -735,6 +735,28 @@ def build():
         ctx = short_head(stream.ctx_at(layout.start + 22), held)
         error_order(script, conn, layout.start + 22, layout.end + 40, E_HEADER, ("fpdu", layout.first),
                     ctx=ctx)
+
+    # PARTS OF 65,536 BYTES OR MORE
+    # A part may hold a whole FPDU of 66,040 bytes as sent (ULPDU_MAX with markers).
+    script.check("combine_long_part")
+    for lo, length, part in ((start + 100, 65535, 0x3C1F08A7), (start + 100, 65536, 0x9E3779B9),
+                             (start + 516, 66040, 0x0000FFFF)):
+        expect = crc32c_shift(crc32c_raw(MASK32, big.data[first.first:lo]), length) ^ part
+        combine(script, worked, lo, part, length, expect)
+
+    script.check("fragment_long_part")
+    for extra in (65335, 65336, 65800):
+        long_part_extend(script, worked, start + 900, start + 1200, start + 700, extra)
+
+    # BAD POINTER IN THE MARKER AN ORDER BEGINS WITH
+    # The context there is a boundary on a marker position, so no marker byte is counted
+    # yet, and the error names the marker.
+    script.check("err_pointer_at_start_order")
+    stream = Stream(0x01000000, True, True, random_ulpdus(random.Random(13), 60, 100))
+    m = next(m for m in range(512, len(stream.data), 512) if stream.fpdu_at(m).first == m)
+    stream.data[m + 3] = 0x10
+    conn = Conn(script, stream, 0x0AA, 0x55)
+    error_order(script, conn, m, m + 100, E_POINTER, ("fpdu", m))
     script.quiesce()
 
     return script
@@ -786,9 +808,23 @@ def combine(script, conn, position, part_crc, part_len, expect):
                        part_crc=part_crc, part_len=part_len)
     value, mask = ctx
     value = (value & ~(MASK32 << 181)) | expect << 181
-    mask &= ~(0xFFFF << 225)
+    mask &= ~(0x1FFFF << 225)
     mask &= ~(MASK32 << 181) if not conn.stream.crc else mask
     script.done(tag, 1, E_NONE, conn.stream.seq(position), (value, mask), 0, (expect, None))
+
+
+def long_part_extend(script, conn, lo, hi, part_from, extra):
+    """An extend of a fragment island whose part already holds extra bytes more than
+    the stream shows, so that the closed part's length passes 65,535."""
+    stream = conn.stream
+    value, mask = conn.context(lo, part_from)
+    src = script.load(stream, lo, hi)
+    tag = script.order(FRAMED, stream, lo, hi, (value + (extra << 225), mask), src=src, beyond=1,
+                       conn=conn.conn, gen=conn.gen)
+    ends, frag = conn.events(lo, hi, 1, part_from)
+    assert frag is not None
+    script.done(tag, 1, E_NONE, stream.seq(lo), conn.masked(conn.context(hi, part_from)), ends,
+                (frag[0], frag[1] + extra), seq_end=stream.seq(hi))
 
 
 def park(script, conn, lo, hi, slot, at_word=None):

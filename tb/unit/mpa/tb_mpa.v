@@ -5,7 +5,7 @@
 `timescale 1ns/1ps
 module tb_mpa;
 
-    localparam MAX_CHECKS = 64;
+    localparam MAX_CHECKS = 96;
     localparam MAX_EVENTS = 16384;
     localparam MAX_DONES  = 4096;
     localparam MAX_BYTES  = 1 << 18;
@@ -42,7 +42,7 @@ module tb_mpa;
     reg  [7:0]   wo_tag = 8'd0;
     reg          wo_beyond = 1'b0;
     reg  [31:0]  wo_part_crc = 32'd0;
-    reg  [15:0]  wo_part_len = 16'd0;
+    reg  [16:0]  wo_part_len = 17'd0;
     reg  [7:0]   wo_fpdu_max = 8'd0;
 
     wire         dn_valid;
@@ -54,7 +54,7 @@ module tb_mpa;
     wire [31:0]  dn_seq_end;
     wire [255:0] dn_ctx;
     wire [31:0]  dn_frag_crc;
-    wire [15:0]  dn_frag_len;
+    wire [16:0]  dn_frag_len;
     wire [7:0]   dn_fpdus;
     wire [9:0]   dn_last_wtag;
 
@@ -197,7 +197,7 @@ module tb_mpa;
     reg [31:0]  dq_seq_start [0:MAX_DONES-1];
     reg [31:0]  dq_seq_end [0:MAX_DONES-1];
     reg [31:0]  dq_frag_crc [0:MAX_DONES-1];
-    reg [15:0]  dq_frag_len [0:MAX_DONES-1];
+    reg [16:0]  dq_frag_len [0:MAX_DONES-1];
     reg [7:0]   dq_fpdus [0:MAX_DONES-1];
     reg [3:0]   dq_flags [0:MAX_DONES-1];
     reg [255:0] dq_ctx [0:MAX_DONES-1];
@@ -440,7 +440,8 @@ module tb_mpa;
     reg [9:0]   f_conn;
     reg [7:0]   f_gen;
     reg [31:0]  f_seq, f_seq_end, f_stag, f_qn, f_msn, f_mo, f_end, f_fpdu_seq, f_part_crc, f_frag_crc;
-    reg [15:0]  f_len, f_part_len, f_mask, f_frag_len;
+    reg [15:0]  f_len, f_mask;
+    reg [16:0]  f_part_len, f_frag_len;
     reg [7:0]   f_budget;
     reg [11:0]  f_src;
     reg [8:0]   f_phase, f_addr;
@@ -507,6 +508,11 @@ module tb_mpa;
         end
         status = $fgets(line, fd);
         status = $fscanf(fd, "%d", check_count);
+        if (status != 1 || check_count > MAX_CHECKS) begin
+            $display("FAIL setup: %0d checks, the testbench holds %0d", check_count, MAX_CHECKS);
+            $display("0 passed, 1 failed");
+            $finish_and_return(1);
+        end
         for (n = 0; n < check_count; n = n + 1)
             status = $fscanf(fd, " N %h %s", f_check, names[n]);
 

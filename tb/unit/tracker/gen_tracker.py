@@ -780,6 +780,39 @@ def build():
             b.segments(p, arrival)
             b.verify([p])
             b.destroy(p)
+
+    # A bad FPDUPTR in the leading marker of an FPDU that a segment begins with. The
+    # boundary context there has no marker byte counted yet, and the entry names F. The
+    # reference model does not check FPDUPTR, so the entry and its drop are added here.
+    b.check("framing_error_leading_marker")
+    z = Peer(b, 34, 0x78, 0x67000000)
+    b.create(z)
+    z.send(next(n for n in range(600) if wire.FpduLayout(4, 18 + n).end == 512))
+    z.send(100)
+    z.send(100)
+    assert z.stream.fpdus[1][0] == 516
+    z.stream.data[512 + 3] = 0x10                  # FPDUPTR 16
+    b.segments(z, [(0, 512)])
+    b.verify([z])
+    b.segment(z, 512, len(z.stream.data) - 512, model=False)
+    b.entry(T_CONN, 2, z.cid, z.seq(512))          # code 2, FPDUPTR mismatch
+    b.field(z, 17, 4, 1 | 2 << 1)                  # err, err_code 2
+    b.verify([], extra_counts={"drop_conn_err": 1})
+
+    # A CRC PART OF 65,536 BYTES OR MORE
+    # A Read Response of ULPDU_Length 65,522 that begins at S0 + 520 is 66,040 bytes as
+    # sent, and each of its markers points back less than 65,536 bytes. The edge holds
+    # [F, F + h) and a fragment island the rest, so the part is 66,035 - h bytes.
+    for index, h in enumerate((500, 499, 100)):
+        b.check("long_part_h%d" % h)
+        p = Peer(b, 35 + index, 0x35 + index, 0x68000000 + index * 0x100000)
+        b.create(p)
+        p.send(next(n for n in range(600) if wire.FpduLayout(4, 18 + n).end == 520))
+        p.read_response(65508, max_payload=65508)
+        first, end = p.stream.fpdus[1][0], p.stream.fpdus[1][1]
+        assert first == 520 and end - first == 66040
+        b.segments(p, [(0, first), (first, h)] + p.cut(1460, first + h + 1) + [(first + h, 1)])
+        b.verify([p])
     return b
 
 

@@ -55,7 +55,7 @@ module tb_tracker;
     wire [7:0]   wo_tag;
     wire         wo_beyond;
     wire [31:0]  wo_part_crc;
-    wire [15:0]  wo_part_len;
+    wire [16:0]  wo_part_len;
     wire [7:0]   wo_fpdu_max;
     wire         dn_valid, dn_ready;
     wire [7:0]   dn_tag;
@@ -64,7 +64,7 @@ module tb_tracker;
     wire [31:0]  dn_seq_start, dn_seq_end;
     wire [255:0] dn_ctx;
     wire [31:0]  dn_frag_crc;
-    wire [15:0]  dn_frag_len;
+    wire [16:0]  dn_frag_len;
     wire [7:0]   dn_fpdus;
     wire [9:0]   dn_last_wtag;
 
