@@ -155,7 +155,16 @@ Global registers
      - PORT_ENABLE
      - RW
      - 0
-     - bit i enables lane i (its clock gate, which also opens while the lane is in reset)
+     - bit i enables lane i, and may be written at any time. While the bit is 0 the lane
+       takes no word from its port and no segment or tracker command, and its tracker
+       clock gate is closed except during a core soft reset or while STATUS bit 4 is 1.
+       Nothing is dropped or reset. A frame in progress when the bit falls stops
+       between two words and continues whole when it is set again, segments past the
+       port wait in the lane, and frames that arrive meanwhile wait whole in the port's
+       frame FIFO (five maximum or 128 minimum frames). A frame that finds the FIFO full
+       is dropped and counted in ``rx_no_fit``. A fence for the lane stays busy until
+       the bit is set, and a tracker command for the lane waits for it up to the
+       command limit (result 15)
    * - 0x0007
      - CYCLE_LO
      - RO

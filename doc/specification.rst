@@ -906,6 +906,12 @@ A soft reset drops the frame in progress and the pending descriptor and empties 
 buffer. ``lw_ready`` and ``sd_valid`` are low while it is asserted, and the first lane
 word can be taken in the first cycle after it.
 
+The subsystem gates both ``lw_valid`` and ``lw_ready`` of a lane with the lane's
+PORT_ENABLE bit, so no word moves while the bit is 0. The speed bridge keeps the word it
+offers, a frame in progress goes on with that word when the bit is set again, and later
+frames wait in the frame FIFO. Only a frame that finds the FIFO full is lost, and it is
+counted in ``cnt_no_fit`` (``rx_no_fit`` in the register description).
+
 Connection lookup
 =================
 
@@ -2677,11 +2683,22 @@ every vector. The descriptor, work order and done fields are those of section
      - trace record bits 127:0, in WR or at a bypass; event 0, 3 (drop) or 4
        (command)
 
-The lane's MPA unit, completion unit, parser and placement unit run on the same lane
-clock. The other consumers (lookup, register block, trace) run on the core clock, so
-``sd_ready`` and ``hc_ready`` are gated by ``lane_en``, and ``hc_done``, ``tr_valid``
-and ``cnt_pulse`` by a flag saying that the lane clock had an edge at the start of the
-cycle.
+Only the tracker lanes run on the gated lane clock. The units around them (parser,
+lookup, MPA unit, placement, completions, register block, trace) run on the core clock,
+so every signal between them is qualified on the core side:
+
+- ``sd_ready`` and ``hc_ready`` by ``lane_en``. The gate also opens during a core soft
+  reset and while ``epoch_hold`` is high, and in those cycles the lane's own readies
+  are low;
+- ``wo_valid``, ``tk_valid`` and ``dn_ready`` by the gate's enable, so a transfer
+  happens only at a lane edge;
+- the one-cycle outputs ``hc_done``, ``tr_valid``, ``cnt_pulse``, ``sb_free`` and
+  ``rb_valid``, and the sweep's wrap, by a flag saying that the lane clock had an edge
+  at the start of the cycle.
+
+A lane whose port is disabled therefore stops between two edges with every handshake
+paused, and the units around it wait. It goes on from the same state at its next edge,
+without a reset.
 
 Model checks
 ------------
@@ -4215,10 +4232,12 @@ stops the run on a difference, so every unit and top-level test checks them.
 
 After power-on the controller waits 100 µs with CKE high and NOPs, then issues
 PRECHARGE ALL, two AUTO REFRESH and LOAD MODE REGISTER. Refreshes then fall due every
-960 cycles. The timer keeps running while a refresh waits, and up to seven can be owed,
-so the rate holds on average. While one is owed no new job is taken, the two jobs in
-hand finish, and the refresh follows. A job is at most one row (512 words), so a
-refresh waits at most about 1,040 cycles.
+960 cycles, also through an sdram soft reset (section "Resets"). The timer keeps
+running while a refresh waits, and up to seven can be owed, so the rate holds on
+average. Every AUTO REFRESH pays one that is owed, those of the initialization
+included. While one is owed no new job is taken, the two jobs in hand finish, and the
+refresh follows. A job is at most one row (512 words), so a refresh waits at most about
+1,040 cycles.
 
 A READ to WRITE change needs CL + 2 = 5 cycles between the commands, so that the SDRAM
 has released DQ before the FPGA drives it (see "SDRAM I/O timing budget"). WRITE to
@@ -4570,13 +4589,16 @@ Resets
    * - power-on
      - everything, followed by the full initialization with the 100 µs wait
    * - sdram soft
-     - jobs, head queues, the crossings' credits, host progress and the refresh timer
-       are cleared. Crossing pointers, the acknowledge counts, the host acknowledge, the
-       output registers and the bank timers are kept, and commands already chosen reach the pins. When the reset ends,
-       PRECHARGE ALL (after tRAS and tWR of those commands), two AUTO REFRESH and LOAD
-       MODE REGISTER follow at once, then work resumes where the commit pointers stand.
-       Refresh stops only for the length of the reset, so the contents are kept as long
-       as a reset lasts less than the 64 ms refresh period.
+     - jobs, head queues, the crossings' credits and host progress are cleared.
+       Crossing pointers, the acknowledge counts, the host acknowledge, the output
+       registers, the bank timers, the refresh timer and the refreshes owed are kept, and
+       commands already chosen reach the pins. During the reset, PRECHARGE ALL is
+       issued once tRAS and tWR of those commands have passed, which closes any open
+       row, and then every refresh that falls due, one every 960 cycles as in
+       operation. When the reset
+       ends, two AUTO REFRESH and LOAD MODE REGISTER follow at once, then work resumes
+       where the commit pointers stand. Refresh never stops, so the contents are kept
+       however long the reset is held.
    * - core soft
      - ``wr_ready`` is low and a cut burst is closed as described above
    * - usb soft
@@ -4699,7 +4721,9 @@ SDRAM throughput
 The bus moves 500 MB/s at 125 MHz. Refresh takes about 12 cycles in 960 (1.3%). The
 figures below were measured by the SDRAM unit test, which fills both crossing FIFOs
 while the sdram domain is held in soft reset and counts the cycles that the controller
-takes to empty them. The test fails when a figure exceeds the bound given.
+takes to empty them. It releases the reset just after a refresh, so each count starts
+early in a refresh interval, as after power-on. The test fails when a figure exceeds
+the bound given.
 
 .. list-table::
    :header-rows: 1
@@ -5619,8 +5643,9 @@ Clocks, PLL settings and resets
      - bridge engine, host side of the crossings
 
 Two clock gates are derived from ``core`` and stay in its domain: one per lane
-(enabled by ``lane_en | srst``, so it is open while the lane is in reset) and one for
-trace capture (open while armed and during a core soft reset). In the FPGA form
+(enabled by ``lane_en | srst | epoch_hold``, so it is open while the lane is in reset
+and while the reset epoch waits) and one for trace capture (open while armed and
+during a core soft reset). In the FPGA form
 ``clk_gate`` passes the clock on, and the logic behind it holds through the same enable,
 because nextpnr does not time a DCCA-gated clock against the clock it came from.
 
@@ -5728,7 +5753,8 @@ A reset of one domain alone does this:
        (section "Reset epoch and core soft reset"). A burst cut by the reset is closed
        in the write crossing.
    * - ``sdram``
-     - The controller re-initializes the SDRAM with contents kept, and every beat not
+     - The controller closes the open rows, goes on refreshing while the reset is held
+       and re-initializes the SDRAM afterwards with contents kept, and every beat not
        yet issued is issued afterwards; the lanes see back-pressure meanwhile (section
        "SDRAM controller").
    * - ``usb``
@@ -7447,7 +7473,8 @@ each setting we compared (0, 4 and 30%). The earlier testbench failed it in Veri
        soft reset
    * - ``sdram``
      - random traffic at three delay settings, scattered and bulk throughput with
-       bounds, soft resets, host access under full load, a planted flipped byte, and a
+       bounds, soft resets, a soft reset held for 1.31 ms from a cycle with a row open
+       (``srst_hold``), host access under full load, a planted flipped byte, and a
        planted burst with a skipped word that the burst rule check must stop
    * - ``host``
      - registers, protocol errors, flow control, counters, table commands, fence,

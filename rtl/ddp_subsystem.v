@@ -113,12 +113,18 @@ module ddp_subsystem (
 
     generate
         for (l = 0; l < 2; l = l + 1) begin : g_parser
+            wire parser_ready;
+
+            // A disabled port gates both sides of the handshake, so the bridge keeps its
+            // words and the frame FIFO holds whole frames until the port is enabled again.
+            assign lw_ready[l] = parser_ready && port_enable[l];
+
             seg_parser u_parser (
                 .clk           (clk),
                 .rst_n         (rst_n),
                 .srst          (srst),
                 .lw_valid      (lw_valid[l] && port_enable[l]),
-                .lw_ready      (lw_ready[l]),
+                .lw_ready      (parser_ready),
                 .lw_data       (lw_data[64*l +: 64]),
                 .lw_keep       (lw_keep[8*l +: 8]),
                 .lw_first      (lw_first[l]),

@@ -79,6 +79,7 @@ module sdram_ctrl #(
     localparam [2:0] S_REFRESH2  = 3'd3;
     localparam [2:0] S_MODE      = 3'd4;
     localparam [2:0] S_RUN       = 3'd5;
+    localparam [2:0] S_HOLD      = 3'd6;    // in soft reset, banks precharged
 
     localparam [4:0] AP_WRITE = T_WR + T_RP - 1;
     localparam [4:0] AP_READ  = T_RP;
@@ -160,18 +161,22 @@ module sdram_ctrl #(
     wire finish     = do_col & b_last;
     wire promote    = finish | ~cur_valid;
 
+    // PRECHARGE ALL and the refreshes owed are also issued while the soft reset is held
     wire idle_cmd    = ~srst & lock_free;
-    wire init_pre    = idle_cmd & (state == S_PRECHARGE) & (&ras_free) & (wr_wait == 3'd0);
-    wire init_ref    = idle_cmd & ((state == S_REFRESH1) | (state == S_REFRESH2));
+    wire init_pre    = lock_free & (state == S_PRECHARGE) & (&ras_free) & (wr_wait == 3'd0);
+    wire init_ref    = idle_cmd & ((state == S_REFRESH1) | (state == S_REFRESH2)) & (&act_free);
     wire init_mode   = idle_cmd & (state == S_MODE);
+    wire hold_ref    = lock_free & (state == S_HOLD) & (ref_debt != 3'd0) & (&act_free);
+    wire ref_cmd     = do_ref | init_ref | hold_ref;
 
     assign ready     = (state == S_RUN) & ~srst;
     assign job_ready = accept_free & ~srst;
     assign cur_src   = cur_src_q;
 
     // INITIALIZATION SEQUENCE
-    // A soft reset repeats the sequence without the power-up wait, so refresh stops only
-    // for the length of the reset and the contents are kept.
+    // A soft reset closes the open rows with PRECHARGE ALL and waits in S_HOLD, where the
+    // refreshes keep falling due and are issued. Its end repeats the rest of the sequence
+    // without the power-up wait, so the contents are kept.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             state         <= S_POWERUP;
@@ -179,9 +184,14 @@ module sdram_ctrl #(
             powerup_count <= T_POWERUP[13:0];
             powered       <= 1'b0;
         end else if (srst) begin
-            state         <= powered ? S_PRECHARGE : S_POWERUP;
             in_run        <= 1'b0;
             powerup_count <= T_POWERUP[13:0];
+            if (!powered)
+                state <= S_POWERUP;
+            else if (init_pre || state == S_HOLD)
+                state <= S_HOLD;
+            else
+                state <= S_PRECHARGE;
         end else begin
             if (init_mode)
                 in_run <= 1'b1;
@@ -197,6 +207,7 @@ module sdram_ctrl #(
                 S_REFRESH1:  if (init_ref)  state <= S_REFRESH2;
                 S_REFRESH2:  if (init_ref)  state <= S_MODE;
                 S_MODE:      if (init_mode) state <= S_RUN;
+                S_HOLD:      state <= S_REFRESH1;
                 default:     ;
             endcase
         end
@@ -204,12 +215,11 @@ module sdram_ctrl #(
 
     reg [4:0] lock_next;
 
+    // The lock runs through a soft reset, which ends neither tRFC nor tRP
     always @(*) begin
-        if (srst)
-            lock_next = 5'd0;
-        else if (init_pre)
+        if (init_pre)
             lock_next = T_RP - 1;
-        else if (init_ref | do_ref)
+        else if (ref_cmd)
             lock_next = T_RFC - 1;
         else if (init_mode)
             lock_next = T_MRD - 1;
@@ -232,7 +242,9 @@ module sdram_ctrl #(
     end
 
     // REFRESH TIMER
-    wire refi_tick = (state == S_RUN) & (refi_count == T_REFI - 1);
+    // Runs from the end of the power-up wait on, and neither the timer nor the debt is
+    // cleared by a soft reset. Every AUTO REFRESH pays one refresh owed.
+    wire refi_tick = powered & (refi_count == T_REFI - 1);
 
     // A new job is refused from the cycle a refresh falls due. After the refresh the first
     // job is taken one cycle late, which keeps the debt count out of the accept path.
@@ -253,18 +265,15 @@ module sdram_ctrl #(
         if (!rst_n) begin
             refi_count <= 10'd0;
             ref_debt   <= 3'd0;
-        end else if (srst) begin
-            refi_count <= 10'd0;
-            ref_debt   <= 3'd0;
         end else begin
-            if (state != S_RUN || refi_tick)
+            if (!powered || refi_tick)
                 refi_count <= 10'd0;
             else
                 refi_count <= refi_count + 10'd1;
 
-            if (refi_tick && !do_ref && ref_debt != 3'd7)
+            if (refi_tick && !ref_cmd && ref_debt != 3'd7)
                 ref_debt <= ref_debt + 3'd1;
-            else if (do_ref && !refi_tick)
+            else if (ref_cmd && !refi_tick && ref_debt != 3'd0)
                 ref_debt <= ref_debt - 3'd1;
         end
     end
@@ -468,7 +477,7 @@ module sdram_ctrl #(
             cmd_next = CMD_ACTIVE;
         else if (do_col)
             cmd_next = cur_write ? CMD_WRITE : CMD_READ;
-        else if (do_ref | init_ref)
+        else if (ref_cmd)
             cmd_next = CMD_REFRESH;
         else if (init_pre)
             cmd_next = CMD_PRECHARGE;

@@ -14,7 +14,7 @@ SRC   := $(RTL) $(WRAP) $(PRIM) $(ROOT)/tb/primitives/ODDRX1F.v $(ROOT)/tb/primi
 # name: plusargs. PLANT adds plusargs to every test, for example PLANT=+flip_expected
 # to watch the suite fail.
 PLANT ?=
-TESTS := random scattered scattered_bank bulk srst host random_fast random_slow planted_flip planted_burst
+TESTS := random scattered scattered_bank bulk srst srst_hold host random_fast random_slow planted_flip planted_burst
 ARGS_random         := +test=random
 ARGS_random_fast    := +test=random +d_out=2.8 +d_in=0.8 +seed=5
 ARGS_random_slow    := +test=random +d_out=4.5 +d_in=1.5 +seed=6
@@ -22,6 +22,7 @@ ARGS_scattered      := +test=scattered
 ARGS_scattered_bank := +test=scattered_bank
 ARGS_bulk           := +test=bulk
 ARGS_srst           := +test=srst +seed=3
+ARGS_srst_hold      := +test=srst_hold +seed=7
 ARGS_host           := +test=host +seed=4
 ARGS_planted_flip   := +test=random +seed=2 +flip_expected
 ARGS_planted_burst  := +test=random +seed=2 +plant_burst_gap

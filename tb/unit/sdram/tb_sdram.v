@@ -545,6 +545,50 @@ module tb_sdram;
     integer resets_done;
     initial resets_done = 0;
 
+    // LONG HOLD
+    // The hold starts while the current job has a row open, and rows still open at the
+    // pins during the hold are counted, so a hold that never met an open row fails.
+    integer open_seen;
+    integer open_now;
+    integer ob;
+    initial open_seen = 0;
+    always @(posedge m_clk)
+        if (sd_srst) begin
+            open_now = 0;
+            for (ob = 0; ob < 4; ob = ob + 1)
+                open_now = open_now + u_mem.open[ob];
+            if (open_now > open_seen)
+                open_seen = open_now;
+        end
+
+    task sdram_hold;
+        input integer hold_us;
+        integer ref_start, ref_hold, ref_want;
+        begin
+            repeat (2000) @(posedge sd_clk);
+            @(posedge sd_clk);
+            while (!(u_ctrl.cur_valid && u_ctrl.cur_active && !u_ctrl.b_last && !sd_srst))
+                @(posedge sd_clk);
+            sd_soft <= 1'b1;
+            @(posedge sd_srst);
+            ref_start = u_mem.refreshes;
+            repeat (hold_us) #1000;
+            ref_hold = u_mem.refreshes - ref_start;
+            ref_want = hold_us * 1000 / 7680 - 1;
+            $display("MEASURE hold of %0d us: %0d refreshes, at least %0d wanted, %0d banks open at the pins after the reset began",
+                     hold_us, ref_hold, ref_want, open_seen);
+            if (ref_hold < ref_want)
+                fail("too few refreshes while the soft reset was held");
+            if (open_seen == 0)
+                fail("no row was open when the soft reset began");
+            for (ob = 0; ob < 4; ob = ob + 1)
+                if (u_mem.open[ob])
+                    fail("a row is still open at the end of the hold");
+            sd_soft <= 1'b0;
+            resets_done = resets_done + 1;
+        end
+    endtask
+
     task reset_pulser;
         input integer count;
         input integer spacing_ns;
@@ -611,6 +655,12 @@ module tb_sdram;
             takes = 0;
             cycles = 0;
             acts = 0;
+
+            // Refreshes go on during the reset. The release follows one of them, so that
+            // the measurement starts early in a refresh interval, as after power-on.
+            @(posedge sd_clk);
+            while (!u_ctrl.refi_tick)
+                @(posedge sd_clk);
             sd_soft <= 1'b0;
             @(posedge ctrl_ready);
             measuring = 1'b1;
@@ -706,6 +756,16 @@ module tb_sdram;
                 end
             join
             host_read_words(0, 1, 7, 33);
+        end else if (test == "srst_hold") begin
+            fork
+                u_lane0.run(2, 120, 64);
+                u_lane1.run(2, 120, 64);
+                begin
+                    host_traffic(3);
+                    sdram_hold(1310);
+                    host_traffic(3);
+                end
+            join
         end else if (test == "host") begin
             fork
                 u_lane0.run(1, 3000, 5);

@@ -385,3 +385,38 @@ which the crossings do not reach. The remaining worst paths lie inside the contr
 column choice, as before, with two thirds of their delay in routing. The full design
 was not routed with this RTL, so the sdram figure on the committed seed is still to be
 measured there.
+
+## Refresh through an sdram soft reset
+
+An sdram soft reset used to stop refresh and clear the refresh timer and the refreshes
+owed, so a hold of more than about 1.1 ms broke the part's 64 ms rule, and a row left
+open by the cut job stayed open through the hold. The controller now keeps the timer
+and the debt, closes the open rows with PRECHARGE ALL during the reset and issues every
+refresh that falls due from a hold state. The command choice gains one refresh term
+and the lock one more load. Seed 1 with the same script, before and after:
+
+| RTL | sd_clk (MHz) | core_clk (MHz) | LUT4 | FF | DP16KD |
+|---|---|---|---|---|---|
+| a27d96e | 171.9 | 133.3 | 1,587 | 1,851 | 8 |
+| refresh through the soft reset | 175.6 | 130.9 | 1,589 | 1,852 | 8 |
+
+```
+PASS sdram_ooc: clock core_clk 130.9 MHz against 67.0 MHz
+PASS sdram_ooc: clock sd_clk 175.6 MHz against 167.0 MHz
+PASS sdram_ooc: clock usb_clk 1416.4 MHz against 80.0 MHz
+cells: CCU2C 163, DP16KD 8, L6MUX21 15, LUT4 1589, PFUMX 131, TRELLIS_FF 1852
+PASS sdram_ooc: crossing-to-head nets run flip-flop to flip-flop
+PASS sdram_ooc: 57 of 57 SDRAM pins use their I/O logic
+```
+
+The worst path is still lane 1's head queue flags into the controller's `b_last`, and
+the new terms are not on it. Seeds 2 and 3 and the far placement were not run.
+
+The SDRAM unit test `srst_hold` holds the reset for 1.31 ms from a cycle in which a lane
+burst has its row open. With the controller of a27d96e it fails with no refresh in the
+hold, the model's `refresh interval exceeded` and a row still open at the end of the
+hold. Now it passes with 171 refreshes in the hold (169 at least wanted, one every
+7.68 µs). Because the timer no longer restarts with the reset, a refresh fell early in
+two of the `bulk` drains, which took 262.00 and 16.75 cycles a burst against bounds of
+260 and 16.5. The test now releases the reset just after a refresh, as the timer stood
+after power-on, and the drains take 258.50, 17.31 and 16.25 cycles a burst as before.
