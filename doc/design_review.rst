@@ -283,12 +283,13 @@ is lost, and "cosmetic" when only a document or a margin statement was wrong.
      - None. Placement still fits and 28% is left for host access.
      - ``tb/unit/sdram`` ``scattered_bank``
    * - R26
-     - The worked Write with a segment delayed behind the next two: at position 12 the
-       parked bytes would reach 2,068, above the 2,048 limit, and a 608-byte fragment
-       waits for a retransmission.
+     - The worked Write with a segment delayed behind the next one or two: at
+       positions 12 and 25 a whole 1,460-byte segment, and at position 30 a 1,040-byte
+       leading fragment, are above the 1,024-byte limit and wait for a retransmission.
      - degrades
      - None. The limit is set by the latency budget.
-     - reference model only; no case
+     - case ``r5_single_segment_delays`` (positions 12 and 25); position 30 and the
+       two-segment delay in the reference model only
    * - R27
      - A segment dropped at admission (lookup miss, duplicate, stale epoch) is freed by
        the tracker while the parser still writes its payload. The parser's free pointer

@@ -1361,7 +1361,7 @@ Parameters
      - 4
      - parking slots per lane, 2 KB each
    * - ``PARK_MAX_BYTES``
-     - 2,048
+     - 1,024
      - parked bytes per connection, set by the replay case of the latency budget
    * - ``DEFER_DEPTH``
      - 64
@@ -6369,10 +6369,13 @@ frame. Three cases bound the latency.
 * Small FPDUs. Both ports carry frames of sixty 24-byte tagged FPDUs, each placing 4
   bytes at a scattered address. A lane is budgeted 8 core cycles per FPDU, 9.6 µs for
   the frame, and every FPDU costs the SDRAM one activation.
-* Replay. The completing segment is a small-FPDU frame as above that closes a hole,
-  and the connection has the most parked bytes the rules allow (2,048). The parked
-  bytes are replayed through the lane after the segment and written while the other
-  lane keeps its small-FPDU load.
+* Replay. The completing segment closes a hole, and the connection has the most
+  parked bytes the rules allow (``PARK_MAX_BYTES``, 1,024) behind it. The segment and
+  the parked bytes hold FPDUs that each make an entry, so the entries set the pace and
+  not the bytes. The worst such FPDU is a zero-length Read Response with L set (20
+  bytes, a type 2 entry), ahead of a zero-length Send (24 bytes, a type 1 entry). A
+  1,460-byte segment holds 73 of them and the parked bytes 51 more. The other lane
+  keeps its small-FPDU load.
 
 .. list-table::
    :header-rows: 1
@@ -6397,19 +6400,19 @@ frame. Three cases bound the latency.
    * - lane pass of the segment
      - 3.7
      - 9.6
-     - 9.6
+     - 10.2
    * - replay of parked bytes through the lane
      - 0
      - 0
-     - 5.1
+     - 7.4
    * - SDRAM writes not hidden under the lane pass
      - 2.8
      - 0.3
-     - 1.5
+     - 0
    * - one refresh and one host burst
      - 0.4
      - 0.4
-     - 0.4
+     - 0
    * - acknowledge crossing, deferred queue, queue write
      - 0.2
      - 0.2
@@ -6417,20 +6420,102 @@ frame. Three cases bound the latency.
    * - total
      - 7.7
      - 11.1
-     - 17.4
+     - 18.4
 
 The SDRAM terms use a bulk rate of about 450 MB/s and about 64 ns per scattered
 single-word write. The head queues (section "Head queues") add three sdram cycles,
 24 ns, from a burst's last beat to its acknowledge, which the acknowledge row of
-0.2 µs takes. In the replay case the other lane's small-FPDU writes take about
-31% of the SDRAM, so the replayed 2,048 bytes are written at about 310 MB/s, 6.6 µs,
-of which 5.1 µs overlap the lane's own replay pass. The limit of 2,048 parked bytes per
-connection is set by this case: every further 1 KB of parked bytes adds about 3.3 µs.
+0.2 µs takes.
 
-A lane that is still replaying when the next frame commits delays that frame. With
-frames 12.3 µs apart on the wire and a replay case lasting 17.4 µs, the next frame
-waits at most about 5 µs and completes within about 15 µs, so the replay case stays
-the bound.
+The replay column uses the cost of an entry measured at the pins, not a byte rate.
+When every FPDU makes an entry, the lane and the completion unit take 7 core cycles
+(140 ns) an entry through the completing segment and about 7.3 cycles (146 ns) through
+the replay, so the 73 entries of the segment take 10.2 µs and the 51 replayed ones
+7.4 µs. Zero-length FPDUs place nothing, so the SDRAM and refresh rows are 0. Every
+further 1 KB of parked bytes adds about 7.5 µs (51 entries of 20-byte FPDUs), or
+6.2 µs with zero-length Sends, so ``PARK_MAX_BYTES`` could grow by only about 140 bytes
+before the case reaches 20 µs. The measured case takes 18.93 µs, 1.07 µs inside the
+limit. A whole 1,460-byte segment is above the limit, so a segment with no locatable
+header that arrives ahead of its hole is dropped (``drop_park_limit``) and needs a
+retransmission.
+
+The figures come from the parking-limit runs: a connection without markers, CRC on,
+receive buffers posted, the parked bytes in segments of up to 1,400 bytes behind a
+hole that one segment closes, and port 1 at line rate with frames of sixty 24-byte
+tagged FPDUs (or of sixty zero-length Sends, which changed the result by under
+0.01 µs). They ran at the pins in the top-level testbench, asic form. The runs with
+more than 1,024 parked bytes used the RTL with the earlier limit of 2,048 (a27d96e),
+the others the RTL with the limit at 1,024. The cases were built for the runs and are
+not kept.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 14 14 14 16 16
+
+   * - FPDUs
+     - Segment (bytes)
+     - Parked (bytes)
+     - Entries
+     - Per entry (ns)
+     - Worst (µs)
+   * - zero-length Read Responses
+     - 1,460
+     - 1,020
+     - 124
+     - 140.0, 145.7
+     - 18.93
+   * - zero-length Read Responses
+     - 1,460
+     - 1,460
+     - 146
+     - 140.0, 148.5
+     - 22.39
+   * - zero-length Sends
+     - 1,440
+     - 1,024
+     - 102
+     - 146.1, 141.0
+     - 15.88
+   * - zero-length Sends
+     - 1,440
+     - 1,536
+     - 124
+     - 140.0, 145.4
+     - 19.18
+   * - zero-length Sends
+     - 1,440
+     - 2,048
+     - 145
+     - 145.8, 144.5
+     - 22.26
+   * - Sends of 0 and 4 bytes in turn
+     - 1,440
+     - 2,048
+     - 134
+     - 160.0, 151.5
+     - 22.16
+   * - Sends of 4 bytes
+     - 1,440
+     - 1,024
+     - 88
+     - 167.1, 160.0
+     - 15.90
+
+The per-entry figures are the mean spacing of the queue writes over the segment's
+entries and over the replayed ones. A Send of 4 bytes writes its payload and waits for
+the acknowledge, so it costs about 8.2 cycles an entry but holds fewer entries a
+kilobyte.
+
+A lane that is still replaying when the next frame commits delays that frame. A full
+frame follows the completing one 12.3 µs later, and its own 73 entries take 10.2 µs
+after the replay ends, so it completes within about 17 µs. The limit is per
+connection, and it does not bound the case in which the holes of several connections
+of one lane close back to back, because the lane's four slots can hold the parked
+bytes of four connections. In the parking-limit runs with the limit at 1,024 and
+port 1 idle, two connections with 1,008 parked bytes each, whose holes close in
+consecutive frames (a full frame, then a one-FPDU frame), took 22.05 µs with
+zero-length Sends, and 26.49 µs with 1,020 bytes each of zero-length Read Responses.
+Four such connections took 34.62 and 41.65 µs. This case misses the 20 µs limit.
 
 The unit measurements since this budget was drawn move its terms both ways. The first
 two rows together measured 0.1 µs in the receive shell unit test. The front (parser
@@ -6439,10 +6524,9 @@ order in 7 cycles, first read of the MPA unit 6 cycles later) can take about 40
 cycles, 0.8 µs, against the 0.5 µs row. The lane pass of a small-FPDU frame measures
 about 6 µs (277 to 291 MPA cycles, 5 placement cycles an FPDU) against the 9.6 µs
 row. The SDRAM is faster than assumed for bulk (465 to 495 MB/s) and for scattered
-writes with random banks (40 ns), and slower when all writes land in one bank (73 ns,
-which leaves the replayed bytes about 300 MB/s instead of 310 MB/s). With these figures
-the replay case comes to about 14.5 µs. The top-level measurements below do not bear
-that out, because the estimate leaves out the lane's own write drain.
+writes with random banks (40 ns), and slower when all writes land in one bank
+(73 ns). The top-level measurements below show more for bulk frames, because the
+estimate leaves out the lane's own write drain.
 
 Measured latency
 ~~~~~~~~~~~~~~~~
@@ -6487,7 +6571,7 @@ gives 11.42, 7.62 and 19.07 µs for the three cases.
      - 4.20
      - 6.50
      - 5.32
-   * - replay of the 2,048 parked bytes
+   * - replay of the parked bytes
      - 0
      - 0
      - 6.26
@@ -6511,11 +6595,18 @@ passes bulk payload at 8 bytes a cycle, but its write path drains at 4 bytes a c
 crossed. When the bulk pass ends, lane 1 still holds about 850 bytes, which take
 4.3 µs to drain into the write crossing, and the last burst is acknowledged 1.9 µs
 after its last beat. The entry thus waits 6.3 µs (6.8 µs after the replay), against
-the 3.4 µs (bulk) and 2.1 µs (replay) that the derivation gives the SDRAM, refresh and
-acknowledge rows together. The small-FPDU frame writes 4 bytes an FPDU, far below the
-drain rate, and its lane pass of 6.5 µs makes up most of its latency. The replay case
-takes 19.05 µs with the other lane loaded and 18.94 µs in ``park_replay_latency`` with
-it idle, against 17.4 µs derived, which leaves less than 1 µs to the limit.
+the 3.4 µs that the derivation gives the bulk case's SDRAM, refresh and acknowledge
+rows together. The small-FPDU frame writes 4 bytes an FPDU, far below the drain rate,
+and its lane pass of 6.5 µs makes up most of its latency.
+
+The replay column, and the rows of ``park_replay_latency`` and
+``latency_replay_under_load`` in the table below, were measured with the earlier limit
+of 2,048 parked bytes. Those cases park a whole 1,460-byte segment and 588 more bytes
+of one 2,028-byte Send, which replays at the bulk rate. With ``PARK_MAX_BYTES`` at
+1,024 the whole segment is refused (``drop_park_limit``), the Send never completes,
+and neither case times a replay. At the pins (asic form) ``park_replay_latency``
+posts no entry and the worst entry of ``latency_replay_under_load`` is 7.45 µs, on
+port 1.
 
 In ``r3_crc_split_offsets`` lane 1 receives every 64-byte FPDU as three minimum frames
 (head, tail, middle). The tracker needs four orders for them (framed, fragment through
@@ -6820,7 +6911,10 @@ than the first ones. The record saw the same step (12.2 µs, then 19.0 to 19.2 �
 the 85th round on, with no growth after it), and its cause was not looked into. The runs
 use the testbench's own clock offsets of the two ports, so the worst alignment of both
 ports' frames with refresh, host bursts and the other lane's bursts has not been
-searched, and the margin of the replay case may be smaller there.
+searched, and the margin of the replay case may be smaller there. The replay run parks a
+whole 1,460-byte segment in every round (``tb/long/gen_long.py``), which a
+``PARK_MAX_BYTES`` of 1,024 refuses, so it no longer replays. ``make long`` has not been
+run with that limit.
 
 Verification
 ============
@@ -7099,7 +7193,9 @@ Cases
    * - ``teardown_with_deferred``
      - teardown discards a deferred entry and a parked fragment
    * - ``park_replay_latency``
-     - 2,048 parked bytes replayed behind a small-FPDU frame
+     - a whole 1,460-byte segment and 588 more bytes of a Send parked behind a
+       small-FPDU frame; the segment is over ``PARK_MAX_BYTES`` and is refused, so the
+       Send does not complete
    * - ``latency_bulk_line_rate``
      - both ports at line rate, each frame 1,360 bytes of RDMA Write and a zero-length
        Send
@@ -7170,12 +7266,14 @@ MB), 1,200 Sends per connection in ``r12_small_sends_no_drain`` and 200 frames p
 port in ``r13_small_fpdus_line_rate`` and in the three latency cases. The worked
 example of the design review gives 47 segments, not 44: with ULPDU_Length 1,038 the
 64 FPDUs take 67,344 bytes of sequence space (1,044 bytes each plus 132 markers), which
-is 46 full segments and one of 184 bytes. Delayed behind the next segment, every one of the 47 positions completes
-without a drop, and at positions 12 and 25 (counted from 0) the next segment holds no
-locatable header and is parked whole (1,460 bytes). Delayed behind the next two
-segments, position 12 needs 2,068 parked bytes, more than ``PARK_MAX_BYTES``, so the
-608-byte leading fragment of segment 14 is dropped (``drop_park_limit``) and needs a
-retransmission (design review R26). The committed case uses the one-segment delay.
+is 46 full segments and one of 184 bytes. Delayed behind the next segment, 44 of the
+47 positions complete without a drop, with at most 1,000 parked bytes (position 43).
+At positions 12 and 25 (counted from 0) the next segment holds no locatable header and
+would be parked whole (1,460 bytes), and at position 30 its leading fragment is 1,040
+bytes. All three are over ``PARK_MAX_BYTES``, so those bytes are dropped
+(``drop_park_limit``) and need a retransmission (design review R26). A delay behind
+the next two segments drops at the same three positions. The committed case uses the
+one-segment delay and holds positions 12 and 25, so two of its Writes do not land whole.
 Only the reference model has run the full-size variants.
 
 The message model's cases send its stream at full scale: 512-byte markers, a cell
@@ -7496,7 +7594,8 @@ review table names the checks, cases and runs that cover them.
      - cases ``r5_single_segment_delays``, ``r5_slot_exhaustion``; ``mpa``
        ``park_replay``; ``tracker`` ``single_delays``, ``parking_limits``
      - pass; the case holds 6 of the 47 positions, and only the reference model has
-       run all 47
+       run all 47. Three positions drop bytes over ``PARK_MAX_BYTES`` (R26), so the
+       fix does not reach zero drops
    * - R6
      - ``rx_shell`` Gray assertions in every run and drifting-clock frames; every
        top-level case
@@ -7582,8 +7681,9 @@ review table names the checks, cases and runs that cover them.
      - ``sdram`` ``scattered_bank``
      - passes (bound 9.5 cycles a 2-word write)
    * - R26
-     - reference model, worked example delayed behind two segments
-     - no case; reference model only
+     - case ``r5_single_segment_delays`` (positions 12 and 25); reference model,
+       worked example delayed behind one and two segments
+     - pass; the case counts ``drop_park_limit`` once on each lane
    * - R27
      - cases ``frame_and_stag_faults``, ``teardown_with_deferred``, ``top_core_reset``
      - pass
@@ -7647,10 +7747,15 @@ These points are not settled. Each gives the readings that the design holds toda
    * - Latency at line rate
      - Every top-level case times its entries from the last segment byte at the pins
        (section "Latency"). The full-length runs of ``make long`` carry at least
-       2,000 frames a port and pass on commit a40961e, and the replay case comes
-       within 0.62 µs of the limit because the lane's write path drains 4 bytes a
-       cycle behind an 8-byte pass. The worst alignment of the two ports with refresh
-       and host bursts was not searched.
+       2,000 frames a port and pass on commit a40961e, with the earlier limit of
+       2,048 parked bytes, and have not been run with the limit of 1,024. The replay
+       case of the budget takes 18.93 µs in the parking-limit runs, 1.07 µs inside the
+       limit. Holes of two to four connections of one lane that close back to back
+       take 22.05 to 41.65 µs, because ``PARK_MAX_BYTES`` bounds the parked bytes of
+       a connection and not of a lane. The limit is below a whole 1,460-byte segment,
+       so three of the 47 single-segment delays of the worked example drop bytes
+       (section "Cases"). The worst alignment of the two ports with refresh and host
+       bursts was not searched.
        Out-of-order minimum frames that park and replay need more tracker time than
        they take on the wire (section "Lane rate").
    * - Line coverage

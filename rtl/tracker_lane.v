@@ -805,7 +805,7 @@ module tracker_lane #(
     // A leading part that holds only the marker in front of the header is not parked.
     wire [10:0] ldec_park_len = (dq_found && dq_mkonly && dq_lead <= 11'd4) ? 11'd0 : dq_lead;
     wire [12:0] ldec_total    = {1'b0, park_sum} + {2'd0, ldec_park_len};
-    wire        ldec_over     = ldec_total > 13'd2048;
+    wire        ldec_over     = ldec_total > 13'd1024;
     wire        ext_meets     = !dq_short && ext_meets_up && !cl_up_part;
     wire        new_meets     = !dq_short && cl_next_in && end_at_next && !cl_next_lpark && !cl_next_part;
     wire        lx_keeps      = !(lx_refused && (!dq_found || dq_seq_start == piece_end));

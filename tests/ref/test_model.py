@@ -330,14 +330,15 @@ class FaultTest(unittest.TestCase):
         segments = tx.cut(1000)
         tx.emit(segments[0:1] + segments[2:11:2])   # five separate islands
         model = case.finish()
-        self.assertEqual(counters(model), {"drop_isl_full": 1})
+        # the leading fragments of the islands pass PARK_MAX_BYTES once
+        self.assertEqual(counters(model), {"drop_isl_full": 1, "drop_park_limit": 1})
         self.assertEqual(len(model.connections[1].islands), m.ISL_MAX)
 
     def test_parking_limits(self):
         case, tx = setup()
         tx.write(STAG, 0, pattern(1, 12000))
         segments = tx.cut(1460)
-        # whole segments inside no FPDU header: 1,460 then 588 more parked bytes fit
+        # two segments behind a one-segment hole park no more than PARK_MAX_BYTES
         limits = []
         for index in range(1, len(segments) - 2):
             case, tx2 = setup()

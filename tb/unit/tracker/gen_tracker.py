@@ -238,7 +238,9 @@ def build():
         c.write(rng.randrange(100, 3000), max_payload=rng.choice([60, 400, 1024]))
         c.send(rng.randrange(0, 500), max_payload=200)
     cuts = c.cut(700)
-    order = [cuts[0], cuts[2], cuts[4], cuts[6], cuts[8], cuts[1], cuts[3], cuts[5], cuts[7]] + cuts[9:]
+    # the fourth out-of-order piece passes the parking limit and is sent again
+    order = [cuts[0], cuts[2], cuts[4], cuts[6], cuts[8], cuts[1], cuts[3], cuts[5], cuts[7],
+             cuts[8]] + cuts[9:]
     b.segments(c, order)
     b.verify([c])
 
@@ -248,7 +250,8 @@ def build():
     cuts = c.cut(600, start)
     holes = [cuts[2], cuts[4], cuts[6], cuts[8], cuts[10]]
     b.segments(c, [cuts[0]] + holes)              # the fifth island is dropped
-    b.segments(c, [cuts[1], cuts[3], cuts[5], cuts[7], cuts[9]] + holes[4:] + cuts[11:])
+    # the fourth island's leading fragment passes the parking limit and is sent again
+    b.segments(c, [cuts[1], cuts[3], cuts[5], cuts[7], cuts[8], cuts[9]] + holes[4:] + cuts[11:])
     b.verify([c])
     assert b.counters["drop_isl_full"] >= 1
 
@@ -297,10 +300,10 @@ def build():
     for peer in (p, q):
         b.create(peer)
         peer.write(16000, max_payload=4096)
-    pc, qc = p.cut(700), q.cut(700)
+    pc, qc = p.cut(700), q.cut(300)
     # pieces inside the second FPDU, whose header is unknown, are parked
-    b.segments(p, [pc[0], pc[7], pc[8], pc[9]])    # the third parked piece passes 2,048 bytes
-    b.segments(q, [qc[0], qc[7], qc[10], qc[13]])  # the lane's four slots run out
+    b.segments(p, [pc[0], pc[7], pc[8], pc[9]])    # the second parked piece passes 1,024 bytes
+    b.segments(q, [qc[0], qc[14], qc[16], qc[18], qc[20]])  # the lane's four slots run out
     b.segments(p, pc)
     b.segments(q, qc)
     b.verify([p, q])
