@@ -120,20 +120,35 @@ class DueFrameTest(unittest.TestCase):
             self.assertEqual(len(due_problems(copy)), 2)
 
 
+def cut_drain_entries(directory):
+    """Entries that a drain cut by a usb reset takes from the queue, the first ones
+    posted (the events line drain_cut <lane> <count in hex>); they are timed but never
+    read."""
+    path = os.path.join(directory, "events.txt")
+    if not os.path.exists(path):
+        return 0
+    with open(path) as handle:
+        return sum(int(line.split()[2], 16) for line in handle if line.startswith("drain_cut "))
+
+
 def due_problems(directory):
     """Every expected entry of a case, the top-level reset cases too, needs one due line
     of the same lane, connection and type, numbered in the connection's own order (from
-    0 again after the id is created anew), on a frame that exists."""
+    0 again after the id is created anew), on a frame that exists. Entries lost to a cut
+    drain come first and keep their due lines."""
     entries = casefile.read_completions(os.path.join(directory, casefile.EXPECT_COMPLETIONS))
     due = casefile.read_due(os.path.join(directory, casefile.EXPECT_DUE))
     counts = frame_counts(directory)
+    lost = cut_drain_entries(directory)
     problems = []
-    if len(due) != len(entries):
-        problems.append("%d due lines for %d entries" % (len(due), len(entries)))
+    if len(due) != lost + len(entries):
+        problems.append("%d due lines for %d entries" % (len(due), lost + len(entries)))
     last = {}
-    for number, (entry, (lane, conn, index, kind, port, frame)) in enumerate(zip(entries, due)):
-        if (lane, conn, kind) != (entry.lane, entry.conn, entry.type):
-            problems.append("line %d belongs to another entry" % number)
+    for number, (lane, conn, index, kind, port, frame) in enumerate(due):
+        if number >= lost:
+            entry = entries[number - lost] if number - lost < len(entries) else None
+            if entry is None or (lane, conn, kind) != (entry.lane, entry.conn, entry.type):
+                problems.append("line %d belongs to another entry" % number)
         if index not in (0, last.get(conn, -1) + 1):
             problems.append("line %d is out of the connection's order" % number)
         if frame >= counts[port]:
