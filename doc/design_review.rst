@@ -75,9 +75,11 @@ is lost, and "cosmetic" when only a document or a margin statement was wrong.
        positions: 17 positions lose bytes and wait for a retransmission.
      - breaks
      - Each lane parks unknown-destination fragments in four 2 KB slots and replays
-       them when the hole closes. A drop only when no slot is free.
+       them when the hole closes. A drop only when no slot is free, or when the parked
+       bytes would pass the limit that the latency budget sets (R26, R70).
      - cases ``r5_single_segment_delays`` (6 of the 47 positions; all 47 in the
-       reference model only), ``r5_slot_exhaustion``; ``tb/unit/mpa`` ``park_replay``;
+       reference model only; positions 12 and 25 drop under the limit, and the
+       reference model's zero-drop check is kept as a listed miss), ``r5_slot_exhaustion``; ``tb/unit/mpa`` ``park_replay``;
        ``tb/unit/tracker`` ``single_delays``, ``parking_limits``
    * - R6
      - The frame FIFO's committed pointer jumps a whole frame, two Gray bits change
@@ -637,3 +639,120 @@ is lost, and "cosmetic" when only a document or a margin statement was wrong.
      - None in the landing RTL. Fixing the frame FIFOs' blocks next to their pins in
        the floorplan, or registering the abort ahead of its loads.
      - runs/pnr/full_design.md (seed 2 of c55d03d)
+   * - R64
+     - The edge takes a fragment island that holds the ends of FPDUs 0 and 1 and then
+       replays the parked island behind it. The replay's entries at the edge reach the
+       acknowledge wait before the island's edge release, so the Sends of FPDUs 2 to 5
+       are posted ahead of those of FPDUs 0 and 1.
+     - breaks
+     - Within one edge advance, the release of a taken island or a replayed slot is sent
+       before the next replay or combine order.
+     - cases ``edge_release_before_replay``, ``edge_release_random_order``;
+       ``tb/unit/tracker`` ``release_before_replay`` and the check that no edge FPDU
+       end finds a deferred entry the edge has passed
+   * - R65
+     - A piece that extends a fully parked island holds a marker, while the lane's four
+       slots and the connection's four islands are in use. Its locate frames the bytes
+       from the located header and defers their FPDU ends, and only then is its leading
+       part refused for want of an island. The deferred entries are posted, and posted
+       again when the piece is resent.
+     - breaks
+     - Such a piece is refused at DECIDE, before any order, when it may need an island
+       (no free slot, or the whole piece over the parked-byte limit) and none is free.
+     - case ``refused_extend_parked_posts_once``; ``tb/unit/tracker``
+       ``extend_parked_no_island``; the message model with the planted fault
+       ``extend_parked_island_late``
+   * - R66
+     - A tagged Read Response with ULPDU_Length 65,522 and markers is 66,040 bytes as
+       sent. With a one-byte hole 499 bytes in, the fragment's CRC part is 65,536
+       bytes, which 16-bit part lengths carry as 0, and the good FPDU is reported as a
+       CRC error.
+     - breaks
+     - Part lengths are 17 bits in the FPDU context, the island record, the work
+       order, the done message, the framer and the combine.
+     - case ``crc_part_64k``; ``tb/unit/crc32c`` combines of 65,536 to 131,071 bytes;
+       ``tb/unit/crc_spec`` ``combine_len_over_16_bits``; ``tb/unit/mpa``
+       ``combine_long_part``, ``fragment_long_part``; ``tb/unit/tracker``
+       ``long_part_h500``, ``long_part_h499``, ``long_part_h100``
+   * - R67
+     - A usb soft reset cuts a drain of 300 entries. The FIFO fills, the usb side reads
+       nothing until it has the next drain's mark, and the core side answers no request
+       until the cut drain has moved every entry, so the next drain and every later
+       register access end with status 2 until power-on. A counter read cut by the same
+       reset answers the next register request with its own data.
+     - breaks
+     - The core side answers every drain request within 6 cycles and removes a cut
+       drain's unmoved entries from the queue; CQ_CLEAR also ends a cut drain. The
+       register crossing takes a request's tag when the access starts.
+     - case ``top_usb_reset_in_drain``; ``tb/unit/host`` ``drain_cut``,
+       ``usb_cut_access``
+   * - R68
+     - PORT_ENABLE is cleared and set again while frames pass. The speed bridge pops the
+       words offered while the lane is disabled and the parser never sees them, so a
+       frame that straddles a toggle reaches the parser with words missing, and after
+       a few toggles the lane stops for good (8 segments of 47).
+     - breaks
+     - The bridge pops only words that the enabled parser takes. Frames wait in the
+       frame FIFO while the lane is disabled, and a frame that finds it full is dropped
+       and counted in ``rx_no_fit``.
+     - cases ``top_port_enable_toggle``, ``top_port_enable_toggle_crc``
+   * - R69
+     - A usb soft reset cuts a response after its header. The next response takes its
+       bytes from the word, entry or record source at the stale position and begins
+       ``52 50`` instead of ``82 00``. In the reset's first cycle WR# (or RD#) is still
+       low, so the FT232H can take a byte.
+     - breaks
+     - The engine's byte source and position are reset with its state. The pin
+       registers take the reset one cycle early, from ``srst_next`` of ``rst_sync``.
+     - cases ``top_usb_reset_cuts_response``, ``top_usb_reset_in_drain`` (with the
+       testbench's strobe check); ``tb/unit/host`` ``usb_cut_data``
+   * - R70
+     - 2,048 parked bytes of Sends of 0 and 4 bytes behind a 1,440-byte hole: about 133
+       entries fall due with the closing frame, and the last is posted 22.2 µs after
+       it. The budget counted parked bytes at the bulk rate, while every FPDU that
+       makes an entry takes about 7 cycles.
+     - breaks
+     - The replay case of the latency budget counts entries, and the parked-byte limit
+       is set from it (section "Latency" of the specification).
+     - case ``latency_replay_small_sends``
+   * - R71
+     - SOFT_RESET bit 2 held for 1.31 ms. The soft reset cleared the refresh timer and
+       the owed refreshes and issued no AUTO REFRESH, so the row due when the hold
+       began went about 65.6 ms between refreshes.
+     - breaks
+     - Refresh continues through an sdram soft reset: the timer and the debt are kept,
+       the banks are precharged, and each refresh is issued as it falls due.
+     - case ``top_sdram_reset_long`` (the SDRAM model's refresh check); ``tb/unit/sdram``
+       ``srst_hold``
+   * - R72
+     - Five Sends and a drain of 2: CQ_HEAD and CQ_TAIL read 0 and 0, while CQ_COUNT
+       reads 5 and then 3.
+     - breaks
+     - The queue's read and write pointers are wired to CQ_HEAD and CQ_TAIL.
+     - case ``top_cq_pointers``; ``tb/unit/cq`` pointer checks
+   * - R73
+     - An FPDU led by the marker at F carries a wrong FPDUPTR in that marker. The pass
+       starts from a boundary context on a marker position, the 11-bit difference
+       ``0 - 4`` wraps, and the type 7 entry names F - 2048.
+     - breaks
+     - The pass's first FPDU start is computed in 32 bits.
+     - case ``framing_error_leading_marker``; ``tb/unit/mpa``
+       ``err_pointer_at_start_order``; ``tb/unit/tracker``
+       ``framing_error_leading_marker``
+   * - R74
+     - A zero-length segment with FIN that no island reaches is dropped as
+       ``drop_fin``, and its trace record carries class 5 instead of 8.
+     - degrades
+     - The default class is set before the FIN decision.
+     - case ``trace_fin_drop_class``; ``tb/unit/tracker`` ``fin_drop_trace``
+   * - R75
+     - The release checks could not fail. The seed script judged seed 1 with ``grep
+       -L``, which exits 0 when the file holds a match; ``make pnr`` took the status of
+       ``tee``; and a pin table with phy0_rxc at 62.5 MHz passed the constraint checks.
+     - degrades
+     - ``scripts/pnr_release.py`` judges the release rule from the four summaries,
+       ``scripts/pnr.sh`` takes the summary's own status, and ``scripts/gen_pins.py``
+       checks every pin clock against the specification's clock table.
+     - CI steps ``pnr-release`` (six summary sets, five must fail),
+       ``constraints/clocks`` and ``constraints/bad-table-rejected``; planted-fault row
+       6 (a pin clock halved in ``constr/pins.csv``)
