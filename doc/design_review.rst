@@ -637,3 +637,15 @@ is lost, and "cosmetic" when only a document or a margin statement was wrong.
      - None in the landing RTL. Fixing the frame FIFOs' blocks next to their pins in
        the floorplan, or registering the abort ahead of its loads.
      - runs/pnr/full_design.md (seed 2 of c55d03d)
+   * - R64
+     - Two connections of one lane, each with 1,024 parked bytes of zero-length Sends,
+       close their holes in back-to-back frames. The second connection's entries wait
+       for the first one's replay, and the last comes 22.33 µs after its frame, 35.08
+       µs with four connections.
+     - breaks
+     - ``PARK_MAX_BYTES`` bounds the parked bytes of the lane, all its connections
+       together. Four connections of zero-length Read Responses sharing the 1,024
+       bytes still take 20.21 µs, because each adds its own closing segment and replay
+       order.
+     - case ``latency_replay_two_connections``; the runs in the specification's
+       section "Latency"; four connections of Read Responses open

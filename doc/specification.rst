@@ -1370,7 +1370,8 @@ Parameters
      - parking slots per lane, 2 KB each
    * - ``PARK_MAX_BYTES``
      - 1,024
-     - parked bytes per connection, set by the replay case of the latency budget
+     - parked bytes per lane, all its connections together, set by the replay case of
+       the latency budget
    * - ``DEFER_DEPTH``
      - 64
      - deferred store entries per lane
@@ -1455,7 +1456,7 @@ once, in the counter named (section "Counters").
      - uncorrectable ECC error in the entry
      - post type 5, write the entry back with ``valid`` 1, ``err`` 1, ``err_code``
        0, ``gen = lk_gen``, ``epoch`` current and every other field zero, discard
-       the connection's deferred entries; count ``drop_ecc``
+       the connection's deferred entries, free its parking slots; count ``drop_ecc``
    * - 3
      - ``valid`` is 0
      - count ``drop_no_state``
@@ -1578,11 +1579,14 @@ nothing placed ever has to be taken back and every entry is posted once:
   island. The locate order frames those bytes and defers their FPDU ends before ``h``
   is known, so the test is made before it, with the whole piece standing for the
   leading part: the piece holds a whole marker, and either no slot is free or the
-  connection's parked bytes plus ``b - a`` exceed ``PARK_MAX_BYTES``. Such a piece is
+  lane's parked bytes plus ``b - a`` exceed ``PARK_MAX_BYTES``. Such a piece is
   dropped without an order when it finds no island, even if the locate would have
   found ``h = a``. A piece without a whole marker gets no locate and never needs one.
-- Parking is allowed when a slot is free and the connection's parked bytes plus the
-  leading part, ``h - a``, stay within ``PARK_MAX_BYTES``. The test is made when the
+- Parking is allowed when a slot is free and the lane's parked bytes plus the
+  leading part, ``h - a``, stay within ``PARK_MAX_BYTES``. The lane's parked bytes are
+  the lengths of all its valid slots, whichever connection holds them, so the replay
+  work that one lane can owe is bounded however many connections close their holes
+  together. The test is made when the
   locate order has returned ``h``, before the park order is issued, so it counts only
   bytes that would be stored. It is the one decision taken after an order, and the
   island test above makes sure that its outcome never needs an island that is not
@@ -1714,6 +1718,12 @@ nothing else. They are replayed only when the edge reaches them (step 1 of "Edge
 advance"), in sequence order. A replay is an order at the edge, so its FPDU ends are
 in order and its completions go straight to the acknowledge wait.
 
+A slot is freed by its replay, by a park order that fails, and for every slot of the
+connection by a FIN taken at the edge, an RST that aborts, a connection error other
+than code 1, an uncorrectable state entry, a create and a destroy. A core reset frees
+every slot. A connection whose hole is never filled keeps its parked bytes, and with
+them part of the lane's ``PARK_MAX_BYTES``, until one of these happens.
+
 Deferred completions
 --------------------
 
@@ -1756,8 +1766,10 @@ it has been taken:
 - at the edge (``rcv_nxt = f``): the edge moves to ``f + 1`` whatever islands lie
   beyond, ``closed`` is set and a type 6 entry (``msn = f``, flags in ``stag``) joins
   the acknowledge wait behind the data's entries. The islands keep their records and
-  deferred entries until the connection is torn down, and later segments with bytes
-  at or after the edge count ``drop_closed``;
+  deferred entries until the connection is torn down, but the connection's parking
+  slots are freed at once, because their bytes can never be replayed and would
+  otherwise hold the lane's ``PARK_MAX_BYTES``. Later segments with bytes at or after
+  the edge count ``drop_closed``;
 - at the ``right`` of the highest island, when ``fin_isl`` is 0 and the deferred store
   has a free entry: ``right`` moves to ``f + 1``, ``fin_isl`` is set and the type 6
   entry goes to the deferred store with ``end_seq = f + 1``. The edge sets ``closed``
@@ -2348,7 +2360,8 @@ so pulses of one class never merge.
      - leading fragments that found no free parking slot
    * - ``drop_park_limit``
      - 14
-     - leading fragments over ``PARK_MAX_BYTES``
+     - leading fragments that would take the lane's parked bytes over
+       ``PARK_MAX_BYTES``
    * - ``drop_defer_full``
      - 15
      - pieces cut short by the deferred store budget
@@ -6466,8 +6479,8 @@ frame. Three cases bound the latency.
 * Small FPDUs. Both ports carry frames of sixty 24-byte tagged FPDUs, each placing 4
   bytes at a scattered address. A lane is budgeted 8 core cycles per FPDU, 9.6 µs for
   the frame, and every FPDU costs the SDRAM one activation.
-* Replay. The completing segment closes a hole, and the connection has the most
-  parked bytes the rules allow (``PARK_MAX_BYTES``, 1,024) behind it. The segment and
+* Replay. The completing segment closes a hole, and the lane holds the most parked
+  bytes the rules allow (``PARK_MAX_BYTES``, 1,024) behind it. The segment and
   the parked bytes hold FPDUs that each make an entry, so the entries set the pace and
   not the bytes. The worst such FPDU is a zero-length Read Response with L set (20
   bytes, a type 2 entry), ahead of a zero-length Send (24 bytes, a type 1 entry). A
@@ -6605,14 +6618,94 @@ kilobyte.
 
 A lane that is still replaying when the next frame commits delays that frame. A full
 frame follows the completing one 12.3 µs later, and its own 73 entries take 10.2 µs
-after the replay ends, so it completes within about 17 µs. The limit is per
-connection, and it does not bound the case in which the holes of several connections
-of one lane close back to back, because the lane's four slots can hold the parked
-bytes of four connections. In the parking-limit runs with the limit at 1,024 and
-port 1 idle, two connections with 1,008 parked bytes each, whose holes close in
-consecutive frames (a full frame, then a one-FPDU frame), took 22.05 µs with
-zero-length Sends, and 26.49 µs with 1,020 bytes each of zero-length Read Responses.
-Four such connections took 34.62 and 41.65 µs. This case misses the 20 µs limit.
+after the replay ends, so it completes within about 17 µs.
+
+``PARK_MAX_BYTES`` counts the parked bytes of the whole lane. When the holes of
+several connections of one lane close in back-to-back frames, the later connections'
+entries wait for the earlier connections' replays, so it is the lane's replay backlog
+that must be bounded, and with the lane-wide limit it is never more than one
+connection could park alone. Each further connection still adds a closing segment
+and a replay order of its own, about 0.4 µs each with Read Responses, so four
+connections of zero-length Read Responses take 20.21 µs in both wrapper forms and miss
+the limit by 0.21 µs.
+
+The figures below come from runs made for this limit and not kept, at the pins in
+the top-level testbench, asic form, port 1 idle. Every connection is on lane 0,
+without markers, CRC on. The first connection's hole (1,440 bytes of Sends or 1,460
+of Read Responses) closes with a full frame, and each other connection's hole of one
+FPDU closes with a one-FPDU frame right behind it. Sends and Read Responses (L set)
+carry 0 or 4 payload bytes, the 4-byte ones only to make the parked bytes exact. The
+last two rows used the RTL with the earlier limit of 1,024 bytes per connection.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 22 12 12
+
+   * - FPDUs
+     - Connections
+     - Parked (bytes each)
+     - Entries
+     - Worst (µs)
+   * - Sends
+     - 2
+     - 512, 512
+     - 103
+     - 16.36
+   * - Sends
+     - 2
+     - 1,024, 0
+     - 103
+     - 15.99
+   * - Sends
+     - 2
+     - 0, 1,024
+     - 103
+     - 15.83
+   * - Sends
+     - 4
+     - 256 each
+     - 103
+     - 17.18
+   * - Read Responses
+     - 2
+     - 512, 512
+     - 124
+     - 19.38
+   * - Read Responses
+     - 2
+     - 1,024, 0
+     - 125
+     - 19.04
+   * - Read Responses
+     - 2
+     - 0, 1,024
+     - 125
+     - 18.88
+   * - Read Responses
+     - 4
+     - 256 each
+     - 124
+     - 20.21
+   * - Sends, limit per connection
+     - 2
+     - 1,024 each
+     - 145
+     - 22.33
+   * - Sends, limit per connection
+     - 4
+     - 1,024 each
+     - 231
+     - 35.08
+
+A closing segment can also release a full deferred store ahead of the replay. In a
+run of the same kind, a 2-byte segment closed a hole inside the edge FPDU of a
+connection of zero-length Sends, its fragment island released 64 deferred entries
+(``DEFER_DEPTH``), and 1,024 parked bytes behind that island were replayed. Its 108
+entries took at most 16.97 µs.
+
+The case ``latency_replay_two_connections`` keeps one of these patterns: two
+connections, the first with 1,024 parked bytes, the second refused
+(``drop_park_limit``) and sent again after its one-FPDU hole closes.
 
 The unit measurements since this budget was drawn move its terms both ways. The first
 two rows together measured 0.1 µs in the receive shell unit test. The front (parser
@@ -6698,12 +6791,11 @@ and its lane pass of 6.5 µs makes up most of its latency.
 
 The replay column, and the rows of ``park_replay_latency`` and
 ``latency_replay_under_load`` in the table below, were measured with the earlier limit
-of 2,048 parked bytes. Those cases park a whole 1,460-byte segment and 588 more bytes
-of one 2,028-byte Send, which replays at the bulk rate. With ``PARK_MAX_BYTES`` at
-1,024 the whole segment is refused (``drop_park_limit``), the Send never completes,
-and neither case times a replay. At the pins (asic form) ``park_replay_latency``
-posts no entry and the worst entry of ``latency_replay_under_load`` is 7.45 µs, on
-port 1.
+of 2,048 parked bytes, a whole 1,460-byte segment and 588 more bytes of one 2,028-byte
+Send, which replays at the bulk rate. The cases now park ``PARK_MAX_BYTES`` of one
+Send in two segments (436 and 588 bytes), and their worst entries at the pins are
+13.78 and 13.81 µs (port 0, frame 4) in both wrapper forms, on the RTL with the
+lane-wide limit.
 
 In ``r3_crc_split_offsets`` lane 1 receives every 64-byte FPDU as three minimum frames
 (head, tail, middle). The tracker needs four orders for them (framed, fragment through
@@ -7008,10 +7100,9 @@ than the first ones. The record saw the same step (12.2 µs, then 19.0 to 19.2 �
 the 85th round on, with no growth after it), and its cause was not looked into. The runs
 use the testbench's own clock offsets of the two ports, so the worst alignment of both
 ports' frames with refresh, host bursts and the other lane's bursts has not been
-searched, and the margin of the replay case may be smaller there. The replay run parks a
-whole 1,460-byte segment in every round (``tb/long/gen_long.py``), which a
-``PARK_MAX_BYTES`` of 1,024 refuses, so it no longer replays. ``make long`` has not been
-run with that limit.
+searched, and the margin of the replay case may be smaller there. The replay run's
+figures were measured with 2,048 parked bytes a round. It now parks ``PARK_MAX_BYTES``
+a round (``tb/long/gen_long.py``), and ``make long`` has not been run with that limit.
 
 Verification
 ============
@@ -7290,9 +7381,12 @@ Cases
    * - ``teardown_with_deferred``
      - teardown discards a deferred entry and a parked fragment
    * - ``park_replay_latency``
-     - a whole 1,460-byte segment and 588 more bytes of a Send parked behind a
-       small-FPDU frame; the segment is over ``PARK_MAX_BYTES`` and is refused, so the
-       Send does not complete
+     - ``PARK_MAX_BYTES`` of a Send parked in two segments behind a small-FPDU frame
+       and replayed when the frame closes the hole
+   * - ``latency_replay_two_connections``
+     - two connections of lane 0 close their holes in back-to-back frames with the
+       lane's parked bytes at ``PARK_MAX_BYTES``; the second connection's park is
+       refused
    * - ``latency_bulk_line_rate``
      - both ports at line rate, each frame 1,360 bytes of RDMA Write and a zero-length
        Send
@@ -7370,8 +7464,11 @@ would be parked whole (1,460 bytes), and at position 30 its leading fragment is 
 bytes. All three are over ``PARK_MAX_BYTES``, so those bytes are dropped
 (``drop_park_limit``) and need a retransmission (design review R26). A delay behind
 the next two segments drops at the same three positions. The committed case uses the
-one-segment delay and holds positions 12 and 25, so two of its Writes do not land whole.
-Only the reference model has run the full-size variants.
+one-segment delay and holds positions 12 and 25, so two of its Writes do not land
+whole. The case sends no retransmission, so position 12 keeps 608 bytes of its next
+segment parked, and position 33, on the same lane, then finds too little of the lane's
+limit for its 868-byte leading fragment and drops it too. Only the reference model
+has run the full-size variants.
 
 The message model's cases send its stream at full scale: 512-byte markers, a cell
 boundary ``n`` at byte ``64 n`` from S0, except just after a marker (cells 1, 9 and 17
@@ -7782,7 +7879,8 @@ review table names the checks, cases and runs that cover them.
    * - R26
      - case ``r5_single_segment_delays`` (positions 12 and 25); reference model,
        worked example delayed behind one and two segments
-     - pass; the case counts ``drop_park_limit`` once on each lane
+     - pass; the case counts ``drop_park_limit`` twice on lane 0 (positions 12 and 33)
+       and once on lane 1
    * - R27
      - cases ``frame_and_stag_faults``, ``teardown_with_deferred``, ``top_core_reset``
      - pass

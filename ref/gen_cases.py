@@ -337,13 +337,25 @@ def r5_single_segment_delays(full):
     probe = Case("probe", [])
     count = len(worked_write(probe, 1, 0, 0, 0).cut())
     positions = range(count) if full else R5_SUBSET
+    drops = [
+        "At positions 12 and 25 the segment that arrives first lies inside an FPDU whose",
+        "header is in the delayed one, and its 1,460 bytes are over PARK_MAX_BYTES (%s)." % (
+            format(PARK_MAX_BYTES, ",")),
+        "It is dropped (drop_park_limit) and not sent again, so those two Writes stay",
+        "incomplete and keep the next segment's leading bytes parked. Position 33 shares",
+        "the lane with position 12, and its 868-byte leading fragment no longer fits in",
+        "the lane's limit and is dropped too. Every other Write lands whole.",
+    ] if not full else [
+        "Leading bytes over the lane's PARK_MAX_BYTES are dropped (drop_park_limit) and",
+        "not sent again.",
+    ]
     c = Case("r5_single_segment_delays", [
         "The worked 64 KB RDMA Write (ULPDU_Length 1,038, 1,460-byte segments, %d of" % count,
         "them) with one segment delayed behind the next one, one connection per delayed",
         "position, alternating lanes. Positions: %s." % ("all" if full else
                                                          ", ".join(map(str, positions))),
-        "No byte is dropped and every Write lands whole. ref/gen_cases.py --full",
-        "writes every position.",
+    ] + drops + [
+        "ref/gen_cases.py --full writes every position.",
     ])
     senders = []
     for number, position in enumerate(positions):
@@ -572,11 +584,12 @@ def teardown_with_deferred(full):
 def park_replay_latency(full):
     c = Case("park_replay_latency", [
         "The replay bound of the latency budget. A connection parks the most bytes the",
-        "rules allow (2,048): a whole 1,460-byte segment inside a Send FPDU whose header",
-        "is in the hole, then the leading 588 bytes of the next segment. The hole closes",
-        "with a frame of small tagged FPDUs that ends with the Send's header, the parked",
-        "bytes are replayed, and the Send's entry must appear within the latency limit",
-        "of the last byte of that frame.",
+        "rules allow (PARK_MAX_BYTES, %s): a segment of %d bytes inside a Send FPDU" % (
+            format(PARK_MAX_BYTES, ","), PARK_MAX_BYTES - PARK_TAIL),
+        "whose header is in the hole, then the leading %d bytes of the next segment," % PARK_TAIL,
+        "which end the Send. The hole closes with a frame of small tagged FPDUs that ends",
+        "with the Send's header, the parked bytes are replayed, and the Send's entry must",
+        "appear within the latency limit of the last byte of that frame.",
     ])
     a = parked_send_setup(c)
     c.sync()
@@ -591,6 +604,9 @@ def parked_send_setup(c):
     return a
 
 
+PARK_TAIL = 588      # parked bytes of the segment that also holds the next header
+
+
 def parked_send(a):
     """The traffic of park_replay_latency on connection a."""
     a.write(STAG_A, 0, pattern(150, 2 * KB))
@@ -601,8 +617,8 @@ def parked_send(a):
         to += 64
     header = wire.fpdu_start(len(a.stream.data))
     held = header + 20
-    target = held + 2048
-    for size in range(2000, 4000, 4):
+    target = held + PARK_MAX_BYTES
+    for size in range(0, 4000, 4):
         probe = wire.MpaStream()
         probe.data = bytearray(a.stream.data)
         probe.append_all(wire.send_ulpdus(1, bytes(size), 4096))
@@ -612,7 +628,8 @@ def parked_send(a):
         raise RuntimeError("no Send size puts the next header at the target")
     a.send(pattern(151, size), max_payload=4096)
     a.write(STAG_A, 32 * KB, pattern(152, 2 * KB))
-    segments = a.cut_at([first, held, held + 1460, held + 2920])
+    split = target - PARK_TAIL
+    segments = a.cut_at([first, held, split, split + 1460])
     start, hole, park1, park2 = segments[:4]
     a.emit([start, park1, park2, hole] + segments[4:])
 
@@ -700,7 +717,8 @@ def latency_bulk_line_rate(full):
 @case
 def latency_replay_under_load(full):
     c = Case("latency_replay_under_load", [
-        "The traffic of park_replay_latency on lane 0, 2,048 parked bytes replayed",
+        "The traffic of park_replay_latency on lane 0, %s parked bytes replayed" % (
+            format(PARK_MAX_BYTES, ",")),
         "behind a frame of small tagged FPDUs, while port 1 carries the frames of",
         "latency_small_fpdus_line_rate at line rate. The replayed bytes share the SDRAM",
         "with the other lane's scattered writes, the replay case of the latency budget.",
@@ -787,11 +805,12 @@ def mc1_parked_joins_header_island(full):
     other = cell_stream(c, 2, 1, seed)
     fillers = slot_fillers(c, 3, 3)
     c.sync()
+    # small parked pieces, so that the lane's parked bytes stay within the limit
     for filler in fillers:
-        filler.emit(filler.cut(600)[1:2])
+        filler.emit(filler.cut(200)[1:2])
     send_model_segments(tx, (8, 10, 1, 3, 2, 4))
     for filler in fillers:
-        segments = filler.cut(600)
+        segments = filler.cut(200)
         filler.emit(segments[:1] + segments[2:])
     send_model_segments(other, (8, (10, 13), 1, 3, 2, 4))
     return c
@@ -976,7 +995,7 @@ def min_frames_random_order(name, seed):
              "%(join)d joints where an extend reaches the next island, %(take)d islands taken "
              "by the edge, %(combine)d CRC combines and %(touch)d touching parked islands. " % events)
     text += ("Peaks: %(conn_islands)d islands a connection, %(slots)d parking slots a lane, "
-             "%(parked_bytes)d parked bytes a connection." % peaks)
+             "%(parked_bytes)d parked bytes a lane." % peaks)
     c.description = textwrap.wrap(text, 84)
     return c
 
@@ -1108,8 +1127,8 @@ def tracker_drop_classes(full):
         "parser drops on lane 1. Lane 0: a data segment with SYN (drop_syn); bytes after "
         "a FIN that the edge took (drop_closed); a retransmitted segment with FIN that "
         "ends at the edge while an island exists (drop_fin); a segment 1 MB beyond the "
-        "edge (drop_range); a fifth island (drop_isl_full); a second whole segment to "
-        "park when 1,460 bytes are parked (drop_park_limit); last, an empty FIN beyond a "
+        "edge (drop_range); a fifth island (drop_isl_full); a whole segment to park when "
+        "1,000 bytes are parked (drop_park_limit); last, an empty FIN beyond a "
         "gap (drop_fin), an empty RST below the edge (drop_rst) and a Send of the RST's "
         "connection behind them. Lane 1: 100 zero-length Sends beyond a hole, more than the 64 "
         "deferred entries of the lane (drop_defer_full), and a bad FCS, bad IPv4 and TCP "
@@ -1172,12 +1191,13 @@ def tracker_drop_classes(full):
     tx.emit([segments[i] for i in range(len(segments)) if i not in first])
     tx.emit(segments[10:11])
 
-    # drop_park_limit: two whole segments inside an FPDU whose header is in the hole
+    # drop_park_limit: two whole segments inside an FPDU whose header is in the hole,
+    # the second over the limit
     tx, stag = senders[6]
     tx.write(stag, 0, pattern(413, 100))
     tx.write(stag, 4 * KB, pattern(414, 5000), max_payload=8192)
     tx.send(pattern(415, 64))
-    segments = tx.cut_at([100, 1560, 3020, 4480])
+    segments = tx.cut_at([100, 1560, 2560, 4020])
     tx.emit([segments[0], segments[2], segments[3], segments[1]])
     tx.emit(segments[3:])
 
@@ -1588,6 +1608,43 @@ def latency_replay_small_sends(full):
     assert len(a.stream.data) == total
     a.emit(a.cut(1400, hole) + [(0, hole)])
     other.emit(small_fpdu_frames(other, stag, frames))
+    return c
+
+
+@case
+def latency_replay_two_connections(full):
+    c = Case("latency_replay_two_connections", textwrap.wrap(
+        "The replay case of the latency budget on two connections of one lane, both "
+        "without markers and carrying Sends of 0 and 4 bytes (24- and 28-byte FPDUs). "
+        "Connection 1 parks %s bytes, PARK_MAX_BYTES, behind a 1,440-byte hole. Connection 2 then "
+        "offers %s bytes behind a one-FPDU hole, which the lane's limit refuses "
+        "(drop_park_limit). The two holes close in back-to-back frames, a full frame and "
+        "then a one-FPDU frame, so connection 2's entry waits for connection 1's replay "
+        "and must still be posted within the latency limit. Connection 2's refused bytes "
+        "are sent again last." % (format(PARK_MAX_BYTES, ","), format(PARK_MAX_BYTES, ",")),
+        84))
+    first = c.connection(1, 0, markers=False, remote_ip=0x0A000101, remote_port=0x4001)
+    second = c.connection(2, 0, markers=False, remote_ip=0x0A000102, remote_port=0x4002)
+    for cid in (1, 2):
+        c.rbuf(cid, 0, base=0x00200000 * cid, buf_log2=4, ring_log2=8, msn_limit=255)
+    c.sync()
+
+    hole = 1440
+    longer = next(count for count in range(6) if (PARK_MAX_BYTES - 28 * count) % 24 == 0)
+    for tx, lead in ((first, hole // 24), (second, 1)):
+        for _ in range(lead):
+            tx.send(b"")
+        for index in range((PARK_MAX_BYTES - 28 * longer) // 24 + longer):
+            tx.send(pattern(870 + index, 4 if index % 10 == 5 and index // 10 < longer else 0))
+    parked = first.cut(1400, hole)
+    refused = second.cut(1400, 24)
+    assert len(first.stream.data) == hole + PARK_MAX_BYTES
+    assert len(second.stream.data) == 24 + PARK_MAX_BYTES
+    first.emit(parked)
+    second.emit(refused)
+    first.emit([(0, hole)])
+    second.emit([(0, 24)])
+    second.emit(refused)
     return c
 
 

@@ -547,7 +547,7 @@ module tracker_lane #(
     reg  [10:0]  sl_len [0:3];
     reg          pk_free_any;
     reg  [1:0]   pk_free_idx;
-    reg  [11:0]  park_sum;          // bytes the connection holds parked
+    reg  [11:0]  park_sum;          // bytes the lane holds parked
     reg          rp_hit;            // a slot of the connection begins at the edge
     reg  [1:0]   rp_idx;
     reg  [10:0]  rp_len;
@@ -627,17 +627,17 @@ module tracker_lane #(
                                (pl_rdata[10:1] == sq_conn);
 
     // PARKING SLOT SEARCH
-    // Registered every cycle. The table changes only at a park decision, a replay done
-    // and a release, each at least one cycle before a result is used.
+    // Registered every cycle. The table changes only at a park decision, a replay done,
+    // a FIN at the edge and a release, each at least one cycle before a result is used.
     reg  [3:0]  sl_mine;
-    reg  [11:0] mine_sum;
+    reg  [11:0] lane_sum;
     reg         sl_free_any;
     reg  [1:0]  sl_free_idx;
     reg         sl_edge_any;
     reg  [1:0]  sl_edge_idx;
     integer s;
     always @(*) begin
-        mine_sum    = 12'd0;
+        lane_sum    = 12'd0;
         sl_free_any = 1'b0;
         sl_free_idx = 2'd0;
         sl_edge_any = 1'b0;
@@ -654,8 +654,8 @@ module tracker_lane #(
             end
         end
         for (s = 0; s < 4; s = s + 1)
-            if (sl_mine[s])
-                mine_sum = mine_sum + {1'b0, sl_len[s]};
+            if (sl_valid[s])
+                lane_sum = lane_sum + {1'b0, sl_len[s]};
     end
 
     // PIECE DECISION
@@ -1237,7 +1237,7 @@ module tracker_lane #(
                 fl_head_ok <= (fl_count != 9'd0) && !fl_pop;
                 pk_free_any  <= sl_free_any;
                 pk_free_idx  <= sl_free_idx;
-                park_sum     <= mine_sum;
+                park_sum     <= lane_sum;
                 rp_hit       <= sl_edge_any;
                 rp_idx       <= sl_edge_idx;
                 rp_len       <= sl_len[sl_edge_idx];
@@ -1357,6 +1357,7 @@ module tracker_lane #(
                             post       <= 1'b1;
                             post_entry <= ent_ecc;
                             discard    <= 1'b1;
+                            rel_slots  <= 1'b1;
                             drop_seg(C_ECC);
                         end else if (!ws_valid) begin
                             drop_seg(C_NO_STATE);
@@ -2115,11 +2116,15 @@ module tracker_lane #(
                     if (sq_flags[0]) begin
                         if (ws_rcv == sq_end) begin
                             // The edge passes the FIN whatever islands lie beyond, and their
-                            // offsets follow it.
+                            // offsets follow it. Their parked bytes can never be replayed, so
+                            // the slots go back to the lane at once.
                             ws_rcv     <= sq_end + 32'd1;
                             ws_closed  <= 1'b1;
                             post       <= 1'b1;
                             post_entry <= ent_fin;
+                            for (n = 0; n < 4; n = n + 1)
+                                if (sl_conn[n] == sq_conn)
+                                    sl_valid[n] <= 1'b0;
                             if (ws_isl_cnt != 3'd0) begin
                                 rule     <= R_EDGE;
                                 iop_kind <= I_REBASE;

@@ -11,7 +11,7 @@ ISL_POOL = 256             # island records per lane
 ISL_RANGE = 1048575        # highest right - rcv_nxt of an island
 PARK_SLOTS = 4             # per lane
 PARK_SLOT_BYTES = 2048
-PARK_MAX_BYTES = 1024      # parked bytes per connection
+PARK_MAX_BYTES = 1024      # parked bytes per lane
 DEFER_DEPTH = 64           # deferred entries per lane
 CQ_DEPTH = 512
 ULPDU_MAX = 65524
@@ -128,13 +128,17 @@ class Lane:
     def slots_used(self):
         return len(self.slots)
 
+    @property
+    def parked_bytes(self):
+        return sum(hi - lo for _, lo, hi in self.slots)
+
     def note(self, conn):
         """Track the highest resource use, for reports only."""
         peak = self.peak
         peak["islands"] = max(peak["islands"], self.islands_used)
         peak["slots"] = max(peak["slots"], self.slots_used)
         peak["deferred"] = max(peak["deferred"], self.deferred_used)
-        peak["parked_bytes"] = max(peak["parked_bytes"], conn.parked_bytes)
+        peak["parked_bytes"] = max(peak["parked_bytes"], self.parked_bytes)
         peak["conn_islands"] = max(peak["conn_islands"], len(conn.islands))
 
 
@@ -150,7 +154,6 @@ class Connection:
         self.edge_fpdu = fpdu_start(0, markers)
         self.islands = []
         self.fpdus = {}
-        self.parked_bytes = 0
         self.error = False
         self.closed = False
         self.aborted = False
@@ -260,7 +263,6 @@ class Model:
         lane.islands_used -= len(conn.islands)
         lane.slots = [slot for slot in lane.slots if slot[0] != conn.id]
         conn.islands = []
-        conn.parked_bytes = 0
         lane.deferred_used -= sum(1 for f in conn.fpdus.values() if f.deferred)
         lane.deferred_used -= len(conn.fin_entries)
         conn.fin_entries = {}
@@ -288,7 +290,6 @@ class Model:
             lane.deferred_used = 0
         for conn in self.connections.values():
             conn.islands = []
-            conn.parked_bytes = 0
             conn.fin_entries = {}
             for fpdu in conn.fpdus.values():
                 fpdu.deferred = False
@@ -464,6 +465,8 @@ class Model:
             conn.edge = end + 1
             conn.grow(end + 1)
             conn.closed = True
+            # parked bytes beyond the FIN are never replayed
+            lane.slots = [slot for slot in lane.slots if slot[0] != conn.id]
             self.trace.append((conn.id, "fin_edge", end, end + 1))
             self.post(conn, entry)
             return
@@ -499,7 +502,6 @@ class Model:
                 if slot is None:
                     break
                 lane.slots.remove(slot)
-                conn.parked_bytes -= slot[2] - slot[1]
                 self.trace.append((conn.id, "replay", slot[1], slot[2]))
                 conn.edge = island.left = slot[2]
                 self.walk_edge(conn)
@@ -758,7 +760,6 @@ class Model:
         if parked:
             island.parked.append((lo, lo + parked))
             lane.slots.append((conn.id, lo, lo + parked))
-            conn.parked_bytes += parked
             self.trace.append((conn.id, "park", lo, lo + parked))
         if fragment:
             self.trace.append((conn.id, "fragment", lo, stop))
@@ -814,7 +815,7 @@ class Model:
         lane = self.lanes[conn.lane]
         if lane.slots_used >= PARK_SLOTS or length > PARK_SLOT_BYTES:
             return "drop_park_slot"
-        if conn.parked_bytes + length > PARK_MAX_BYTES:
+        if lane.parked_bytes + length > PARK_MAX_BYTES:
             return "drop_park_limit"
         return None
 

@@ -11,7 +11,8 @@ import sys
 ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 sys.path.insert(0, os.path.join(ROOT, "ref"))
 
-from gen_cases import bulk_frames, frames_ending_in_sends, loaded_connection, small_fpdu_frames  # noqa: E402
+from gen_cases import (PARK_MAX_BYTES, PARK_TAIL, bulk_frames, frames_ending_in_sends,  # noqa: E402
+                       loaded_connection, small_fpdu_frames)
 from iwarpref import wire  # noqa: E402
 from iwarpref.traffic import Case, pattern  # noqa: E402
 
@@ -114,8 +115,8 @@ def small_fpdus(c):
 
 
 def parked_round(a, stag, base):
-    """One round of park_replay_latency at region offset base: 2,048 bytes parked behind
-    a hole that a frame of small tagged FPDUs closes."""
+    """One round of park_replay_latency at region offset base: PARK_MAX_BYTES parked
+    behind a hole that a frame of small tagged FPDUs closes."""
     a.write(stag, base, pattern(base + 150, 2 * 1024))
     first = len(a.stream.data)
     to = base + 0x1000
@@ -124,8 +125,8 @@ def parked_round(a, stag, base):
         to += 64
     header = wire.fpdu_start(len(a.stream.data))
     held = header + 20
-    target = held + 2048
-    for size in range(2000, 4000, 4):
+    target = held + PARK_MAX_BYTES
+    for size in range(0, 4000, 4):
         probe = wire.MpaStream()
         probe.data = bytearray(a.stream.data)
         probe.append_all(wire.send_ulpdus(1, bytes(size), 4096))
@@ -135,12 +136,12 @@ def parked_round(a, stag, base):
         raise RuntimeError("no Send size puts the next header at the target")
     a.send(pattern(base + 151, size), max_payload=4096)
     a.write(stag, base + 0x2000, pattern(base + 152, 2 * 1024))
-    return first, held, size
+    return first, held, target - PARK_TAIL
 
 
 @run
 def replay_under_load(c):
-    """Port 0 repeats the park and replay of 2,048 bytes behind a hole, round after
+    """Port 0 repeats the park and replay of PARK_MAX_BYTES behind a hole, round after
     round, while port 1 carries small-FPDU frames at line rate."""
     a = c.connection(1, 0, remote_ip=0x0A000101, remote_port=0x4001)
     stag_a = 0x0000014D
@@ -151,8 +152,8 @@ def replay_under_load(c):
     segments = []
     for round_index in range(REPLAY_ROUNDS):
         begin = len(a.stream.data)
-        first, held, _ = parked_round(a, stag_a, round_index * 0x4000)
-        lead, hole, park1, park2, rest = a.cut_at([first, held, held + 1460, held + 2920],
+        first, held, split = parked_round(a, stag_a, round_index * 0x4000)
+        lead, hole, park1, park2, rest = a.cut_at([first, held, split, split + 1460],
                                                   start=begin)
         segments += [lead, park1, park2, hole, rest]
     fpdus = emit_halves(c, [(a, segments), (tx, small_fpdu_frames(tx, stag, FRAMES))])

@@ -97,7 +97,8 @@ class CommittedCasesTest(unittest.TestCase):
 
     # Listed miss: the parked-byte limit that the latency requirement sets is below the
     # largest leading fragment of the worked example, so positions 12 and 25 of the
-    # single-segment delays drop a whole segment and need a retransmission.
+    # single-segment delays drop a whole segment and need a retransmission, and position
+    # 33 finds the lane's limit taken by the bytes that position 12 keeps parked.
     @unittest.expectedFailure
     def test_review_r5_delays_without_drop(self):
         model = self.models["r5_single_segment_delays"]

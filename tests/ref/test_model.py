@@ -356,7 +356,8 @@ class FaultTest(unittest.TestCase):
         for cid in range(1, 6):
             tx = case.connection(cid, 0, remote_port=0x4000 + cid)
             case.stag((cid << 8) | 1, base=cid << 20, length=8192, owner=cid)
-            tx.write((cid << 8) | 1, 0, pattern(cid, 4096))
+            # short FPDUs keep the four leading fragments inside the lane's parking limit
+            tx.write((cid << 8) | 1, 0, pattern(cid, 4096), max_payload=100)
             senders.append(tx)
         case.sync()
         for tx in senders:
@@ -365,6 +366,35 @@ class FaultTest(unittest.TestCase):
         model = case.finish()
         self.assertEqual(counters(model), {"drop_park_slot": 1})
         self.assertEqual(model.lanes[0].slots_used, m.PARK_SLOTS)
+
+    def test_park_limit_per_lane(self):
+        # 600 parked bytes of one connection leave too little for another of its lane
+        case = Case("lane_limit", [])
+        senders = []
+        for cid in (1, 2):
+            tx = case.connection(cid, 0, remote_port=0x4000 + cid)
+            case.stag((cid << 8) | 1, base=cid << 20, length=8192, owner=cid)
+            tx.write((cid << 8) | 1, 0, pattern(cid, 100))
+            tx.write((cid << 8) | 1, 4096, pattern(cid + 10, 4000), max_payload=4096)
+            senders.append(tx)
+        case.sync()
+        for tx in senders:
+            segments = tx.cut_at([100, 1560, 2160])
+            tx.emit(segments[:1] + segments[2:3])
+        model = case.finish()
+        self.assertEqual(counters(model), {"drop_park_limit": 1})
+        self.assertEqual(model.lanes[0].parked_bytes, 600)
+
+    def test_fin_frees_parked_slots(self):
+        case, tx = setup()
+        tx.write(STAG, 0, pattern(3, 100))
+        tx.write(STAG, 4096, pattern(4, 4000), max_payload=4096)
+        segments = tx.cut_at([100, 1560, 2160])
+        tx.emit(segments[:1] + segments[2:3])
+        tx.emit([(100, 0)], flags=ACK | FIN)
+        model = case.finish()
+        self.assertEqual(model.lanes[0].slots_used, 0)
+        self.assertEqual(model.lanes[0].parked_bytes, 0)
 
     def test_deferred_budget(self):
         case, tx = setup()
@@ -448,9 +478,10 @@ class FaultTest(unittest.TestCase):
         starts = [start for start, _, _ in a.stream.fpdus]
         # a fully parked island behind an incomplete edge header, three located islands,
         # and one parked piece of each other connection, so the four slots are taken
+        # within the lane's parking limit
         a.emit([(0, 10), (600, 400)] + [(starts[k], 600) for k in (3, 5, 7)])
         for tx in senders[1:]:
-            tx.emit([(600, 400)])
+            tx.emit([(600, 200)])
         model = case.finish()
         self.assertEqual(model.lanes[0].slots_used, m.PARK_SLOTS)
         self.assertEqual(len(model.connections[1].islands), m.ISL_MAX)
