@@ -201,7 +201,9 @@ def r2_geometry():
             if (send_end - 1) // 1460 != k or k < 2:
                 continue
             next_start = (k + 1) * 1460
-            if b_start + 16 < next_start < b_start + 600:
+            # far enough past the header that the parked fragment stays within the
+            # lane's parked-byte limit
+            if b_start + 200 < next_start < b_start + 600:
                 return length, k
     raise RuntimeError("no geometry found")
 
@@ -388,13 +390,15 @@ def r5_slot_exhaustion(full):
         tx.send(pattern(95 + cid, 600))
         senders.append(tx)
     c.sync()
+    # 1,000-byte segments keep the four parked fragments within the lane's parked-byte
+    # limit, so that the fifth is refused for want of a slot
     for tx in senders:
-        segments = tx.cut()
+        segments = tx.cut(1000)
         tx.emit(segments[:1] + segments[2:3])
     for tx in senders:
-        segments = tx.cut()
+        segments = tx.cut(1000)
         tx.emit(segments[1:2] + segments[3:])
-    senders[-1].emit(senders[-1].cut()[2:3])
+    senders[-1].emit(senders[-1].cut(1000)[2:3])
     return c
 
 
@@ -807,10 +811,10 @@ def mc1_parked_joins_header_island(full):
     c.sync()
     # small parked pieces, so that the lane's parked bytes stay within the limit
     for filler in fillers:
-        filler.emit(filler.cut(200)[1:2])
+        filler.emit(filler.cut(100)[1:2])
     send_model_segments(tx, (8, 10, 1, 3, 2, 4))
     for filler in fillers:
-        segments = filler.cut(200)
+        segments = filler.cut(100)
         filler.emit(segments[:1] + segments[2:])
     send_model_segments(other, (8, (10, 13), 1, 3, 2, 4))
     return c

@@ -804,7 +804,7 @@ module tracker_lane #(
     wire        fin_at_top   = (off_end[31:20] == 12'd0) && (off_end[19:0] == top_right);
 
     // LOCATE DECISIONS
-    localparam [12:0] PARK_MAX_BYTES = 13'd1024;
+    localparam [12:0] PARK_MAX_BYTES = 13'd896;
 
     // A leading part that holds only the marker in front of the header is not parked.
     wire [10:0] ldec_park_len = (dq_found && dq_mkonly && dq_lead <= 11'd4) ? 11'd0 : dq_lead;

@@ -481,7 +481,7 @@ class FaultTest(unittest.TestCase):
         # within the lane's parking limit
         a.emit([(0, 10), (600, 400)] + [(starts[k], 600) for k in (3, 5, 7)])
         for tx in senders[1:]:
-            tx.emit([(600, 200)])
+            tx.emit([(600, 150)])
         model = case.finish()
         self.assertEqual(model.lanes[0].slots_used, m.PARK_SLOTS)
         self.assertEqual(len(model.connections[1].islands), m.ISL_MAX)
@@ -651,7 +651,10 @@ class MarkerAtFpduStartTest(unittest.TestCase):
             self.assertEqual(data[1536:1540], bytes([0, 0, 2, 0]) if not from_length
                              else bytes([0, 0, 1, 0xFC]))
             self.assertEqual([f[:2] for f in sender.stream.fpdus], [f[:2] for f in tx.stream.fpdus])
-            sender.emit(sender.cut_at([1026, 1600])[::-1])
+            # the last segment comes after the hole closes, because parking it too would
+            # take the lane past PARK_MAX_BYTES
+            segments = sender.cut_at([1026, 1600])
+            sender.emit([segments[1], segments[0], segments[2]])
             model = case.finish()
             self.assertEqual(model.drops(), 0)
             self.assertIn((1, "park", 1026, 1600), model.trace)

@@ -300,11 +300,11 @@ def build():
     for peer in (p, q):
         b.create(peer)
         peer.write(16000, max_payload=4096)
-    pc, qc = p.cut(700), q.cut(100)
+    pc, qc = p.cut(700), q.cut(50)
     # pieces inside the second FPDU, whose header is unknown, are parked
-    b.segments(p, [pc[0], pc[7], pc[8], pc[9]])    # the second parked piece passes 1,024 bytes
+    b.segments(p, [pc[0], pc[7], pc[8], pc[9]])    # the second parked piece passes the limit
     # small pieces, so that the lane's four slots run out inside its parking limit
-    b.segments(q, [qc[0], qc[42], qc[44], qc[46], qc[48], qc[50]])
+    b.segments(q, [qc[0], qc[84], qc[88], qc[92], qc[96], qc[100]])
     b.segments(p, pc)
     b.segments(q, qc)
     b.verify([p, q])
