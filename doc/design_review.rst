@@ -78,9 +78,10 @@ is lost, and "cosmetic" when only a document or a margin statement was wrong.
        them when the hole closes. A drop only when no slot is free, or when the parked
        bytes would pass the limit that the latency budget sets (R26, R70).
      - cases ``r5_single_segment_delays`` (6 of the 47 positions; all 47 in the
-       reference model only; positions 12 and 25 drop under the limit, and the
-       reference model's zero-drop check is kept as a listed miss), ``r5_slot_exhaustion``; ``tb/unit/mpa`` ``park_replay``;
-       ``tb/unit/tracker`` ``single_delays``, ``parking_limits``
+       reference model only; 7 of the 47 drop under the limit, R26, and the reference
+       model's zero-drop check is kept as a listed miss), ``r5_slot_exhaustion``;
+       ``tb/unit/mpa`` ``park_replay``; ``tb/unit/tracker`` ``single_delays``,
+       ``parking_limits``
    * - R6
      - The frame FIFO's committed pointer jumps a whole frame, two Gray bits change
        at once, and a sample between them replays stale words.
@@ -285,13 +286,17 @@ is lost, and "cosmetic" when only a document or a margin statement was wrong.
      - None. Placement still fits and 28% is left for host access.
      - ``tb/unit/sdram`` ``scattered_bank``
    * - R26
-     - The worked Write with a segment delayed behind the next one or two: at
-       positions 12 and 25 a whole 1,460-byte segment, and at position 30 a 1,040-byte
-       leading fragment, are above the 1,024-byte limit and wait for a retransmission.
+     - The worked Write with a segment delayed behind the next one: at 7 of its 47
+       positions (7, 12, 20, 25, 30, 38 and 43) the segment that arrives first parks
+       more than the lane's 896-byte limit (a whole 1,460-byte segment at 12 and 25),
+       and its bytes wait for a retransmission.
      - degrades
-     - None. The limit is set by the latency budget.
-     - case ``r5_single_segment_delays`` (positions 12 and 25); position 30 and the
-       two-segment delay in the reference model only
+     - None. The limit is set by the latency budget (R70, R76), which is the
+       requirement; the review's zero-drop rule of R5 gives way to it.
+     - case ``r5_single_segment_delays`` (positions 12 and 25, and 33 behind 12 on the
+       same lane); the other positions in the reference model only
+       (``ref/gen_cases.py --full``); the reference model's zero-drop check is kept as
+       a listed miss
    * - R27
      - A segment dropped at admission (lookup miss, duplicate, stale epoch) is freed by
        the tracker while the parser still writes its payload. The parser's free pointer
@@ -712,9 +717,10 @@ is lost, and "cosmetic" when only a document or a margin statement was wrong.
        it. The budget counted parked bytes at the bulk rate, while every FPDU that
        makes an entry takes about 7 cycles.
      - breaks
-     - The replay case of the latency budget counts entries, and the parked-byte limit
-       is set from it (section "Latency" of the specification).
-     - case ``latency_replay_small_sends``
+     - The replay case of the latency budget counts entries at the measured 7 to 7.3
+       cycles each, and the parked-byte limit is set from it (section "Latency" of the
+       specification, runs/latency/parking_limit.md).
+     - case ``latency_replay_small_sends`` (15.1 µs with the limit of the lane)
    * - R71
      - SOFT_RESET bit 2 held for 1.31 ms. The soft reset cleared the refresh timer and
        the owed refreshes and issued no AUTO REFRESH, so the row due when the hold
@@ -763,8 +769,7 @@ is lost, and "cosmetic" when only a document or a margin statement was wrong.
        µs with four connections.
      - breaks
      - ``PARK_MAX_BYTES`` bounds the parked bytes of the lane, all its connections
-       together. Four connections of zero-length Read Responses sharing the 1,024
-       bytes still take 20.21 µs, because each adds its own closing segment and replay
-       order.
-     - case ``latency_replay_two_connections``; the runs in the specification's
-       section "Latency"; four connections of Read Responses open
+       together. Each connection still adds its own closing segment and replay order,
+       so four connections of zero-length Read Responses sharing 1,024 bytes took
+       20.21 µs; the limit is 896 bytes, with which they take 19.40 µs.
+     - case ``latency_replay_two_connections``; runs/latency/parking_limit.md

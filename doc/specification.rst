@@ -6480,12 +6480,12 @@ frame. Three cases bound the latency.
   bytes at a scattered address. A lane is budgeted 8 core cycles per FPDU, 9.6 µs for
   the frame, and every FPDU costs the SDRAM one activation.
 * Replay. The completing segment closes a hole, and the lane holds the most parked
-  bytes the rules allow (``PARK_MAX_BYTES``, 1,024) behind it. The segment and
-  the parked bytes hold FPDUs that each make an entry, so the entries set the pace and
-  not the bytes. The worst such FPDU is a zero-length Read Response with L set (20
-  bytes, a type 2 entry), ahead of a zero-length Send (24 bytes, a type 1 entry). A
-  1,460-byte segment holds 73 of them and the parked bytes 51 more. The other lane
-  keeps its small-FPDU load.
+  bytes the rules allow (``PARK_MAX_BYTES``, 896) behind it. The segment and the
+  parked bytes hold FPDUs that each make an entry, so the entries set the pace and not
+  the bytes. The worst such FPDU is a zero-length Read Response with L set (20 bytes,
+  a type 2 entry), ahead of a zero-length Send (24 bytes, a type 1 entry). A 1,460-byte
+  segment holds 73 of them and the parked bytes 44 more. The other lane keeps its
+  small-FPDU load.
 
 .. list-table::
    :header-rows: 1
@@ -6514,7 +6514,7 @@ frame. Three cases bound the latency.
    * - replay of parked bytes through the lane
      - 0
      - 0
-     - 7.4
+     - 6.4
    * - SDRAM writes not hidden under the lane pass
      - 2.8
      - 0.3
@@ -6530,7 +6530,7 @@ frame. Three cases bound the latency.
    * - total
      - 7.7
      - 11.1
-     - 18.4
+     - 17.4
 
 The SDRAM terms use a bulk rate of about 450 MB/s and about 64 ns per scattered
 single-word write. The head queues (section "Head queues") add three sdram cycles,
@@ -6540,172 +6540,34 @@ single-word write. The head queues (section "Head queues") add three sdram cycle
 The replay column uses the cost of an entry measured at the pins, not a byte rate.
 When every FPDU makes an entry, the lane and the completion unit take 7 core cycles
 (140 ns) an entry through the completing segment and about 7.3 cycles (146 ns) through
-the replay, so the 73 entries of the segment take 10.2 µs and the 51 replayed ones
-7.4 µs. Zero-length FPDUs place nothing, so the SDRAM and refresh rows are 0. Every
+the replay, so the 73 entries of the segment take 10.2 µs and the 44 replayed ones
+6.4 µs. Zero-length FPDUs place nothing, so the SDRAM and refresh rows are 0. Every
 further 1 KB of parked bytes adds about 7.5 µs (51 entries of 20-byte FPDUs), or
-6.2 µs with zero-length Sends, so ``PARK_MAX_BYTES`` could grow by only about 140 bytes
-before the case reaches 20 µs. The measured case takes 18.93 µs, 1.07 µs inside the
-limit. A whole 1,460-byte segment is above the limit, so a segment with no locatable
-header that arrives ahead of its hole is dropped (``drop_park_limit``) and needs a
-retransmission.
+6.2 µs with zero-length Sends. A Send of 4 bytes writes its payload and waits for the
+acknowledge, about 8.2 cycles an entry, but holds fewer entries a kilobyte.
 
-The figures come from the parking-limit runs: a connection without markers, CRC on,
-receive buffers posted, the parked bytes in segments of up to 1,400 bytes behind a
-hole that one segment closes, and port 1 at line rate with frames of sixty 24-byte
-tagged FPDUs (or of sixty zero-length Sends, which changed the result by under
-0.01 µs). They ran at the pins in the top-level testbench, asic form. The runs with
-more than 1,024 parked bytes used the RTL with the earlier limit of 2,048 (a27d96e),
-the others the RTL with the limit at 1,024. The cases were built for the runs and are
-not kept.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 26 14 14 14 16 16
-
-   * - FPDUs
-     - Segment (bytes)
-     - Parked (bytes)
-     - Entries
-     - Per entry (ns)
-     - Worst (µs)
-   * - zero-length Read Responses
-     - 1,460
-     - 1,020
-     - 124
-     - 140.0, 145.7
-     - 18.93
-   * - zero-length Read Responses
-     - 1,460
-     - 1,460
-     - 146
-     - 140.0, 148.5
-     - 22.39
-   * - zero-length Sends
-     - 1,440
-     - 1,024
-     - 102
-     - 146.1, 141.0
-     - 15.88
-   * - zero-length Sends
-     - 1,440
-     - 1,536
-     - 124
-     - 140.0, 145.4
-     - 19.18
-   * - zero-length Sends
-     - 1,440
-     - 2,048
-     - 145
-     - 145.8, 144.5
-     - 22.26
-   * - Sends of 0 and 4 bytes in turn
-     - 1,440
-     - 2,048
-     - 134
-     - 160.0, 151.5
-     - 22.16
-   * - Sends of 4 bytes
-     - 1,440
-     - 1,024
-     - 88
-     - 167.1, 160.0
-     - 15.90
-
-The per-entry figures are the mean spacing of the queue writes over the segment's
-entries and over the replayed ones. A Send of 4 bytes writes its payload and waits for
-the acknowledge, so it costs about 8.2 cycles an entry but holds fewer entries a
-kilobyte.
+``PARK_MAX_BYTES`` counts the parked bytes of the whole lane, because when the holes
+of several connections of one lane close in back-to-back frames, the later
+connections' entries wait for the earlier ones' replays. It is the lane's replay
+backlog that must be bounded, and with the lane-wide limit it is never more than one
+connection could park alone. Each further connection still adds a closing segment and
+a replay order of its own, about 0.4 µs each with Read Responses, and a lane has four
+parking slots, so four connections of zero-length Read Responses sharing the limit
+set it. They take 19.40 µs with 896 bytes and took 20.21 µs with 1,024. A whole
+1,460-byte segment, and a leading fragment over 896 bytes, is above the limit, so a
+segment with no locatable header that arrives ahead of its hole can be dropped
+(``drop_park_limit``) and need a retransmission. A closing segment can also release
+a full deferred store (``DEFER_DEPTH``) ahead of the replay, which took 15.64 µs.
 
 A lane that is still replaying when the next frame commits delays that frame. A full
 frame follows the completing one 12.3 µs later, and its own 73 entries take 10.2 µs
 after the replay ends, so it completes within about 17 µs.
 
-``PARK_MAX_BYTES`` counts the parked bytes of the whole lane. When the holes of
-several connections of one lane close in back-to-back frames, the later connections'
-entries wait for the earlier connections' replays, so it is the lane's replay backlog
-that must be bounded, and with the lane-wide limit it is never more than one
-connection could park alone. Each further connection still adds a closing segment
-and a replay order of its own, about 0.4 µs each with Read Responses, so four
-connections of zero-length Read Responses take 20.21 µs in both wrapper forms and miss
-the limit by 0.21 µs.
-
-The figures below come from runs made for this limit and not kept, at the pins in
-the top-level testbench, asic form, port 1 idle. Every connection is on lane 0,
-without markers, CRC on. The first connection's hole (1,440 bytes of Sends or 1,460
-of Read Responses) closes with a full frame, and each other connection's hole of one
-FPDU closes with a one-FPDU frame right behind it. Sends and Read Responses (L set)
-carry 0 or 4 payload bytes, the 4-byte ones only to make the parked bytes exact. The
-last two rows used the RTL with the earlier limit of 1,024 bytes per connection.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 14 22 12 12
-
-   * - FPDUs
-     - Connections
-     - Parked (bytes each)
-     - Entries
-     - Worst (µs)
-   * - Sends
-     - 2
-     - 512, 512
-     - 103
-     - 16.36
-   * - Sends
-     - 2
-     - 1,024, 0
-     - 103
-     - 15.99
-   * - Sends
-     - 2
-     - 0, 1,024
-     - 103
-     - 15.83
-   * - Sends
-     - 4
-     - 256 each
-     - 103
-     - 17.18
-   * - Read Responses
-     - 2
-     - 512, 512
-     - 124
-     - 19.38
-   * - Read Responses
-     - 2
-     - 1,024, 0
-     - 125
-     - 19.04
-   * - Read Responses
-     - 2
-     - 0, 1,024
-     - 125
-     - 18.88
-   * - Read Responses
-     - 4
-     - 256 each
-     - 124
-     - 20.21
-   * - Sends, limit per connection
-     - 2
-     - 1,024 each
-     - 145
-     - 22.33
-   * - Sends, limit per connection
-     - 4
-     - 1,024 each
-     - 231
-     - 35.08
-
-A closing segment can also release a full deferred store ahead of the replay. In a
-run of the same kind, a 2-byte segment closed a hole inside the edge FPDU of a
-connection of zero-length Sends, its fragment island released 64 deferred entries
-(``DEFER_DEPTH``), and 1,024 parked bytes behind that island were replayed. Its 108
-entries took at most 16.97 µs.
-
-The case ``latency_replay_two_connections`` keeps one of these patterns: two
-connections, the first with 1,024 parked bytes, the second refused
-(``drop_park_limit``) and sent again after its one-FPDU hole closes.
+The figures come from runs at the pins in the top-level testbench, asic form, with
+cases built for them and not kept (runs/latency/parking_limit.md). The case
+``latency_replay_two_connections`` keeps one of their patterns: two connections, the
+first with ``PARK_MAX_BYTES`` parked, the second refused (``drop_park_limit``) and
+sent again after its one-FPDU hole closes.
 
 The unit measurements since this budget was drawn move its terms both ways. The first
 two rows together measured 0.1 µs in the receive shell unit test. The front (parser
@@ -7457,18 +7319,17 @@ MB), 1,200 Sends per connection in ``r12_small_sends_no_drain`` and 200 frames p
 port in ``r13_small_fpdus_line_rate`` and in the three latency cases. The worked
 example of the design review gives 47 segments, not 44: with ULPDU_Length 1,038 the
 64 FPDUs take 67,344 bytes of sequence space (1,044 bytes each plus 132 markers), which
-is 46 full segments and one of 184 bytes. Delayed behind the next segment, 44 of the
-47 positions complete without a drop, with at most 1,000 parked bytes (position 43).
-At positions 12 and 25 (counted from 0) the next segment holds no locatable header and
-would be parked whole (1,460 bytes), and at position 30 its leading fragment is 1,040
-bytes. All three are over ``PARK_MAX_BYTES``, so those bytes are dropped
-(``drop_park_limit``) and need a retransmission (design review R26). A delay behind
-the next two segments drops at the same three positions. The committed case uses the
-one-segment delay and holds positions 12 and 25, so two of its Writes do not land
-whole. The case sends no retransmission, so position 12 keeps 608 bytes of its next
-segment parked, and position 33, on the same lane, then finds too little of the lane's
-limit for its 868-byte leading fragment and drops it too. Only the reference model
-has run the full-size variants.
+is 46 full segments and one of 184 bytes. Delayed behind the next segment, 40 of the
+47 positions complete without a drop, with at most 884 parked bytes. At positions 7,
+12, 20, 25, 30, 38 and 43 (counted from 0) the segment that arrives first parks more
+than ``PARK_MAX_BYTES``: at 12 and 25 it holds no locatable header and would be
+parked whole (1,460 bytes), and at the others its leading fragment is 908 to 1,040
+bytes. Those bytes are dropped (``drop_park_limit``) and need a retransmission (design
+review R26). The committed case uses the one-segment delay and holds positions 12 and
+25, so two of its Writes do not land whole. The case sends no retransmission, so
+position 12 keeps 608 bytes of its next segment parked, and position 33, on the same
+lane, then finds too little of the lane's limit for its 868-byte leading fragment and
+drops it too. Only the reference model has run the full-size variants.
 
 The message model's cases send its stream at full scale: 512-byte markers, a cell
 boundary ``n`` at byte ``64 n`` from S0, except just after a marker (cells 1, 9 and 17
@@ -7790,7 +7651,7 @@ review table names the checks, cases and runs that cover them.
      - cases ``r5_single_segment_delays``, ``r5_slot_exhaustion``; ``mpa``
        ``park_replay``; ``tracker`` ``single_delays``, ``parking_limits``
      - pass; the case holds 6 of the 47 positions, and only the reference model has
-       run all 47. Three positions drop bytes over ``PARK_MAX_BYTES`` (R26), so the
+       run all 47. Seven positions drop bytes over ``PARK_MAX_BYTES`` (R26), so the
        fix does not reach zero drops
    * - R6
      - ``rx_shell`` Gray assertions in every run and drifting-clock frames; every
@@ -7878,7 +7739,7 @@ review table names the checks, cases and runs that cover them.
      - passes (bound 9.5 cycles a 2-word write)
    * - R26
      - case ``r5_single_segment_delays`` (positions 12 and 25); reference model,
-       worked example delayed behind one and two segments
+       worked example delayed behind one segment
      - pass; the case counts ``drop_park_limit`` twice on lane 0 (positions 12 and 33)
        and once on lane 1
    * - R27
