@@ -6651,13 +6651,10 @@ the 3.4 µs that the derivation gives the bulk case's SDRAM, refresh and acknowl
 rows together. The small-FPDU frame writes 4 bytes an FPDU, far below the drain rate,
 and its lane pass of 6.5 µs makes up most of its latency.
 
-The replay column, and the rows of ``park_replay_latency`` and
-``latency_replay_under_load`` in the table below, were measured with the earlier limit
-of 2,048 parked bytes, a whole 1,460-byte segment and 588 more bytes of one 2,028-byte
-Send, which replays at the bulk rate. The cases now park ``PARK_MAX_BYTES`` of one
-Send in two segments (436 and 588 bytes), and their worst entries at the pins are
-13.78 and 13.81 µs (port 0, frame 4) in both wrapper forms, on the RTL with the
-lane-wide limit.
+The replay column of the split was measured with the earlier limit of 2,048 parked
+bytes, a whole 1,460-byte segment and 588 more bytes of one 2,028-byte Send, which
+replays at the bulk rate. The cases now park ``PARK_MAX_BYTES`` of one Send in two
+segments, and their worst entries are those of the table below.
 
 In ``r3_crc_split_offsets`` lane 1 receives every 64-byte FPDU as three minimum frames
 (head, tail, middle). The tracker needs four orders for them (framed, fragment through
@@ -6667,10 +6664,8 @@ worst entry takes 1.90 µs (commit a40961e). Before, with seven orders for the t
 frames, it took 66.85 µs (commit 13e0e48).
 
 The worst entry of every case is listed below with the port and frame number that made
-it due, from the top-level test of commit a40961e (``make -C tb/top test``). Both
-wrapper forms give the same worst entry in every case. The three
-``min_frames_random_order`` cases failed at that commit and were fixed later (below), so
-their rows come from commit a470622.
+it due, from the top-level test of the clean-checkout CI of commit c04791f (``make -C
+tb/top test``, asic form). Both wrapper forms give the same worst entry in every case.
 
 .. list-table::
    :header-rows: 1
@@ -6681,55 +6676,85 @@ their rows come from commit a470622.
      - Entries
      - Worst (µs)
      - Port, frame
+   * - ``crc_part_64k``
+     - 66,040-byte Read Responses, CRC parts of 65,536 bytes and more
+     - 2
+     - 10.09
+     - 0, 47
+   * - ``edge_release_before_replay``
+     - take of an island, then replay of a parked one
+     - 10
+     - 2.82
+     - 0, 4
+   * - ``edge_release_random_order``
+     - minimum frames shuffled, takes before replays
+     - 120
+     - 5.24
+     - 1, 70
    * - ``five_segment_reorder``
      - arrival order 1, 3, 5, 2, 4 on lane 0
      - 3
-     - 9.33
+     - 9.34
      - 0, 4
    * - ``fpdus_begin_at_markers``
      - FPDUs that begin at a marker, both lanes
      - 10
-     - 3.33
+     - 3.37
      - 1, 5
    * - ``frame_and_stag_faults``
      - frame, lookup and STag faults on both lanes
      - 8
-     - 9.49
+     - 9.52
      - 1, 2
+   * - ``framing_error_leading_marker``
+     - wrong FPDUPTR in an FPDU's leading marker
+     - 4
+     - 6.88
+     - 1, 1
    * - ``latency_bulk_line_rate``
      - bulk frames at line rate on both ports
      - 16
-     - 11.42
+     - 11.45
      - 1, 2
+   * - ``latency_replay_small_sends``
+     - 896 parked bytes of small Sends behind a hole
+     - 98
+     - 15.14
+     - 0, 1
+   * - ``latency_replay_two_connections``
+     - two connections' holes closed back to back
+     - 135
+     - 15.25
+     - 0, 3
    * - ``latency_replay_under_load``
-     - 2,048 parked bytes replayed, small FPDUs on port 1
+     - 896 parked bytes replayed, small FPDUs on port 1
      - 9
-     - 19.07
+     - 13.20
      - 0, 4
    * - ``latency_small_fpdus_line_rate``
      - small-FPDU frames at line rate on both ports
      - 16
-     - 7.62
+     - 7.66
      - 1, 7
    * - ``mc1_parked_joins_header_island``
      - message model counterexample 1
      - 8
-     - 5.25
-     - 1, 4
+     - 5.27
+     - 0, 7
    * - ``mc2_parked_fin_island``
      - message model counterexample 2
      - 4
-     - 4.12
+     - 4.16
      - 0, 4
    * - ``mc3_touching_parked_islands``
      - message model counterexample 3
      - 4
-     - 5.30
+     - 5.33
      - 0, 6
    * - ``mc4_fragment_before_extend_parked``
      - message model counterexample 4
      - 4
-     - 3.33
+     - 3.30
      - 0, 6
    * - ``min_frames_extend_line_rate``
      - minimum frames extending an island at line rate
@@ -6739,47 +6764,47 @@ their rows come from commit a470622.
    * - ``min_frames_inorder_line_rate``
      - minimum frames in order at line rate
      - 2
-     - 1.21
+     - 1.20
      - 0, 407
    * - ``min_frames_random_order_s1``
-     - minimum frames shuffled, seed 1 (commit a470622)
+     - minimum frames shuffled, seed 1
      - 18
-     - 11.67
-     - 0, 189
+     - 12.78
+     - 0, 209
    * - ``min_frames_random_order_s2``
-     - minimum frames shuffled, seed 2 (commit a470622)
+     - minimum frames shuffled, seed 2
      - 5
-     - 10.21
+     - 11.45
      - 0, 192
    * - ``min_frames_random_order_s3``
-     - minimum frames shuffled, seed 3 (commit a470622)
+     - minimum frames shuffled, seed 3
      - 10
-     - 9.73
+     - 11.24
      - 1, 224
    * - ``park_replay_latency``
-     - 2,048 parked bytes replayed, port 1 idle
+     - 896 parked bytes replayed, port 1 idle
      - 1
-     - 19.07
+     - 13.15
      - 0, 4
    * - ``r12_small_sends_no_drain``
      - zero-length Sends at line rate, queue full
      - 700
-     - 9.74
+     - 9.76
      - 1, 2
    * - ``r13_small_fpdus_line_rate``
      - small FPDUs at line rate, RDMA Writes only
      - 0
-     - none
+     - no entry
      -
    * - ``r1_completion_order``
      - entries deferred behind a hole
      - 6
-     - 8.85
+     - 8.89
      - 1, 2
    * - ``r2_unmarked_send_between``
      - fragment parked behind an unmarked Send
      - 1
-     - 9.68
+     - 8.23
      - 0, 4
    * - ``r3_crc_split_offsets``
      - FPDUs split at every offset, lane 1 out of order
@@ -6789,127 +6814,197 @@ their rows come from commit a470622.
    * - ``r4_send_and_readreq_same_msn``
      - Sends and Read Requests in one frame
      - 4
-     - 3.95
+     - 3.99
      - 0, 0
    * - ``r4_two_fpdu_send_orders``
      - two-FPDU Send in both orders
      - 4
-     - 9.71
+     - 9.74
      - 0, 1
    * - ``r5_single_segment_delays``
      - 64 KB Writes with one segment delayed
      - 0
-     - none
+     - no entry
      -
    * - ``r5_slot_exhaustion``
      - five parked fragments on lane 0
      - 5
-     - 9.91
-     - 0, 17
+     - 7.15
+     - 0, 12
+   * - ``refused_extend_parked_posts_once``
+     - refused extend of a parked island
+     - 48
+     - 7.82
+     - 0, 13
    * - ``send_after_write_ack_order``
      - Sends behind an 8 KB Write
      - 3
-     - 6.64
+     - 6.66
      - 0, 7
    * - ``send_variants``
      - every untagged message kind
      - 9
-     - 6.82
+     - 6.73
      - 1, 1
+   * - ``tagged_head_then_fragment``
+     - tagged header, then a fragment of its FPDU
+     - 0
+     - no entry
+     -
    * - ``teardown_with_deferred``
      - teardown with a deferred entry, re-create
      - 2
-     - 9.68
+     - 9.65
      - 0, 5
    * - ``top_core_reset``
      - core soft reset in mid-traffic
      - 6
-     - 10.56
-     - 1, 11
+     - 10.60
+     - 0, 11
    * - ``top_core_reset_many``
      - 259 core soft resets in two groups
      - 10
-     - 8.90
+     - 8.93
      - 1, 2
    * - ``top_core_reset_wrap``
      - fifteen core soft resets, the last in mid-traffic
      - 4
-     - 8.65
+     - 8.69
      - 0, 1
+   * - ``top_cq_pointers``
+     - CQ_HEAD, CQ_TAIL and CQ_COUNT around a drain
+     - 5
+     - 4.65
+     - 0, 0
    * - ``top_fence_again``
      - FENCE written while the lane's fence is busy
      - 0
-     - none
+     - no entry
      -
    * - ``top_fence_defer_budget``
      - FENCE writes among deferring FPDU ends
      - 256
-     - 7.06
+     - 7.08
      - 1, 23
+   * - ``top_host_sweep``
+     - registers, bridge commands, table-command results
+     - 3
+     - 8.74
+     - 0, 1
    * - ``top_mdio``
      - MDIO frames on both PHYs under traffic
      - 2
-     - 9.48
+     - 9.53
      - 1, 9
+   * - ``top_port_enable_toggle``
+     - PORT_ENABLE toggled under line-rate Writes
+     - 1
+     - 8.26
+     - 0, 46
+   * - ``top_port_enable_toggle_crc``
+     - the same with CRC
+     - 1
+     - 8.20
+     - 0, 46
+   * - ``top_register_reset_values``
+     - register values at power-on
+     - 1
+     - 3.40
+     - 0, 0
    * - ``top_rx0_soft_reset``
      - rx0 soft reset in mid-frame
      - 2
-     - 9.96
+     - 9.99
      - 0, 6
    * - ``top_rx1_clock_stop``
      - rx clock stop on port 1
      - 2
-     - 9.62
+     - 9.69
      - 1, 6
    * - ``top_rx1_soft_reset``
      - rx1 soft reset in mid-frame
      - 2
-     - 9.95
+     - 9.99
      - 1, 6
    * - ``top_rx_clock_stop``
      - rx clock stop on port 0
      - 2
-     - 9.63
+     - 9.69
      - 0, 6
    * - ``top_sdram_reset``
      - SDRAM soft reset in mid-traffic
      - 2
-     - 9.99
+     - 10.03
      - 0, 11
+   * - ``top_sdram_reset_long``
+     - sdram soft reset held 250 µs
+     - 4
+     - 10.42
+     - 1, 7
    * - ``top_trace_capture``
      - four trace captures under traffic
      - 0
-     - none
+     - no entry
      -
    * - ``top_tx_reset``
      - tx soft reset under traffic
      - 2
-     - 10.34
+     - 10.37
      - 0, 6
    * - ``top_usb_reset``
      - usb soft reset under traffic
      - 2
-     - 10.34
+     - 10.37
+     - 0, 6
+   * - ``top_usb_reset_cuts_response``
+     - usb soft resets that cut responses
+     - 1
+     - 4.37
+     - 0, 0
+   * - ``top_usb_reset_in_drain``
+     - usb soft reset that cuts a drain of 300
+     - 305
+     - 8.66
+     - 0, 3
+   * - ``trace_fin_drop_class``
+     - trace of an empty FIN dropped as drop_fin
+     - 1
+     - 7.30
      - 0, 6
    * - ``tracker_drop_classes``
      - every tracker drop class, parser drops
-     - 108
-     - 16.26
+     - 107
+     - 16.34
      - 1, 4
+   * - ``tracker_framing_error_later_fpdu``
+     - framing errors in a later FPDU of an order
+     - 4
+     - 5.43
+     - 1, 0
+   * - ``tracker_generation_drops``
+     - lookup and state generation drops
+     - 1
+     - 1.17
+     - 1, 2
    * - ``tracker_island_pool_empty``
      - island records of lane 1 exhausted
      - 0
-     - none
+     - no entry
      -
+   * - ``tracker_rst_after_fin``
+     - RST after a FIN
+     - 5
+     - 10.06
+     - 0, 1
    * - ``untagged_buffer_faults``
      - receive-buffer faults on lane 0
      - 9
-     - 6.49
+     - 6.52
      - 0, 0
    * - ``write_inorder``
      - 8 KB RDMA Write in order
      - 0
-     - none
+     - no entry
      -
 
 These are short cases of at most a few hundred frames a port, and those that keep both

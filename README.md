@@ -54,125 +54,109 @@ Outside CI:
 
 ## Status
 
-Test results below come from commit f9bae5c, whose clean checkout passed `make ci` (45
-steps, 0 failed, 17 minutes; two place-and-route runs shared the machine for its first
-seven minutes; the longest steps were the fpga-form top level, 957 s, and synthesis,
-706 s). Later commits change documents and run records only. The RTL and constraints have not
-changed since c55d03d, whose netlist the place-and-route runs below used. Timing
-figures of units name their own run records in `runs/ooc/`, model runs are in
-`runs/model/`, the full-length runs in `runs/long/` and the coverage in
+Test results below come from commit c04791f, whose clean checkout passed `make ci` (47
+steps, 0 failed, about 10 minutes with `CI_JOBS=6` and four top-level jobs a form,
+while the place-and-route runs below synthesized and placed; the longest steps were the
+fpga-form top level, 517 s, the asic-form top level, 361 s, and synthesis, 155 s).
+Later commits change documents and run records only. The place-and-route runs below
+used the netlist of c04791f. Timing figures of units name their own run records in
+`runs/ooc/`, model runs are in `runs/model/`, the parking-limit runs in
+`runs/latency/`, the full-length runs in `runs/long/` and the coverage in
 `runs/coverage/`.
 
 Met:
 
-- Specification, interface description and design review table (`doc/`, rows to R63),
+- Specification, interface description and design review table (`doc/`, rows to R76),
   with every format, rule, table, clock crossing and budget, the floorplan, and the
   open points at the end of the specification.
 - Both Murphi models run to completion under five minutes (`make model`, records in
   `runs/model/`): the message model of one connection's rules under the marker
-  reading (1.33 M states, 16 s) and the pipeline model of the tracker, with its
-  stepped read and write-back, bypass, state sweep, island free list and register
-  slices, run in three configurations (10.8 M states in 163 s, 4.6 M in 65 s, 12.0 M in
-  140 s). Each of twelve planted faults is caught. The tracker changes since then
-  changed no stall, bypass or step, and the models were not run again.
-- Reference model and traffic generator with 84 tests of its own, among them the
-  lookup's capacity model (`ref/lookup_capacity.py`, which gives the failure bounds of
-  the specification), and the case folders of `tests/cases`.
+  reading (1.31 M states, 10 s, with the refusal of an extend of a parked island at
+  DECIDE) and the pipeline model of the tracker, with its stepped read and write-back,
+  bypass, state sweep, island free list and register slices, run in three
+  configurations (10.8 M states in 163 s, 4.6 M in 65 s, 12.0 M in 140 s). Each of
+  thirteen planted faults is caught. The pipeline model was not run again: the
+  tracker changes since then (the edge release ahead of a replay, the refusal at
+  DECIDE, slots freed at a FIN) are in parking and replay, which it does not hold.
+- Reference model and traffic generator with 88 tests of its own (one of them a
+  listed miss, below), among them the lookup's capacity model
+  (`ref/lookup_capacity.py`), and the case folders of `tests/cases`.
 - The whole receive path at full size (both 64-bit lanes, 1,024 connections) and the
   shell, lint clean in both wrapper forms.
-- The top-level testbench at the pins passes all 52 of its cases in both wrapper
+- The top-level testbench at the pins passes all 66 of its cases in both wrapper
   forms, with no listed miss. Among them: minimum frames at line rate on both ports in
   random orders within the reordering depth (three seeds), FPDUs split over minimum
-  frames (`r3_crc_split_offsets`), FPDUs that begin at a marker, 259 core soft resets,
-  every tracker drop class, the lookup and state generation drops with several
-  segments after a code 4 error, an RST after a FIN, framing errors in a later FPDU of
-  an order, island pool exhaustion, trace capture on every trigger kind, each clock
-  domain's reset alone with an access in its first cycle, rx clock stops with a read
-  of every used state entry, PHY management against an MDIO PHY model, a second FENCE
-  while one is busy, and a sweep of the registers, bridge commands and table-command
-  results. Every completion entry is timed from the last byte of its frame at the
-  pins against 20 µs. Every unit testbench passes in both forms; the tracker's keeps
-  two listed rate misses (below). `top_core_reset_wrap` now behaves alike in Icarus and
-  Verilator.
-- Lookup: a breadth-first relocating insert of up to three moves; 1,024 random tuples
-  on twenty seeds, directed three-move and refused four-move inserts, and a core reset
-  in every cycle of such inserts (`tb/unit/lookup`). 2,354 LUT4 against its 3,000.
-- The SDRAM path: head queues beside the controller, so no path from a write crossing
-  has logic after its first register; every write burst's addresses are checked to be
-  consecutive in every test that builds the crossing.
-- Out-of-context timing against 67 MHz for the 50 MHz units: tracker 74.4, 74.8 and
-  71.3 MHz (2.25 to 2.30 routing passes per arc), MPA unit 72.2 (one seed, with the
-  framing-error position), CRC pair 128 to 134, parser 103 to 108, lookup 79.0, 88.6
-  and 94.5, placement 90 to 98, completion posting 75.4 and 79.0, register block 106.7.
-  Against 167 MHz for the 125 MHz units: receive MAC and frame FIFO 197 to 202, SDRAM
-  path 171.9, 172.2 and 168.6 (170.9, 175.6 and 164.7 with the crossings held in the
-  middle of the die). USB engine with the trace buffer 116 to 128 against 80.
-- Synthesis (c55d03d): 43,695 LUT4, 4,894 CCU2C, 208 TRELLIS_DPR16X4, 28,943 flip-
+  frames, FPDUs that begin at a marker, a 66,040-byte Read Response whose CRC part
+  passes 65,535 bytes, completions in order after the edge takes an island and replays
+  a parked one, a refused extend of a parked island posted once, the replay of the
+  lane's parked bytes of small Sends and of two connections timed against 20 µs, 259
+  core soft resets, every tracker drop class, each clock domain's reset alone with an
+  access in its first cycle, a long sdram soft reset with the SDRAM model's refresh
+  check, usb soft resets that cut a drain and cut responses, PORT_ENABLE toggled in
+  traffic, CQ_HEAD and CQ_TAIL, rx clock stops, PHY management, and a sweep of the
+  registers, bridge commands and table-command results. Every completion entry is
+  timed from the last byte of its frame at the pins against 20 µs. Every unit
+  testbench passes in both forms; the tracker's keeps two listed rate misses (below).
+- Lookup: a breadth-first relocating insert of up to three moves (`tb/unit/lookup`),
+  2,354 LUT4 against its 3,000 (c55d03d).
+- The SDRAM path: head queues beside the controller, refresh through an sdram soft
+  reset of any length, and every write burst's addresses checked to be consecutive.
+- Out-of-context timing against 67 MHz for the 50 MHz units, on the RTL of c55d03d:
+  tracker 74.4, 74.8 and 71.3 MHz, MPA unit 72.2 (one seed), CRC pair 128 to 134,
+  parser 103 to 108, lookup 79.0, 88.6 and 94.5, placement 90 to 98, completion
+  posting 75.4 and 79.0, register block 106.7. Against 167 MHz for the 125 MHz units:
+  receive MAC and frame FIFO 197 to 202, SDRAM path 175.6 on this RTL (seed 1). USB
+  engine with the trace buffer 116 to 128 against 80 (c55d03d). The tracker, MPA,
+  CRC, completion and usb units changed since and were not timed alone again.
+- Synthesis (c04791f): 43,930 LUT4, 4,939 CCU2C, 208 TRELLIS_DPR16X4, 28,975 flip-
   flops and 177 DP16KD, against the 47,500 LUTs and 129 block RAMs planned. Packing
   for the LFE5U-85F-8BG381 with every pin on its planned ball and I/O standard, and the
   floorplan applied to the packed design. No control output is unknown after reset in a
-  four-state run (`make -C tb/top xcheck`) of this RTL.
-- The place-and-route summary takes hold from nextpnr-ecp5's own min-delay analysis of
-  the routed design and fails when it cannot tell that the analysis ran, and it fails
-  when a net with a load has no routing (shown on nextpnr itself with eight clocks and
-  a buffered reset).
-- Full-length runs at line rate in Verilator on this RTL (`make long`,
-  `runs/long/line_rate.md`): both ports at 125 MB/s of 1,500-byte frames (224.9 MB/s
-  placed), minimum frames, small FPDUs (one every 9.3 cycles offered, 8.6 in the
-  densest frame), parking and replay under load, an SDRAM mix with host readback (79.8%
-  of busy SDRAM cycles move a word) and the completion drain (2.33 million entries a
-  second), 2,000 or more frames a port each. All six pass with no unexpected drop; the
-  worst entry is 19.34 µs (replay under load).
-- Line coverage of this RTL by the top-level cases, 92.7% against 90%
-  (`runs/coverage/line_coverage.md`).
-- The smoke test on the synthesized netlist of this RTL (`make netlist`, from the
-  synthesis that CI packs): `write_inorder`, `five_segment_reorder` and
-  `r4_send_and_readreq_same_msn` match their memory image, completions and counters.
-- Planted faults: rows drawn by `scripts/mutate.py`, one in the constraints, each caught,
-  and planted faults for the top-level latency, dependency, trace, fence, state and
-  rx-reset checks, the SDRAM burst rule, the lookup search, the floorplan and the
-  tracker unit test's run limit.
+  four-state run (`make -C tb/top xcheck`) of this RTL, and a planted unknown output is
+  caught.
+- The place-and-route checks fail on a failing summary: `scripts/pnr_release.py`
+  judges the release rule from the four seeds' summaries (CI shows five bad sets
+  refused), `scripts/pnr.sh` takes the summary's own status, and the summary takes
+  hold from nextpnr-ecp5's min-delay analysis and fails on a loaded net without
+  routing. Every pin clock of the pin table is checked against the specification's
+  clock table.
+@@LONG@@
+@@COVERAGE@@
+@@NETLIST@@
+- Planted faults: rows drawn by `scripts/mutate.py` (one in the LPF and one in a pin
+  clock of the pin table), each caught, and planted faults for the top-level latency,
+  dependency, trace, fence, state and rx-reset checks, the SDRAM burst rule, the lookup
+  search, the floorplan, the release rule and the tracker unit test's run limit.
 
 Open:
 
-- Place and route of the landing RTL (c55d03d, `make pnr-seeds` with the floorplan,
-  static placer, router1, `runs/pnr/full_design.md`): seed 2 routed in 3,914 s and seed
-  3 in 7,226 s, 26 s over the two hours. Both meet core (56.5 and 63.3 MHz) and usb
-  (85.0 and 83.8) and miss sdram (108.3 and 104.7), rx0 (124.1 and 118.3) and rx1
-  (120.5 and 108.9), on domain reset nets and the frame FIFOs' abort nets placed across
-  the die. Both show no hold violation, no loaded net without routing and every crossing
-  net inside its bound, and both bitstreams packed. Seeds 1 (the committed seed) and 4
-  had 14,990 and 14,832 arcs left after two hours of routing. The release rule (every
-  clock on the committed seed and on one other, all four seeds routed within two hours)
-  is not met.
+@@PNR@@
 - Two tracker rate checks miss the 33 cycles a segment at an MPA latency of 18: a
   parked FPDU and the one before it swapped (39.2 cycles a segment) and two
-  connections that alternate with FPDUs split in three (39.1). At the pins the random
+  connections that alternate with FPDUs split in three (39.1). At the pins a swapped
+  pair of 24-byte FPDUs in 82-byte frames takes 46.2 cycles a segment; the random
   minimum-frame orders pass, because they do not hold these patterns back to back.
-- Area: the design synthesizes to 43,695 LUT4 and 4,894 CCU2C against the 47,500 LUTs
-  planned and places in 57,491 logic cells (69% of the device, a carry cell counting
-  two), and 177 DP16KD against 129. The tracker is 17,614 logic cells
-  against its 7,000 (`runs/ooc/tracker.md`).
+- Single-segment delays of the design review's worked Write: with the parked-byte
+  limit that the 20 µs latency sets (896 bytes a lane), 7 of its 47 positions park
+  more and drop bytes that need a retransmission (design review R26). The reference
+  model's zero-drop check of the committed case stays as a listed miss
+  (`test_review_r5_delays_without_drop`).
+- Area: the design synthesizes to 43,930 LUT4 and 4,939 CCU2C against the 47,500 LUTs
+  planned, and 177 DP16KD against 129. The tracker is about 17,600 logic cells against
+  its 7,000 (`runs/ooc/tracker.md`, c55d03d).
 
 ## Known issues
 
-- Place and route: one seed of four routed within two hours and a second 26 s after,
-  and both miss the sdram and rx clocks (above). Every routed image before this change
-  had no core power-on reset, because nextpnr left the reset's global net without a
-  wire; the summary now fails on that. The sdram misses come from the domain's soft
-  reset synchronizer placed 59 and 71 rows from the controller, the rx misses from
-  rx1's power-on reset synchronizer and the frame FIFOs' abort nets placed across the
-  die, frame FIFO 0's memory split between two block RAM rows once the floorplan took
-  the middle row (design review R62, R63). A register of each domain reset beside its
-  logic, and frame FIFO blocks fixed next to their pins, are the next fixes; neither is
-  in the landing RTL, which is the one routed. Seeds 1 and 4 stalled near 15,000 arcs
-  in the tracker's densest blocks.
-- Tracker rate: see Open. The tracker is 15,196 LUT4 and 1,209 CCU2C for both lanes
-  (17,614 logic cells, `runs/ooc/tracker.md`) against its 7,000-LUT row. The
-  restructure of this change cut 553 cells and brought its routing passes per arc out
-  of context from 2.68-3.03 to 2.25-2.30; the list step's subtractors, the encoder's
-  input multiplexer and the decoder's word multiplexer (about 400 cells a lane each)
-  cannot go without changing the state layout or the pipeline's cycles.
+@@PNRKNOWN@@
+- Tracker rate: see Open. The tracker's list step subtractors, the encoder's input
+  multiplexer and the decoder's word multiplexer (about 400 cells a lane each) cannot
+  go without changing the state layout or the pipeline's cycles.
+- Latency: four connections of zero-length Read Responses sharing the lane's parked
+  bytes take 19.40 µs (0.6 µs margin, `runs/latency/parking_limit.md`). Those runs are
+  in the asic form with the other port idle, and not every payload mix was tried. A
+  connection whose hole is never filled keeps its parked bytes, and with them part of
+  the lane's limit, until FIN, RST, an error, teardown or a core reset, so it can
+  starve parking for the other connections of its lane.
 - APPLY's meet tests use island values that CLASS registered. The tracker unit
   testbench asserts that no list step runs between the two for an extend, a locate or a
   fragment; the top-level testbench does not watch it.
@@ -184,16 +168,42 @@ Open:
   its CRC, as a public protocol dissector reads it; the text of RFC 5044, sections 4.1 to
   4.4, was not at hand. Whether a later marker in such an FPDU counts FPDUPTR from the
   leading marker or from ULPDU_Length is open: we send the first and accept both, so a
-  marker whose pointer is exactly 4 too small in such an FPDU is not caught.
-- The trace record format lists events that the RTL never emits; the spec says which.
+  marker whose pointer is exactly 4 too small in such an FPDU is not caught. A marker
+  65,536 bytes or more after its FPDU's start (possible with ULPDU_MAX) cannot carry
+  the distance in FPDUPTR; the framer compares the pointer modulo 2^16, and the
+  specification does not say what such a marker means.
+- The reference model checks no FPDUPTR, only ULPDU_Length, so no top-level case
+  compares a wrong marker pointer with a prediction. `framing_error_leading_marker`
+  therefore pairs its wrong pointer with a wrong length, and the tracker unit test adds
+  the pointer error's entry by hand.
+- Trace: the format lists events that the RTL never emits (the spec says which), the
+  tracing model gives no record for a segment that carries a FIN except an empty FIN
+  dropped whole, and a segment that drops one piece and places another is recorded
+  with either class.
 - Counters without a top-level case that predicts them: `drop_ecc`, because an
   uncorrectable state entry cannot be made at the pins (the tracker unit test counts
-  it), and `rx_no_fit`, `fault_lost` and `defer_lost`, which the reference model does
-  not predict and the testbench requires to stay 0.
-- The Murphi models do not hold the code 4 error (the pipeline model has two
-  generations, so every mismatch is an older one) or the `aborted` bit of an RST after
-  a FIN; the reference model, the unit test and the top-level cases cover both.
+  it, and no test shows that it frees the connection's parking slots), and
+  `rx_no_fit`, `fault_lost` and `defer_lost`, which the reference model does not
+  predict and the testbench requires to stay 0. `tracker_drop_classes` names
+  `drop_fin` in its description for FINs that the model counts otherwise.
+- The Murphi models do not hold the code 4 error, the `aborted` bit of an RST after a
+  FIN, or the slots freed at a FIN; the reference model, the unit test and the
+  top-level cases cover them.
 - A framer error raised in the same word as an order's budget cut is not reported.
+- USB and completion drain: when the usb side holds no entry it reads ahead in the
+  drain FIFO, and only the acknowledge's arrival at least two cycles before the next
+  drain's first words keeps it from reading them before their mark; a late-resolving
+  synchronizer could lose that race, and the drain would then run into its time
+  limit. A core soft reset in the two cycles around a drain's answer leaves that
+  drain running with no host waiting; its entries are lost at the next drain. A cut
+  drain's unmoved entries stay in CQ_COUNT and CQ_HEAD until the next drain request
+  or CQ_CLEAR.
+- PORT_ENABLE: frames that arrive before the host first enables a port are held in the
+  frame FIFO and processed when it is enabled. A tracker table command accepted before
+  its lane is disabled for longer than the 65,535-cycle command limit ends with result
+  15, and its late done can end a later tracker command on that lane early with the
+  wrong status. A long sdram soft reset stalls both lanes, so at line rate the frame
+  FIFOs fill and count `rx_no_fit`, and a host memory command then times out.
 - The lookup's reset-in-insert sweep runs with both lanes idle, on one three-move
   layout and one refused layout. The failure bounds are estimates from the likeliest
   patterns, not an exhaustive count, and a set of tuples chosen to collide always
@@ -203,20 +213,20 @@ Open:
   156.7 MHz. The head queue depths are set in both `wr_cross` and `wr_head` and must
   match; too many credits is caught by an assertion, too few only shows as lower
   throughput.
-- The replay run's latency steps from about 13 µs to 19 µs part way through the run and
-  stays there; the cause was not looked into. Its margin is 0.62 µs.
 - The full-length runs are in the asic form only; Verilator is two-state, so unknown
   values are checked in Icarus only. In Verilator the state check of the four cases
   that use it reports 0 words read where Icarus reports 8; the reads happen, the count
   is wrong, and the cause was not looked into.
 - The SDRAM efficiency of the full-length runs is words per busy cycle; the pins cannot
   offer 350 MB/s, so the delivered bandwidth at saturation is not shown.
-- The netlist smoke test: a netlist case takes 13 to 28 minutes here, so `make netlist`
-  runs three cases. They pass on the netlist of the landing RTL (1,272 s with three
-  jobs); the other 41 cases that can run there were not run on it. The six cases that read internal signals
-  (`RTL_PROBES`: rx, tx and usb soft resets, rx clock stops) cannot run on the netlist,
-  and there the deferred-store budget, ECC corrections, soft resets and latency are not
-  checked (the log says so).
+@@NETLISTKNOWN@@
+- Flow checks: a clock that nextpnr leaves out of its report is not noticed, only the
+  four pin clocks are compared with the specification (not the PLL outputs, nor the
+  summary's targets), the pin paragraph of the specification repeats the clock figures
+  where no check reads them, and `scripts/check_pins.sh` is not a CI step (CI runs the
+  same check through `scripts/check_constraints.sh`). Planted-fault row 4 plants in
+  the generated LPF, where the regeneration diff catches any edit; row 6 plants in the
+  pin table.
 - Installed tool versions are not part of the content stamps of the builds.
 - The I/O timing budgets of the SDRAM, the FT232H and the RGMII inputs use assumed
   figures, marked as such; nextpnr has no input-delay constraint, so the RGMII input
