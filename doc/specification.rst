@@ -7896,19 +7896,18 @@ These points are not settled. Each gives the readings that the design holds toda
        context on seeds 1 to 3 (runs/ooc/sdram.md), over the 167 MHz margin target for
        a 125 MHz unit, and at 170.9, 175.6 and 164.7 MHz with the crossings held in the
        middle of the die. The third of those misses the margin by 2.3 MHz on a path
-       inside the controller. The routed full designs are in runs/pnr/full_design.md.
+       inside the controller. With refresh kept through a soft reset the path closes at
+       175.6 MHz on seed 1 (commit 66eb92b). The routed full designs are in
+       runs/pnr/full_design.md.
    * - Latency at line rate
      - Every top-level case times its entries from the last segment byte at the pins
        (section "Latency"). The full-length runs of ``make long`` carry at least
-       2,000 frames a port and pass on commit a40961e, with the earlier limit of
-       2,048 parked bytes, and have not been run with the limit of 1,024. The replay
-       case of the budget takes 18.93 µs in the parking-limit runs, 1.07 µs inside the
-       limit. Holes of two to four connections of one lane that close back to back
-       take 22.05 to 41.65 µs, because ``PARK_MAX_BYTES`` bounds the parked bytes of
-       a connection and not of a lane. The limit is below a whole 1,460-byte segment,
-       so three of the 47 single-segment delays of the worked example drop bytes
-       (section "Cases"). The worst alignment of the two ports with refresh and host
-       bursts was not searched.
+       2,000 frames a port and pass on commit c04791f, worst entry 13.35 µs
+       (runs/long/line_rate.md). The replay case of the budget comes to 17.4 µs, and four connections of one lane that close their holes
+       back to back take 19.40 µs in the parking-limit runs, 0.6 µs inside the limit.
+       The limit of the lane is below a whole 1,460-byte segment, so 7 of the 47
+       single-segment delays of the worked example drop bytes (section "Cases"). The
+       worst alignment of the two ports with refresh and host bursts was not searched.
        Out-of-order minimum frames that park and replay need more tracker time than
        they take on the wire (section "Lane rate").
    * - Line coverage

@@ -125,15 +125,19 @@ def parked_round(a, stag, base):
         to += 64
     header = wire.fpdu_start(len(a.stream.data))
     held = header + 20
-    target = held + PARK_MAX_BYTES
+    # the most parked bytes that a Send size can reach, a marker's width at most short
+    # of the limit
+    ends = {}
     for size in range(0, 4000, 4):
         probe = wire.MpaStream()
         probe.data = bytearray(a.stream.data)
         probe.append_all(wire.send_ulpdus(1, bytes(size), 4096))
-        if wire.fpdu_start(len(probe.data)) == target:
-            break
-    else:
+        ends.setdefault(wire.fpdu_start(len(probe.data)), size)
+    reachable = [end for end in ends if held + PARK_MAX_BYTES - 8 <= end <= held + PARK_MAX_BYTES]
+    if not reachable:
         raise RuntimeError("no Send size puts the next header at the target")
+    target = max(reachable)
+    size = ends[target]
     a.send(pattern(base + 151, size), max_payload=4096)
     a.write(stag, base + 0x2000, pattern(base + 152, 2 * 1024))
     return first, held, target - PARK_TAIL

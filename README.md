@@ -120,7 +120,13 @@ Met:
   hold from nextpnr-ecp5's min-delay analysis and fails on a loaded net without
   routing. Every pin clock of the pin table is checked against the specification's
   clock table.
-@@LONG@@
+- Full-length runs at line rate in Verilator on this RTL (`make long`,
+  `runs/long/line_rate.md`): both ports at 125 MB/s of 1,500-byte frames (224.9 MB/s
+  placed), minimum frames, small FPDUs (one every 9.3 cycles offered, 8.6 in the
+  densest frame), parking and replay of the lane's limit under load, an SDRAM mix with
+  host readback (79.8% of busy SDRAM cycles move a word) and the completion drain (2.33
+  million entries a second), 2,000 or more frames a port each. All six pass with no
+  unexpected drop; the worst entry is 13.35 µs (replay under load).
 @@COVERAGE@@
 @@NETLIST@@
 - Planted faults: rows drawn by `scripts/mutate.py` (one in the LPF and one in a pin
@@ -213,6 +219,9 @@ Open:
   156.7 MHz. The head queue depths are set in both `wr_cross` and `wr_head` and must
   match; too many credits is caught by an assertion, too few only shows as lower
   throughput.
+- The full-length replay run's latency steps up part way through the run (mean of the
+  first 100 entries 9.99 µs, of the last 100 13.14 µs) and stays there; the cause was
+  not looked into.
 - The full-length runs are in the asic form only; Verilator is two-state, so unknown
   values are checked in Icarus only. In Verilator the state check of the four cases
   that use it reports 0 words read where Icarus reports 8; the reads happen, the count

@@ -44,7 +44,7 @@ only its latency as listed, and `top_core_reset_wrap` fails (below).
 | `bulk` | 1,518-byte frames, 1,360 bytes of RDMA Write and a zero-length Send each | 2,000 | 4,000 | R15 |
 | `min_frames` | minimum frames, 6-byte in-order segments of 24-byte FPDUs | 2,400 | 10 | Lane rate budget |
 | `small_fpdus` | frames of 24-byte and of 20-byte tagged FPDUs in turn, each closed by a Send | 2,000 | 4,000 | R13, R14, R15 |
-| `replay_under_load` | port 0: 340 rounds of 2,048 parked bytes replayed behind a hole; port 1: small-FPDU frames | 2,040 and 2,000 | 2,340 | S6 |
+| `replay_under_load` | port 0: 340 rounds of `PARK_MAX_BYTES` parked bytes replayed behind a hole; port 1: small-FPDU frames | 2,040 and 2,000 | 2,340 | S6 |
 | `sdram_mix` | port 0 bulk, port 1 scattered small FPDUs, host readback of 128 words in every poll | 2,000 | 4,000 | SDRAM budget |
 | `completion_drain` | a 1,300-byte Write and four zero-length Sends a frame, queue held by the host, then drained | 2,000 | 16,000 | R12, drain rate budget |
 
@@ -53,7 +53,33 @@ sent in two halves of 1,000 frames with a host barrier between them, because the
 testbench host stops waiting for its ports 25 ms after a barrier and 2,000 full frames
 take 24.6 ms. The wire figures leave the pause at the barrier out.
 
-## Landing RTL
+## RTL of c04791f
+
+The runs were made again on commit c04791f (the lane's parked-byte limit of 896 bytes,
+the 17-bit CRC parts, PORT_ENABLE holding frames, refresh through an sdram soft reset,
+the drain and usb reset mends). `parked_round` in `gen_long.py` now parks the most
+bytes a Send size can reach within `PARK_MAX_BYTES` (896 bytes a round, where a
+run with the limit parked 2,048 before). All six pass (`long: 6 runs, 0 failed or not
+caught in 118 s`, on a machine about four times faster than the earlier runs) and the
+planted faults in `min_frames` are caught.
+
+| Run | Placed (MB/s) | SDRAM delivered (MB/s) | Words per busy SDRAM cycle | Refreshes (periods of 7.81 µs) | Worst latency (µs) |
+|---|---|---|---|---|---|
+| `bulk` | 224.9 | 224.5 | 98.5% | 3,154 (3,100) | 11.55 |
+| `min_frames` | 2.9 | 3.9 | 31.9% | 210 (206) | 1.32 |
+| `small_fpdus` | 19.4 | 19.4 | 27.0% | 3,171 (3,117) | 8.75 |
+| `replay_under_load` | 88.3 | 88.1 | 70.4% | 3,187 (3,134) | 13.35 |
+| `sdram_mix` | 130.6 | 156.0 | 79.8% | 3,190 (3,136) | 10.55 |
+| `completion_drain` | 213.3 | 212.9 | 98.4% | 3,179 (3,125) | 11.49 |
+
+`small_fpdus` offers one FPDU every 9.3 cycles on average and 8.6 in the densest frame.
+`sdram_mix` read back 157,336 words over the bridge in 1,388 reads, none wrong. The
+drain moved 512 entries at 2.33 million a second. `replay_under_load` places less than
+before because each round parks 896 bytes instead of 2,048; its worst entry is 13.35 µs,
+and the mean of its first 100 entries on port 0 is 9.99 µs and of its last 100 13.14
+µs, so the step noted below is still there, smaller.
+
+## RTL of c55d03d
 
 The runs were made again on commit 84a66f7, whose `rtl/` is that of c55d03d (the
 tracker's registered island values and state bit placement, the lookup's list shifts,
