@@ -7911,8 +7911,9 @@ These points are not settled. Each gives the readings that the design holds toda
        Out-of-order minimum frames that park and replay need more tracker time than
        they take on the wire (section "Lane rate").
    * - Line coverage
-     - The record (runs/coverage/line_coverage.md) gives 92.1% of the RTL's lines
-       covered by the top-level cases against the 90% target, which is met. The lines
+     - The record (runs/coverage/line_coverage.md) gives 92.8% of the RTL's lines
+       covered by the top-level cases against the 90% target on commit c04791f, which
+       is met. The lines
        not reached are listed there with the reason, mostly time-outs that need a
        domain stalled for 65,535 cycles and uncorrectable state words that cannot be
        made at the pins.

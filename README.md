@@ -127,7 +127,8 @@ Met:
   host readback (79.8% of busy SDRAM cycles move a word) and the completion drain (2.33
   million entries a second), 2,000 or more frames a port each. All six pass with no
   unexpected drop; the worst entry is 13.35 µs (replay under load).
-@@COVERAGE@@
+- Line coverage of this RTL by the 66 top-level cases, 92.8% against 90%
+  (`runs/coverage/line_coverage.md`).
 @@NETLIST@@
 - Planted faults: rows drawn by `scripts/mutate.py` (one in the LPF and one in a pin
   clock of the pin table), each caught, and planted faults for the top-level latency,

@@ -15,7 +15,70 @@ as uncovered, except that the annotation keeps instances apart. Continuous assig
 carry no line points in Verilator, so files made only of assignments and instances show
 none.
 
-## Landing RTL
+## RTL of c04791f
+
+`make coverage` was run again on commit c04791f (the mends of the edge release, the
+refused extend of a parked island, the 17-bit CRC parts, the drain and usb resets,
+PORT_ENABLE, refresh through an sdram soft reset, CQ_HEAD and CQ_TAIL, and the lane's
+parked-byte limit). All 66 cases pass in the Verilator build with no listed miss, and
+the total is 92.8%, 5,228 of 5,633 lines, against the 90% target. The uncovered lines
+listed further down were taken from an earlier run and were not listed again.
+
+Commit cd42679
+
+| Unit | Lines | Covered | Percent |
+|---|---|---|---|
+| rtl/conn_lookup.v | 266 | 254 | 95.5 |
+| rtl/cq_drain.v | 91 | 90 | 98.9 |
+| rtl/cq_post.v | 369 | 326 | 88.3 |
+| rtl/cq_queue.v | 24 | 22 | 91.7 |
+| rtl/crc32c_consts.v | 0 | 0 | no line points |
+| rtl/crc32c_unit.v | 82 | 59 | 72.0 |
+| rtl/ddp_place.v | 180 | 168 | 93.3 |
+| rtl/ddp_subsystem.v | 32 | 32 | 100.0 |
+| rtl/host_regs.v | 403 | 392 | 97.3 |
+| rtl/mpa_frame.v | 232 | 219 | 94.4 |
+| rtl/mpa_locate.v | 38 | 38 | 100.0 |
+| rtl/mpa_park.v | 41 | 41 | 100.0 |
+| rtl/mpa_shift.v | 93 | 93 | 100.0 |
+| rtl/mpa_strip.v | 185 | 185 | 100.0 |
+| rtl/mpa_unit.v | 303 | 279 | 92.1 |
+| rtl/place_write.v | 156 | 154 | 98.7 |
+| rtl/reasm_tracker.v | 4 | 4 | 100.0 |
+| rtl/reg_cross.v | 100 | 75 | 75.0 |
+| rtl/reg_slice.v | 9 | 9 | 100.0 |
+| rtl/rq_table.v | 0 | 0 | no line points |
+| rtl/rst_sync.v | 16 | 16 | 100.0 |
+| rtl/secded_dec.v | 0 | 0 | no line points |
+| rtl/secded_enc.v | 0 | 0 | no line points |
+| rtl/seg_parser.v | 264 | 258 | 97.7 |
+| rtl/state_sram.v | 0 | 0 | no line points |
+| rtl/sync_bit.v | 7 | 7 | 100.0 |
+| rtl/trace_buf.v | 85 | 71 | 83.5 |
+| rtl/tracker_epoch.v | 25 | 22 | 88.0 |
+| rtl/tracker_lane.v | 1275 | 1135 | 89.0 |
+| rtl/tracker_pool.v | 0 | 0 | no line points |
+| rtl/wr_cross.v | 115 | 106 | 92.2 |
+| rtl/shell/clk_loss.v | 23 | 23 | 100.0 |
+| rtl/shell/frame_fifo.v | 112 | 110 | 98.2 |
+| rtl/shell/mdio.v | 46 | 39 | 84.8 |
+| rtl/shell/pll_core.v | 0 | 0 | no line points |
+| rtl/shell/pll_mem.v | 0 | 0 | no line points |
+| rtl/shell/rgmii_rx.v | 103 | 92 | 89.3 |
+| rtl/shell/rgmii_tx.v | 13 | 13 | 100.0 |
+| rtl/shell/sdram_ctrl.v | 290 | 285 | 98.3 |
+| rtl/shell/speed_bridge.v | 59 | 59 | 100.0 |
+| rtl/shell/top.v | 7 | 7 | 100.0 |
+| rtl/shell/usb_bridge.v | 387 | 358 | 92.5 |
+| rtl/shell/wr_arbiter.v | 139 | 134 | 96.4 |
+| rtl/shell/wr_head.v | 34 | 28 | 82.4 |
+| rtl/wrap/asic/clk_gate.v | 3 | 3 | 100.0 |
+| rtl/wrap/asic/mem_rom.v | 6 | 6 | 100.0 |
+| rtl/wrap/asic/mem_sdp.v | 6 | 6 | 100.0 |
+| rtl/wrap/asic/mem_tdp.v | 10 | 10 | 100.0 |
+| total | 5633 | 5228 | 92.8 |
+
+## RTL of c55d03d
 
 `make coverage` was run again on commit 84a66f7, whose `rtl/` is that of c55d03d (the
 tracker's registered island values and state bit placement, the lookup's list shifts,
