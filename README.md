@@ -49,7 +49,7 @@ Outside CI:
 | `make pnr-seeds` | the committed seed and three others side by side, judged against the release rule by `scripts/pnr_release.py` |
 | `make long` | full-length line-rate runs of the whole design in Verilator (`runs/long/`) |
 | `make coverage` | line coverage of the RTL by the top-level cases in Verilator (`runs/coverage/`) |
-| `make netlist` | the smoke test on the synthesized netlist: three cases side by side, or the 44 cases that read no internal signal with `NETLIST_CASES=all` |
+| `make netlist` | the smoke test on the synthesized netlist: three cases side by side, or every case that reads no internal signal with `NETLIST_CASES=all` |
 | `make release` | all of the above from a clean checkout |
 
 ## Status
@@ -129,7 +129,10 @@ Met:
   unexpected drop; the worst entry is 13.35 µs (replay under load).
 - Line coverage of this RTL by the 66 top-level cases, 92.8% against 90%
   (`runs/coverage/line_coverage.md`).
-@@NETLIST@@
+- The smoke test on the synthesized netlist of this RTL (`make netlist`, from the
+  synthesis of c04791f): `write_inorder`, `five_segment_reorder` and
+  `r4_send_and_readreq_same_msn` match their memory image, completions and counters
+  (645 s with three jobs).
 - Planted faults: rows drawn by `scripts/mutate.py` (one in the LPF and one in a pin
   clock of the pin table), each caught, and planted faults for the top-level latency,
   dependency, trace, fence, state and rx-reset checks, the SDRAM burst rule, the lookup
@@ -137,7 +140,15 @@ Met:
 
 Open:
 
-@@PNR@@
+- Place and route of c04791f (`make pnr-seeds` with the floorplan, static placer,
+  router1, `PNR_TIMEOUT=8400`, `runs/pnr/full_design.md`): all four seeds routed, in
+  960 to 2,051 s of routing, with no hold violation, no loaded net without routing and
+  every one of the 1,218 crossing nets inside its bound, and every bitstream packed.
+  Seed 4 meets every clock (core 58.1, sdram 128.1, rx0 147.6, rx1 135.9, usb 76.2
+  MHz). Seeds 1 (the committed seed), 2 and 3 meet core (59.3, 59.2, 61.2) and usb
+  (81.9, 76.9, 85.4) and miss sdram (119.3, 116.5, 95.9), rx0 (117.9, 114.6, 118.4) and
+  rx1 (121.0, 120.9, 118.8). The release rule (every clock, hold too, on the committed
+  seed and on one other) is not met, and `make pnr-seeds` fails on it.
 - Two tracker rate checks miss the 33 cycles a segment at an MPA latency of 18: a
   parked FPDU and the one before it swapped (39.2 cycles a segment) and two
   connections that alternate with FPDUs split in three (39.1). At the pins a swapped
@@ -154,7 +165,11 @@ Open:
 
 ## Known issues
 
-@@PNRKNOWN@@
+- Place and route: the sdram and rx misses of seeds 1 to 3 come from the sdram
+  domain's soft reset synchronizer placed 53 to 67 rows from the controller, the frame
+  FIFOs' abort nets across the die and rx1's power-on reset synchronizer (design review
+  R62, R63). A register of each domain reset beside its logic, and the frame FIFO
+  blocks fixed next to their pins, are the fixes; they are not in this RTL.
 - Tracker rate: see Open. The tracker's list step subtractors, the encoder's input
   multiplexer and the decoder's word multiplexer (about 400 cells a lane each) cannot
   go without changing the state layout or the pipeline's cycles.
@@ -229,7 +244,11 @@ Open:
   is wrong, and the cause was not looked into.
 - The SDRAM efficiency of the full-length runs is words per busy cycle; the pins cannot
   offer 350 MB/s, so the delivered bandwidth at saturation is not shown.
-@@NETLISTKNOWN@@
+- The netlist smoke test: a netlist case takes 8 to 11 minutes here, so `make netlist`
+  runs three cases. The other cases that can run there were not run on this netlist.
+  The cases that read internal signals (`RTL_PROBES`: rx, tx and usb soft resets, rx
+  clock stops) cannot run on the netlist, and there the deferred-store budget, ECC
+  corrections, soft resets and latency are not checked (the log says so).
 - Flow checks: a clock that nextpnr leaves out of its report is not noticed, only the
   four pin clocks are compared with the specification (not the PLL outputs, nor the
   summary's targets), the pin paragraph of the specification repeats the clock figures

@@ -7,7 +7,61 @@ The summary lines below come from scripts/pnr_summary.py on the run's own report
 From commit f0374a4 on, `--pre-place constr/floorplan.py` fixes the tracker's state SRAM
 and island pool blocks (below).
 
-## Landing RTL: commit c55d03d
+## RTL of c04791f
+
+The RTL of c04791f carries the mends of the defects found at the pins (edge release
+before a replay, refusal of an extend of a parked island at DECIDE, 17-bit CRC parts,
+the drain and usb reset mends with the usb pins idle from a reset's first cycle,
+PORT_ENABLE holding frames, refresh through an sdram soft reset, CQ_HEAD and CQ_TAIL,
+the lane's parked-byte limit of 896) and none of the timing fixes proposed under R62
+and R63, so the floorplan and the shell's reset and abort nets are those of c55d03d.
+Its netlist has 43,930 LUT4, 4,939 CCU2C, 28,975 flip-flops and 177 DP16KD and places in
+57,848 logic cells. `make pnr-seeds` ran with `PNR_TIMEOUT=8400` on a machine of 15
+cores, with the clean-checkout CI, `make long`, `make coverage` and the netlist smoke
+test beside it for its first 40 minutes (load about 7). The machine is faster than the
+one of the earlier runs, so the times are not comparable with theirs.
+
+| Seed | Wall time (routing) | core (50) | sdram (125) | rx0 (125) | rx1 (125) | usb (60) | Release rule |
+|---|---|---|---|---|---|---|---|
+| 1 (committed) | 1,926 s (1,656 s) | 59.3 | 119.3 | 117.9 | 121.0 | 81.9 | not met |
+| 2 | 1,503 s (1,189 s) | 59.2 | 116.5 | 114.6 | 120.9 | 76.9 | not met |
+| 3 | 2,323 s (2,051 s) | 61.2 | 95.9 | 118.4 | 118.8 | 85.4 | not met |
+| 4 | 1,296 s (960 s) | 58.1 | 128.1 | 147.6 | 135.9 | 76.2 | met |
+
+Every seed routed, with no hold violation, no loaded net without routing and all 1,218
+crossing nets inside their bounds (worst 7.14 ns of 8.0 on seed 3), and every bitstream
+packed. Seed 4 meets every clock. The committed seed does not, so the release rule is
+not met, and `make pnr-seeds` says so and fails:
+
+    seed 4: met
+      $glbnet$clk_core                                58.1 MHz of  50.0
+      $glbnet$clk_sdram                              128.1 MHz of 125.0
+      $glbnet$phy0_rxc$TRELLIS_IO_IN                 147.6 MHz of 125.0
+      $glbnet$phy1_rxc$TRELLIS_IO_IN                 135.9 MHz of 125.0
+      $glbnet$usb_clk$TRELLIS_IO_IN                   76.2 MHz of  60.0
+    release rule NOT MET: the committed seed 1 does not meet it
+
+The misses have the causes of R62 and R63 on every seed that misses. The sdram path
+starts at the domain's soft reset synchronizer, placed 53 to 67 rows from the
+controller; rx0's at the frame FIFO's abort, a 5.2 to 5.5 ns net across the die; rx1's
+at its power-on reset synchronizer or its frame FIFO's abort. From seed 1:
+
+    Info:   clk-to-q  0.40  0.40 Source u_rst_sdram.srst_TRELLIS_FF_Q.Q
+    Info:    routing  3.35  3.75 Net srst_sdram (121,21) -> (123,84)
+    Info: 1.84 ns logic, 6.55 ns routing
+    Info:   clk-to-q  0.40  0.40 Source g_rx[0].u_fifo.commit_..._TRELLIS_FF_Q.Q
+    Info:    routing  5.50  5.89 Net g_rx[0].u_fifo.abort_LUT4_Z_D[0] (83,9) -> (8,57)
+    Info: 1.29 ns logic, 7.19 ns routing
+    Info:   clk-to-q  0.40  0.40 Source u_rst_rx1.por_sync_TRELLIS_FF_DI.Q
+    Info:    routing  2.88  3.28 Net u_rst_rx1.por_sync_TRELLIS_FF_DI_Q (94,20) -> (43,33)
+    Info: 0.86 ns logic, 7.40 ns routing
+
+Every seed routed, in 960 to 2,051 s of routing; on c55d03d, on the slower machine,
+two of four had not routed in two hours. The core clock is 58 to 61 MHz, with the MPA
+unit's FPDU start now three 32-bit additions in one cycle. Placement of seed 1 is
+`placement_c04791f_seed1.png`.
+
+## RTL of c55d03d
 
 The RTL of c55d03d adds the seven-clock shell, the SDRAM head queues, the tracker's
 registered island values and state bit placement, the lookup's list shifts and the rule
