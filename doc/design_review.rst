@@ -720,7 +720,10 @@ is lost, and "cosmetic" when only a document or a margin statement was wrong.
      - The replay case of the latency budget counts entries at the measured 7 to 7.3
        cycles each, and the parked-byte limit is set from it (section "Latency" of the
        specification, runs/latency/parking_limit.md).
-     - case ``latency_replay_small_sends`` (15.1 µs with the limit of the lane)
+     - case ``latency_replay_small_sends`` (the same 2,048 bytes offered: the
+       1,400-byte segment is refused and sent again, worst entry 13.54 µs);
+       ``latency_replay_two_connections`` (the lane's limit parked);
+       runs/latency/parking_limit.md
    * - R71
      - SOFT_RESET bit 2 held for 1.31 ms. The soft reset cleared the refresh timer and
        the owed refreshes and issued no AUTO REFRESH, so the row due when the hold

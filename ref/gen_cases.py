@@ -1585,12 +1585,13 @@ def crc_part_64k(full):
 @case
 def latency_replay_small_sends(full):
     c = Case("latency_replay_small_sends", textwrap.wrap(
-        "The replay case of the latency budget with an entry for every FPDU. A connection "
-        "without markers on lane 0 carries one-FPDU Sends of 0 or 4 payload bytes (24- "
-        "and 28-byte FPDUs). The most bytes the rules allow, PARK_MAX_BYTES (%s), are "
-        "parked behind a 1,440-byte hole in segments of at most 1,400 bytes, then the segment "
-        "at S0 closes the hole. Every Send's entry becomes due with that segment and must "
-        "be posted within the latency limit of its last byte, while port 1 carries the "
+        "An entry for every FPDU behind a hole. A connection without markers on lane 0 "
+        "carries one-FPDU Sends of 0 or 4 payload bytes (24- and 28-byte FPDUs). Behind a "
+        "1,440-byte hole 2,048 bytes arrive in segments of 1,400 and 648 bytes, more than "
+        "the lane's PARK_MAX_BYTES (%s): the first is refused (drop_park_limit) and the "
+        "second parked. The segment at S0 then closes the hole and the refused segment is "
+        "sent again, with the parked one behind it, so every Send's entry must be posted "
+        "within the latency limit of the frame that makes it due, while port 1 carries the "
         "frames of latency_small_fpdus_line_rate at line rate." % format(PARK_MAX_BYTES, ","),
         84))
     frames = latency_frames(full)
@@ -1600,7 +1601,7 @@ def latency_replay_small_sends(full):
     c.sync()
 
     hole = 1440
-    total = hole + PARK_MAX_BYTES
+    total = hole + 2048
     fpdus = total // 26
     longer = min((count for count in range(fpdus + 1) if (total - 28 * count) % 24 == 0),
                  key=lambda count: abs(2 * count - fpdus))
@@ -1610,7 +1611,8 @@ def latency_replay_small_sends(full):
     for index, size in enumerate(sizes):
         a.send(pattern(860 + index, size))
     assert len(a.stream.data) == total
-    a.emit(a.cut(1400, hole) + [(0, hole)])
+    parked = a.cut(1400, hole)
+    a.emit(parked + [(0, hole)] + parked)
     other.emit(small_fpdu_frames(other, stag, frames))
     return c
 
