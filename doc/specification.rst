@@ -6653,7 +6653,7 @@ and its lane pass of 6.5 µs makes up most of its latency.
 
 The replay column of the split was measured with the earlier limit of 2,048 parked
 bytes, a whole 1,460-byte segment and 588 more bytes of one 2,028-byte Send, which
-replays at the bulk rate. The cases now park ``PARK_MAX_BYTES`` of one Send in two
+replays at the bulk rate. The cases park ``PARK_MAX_BYTES`` of one Send in two
 segments, and their worst entries are those of the table below.
 
 In ``r3_crc_split_offsets`` lane 1 receives every 64-byte FPDU as three minimum frames
@@ -7013,53 +7013,42 @@ ports at line rate (the three above, ``r12_small_sends_no_drain`` and
 Writes post no entry and measure nothing.
 
 The full-length runs (``make long``, Verilator, asic form) carry at least 2,000 frames a
-port at line rate and are judged as a case is, latency included. The record
-(runs/long/line_rate.md) was made on the RTL of commit 83c631a, and we ran them again
-on commit a40961e (612 s). All six pass in both, with both ports at 125.0 MB/s and no
-drop.
+port at line rate and are judged as a case is, latency included. The figures below come
+from commit c04791f (runs/long/line_rate.md). All six pass, with both ports at 125.0
+MB/s and no drop.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 44 16 16
+   :widths: 30 54 16
 
    * - Run
      - Traffic
-     - Worst, 83c631a (µs)
-     - Worst, a40961e (µs)
+     - Worst (µs)
    * - ``bulk``
      - 1,518-byte frames, RDMA Write and a zero-length Send each
-     - 11.42
-     - 11.53
+     - 11.55
    * - ``min_frames``
      - minimum frames of 24-byte FPDUs in order
-     - 1.34
      - 1.32
    * - ``small_fpdus``
      - frames of 24-byte and of 20-byte tagged FPDUs, each closed by a Send
-     - 7.65
-     - 8.74
+     - 8.75
    * - ``replay_under_load``
-     - 2,048 parked bytes replayed on port 0, small FPDUs on port 1
-     - 19.21
-     - 19.38
+     - ``PARK_MAX_BYTES`` parked and replayed on port 0, round after round, small
+       FPDUs on port 1
+     - 13.35
    * - ``sdram_mix``
      - bulk on port 0, scattered small FPDUs on port 1, host readback
-     - 10.51
-     - 10.47
+     - 10.55
    * - ``completion_drain``
      - a Write and four zero-length Sends a frame, queue held, then drained
-     - 11.36
-     - 11.47
+     - 11.49
 
-On commit a40961e the replay run keeps 0.62 µs to the limit. The mean latency of its
-first 100 entries is 13.32 µs and of its last 100 19.10 µs, so later rounds take longer
-than the first ones. The record saw the same step (12.2 µs, then 19.0 to 19.2 µs from
-the 85th round on, with no growth after it), and its cause was not looked into. The runs
-use the testbench's own clock offsets of the two ports, so the worst alignment of both
-ports' frames with refresh, host bursts and the other lane's bursts has not been
-searched, and the margin of the replay case may be smaller there. The replay run's
-figures were measured with 2,048 parked bytes a round. It now parks ``PARK_MAX_BYTES``
-a round (``tb/long/gen_long.py``), and ``make long`` has not been run with that limit.
+The mean latency of the replay run's first 100 entries is 9.99 µs and of its last 100
+13.14 µs, so later rounds take longer than the first ones, and the cause was not looked
+into. The runs use the testbench's own clock offsets of the two ports, so the worst
+alignment of both ports' frames with refresh, host bursts and the other lane's bursts has
+not been searched.
 
 Verification
 ============
