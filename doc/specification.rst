@@ -6664,7 +6664,7 @@ worst entry takes 1.90 µs (commit a40961e). Before, with seven orders for the t
 frames, it took 66.85 µs (commit 13e0e48).
 
 The worst entry of every case is listed below with the port and frame number that made
-it due, from the top-level test of the clean-checkout CI of commit c04791f (``make -C
+it due, from the top-level test of the clean-checkout CI of commit 1cb5b2b (``make -C
 tb/top test``, asic form). Both wrapper forms give the same worst entry in every case.
 
 .. list-table::
@@ -6717,10 +6717,10 @@ tb/top test``, asic form). Both wrapper forms give the same worst entry in every
      - 11.45
      - 1, 2
    * - ``latency_replay_small_sends``
-     - 896 parked bytes of small Sends behind a hole
-     - 98
-     - 15.14
-     - 0, 1
+     - 2,048 bytes of small Sends behind a hole, 1,400 refused and sent again
+     - 142
+     - 13.54
+     - 0, 3
    * - ``latency_replay_two_connections``
      - two connections' holes closed back to back
      - 135

@@ -54,14 +54,15 @@ Outside CI:
 
 ## Status
 
-Test results below come from commit c04791f, whose clean checkout passed `make ci` (47
-steps, 0 failed, about 10 minutes with `CI_JOBS=6` and four top-level jobs a form,
-while the place-and-route runs below synthesized and placed; the longest steps were the
-fpga-form top level, 517 s, the asic-form top level, 361 s, and synthesis, 155 s).
-Later commits change documents and run records only. The place-and-route runs below
-used the netlist of c04791f. Timing figures of units name their own run records in
-`runs/ooc/`, model runs are in `runs/model/`, the parking-limit runs in
-`runs/latency/`, the full-length runs in `runs/long/` and the coverage in
+Test results below come from commit 1cb5b2b, whose clean checkout passed `make ci` (47
+steps, 0 failed, 7 minutes on a 15-core machine; the longest steps were the fpga-form
+top level, 405 s, synthesis, 375 s, and the asic-form top level, 335 s). Later commits
+change documents only. The RTL and constraints have not changed since c04791f, whose
+netlist the place-and-route runs, the netlist smoke test, the full-length runs and the
+coverage below used; commits after it changed one case (`latency_replay_small_sends`),
+`tb/long/gen_long.py`, documents and run records. Timing figures of units name their
+own run records in `runs/ooc/`, model runs are in `runs/model/`, the parking-limit runs
+in `runs/latency/`, the full-length runs in `runs/long/` and the coverage in
 `runs/coverage/`.
 
 Met:
