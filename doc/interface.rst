@@ -177,9 +177,10 @@ Global registers
        between two words and continues whole when it is set again, segments past the
        port wait in the lane, and frames that arrive meanwhile wait whole in the port's
        frame FIFO (five maximum or 128 minimum frames). A frame that finds the FIFO full
-       is dropped and counted in ``rx_no_fit``. A fence for the lane stays busy until
-       the bit is set, and a tracker command for the lane waits for it up to the
-       command limit (result 15)
+       is dropped and counted in ``rx_no_fit``. Frames that arrive after power-on,
+       before the bit is first set, wait in the same way. A fence for the lane stays
+       busy until the bit is set, and a tracker command for the lane waits for it up to
+       the command limit (result 15)
    * - 0x0007
      - CYCLE_LO
      - RO
