@@ -102,13 +102,12 @@ Met:
   2,354 LUT4 against its 3,000 (c55d03d).
 - The SDRAM path: head queues beside the controller, refresh through an sdram soft
   reset of any length, and every write burst's addresses checked to be consecutive.
-- Out-of-context timing against 67 MHz for the 50 MHz units, on the RTL of c55d03d:
-  tracker 74.4, 74.8 and 71.3 MHz, MPA unit 72.2 (one seed), CRC pair 128 to 134,
-  parser 103 to 108, lookup 79.0, 88.6 and 94.5, placement 90 to 98, completion
-  posting 75.4 and 79.0, register block 106.7. Against 167 MHz for the 125 MHz units:
-  receive MAC and frame FIFO 197 to 202, SDRAM path 175.6 on this RTL (seed 1). USB
-  engine with the trace buffer 116 to 128 against 80 (c55d03d). The tracker, MPA,
-  CRC, completion and usb units changed since and were not timed alone again.
+- Out-of-context timing of every unit on c04791f against 67 MHz for the 50 MHz units
+  (`make ooc`, seed 1, `runs/ooc/units_c04791f.md`): tracker 70.8 MHz, CRC pair 130.1,
+  parser 102.1, lookup 82.7, placement 97.5, completion posting 79.2, register block
+  105.9; the MPA unit meets on seeds 2 and 3 (72.3, 69.0) and not on seed 1 (below).
+  Against 167 MHz for the 125 MHz units: receive MAC and frame FIFO 197.3, SDRAM path
+  175.6; USB engine with the trace buffer 127.2 against 80.
 - Synthesis (c04791f): 43,930 LUT4, 4,939 CCU2C, 208 TRELLIS_DPR16X4, 28,975 flip-
   flops and 177 DP16KD, against the 47,500 LUTs and 129 block RAMs planned. Packing
   for the LFE5U-85F-8BG381 with every pin on its planned ball and I/O standard, and the
@@ -160,9 +159,14 @@ Open:
   more and drop bytes that need a retransmission (design review R26). The reference
   model's zero-drop check of the committed case stays as a listed miss
   (`test_review_r5_delays_without_drop`).
+- The MPA unit out of context reaches 66.3 MHz on seed 1 against the 67 MHz margin
+  (72.3 and 69.0 on seeds 2 and 3), on a framer path from the payload end through the
+  FPDU end adder and the CRC check, mostly routing; `make ooc` fails on it. The full
+  design's core clock is met on every seed (58.1 to 61.2 against 50).
 - Area: the design synthesizes to 43,930 LUT4 and 4,939 CCU2C against the 47,500 LUTs
-  planned, and 177 DP16KD against 129. The tracker is about 17,600 logic cells against
-  its 7,000 (`runs/ooc/tracker.md`, c55d03d).
+  planned, and 177 DP16KD against 129, and places in 57,848 logic cells. The tracker
+  is 15,342 LUT4 and 1,234 CCU2C for both lanes out of context
+  (`runs/ooc/units_c04791f.md`) against its 7,000.
 
 ## Known issues
 
