@@ -524,8 +524,7 @@ pulse in the same cycle as a COUNTER_CLEAR write is lost.
      - tracker
      - in this order, one per class of the tracker's counter table. ``drop_syn``
        counts class 7 (SYN) and ``drop_rst`` the tracker's RST drop pulse.
-       ``dup_seg`` also counts a segment without payload and without FIN, and a
-       segment without payload that carries a FIN counts nothing
+       A segment without payload never counts ``dup_seg``
    * - 26
      - ``dup_bytes``
      - tracker

@@ -1369,7 +1369,7 @@ Parameters
      - 4
      - parking slots per lane, 2 KB each
    * - ``PARK_MAX_BYTES``
-     - 1,024
+     - 896
      - parked bytes per lane, all its connections together, set by the replay case of
        the latency budget
    * - ``DEFER_DEPTH``
@@ -1512,9 +1512,8 @@ Bytes before ``rcv_nxt`` and bytes inside an island are duplicates. They are rem
 and what remains of ``[seq, seq + pay_len)`` is cut into pieces at every island bound.
 The pieces are processed in increasing order, each against the state that the
 previous piece left. A segment whose bytes are all duplicates (and that carries no
-new FIN) counts ``dup_seg``, and so does a segment without payload and without FIN. A
-segment without payload that carries a FIN counts nothing here, whether the FIN is
-taken or was taken before. Trimmed bytes add to ``dup_bytes``.
+new FIN) counts ``dup_seg``. A segment without payload never counts ``dup_seg``.
+Trimmed bytes add to ``dup_bytes``.
 
 A piece ``[a, b)`` has a left neighbour when ``a = rcv_nxt`` (the edge) or when ``a``
 is the ``right`` of an island, and a right neighbour when ``b`` is the ``left`` of an
@@ -6165,8 +6164,8 @@ progress (section "Reset epoch and core soft reset"), up to 5 cycles.
 All kinds but the swapped pair fit the 33 cycles of a minimum frame. The swapped pair
 needs three orders in series for two segments, so it misses by 11 cycles a pair, and
 so does every order of arrival that parks and replays at that rate. At the pins a
-swapped pair of 24-byte FPDUs in 82-byte frames takes 46.2 cycles a segment (RTL of
-c55d03d). The figures hold
+swapped pair of 24-byte FPDUs in 82-byte frames takes 46.2 cycles a segment. The
+figures hold
 for a run of one connection. A segment that reads its entry adds 8 cycles, so the
 multi-order kinds above exceed 33 when two connections alternate segment by segment
 (the FPDU in three takes 39 a segment). Single-piece segments of alternating
