@@ -1370,8 +1370,8 @@ Parameters
      - parking slots per lane, 2 KB each
    * - ``PARK_MAX_BYTES``
      - 896
-     - parked bytes per lane, all its connections together, set by the replay case of
-       the latency budget
+     - counted parked bytes per lane, all its connections together (section "Parking
+       and replay"), set by the replay case of the latency budget
    * - ``DEFER_DEPTH``
      - 64
      - deferred store entries per lane
@@ -1578,14 +1578,15 @@ nothing placed ever has to be taken back and every entry is posted once:
   island. The locate order frames those bytes and defers their FPDU ends before ``h``
   is known, so the test is made before it, with the whole piece standing for the
   leading part: the piece holds a whole marker, and either no slot is free or the
-  lane's parked bytes plus ``b - a`` exceed ``PARK_MAX_BYTES``. Such a piece is
+  lane's counted bytes plus the count of ``b - a`` exceed ``PARK_MAX_BYTES``. Such a
+  piece is
   dropped without an order when it finds no island, even if the locate would have
   found ``h = a``. A piece without a whole marker gets no locate and never needs one.
-- Parking is allowed when a slot is free and the lane's parked bytes plus the
-  leading part, ``h - a``, stay within ``PARK_MAX_BYTES``. The lane's parked bytes are
-  the lengths of all its valid slots, whichever connection holds them, so the replay
-  work that one lane can owe is bounded however many connections close their holes
-  together. The test is made when the
+- Parking is allowed when a slot is free and the lane's counted bytes plus the count
+  of the leading part, ``h - a``, stay within ``PARK_MAX_BYTES`` (section "Parking and
+  replay"). The lane's counted bytes sum over all its valid slots, whichever
+  connection holds them, so the replay work that one lane can owe is bounded however
+  many connections close their holes together. The test is made when the
   locate order has returned ``h``, before the park order is issued, so it counts only
   bytes that would be stored. It is the one decision taken after an order, and the
   island test above makes sure that its outcome never needs an island that is not
@@ -1722,6 +1723,28 @@ connection by a FIN taken at the edge, an RST that aborts, a connection error ot
 than code 1, an uncorrectable state entry, a create and a destroy. A core reset frees
 every slot. A connection whose hole is never filled keeps its parked bytes, and with
 them part of the lane's ``PARK_MAX_BYTES``, until one of these happens.
+
+``PARK_MAX_BYTES`` bounds the replay work that a lane can owe when holes close, and
+that work is set by the completion entries a replay makes, not by its bytes. On a
+connection with markers most parked bytes cannot hold an FPDU end. Every whole marker
+in a parked part ``[a, h)`` points before ``a``, or the locate would have found a
+header in the part. Where the replay's framing agrees with a marker, the FPDU that
+holds the marker began before ``a``, so no FPDU ends between ``a`` and that marker.
+Where it disagrees, the replay stops there with a framing error. FPDU ends can
+therefore lie only in one stretch: before the first whole marker, between two
+neighbouring ones, or after the last. Such a stretch is at most 515 bytes, and every
+516 bytes of a stream hold a whole marker. The other bytes only pass through the lane,
+8 bytes a cycle, where bytes full of entries cost 7 cycles for 20 bytes, so they cost
+under 3/8 as much. Each slot therefore counts its ``n`` parked bytes as
+
+- ``n`` on a connection without markers, or when ``n <= 516``;
+- ``516 + ceil(3 (n - 516) / 8)`` otherwise (870 for a whole 1,460-byte segment).
+
+A part of any length up to a whole segment fits an otherwise empty lane when the
+connection has markers, so every single-segment delay of a marked stream parks. A
+connection without markers counts every byte, so a single-segment delay of such a
+connection is refused (``drop_park_limit``) whenever the early segment's parked bytes
+exceed 896.
 
 Deferred completions
 --------------------
@@ -2359,7 +2382,7 @@ so pulses of one class never merge.
      - leading fragments that found no free parking slot
    * - ``drop_park_limit``
      - 14
-     - leading fragments that would take the lane's parked bytes over
+     - leading fragments that would take the lane's counted parked bytes over
        ``PARK_MAX_BYTES``
    * - ``drop_defer_full``
      - 15
