@@ -11,7 +11,8 @@ ISL_POOL = 256             # island records per lane
 ISL_RANGE = 1048575        # highest right - rcv_nxt of an island
 PARK_SLOTS = 4             # per lane
 PARK_SLOT_BYTES = 2048
-PARK_MAX_BYTES = 896       # parked bytes per lane
+PARK_MAX_BYTES = 896       # counted parked bytes per lane
+PARK_FULL_COUNT = 516      # a marked part counts this much in full, 3/8 of the rest
 DEFER_DEPTH = 64           # deferred entries per lane
 CQ_DEPTH = 512
 ULPDU_MAX = 65524
@@ -113,15 +114,24 @@ class Fpdu:
         self.deferred = False
 
 
+def park_count(conn, length):
+    """What a parked part of `length` bytes counts against PARK_MAX_BYTES. On a
+    connection with markers only one stretch of at most 515 bytes can hold FPDU ends,
+    and the other bytes cost only their pass through the lane."""
+    if not conn.markers or length <= PARK_FULL_COUNT:
+        return length
+    return PARK_FULL_COUNT + (3 * (length - PARK_FULL_COUNT) + 7) // 8
+
+
 class Lane:
     def __init__(self, index):
         self.index = index
         self.counters = dict.fromkeys(LANE_COUNTERS, 0)
         self.segments = 0        # descriptors sent to the lookup, the counter segment
         self.islands_used = 0
-        self.slots = []          # (conn, lo, hi) of every parking slot in use
+        self.slots = []          # (conn, lo, hi, count) of every parking slot in use
         self.deferred_used = 0
-        self.peak = dict.fromkeys(("islands", "slots", "deferred", "parked_bytes",
+        self.peak = dict.fromkeys(("islands", "slots", "deferred", "parked_bytes", "counted_bytes",
                                    "conn_islands"), 0)
 
     @property
@@ -130,7 +140,11 @@ class Lane:
 
     @property
     def parked_bytes(self):
-        return sum(hi - lo for _, lo, hi in self.slots)
+        return sum(hi - lo for _, lo, hi, _ in self.slots)
+
+    @property
+    def counted_bytes(self):
+        return sum(count for _, _, _, count in self.slots)
 
     def note(self, conn):
         """Track the highest resource use, for reports only."""
@@ -139,6 +153,7 @@ class Lane:
         peak["slots"] = max(peak["slots"], self.slots_used)
         peak["deferred"] = max(peak["deferred"], self.deferred_used)
         peak["parked_bytes"] = max(peak["parked_bytes"], self.parked_bytes)
+        peak["counted_bytes"] = max(peak["counted_bytes"], self.counted_bytes)
         peak["conn_islands"] = max(peak["conn_islands"], len(conn.islands))
 
 
@@ -759,7 +774,7 @@ class Model:
             lane.islands_used += 1
         if parked:
             island.parked.append((lo, lo + parked))
-            lane.slots.append((conn.id, lo, lo + parked))
+            lane.slots.append((conn.id, lo, lo + parked, park_count(conn, parked)))
             self.trace.append((conn.id, "park", lo, lo + parked))
         if fragment:
             self.trace.append((conn.id, "fragment", lo, stop))
@@ -815,7 +830,7 @@ class Model:
         lane = self.lanes[conn.lane]
         if lane.slots_used >= PARK_SLOTS or length > PARK_SLOT_BYTES:
             return "drop_park_slot"
-        if lane.parked_bytes + length > PARK_MAX_BYTES:
+        if lane.counted_bytes + park_count(conn, length) > PARK_MAX_BYTES:
             return "drop_park_limit"
         return None
 
