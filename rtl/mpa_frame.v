@@ -113,9 +113,7 @@ module mpa_frame (
     reg         tagged_fpdu;
     reg [2:0]   hdr_groups;   // 4 tagged, 5 untagged
     reg [15:0]  pay_end;
-    reg [13:0]  crc_group;    // G - 1
-    reg [13:0]  crc_group_m1;
-    reg [13:0]  crc_group_m2;
+    reg [2:0]   crc_gap;      // bit n: group lies n groups before G - 1
     reg [13:0]  pay_group;    // pay_end / 4
     reg [13:0]  pay_group_m1;
     reg [1:0]   pay_rest;
@@ -133,9 +131,6 @@ module mpa_frame (
             tagged_fpdu       <= 1'b0;
             hdr_groups   <= 3'd4;
             pay_end      <= 16'd0;
-            crc_group    <= 14'h3FFF;
-            crc_group_m1 <= 14'h3FFE;
-            crc_group_m2 <= 14'h3FFD;
             pay_group    <= 14'd0;
             pay_group_m1 <= 14'd0;
             pay_rest     <= 2'd0;
@@ -144,9 +139,6 @@ module mpa_frame (
             tagged_fpdu       <= hdr_tagged;
             hdr_groups   <= hdr_tagged ? 3'd4 : 3'd5;
             pay_end      <= end_17[15:0];
-            crc_group    <= crc_g_15[13:0];
-            crc_group_m1 <= crc_g_15[13:0] - 14'd1;
-            crc_group_m2 <= crc_g_15[13:0] - 14'd2;
             pay_group    <= end_17[15:2];
             pay_group_m1 <= end_17[15:2] - 14'd1;
             pay_rest     <= end_17[1:0];
@@ -195,8 +187,9 @@ module mpa_frame (
     wire lo_inside = lo_marker && (group != 14'd0);
     wire lo_fpdu   = lo_any && !w_mk;
     wire q_ge4     = |group[13:2];
+    wire q_ge3     = (group >= 14'd3) && (group != 14'h3FFF);   // group + 1 is 4 or more
     wire lo_header = (group < {11'd0, hdr_groups});
-    wire lo_crc    = q_ge4 && (group == crc_group);
+    wire lo_crc    = q_ge4 && crc_gap[0];
     wire lo_done   = lo_fpdu && lo_mask[3];
     wire lo_end    = lo_done && lo_crc;
 
@@ -204,10 +197,10 @@ module mpa_frame (
     wire        hi_fresh   = lo_end;
     wire        hi_next    = lo_done && !lo_crc;
     wire [13:0] hi_group   = hi_fresh ? 14'd0 : hi_next ? group + 14'd1 : group;
-    wire        hi_ge4     = |hi_group[13:2];
+    wire        hi_ge4     = !hi_fresh && (hi_next ? q_ge3 : q_ge4);
     wire        hi_header  = hi_fresh || (hi_group < {11'd0, hdr_groups});
     wire        hi_crc     = !hi_fresh && hi_ge4 &&
-                             (hi_next ? (group == crc_group_m1) : (group == crc_group));
+                             (hi_next ? crc_gap[1] : crc_gap[0]);
     // A CRC field that the budget does not allow ends the pass at its first byte,
     // so a high CRC group is dropped from the word before anything uses it.
     wire        hi_cut     = budget_out && hi_crc && (|w_mask[7:4]);
@@ -283,8 +276,8 @@ module mpa_frame (
     wire        no_end   = !lo_end && !hi_end;
     wire [13:0] grp_next = group + {13'd0, lo_done} + {13'd0, hi_done};
     wire        at_crc   = (grp_next > 14'd3) && no_end &&
-                           ((lo_done && hi_done) ? (group == crc_group_m2) :
-                            (lo_done || hi_done) ? (group == crc_group_m1) : (group == crc_group));
+                           ((lo_done && hi_done) ? crc_gap[2] :
+                            (lo_done || hi_done) ? crc_gap[1] : crc_gap[0]);
     // In the word after an FPDU's first group the derived values still belong to
     // the previous FPDU. The next group can then be the CRC field only for the
     // shortest FPDU (ULPDU_Length 14), which is read straight from hdr.
@@ -347,6 +340,46 @@ module mpa_frame (
     wire       piece_lo  = |lo_pay;
     wire [15:0] piece_pos = piece_lo ? {group, pay_first[1:0]} : {hi_group, pay_first[1:0]};
     wire [11:0] piece_room = unmarked - ((!piece_lo && lo_fpdu) ? {9'd0, count4(lo_mask)} : 12'd0);
+
+    // ------------------------------------------------------------------
+    // CRC GROUP DISTANCE
+    // ------------------------------------------------------------------
+
+    // The next cycle's G - 1 is known from hdr, so its distance from the next group is
+    // decoded one cycle early. This keeps the 14-bit compares off the path from the
+    // word's groups to the FPDU end and the enables that it drives.
+    function [2:0] near_from;
+        input [4:0] near;
+        input [1:0] step;
+        case (step)
+            2'd0:    near_from = near[2:0];
+            2'd1:    near_from = near[3:1];
+            default: near_from = near[4:2];
+        endcase
+    endfunction
+
+    wire [13:0] crc_group_next = crc_g_15[13:0];
+    wire [13:0] gap_word       = crc_group_next - group;
+    wire [13:0] gap_pass       = crc_group_next - pass_group;
+    wire [4:0]  word_near      = {gap_word == 14'd4, gap_word == 14'd3, gap_word == 14'd2,
+                                  gap_word == 14'd1, gap_word == 14'd0};
+    wire [4:0]  zero_near      = {crc_group_next == 14'd4, crc_group_next == 14'd3, crc_group_next == 14'd2,
+                                  crc_group_next == 14'd1, crc_group_next == 14'd0};
+    wire [2:0]  pass_near      = {gap_pass == 14'd2, gap_pass == 14'd1, gap_pass == 14'd0};
+
+    // group_after is group + step, or step after an FPDU end
+    wire        moves    = !srst && !pass_start && take && !lo_cut;
+    wire [1:0]  step     = hi_end ? 2'd0 : {1'b0, hi_next} + {1'b0, hi_done};
+    wire [2:0]  gap_next = (!srst && pass_start) ? pass_near :
+                           !moves ? word_near[2:0] :
+                           (lo_end || hi_end) ? near_from(zero_near, step) : near_from(word_near, step);
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            crc_gap <= 3'd0;
+        else
+            crc_gap <= gap_next;
+    end
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n)
@@ -531,6 +564,28 @@ module mpa_frame (
             f_fpdu_seq   <= fpdu_seq;
         end
     end
+
+`ifndef SYNTHESIS
+    // GAP CHECK
+    // crc_gap stands in for comparing group with G - 1, G - 2 and G - 3. Every cycle it
+    // is compared with those compares on a copy of G - 1, and a mismatch ends the run.
+    reg [13:0] crc_group_ref;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            crc_group_ref <= 14'h3FFF;
+        else
+            crc_group_ref <= crc_group_next;
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (rst_n && crc_gap !== {group == crc_group_ref - 14'd2, group == crc_group_ref - 14'd1,
+                                  group == crc_group_ref}) begin
+            $display("ERROR %m: crc_gap %b at group %0d, G - 1 %0d", crc_gap, group, crc_group_ref);
+            $finish;
+        end
+    end
+`endif
 
     assign st_fpdu_off = {group, rest};
     assign st_hdr      = hdr;
