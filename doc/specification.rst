@@ -3639,7 +3639,10 @@ The write tag counts closed bursts modulo 1,024 (``pl_wtag``). Bursts leave the 
 the order they were closed, so a closed burst with tag ``W`` becomes burst ``W`` of the
 crossing's count, and the acknowledge rule of section "Write tag and acknowledge"
 applies. A flush closes the open burst and returns the tag of the last closed burst
-(``fl_wtag`` with ``fl_ack``). ``pl_idle`` is high when the unit holds no event, no end
+(``fl_wtag`` with ``fl_ack``). When the unit holds no byte, every byte it has taken is
+in a closed burst already, and the flush is acknowledged in the next cycle. Otherwise
+the residual word is pushed, the burst is closed, and the acknowledge follows the
+close. ``pl_idle`` is high when the unit holds no event, no end
 event waits for the completion unit, and no byte is held ahead of a closed burst.
 
 A core soft reset drops the bursts still queued in the lane. The write crossing closes
@@ -3856,7 +3859,7 @@ the list and frees every slot.
 The operations take the cycles below, counted from the first cycle in which the
 request is offered to its handshake, both included, when neither the store nor the
 ring is full. ``F`` is the flush handshake, from ``fl_req`` rising to ``fl_ack``
-inclusive, 5 cycles when the write path has nothing to close.
+inclusive, 2 cycles when the write path holds no byte.
 
 .. list-table::
    :header-rows: 1

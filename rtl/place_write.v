@@ -72,7 +72,6 @@ module place_write #(
     localparam FL_IDLE  = 2'd0;
     localparam FL_RES   = 2'd1;
     localparam FL_CLOSE = 2'd2;
-    localparam FL_ACK   = 2'd3;
 
     reg  [1:0]  fl_state;
     reg         fl_by_req;
@@ -356,12 +355,15 @@ module place_write #(
         end else begin
             fl_ack <= 1'b0;
             case (fl_state)
+                // With nothing held, every byte taken is in a closed burst already.
                 FL_IDLE: begin
-                    if (fl_req && !fl_ack) begin
-                        fl_state  <= FL_RES;
+                    if (fl_req && !fl_ack && !held) begin
+                        fl_ack    <= 1'b1;
+                    end else if (fl_req && !fl_ack) begin
+                        fl_state  <= res_valid ? FL_RES : FL_CLOSE;
                         fl_by_req <= 1'b1;
                     end else if (idle && !bt_valid && held) begin
-                        fl_state  <= FL_RES;
+                        fl_state  <= res_valid ? FL_RES : FL_CLOSE;
                         fl_by_req <= 1'b0;
                     end
                 end
@@ -370,13 +372,12 @@ module place_write #(
                         fl_state <= FL_CLOSE;
                 end
                 FL_CLOSE: begin
-                    if (!p_valid && (!ob_open || fl_close))
-                        fl_state <= FL_ACK;
+                    if (!p_valid && (!ob_open || fl_close)) begin
+                        fl_ack   <= fl_by_req;
+                        fl_state <= FL_IDLE;
+                    end
                 end
-                default: begin
-                    fl_ack    <= fl_by_req;
-                    fl_state  <= FL_IDLE;
-                end
+                default: fl_state <= FL_IDLE;
             endcase
         end
     end
