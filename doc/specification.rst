@@ -1746,6 +1746,14 @@ connection without markers counts every byte, so a single-segment delay of such 
 connection is refused (``drop_park_limit``) whenever the early segment's parked bytes
 exceed 896.
 
+The tracker keeps each slot's count beside its length. The count is taken from the
+leading part in the cycle of the park decision and written with the slot. From the sum
+``S`` of the counts of the valid slots the tracker registers two limits every cycle:
+``896 - S`` and ``4588 - 8 S``, each at least 0. A marked part of ``n > 516`` bytes
+fits exactly when ``3 n <= 4588 - 8 S``, and any other part when ``n <= 896 - S``, so
+both tests of section "Piece rules" compare the part's length with a registered limit.
+The slot table changes at least one cycle before either test reads the limits.
+
 Deferred completions
 --------------------
 

@@ -534,6 +534,7 @@ module tracker_lane #(
     reg          lx_ext;            // the piece extends a fully parked island
     reg  [19:0]  lx_a_off;
     reg  [10:0]  lx_park_len;
+    reg  [10:0]  lx_park_count;
     reg          lx_refused;
     reg          dq_found;
     reg  [10:0]  dq_lead;
@@ -545,9 +546,11 @@ module tracker_lane #(
     reg  [7:0]   sl_gen [0:3];
     reg  [31:0]  sl_seq [0:3];
     reg  [10:0]  sl_len [0:3];
+    reg  [10:0]  sl_count [0:3];    // the slot's bytes as PARK_MAX_BYTES counts them
     reg          pk_free_any;
     reg  [1:0]   pk_free_idx;
-    reg  [11:0]  park_sum;          // bytes the lane holds parked
+    reg  [9:0]   park_room;         // counted bytes the lane may still park
+    reg  [12:0]  park_room_marked;  // limit on 3 n for a marked part over 516 bytes
     reg          rp_hit;            // a slot of the connection begins at the edge
     reg  [1:0]   rp_idx;
     reg  [10:0]  rp_len;
@@ -630,14 +633,14 @@ module tracker_lane #(
     // Registered every cycle. The table changes only at a park decision, a replay done,
     // a FIN at the edge and a release, each at least one cycle before a result is used.
     reg  [3:0]  sl_mine;
-    reg  [11:0] lane_sum;
+    reg  [12:0] lane_sum;
     reg         sl_free_any;
     reg  [1:0]  sl_free_idx;
     reg         sl_edge_any;
     reg  [1:0]  sl_edge_idx;
     integer s;
     always @(*) begin
-        lane_sum    = 12'd0;
+        lane_sum    = 13'd0;
         sl_free_any = 1'b0;
         sl_free_idx = 2'd0;
         sl_edge_any = 1'b0;
@@ -655,7 +658,7 @@ module tracker_lane #(
         end
         for (s = 0; s < 4; s = s + 1)
             if (sl_valid[s])
-                lane_sum = lane_sum + {1'b0, sl_len[s]};
+                lane_sum = lane_sum + {2'd0, sl_count[s]};
     end
 
     // PIECE DECISION
@@ -804,14 +807,50 @@ module tracker_lane #(
     wire        fin_at_top   = (off_end[31:20] == 12'd0) && (off_end[19:0] == top_right);
 
     // LOCATE DECISIONS
-    localparam [12:0] PARK_MAX_BYTES = 13'd896;
+    localparam [12:0] PARK_MAX_BYTES  = 13'd896;
+    localparam [10:0] PARK_FULL_COUNT = 11'd516;
+    localparam [13:0] PARK_COUNT_BIAS = 14'd2587;   // 5 x 516 + 7
+    localparam [12:0] PARK_MARKED_MAX = 13'd4588;   // 8 x (896 - 516) + 3 x 516
+
+    // What a parked part counts against PARK_MAX_BYTES: its length, or with markers and
+    // over 516 bytes 516 + ceil(3 (n - 516) / 8), which is (3 n + 2587) / 8 rounded down.
+    function [10:0] park_count;
+        input        marked;
+        input [10:0] len;
+        /* verilator lint_off UNUSEDSIGNAL */
+        reg   [13:0] scaled;
+        /* verilator lint_on UNUSEDSIGNAL */
+        begin
+            scaled     = {2'd0, len, 1'b0} + {3'd0, len} + PARK_COUNT_BIAS;
+            park_count = (marked && len > PARK_FULL_COUNT) ? scaled[13:3] : len;
+        end
+    endfunction
+
+    // The part would take the lane's counted bytes S over PARK_MAX_BYTES. A marked part
+    // of n > 516 bytes fits exactly when 3 n <= 4588 - 8 S, so both limits are registered
+    // from the slot table and each test is one comparison of the part's length.
+    function park_over;
+        input        marked;
+        input [10:0] len;
+        input [9:0]  room;
+        input [12:0] room_marked;
+        reg   [12:0] len3;
+        begin
+            len3      = {1'b0, len, 1'b0} + {2'd0, len};
+            park_over = (marked && len > PARK_FULL_COUNT) ? (len3 > room_marked) : (len > {1'b0, room});
+        end
+    endfunction
+
+    wire [9:0]  room_full      = PARK_MAX_BYTES[9:0] - lane_sum[9:0];
+    wire [12:0] room_marked    = PARK_MARKED_MAX - {lane_sum[9:0], 3'd0};
+    wire        room_none      = lane_sum >= PARK_MAX_BYTES;
+    wire        room_no_marked = lane_sum > {3'd0, PARK_MARKED_MAX[12:3]};
 
     // A leading part that holds only the marker in front of the header is not parked.
+    // The allowance is used only where the part is dq_lead, so it is tested on dq_lead.
     wire [10:0] ldec_park_len = (dq_found && dq_mkonly && dq_lead <= 11'd4) ? 11'd0 : dq_lead;
-    wire [12:0] ldec_total    = {1'b0, park_sum} + {2'd0, ldec_park_len};
-    wire        ldec_over     = ldec_total > PARK_MAX_BYTES;
-    wire [12:0] piece_total   = {1'b0, park_sum} + {2'd0, piece_len};
-    wire        piece_over    = piece_total > PARK_MAX_BYTES;
+    wire        ldec_over     = park_over(ws_mk_en, dq_lead, park_room, park_room_marked);
+    wire        piece_over    = park_over(ws_mk_en, piece_len, park_room, park_room_marked);
     wire        ext_meets     = !dq_short && ext_meets_up && !cl_up_part;
     wire        new_meets     = !dq_short && cl_next_in && end_at_next && !cl_next_lpark && !cl_next_part;
     wire        lx_keeps      = !(lx_refused && (!dq_found || dq_seq_start == piece_end));
@@ -1137,6 +1176,7 @@ module tracker_lane #(
             lx_ext       <= 1'b0;
             lx_a_off     <= 20'd0;
             lx_park_len  <= 11'd0;
+            lx_park_count <= 11'd0;
             lx_refused   <= 1'b0;
             dq_found     <= 1'b0;
             dq_lead      <= 11'd0;
@@ -1189,10 +1229,12 @@ module tracker_lane #(
                 sl_gen[n]  <= 8'd0;
                 sl_seq[n]  <= 32'd0;
                 sl_len[n]  <= 11'd0;
+                sl_count[n] <= 11'd0;
             end
             pk_free_any  <= 1'b0;
             pk_free_idx  <= 2'd0;
-            park_sum     <= 12'd0;
+            park_room    <= PARK_MAX_BYTES[9:0];
+            park_room_marked <= PARK_MARKED_MAX;
             rp_hit       <= 1'b0;
             rp_idx       <= 2'd0;
             rp_len       <= 11'd0;
@@ -1237,7 +1279,8 @@ module tracker_lane #(
                 fl_head_ok <= (fl_count != 9'd0) && !fl_pop;
                 pk_free_any  <= sl_free_any;
                 pk_free_idx  <= sl_free_idx;
-                park_sum     <= lane_sum;
+                park_room    <= room_none ? 10'd0 : room_full;
+                park_room_marked <= room_no_marked ? 13'd0 : room_marked;
                 rp_hit       <= sl_edge_any;
                 rp_idx       <= sl_edge_idx;
                 rp_len       <= sl_len[sl_edge_idx];
@@ -1725,6 +1768,7 @@ module tracker_lane #(
                 // Counted on the leading part that the locate returned, before it is stored.
                 Q_LDEC: begin
                     lx_park_len <= ldec_park_len;
+                    lx_park_count <= park_count(ws_mk_en, dq_lead);
                     lx_refused  <= (ldec_park_len != 11'd0) && (!pk_free_any || ldec_over);
                     if (!dq_frame_err && ldec_park_len != 11'd0) begin
                         if (!pk_free_any)
@@ -1951,6 +1995,7 @@ module tracker_lane #(
                             sl_gen[pk_free_idx]   <= ws_gen;
                             sl_seq[pk_free_idx]   <= wo_seq;
                             sl_len[pk_free_idx]   <= lx_park_len;
+                            sl_count[pk_free_idx] <= lx_park_count;
                             wo_slot               <= pk_free_idx;
                             iop_next              <= Q_PORD;
                         end

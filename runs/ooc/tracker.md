@@ -555,3 +555,70 @@ but the testbench then ran on without ending and was stopped after 30 minutes.
 Not done: the pipeline model was not run again, because no stall, bypass or step
 changed. No full-design place and route was made with this RTL, so its effect on the
 seeds that did not route is not known.
+
+## Counted parked bytes
+
+A parked part now counts against `PARK_MAX_BYTES` by the rule of the specification
+(section "Parking and replay"), where every parked byte counted before. We kept the
+count out of DECIDE and LDEC as far as the cycles allow:
+
+- Each slot keeps its count (`sl_count`) beside its length, which the replay still
+  uses. The count is registered at LDEC (`lx_park_count`) and written with the slot at
+  APPLY.
+- The sum of the valid slots' counts gives two limits registered every cycle, in place
+  of the old `park_sum`: `896 - S` and `4588 - 8 S`, each at least 0. A marked part of
+  `n > 516` bytes fits exactly when `3 n <= 4588 - 8 S`, so the test of a piece that
+  extends a fully parked island (registered at FRAG) and the park test after a locate
+  each compare `n` or `3 n` with a register. Against the old sum and compare, each
+  test has one adder more (`3 n`) in front of its comparison.
+- No sequencer step was added. Every MEASURE line of the unit test gives the same
+  cycles as the committed RTL.
+
+Run 14 places and routes both lanes out of context, before (the committed RTL, f768ab2)
+and after, on seeds 1 to 3. Each netlist was synthesized once with the script's yosys
+command and the unit flow's file list, and nextpnr-ecp5 ran on it with the script's
+options (`--out-of-context --placer static --freq 67`) and `--seed 1`, `2` and `3`, the
+three seeds side by side.
+
+| Run | Seed | Fmax (MHz) | LUT4 | CCU2C | FF | DP16KD | placed TRELLIS_COMB |
+|---|---|---|---|---|---|---|---|
+| 14, before | 1 | 70.8 | 15,342 | 1,234 | 8,138 | 52 | 18,412 |
+| 14, before | 2 | 77.0 | 15,342 | 1,234 | 8,138 | 52 | 18,412 |
+| 14, before | 3 | 73.8 | 15,342 | 1,234 | 8,138 | 52 | 18,412 |
+| 14, after | 1 | 71.4 | 15,590 | 1,322 | 8,266 | 52 | 18,900 |
+| 14, after | 2 | 68.2 | 15,590 | 1,322 | 8,266 | 52 | 18,900 |
+| 14, after | 3 | 69.5 | 15,590 | 1,322 | 8,266 | 52 | 18,900 |
+
+    Info: Max frequency for clock 'clk': 71.40 MHz (PASS at 67.00 MHz)
+    Info: Max frequency for clock 'clk': 68.21 MHz (PASS at 67.00 MHz)
+    Info: Max frequency for clock 'clk': 69.48 MHz (PASS at 67.00 MHz)
+
+Every seed meets 67 MHz. No critical path passes through the new logic. On seeds 1 and
+2 it is the known path from the pool's read data through the destroy scan's record
+check into the enable of lane 1's `pool_addr` (14.01 ns with 7.76 ns of routing, and
+14.66 ns with 8.60 ns):
+
+    Info:   clk-to-q  4.26  4.26 Source u_pool.g_slice[0].u_mem.g_bank[0].g_column[0].u_tile.u_ebr.DOB0
+    Info:      setup  0.00  14.66 Source g_lane[1].u_lane.pool_addr_TRELLIS_FF_Q_6.CE
+
+On seed 3 it runs from lane 0's `ws_rcv` through a 32-bit carry chain of admission
+into the enable of a working-copy register, 14.39 ns with 10.75 ns of routing. Before,
+seed 1 ended at the enable of `wo_beyond` (14.13 ns), seed 2 was the pool path (12.99
+ns) and seed 3 the `ws_rcv` path (13.55 ns). The 8.8 MHz that seed 2 lost are on the
+pool path, which the change does not touch. nextpnr reports only the worst path, so
+the slack of the new comparisons themselves is not known.
+
+The change costs 248 LUT4, 88 CCU2C and 128 flip-flops for both lanes. Sharing the
+`3 n` adder between the LDEC test and the count was tried and left out, because it
+took 49 LUT4 and 8 CCU2C more.
+
+Tests of this RTL: `make -C tb/unit/tracker test` passes 49 of its 51 checks in both
+forms with the two listed misses, on vectors regenerated from the reference model
+(they came out unchanged). `make -C tb/top test JOBS=3` passes all 66 cases in each
+form, with `r5_single_segment_delays` and `tracker_drop_classes` regenerated from
+the reference model, the two cases that the model's count changes. `bash
+scripts/lint.sh` is clean.
+
+Not done: the Murphi models were not run again. The message model still counts its
+parked cells in full against its own limit of 6 cells and does not hold the count. No
+full-design place and route was made with this RTL.
