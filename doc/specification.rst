@@ -7332,14 +7332,17 @@ Cases
    * - ``r4_send_and_readreq_same_msn``
      - a Send and a Read Request with equal MSN
    * - ``r5_single_segment_delays``
-     - the worked 64 KB Write with one segment delayed, at positions 0, 1, 12, 25, 33
-       and 46
+     - the worked 64 KB Write once on each lane with single segments delayed, at
+       positions 0, 7, 20, 30, 38 and 46 on lane 0 and 1, 12, 25, 33 and 43 on lane 1
    * - ``r5_slot_exhaustion``
      - a fifth fragment finds no parking slot and is counted
    * - ``r12_small_sends_no_drain``
      - completion queue overflow with both lanes at line rate
    * - ``r13_small_fpdus_line_rate``
      - frames of 20-byte and 24-byte FPDUs at line rate on both ports
+   * - ``r26_whole_segment_parked``
+     - the worked 64 KB Write with segment 13 ahead of segment 12, a whole segment
+       without a locatable header parked (counting 870) and replayed, no drop
    * - ``send_after_write_ack_order``
      - Send entries wait for the earlier Write's data (``expect_deps.txt``)
    * - ``untagged_buffer_faults``
@@ -7355,6 +7358,11 @@ Cases
      - two connections of lane 0 close their holes in back-to-back frames with the
        lane's parked bytes at ``PARK_MAX_BYTES``; the second connection's park is
        refused
+   * - ``latency_replay_counted_limit``
+     - a parked segment of a connection with markers, counting 870, whose replay ends
+       26 FPDUs with entries behind a closing frame of 71 zero-length Read Responses;
+       a second connection of lane 0 parks the 26 bytes left, a third is refused and
+       sent again, and port 1 carries small FPDUs at line rate
    * - ``latency_bulk_line_rate``
      - both ports at line rate, each frame 1,360 bytes of RDMA Write and a zero-length
        Send
@@ -7420,22 +7428,22 @@ Cases
      - the trace capture registers at power-on, before any arm or core soft reset, and
        addresses outside the map that share a decode group with mapped registers
 
-The full-size variants hold all 47 positions of ``r5_single_segment_delays`` (about 17
-MB), 1,200 Sends per connection in ``r12_small_sends_no_drain`` and 200 frames per
-port in ``r13_small_fpdus_line_rate`` and in the three latency cases. The worked
-example of the design review gives 47 segments, not 44: with ULPDU_Length 1,038 the
-64 FPDUs take 67,344 bytes of sequence space (1,044 bytes each plus 132 markers), which
-is 46 full segments and one of 184 bytes. Delayed behind the next segment, 40 of the
-47 positions complete without a drop, with at most 884 parked bytes. At positions 7,
-12, 20, 25, 30, 38 and 43 (counted from 0) the segment that arrives first parks more
-than ``PARK_MAX_BYTES``: at 12 and 25 it holds no locatable header and would be
-parked whole (1,460 bytes), and at the others its leading fragment is 908 to 1,040
-bytes. Those bytes are dropped (``drop_park_limit``) and need a retransmission (design
-review R26). The committed case uses the one-segment delay and holds positions 12 and
-25, so two of its Writes do not land whole. The case sends no retransmission, so
-position 12 keeps 608 bytes of its next segment parked, and position 33, on the same
-lane, then finds too little of the lane's limit for its 868-byte leading fragment and
-drops it too. Only the reference model has run the full-size variants.
+The full-size variants delay all 47 positions in ``r5_single_segment_delays``, and hold
+1,200 Sends per connection in ``r12_small_sends_no_drain`` and 200 frames per port in
+``r13_small_fpdus_line_rate`` and in the latency cases that load a port. The worked
+example of the design review gives 47 segments, not 44: with ULPDU_Length 1,038 the 64
+FPDUs take 67,344 bytes of sequence space (1,044 bytes each plus 132 markers), which is
+46 full segments and one of 184 bytes. Delayed behind the next segment, the segment
+that arrives first parks 28 to 1,460 bytes at every position but the last, whose delay
+leaves the order unchanged. At positions 12 and 25 (counted from 0) it holds no
+locatable header and is parked whole, and at 7, 20, 30, 38 and 43 its leading fragment
+is 908 to 1,040 bytes. These seven parts count 663 to 870 against ``PARK_MAX_BYTES``
+(section "Parking and replay"), so no position drops a byte. The committed case delays
+11 positions in two Writes, one a lane. A Write never delays two neighbouring
+segments, so each delay finds the edge at the delayed segment, no island and no parked
+byte, as a single delay would, and the generator checks that every park matches that
+of the single delay. ``r26_whole_segment_parked`` holds position 12 alone. Only the
+reference model has run the full-size variants.
 
 The message model's cases send its stream at full scale: 512-byte markers, a cell
 boundary ``n`` at byte ``64 n`` from S0, except just after a marker (cells 1, 9 and 17

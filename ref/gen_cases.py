@@ -10,7 +10,7 @@ import textwrap
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from iwarpref import casefile, trace, wire  # noqa: E402
-from iwarpref.model import CQ_DEPTH, PARK_MAX_BYTES  # noqa: E402
+from iwarpref.model import CQ_DEPTH, PARK_MAX_BYTES, park_count  # noqa: E402
 from iwarpref.net import ACK, FIN, PSH, RST, SYN, build_frame, fcs, parse_frame  # noqa: E402
 from iwarpref.traffic import MSS, Case, pattern  # noqa: E402
 
@@ -331,42 +331,73 @@ def worked_write(c, cid, lane, base, seed):
     return tx
 
 
-R5_SUBSET = (0, 1, 12, 25, 33, 46)
+R5_SUBSET = (0, 1, 7, 12, 20, 25, 30, 33, 38, 43, 46)
+
+
+def parks(model, cid):
+    return [(lo, hi) for conn, event, lo, hi in model.trace if conn == cid and event == "park"]
+
+
+def single_delay_parks(position):
+    """Parked ranges of the worked Write with only the segment at position delayed
+    behind the next one."""
+    probe = Case("probe", [])
+    tx = worked_write(probe, 1, 0, 0, 0)
+    probe.sync()
+    tx.emit(delayed(tx.cut(), position, 1))
+    return parks(probe.finish(), 1)
 
 
 @case
 def r5_single_segment_delays(full):
     probe = Case("probe", [])
     count = len(worked_write(probe, 1, 0, 0, 0).cut())
-    positions = range(count) if full else R5_SUBSET
-    drops = [
-        "At positions 12 and 25 the segment that arrives first lies inside an FPDU whose",
-        "header is in the delayed one, and its 1,460 bytes are over PARK_MAX_BYTES (%s)." % (
-            format(PARK_MAX_BYTES, ",")),
-        "It is dropped (drop_park_limit) and not sent again, so those two Writes stay",
-        "incomplete and keep the next segment's leading bytes parked. Position 33 shares",
-        "the lane with position 12, and its 868-byte leading fragment no longer fits in",
-        "the lane's limit and is dropped too. Every other Write lands whole.",
-    ] if not full else [
-        "Leading bytes over the lane's PARK_MAX_BYTES are dropped (drop_park_limit) and",
-        "not sent again.",
-    ]
-    c = Case("r5_single_segment_delays", [
-        "The worked 64 KB RDMA Write (ULPDU_Length 1,038, 1,460-byte segments, %d of" % count,
-        "them) with one segment delayed behind the next one, one connection per delayed",
-        "position, alternating lanes. Positions: %s." % ("all" if full else
-                                                         ", ".join(map(str, positions))),
-    ] + drops + [
-        "ref/gen_cases.py --full writes every position.",
-    ])
-    senders = []
-    for number, position in enumerate(positions):
-        cid = 16 + number
-        senders.append((worked_write(c, cid, number % 2, 0x00400000 + number * 0x20000, 80 + position),
-                        position))
+    positions = tuple(range(count)) if full else R5_SUBSET
+    lanes = (positions[0::2], positions[1::2])
+    c = Case("r5_single_segment_delays", textwrap.wrap(
+        "The worked 64 KB RDMA Write (ULPDU_Length 1,038, 1,460-byte segments, %d of them) "
+        "once on each lane, with single segments delayed behind the next one. Positions: "
+        "%s on lane 0 and %s on lane 1. A Write never delays two neighbouring segments, so "
+        "each delay finds the edge at the delayed segment, no island and no parked byte, "
+        "as a Write with that one delay would. The segment that arrives first parks up to "
+        "1,460 bytes, a whole segment with no locatable header at positions 12 and 25, and "
+        "a part of a connection with markers counts at most 870 against PARK_MAX_BYTES "
+        "(%s), so nothing is dropped and both Writes land whole. ref/gen_cases.py --full "
+        "delays every position." % (count, "all even ones" if full else ", ".join(map(str, lanes[0])),
+                                    "all odd ones" if full else ", ".join(map(str, lanes[1])),
+                                    format(PARK_MAX_BYTES, ",")), 84))
+    senders = [(worked_write(c, 16 + lane, lane, 0x00400000 + lane * 0x20000, 80 + lane), delays)
+               for lane, delays in enumerate(lanes)]
     c.sync()
-    for tx, position in senders:
-        tx.emit(delayed(tx.cut(), position, 1))
+    for tx, delays in senders:
+        order = tx.cut()
+        for position in delays:
+            order = delayed(order, position, 1)
+        tx.emit(order)
+    model = c.finish()
+    for tx, delays in senders:
+        assert parks(model, tx.cid) == [r for p in delays for r in single_delay_parks(p)], tx.cid
+    return c
+
+
+@case
+def r26_whole_segment_parked(full):
+    c = Case("r26_whole_segment_parked", textwrap.wrap(
+        "A whole segment with no locatable header is parked. The worked 64 KB RDMA Write "
+        "(ULPDU_Length 1,038, markers every 512 bytes from S0, CRC on) goes to one "
+        "connection of lane 0 in 1,460-byte segments numbered from 0: segments 0 to 11, "
+        "then 13, then 12, then the rest in order, none of them twice. Segment 13 lies "
+        "inside an FPDU whose header is in segment 12, so it is parked whole, and its "
+        "1,460 bytes count 870 against PARK_MAX_BYTES (%s). Segment 12 closes the hole, "
+        "the slot is replayed, and the Write is placed whole with no drop."
+        % format(PARK_MAX_BYTES, ","), 84))
+    tx = worked_write(c, 1, 0, 0x00100000, 92)
+    c.sync()
+    segments = tx.cut()
+    tx.emit(segments[:12] + [segments[13], segments[12]] + segments[14:])
+    model = c.finish()
+    assert parks(model, 1) == [(segments[13][0], sum(segments[13]))]
+    assert model.peaks()["counted_bytes"] == 870
     return c
 
 
@@ -1651,6 +1682,105 @@ def latency_replay_two_connections(full):
     first.emit([(0, hole)])
     second.emit([(0, 24)])
     second.emit(refused)
+    return c
+
+
+def read_responses_to(tx, stag, limit):
+    """Zero-length Read Responses with L set while the next one still ends at or before
+    limit."""
+    while True:
+        probe = wire.MpaStream()
+        probe.data = bytearray(tx.stream.data)
+        probe.append(wire.tagged_ulpdu(wire.OP_READ_RESPONSE, True, stag, 0, b""))
+        if len(probe.data) > limit:
+            return len(tx.stream.data)
+        tx.read_response(stag, 0, b"")
+
+
+@case
+def latency_replay_counted_limit(full):
+    c = Case("latency_replay_counted_limit", [])
+    frames = latency_frames(full)
+    senders = []
+    for cid in (1, 3, 4):
+        tx = c.connection(cid, 0, remote_ip=0x0A000100 + cid, remote_port=0x4000 + cid)
+        stag = (cid << 8) | 0x7C
+        c.stag(stag, base=0x00100000 * cid, length=4 * KB, owner=cid)
+        senders.append((tx, stag))
+    other, other_stag = loaded_connection(c, 2, 1, frames)
+    c.sync()
+    (first, stag), (second, second_stag), (third, third_stag) = senders
+
+    # Connection 1. The hole and the parked segment follow a Write sized so that the
+    # parked segment ends 508 bytes after its last whole marker, where the 25th
+    # Read Response behind the long FPDU that holds that marker ends.
+    size = next(size for size in range(0, 512, 4)
+                if (wire.FpduLayout(4, 14 + size).end + 2 * MSS) % wire.MARKER_PERIOD == 508)
+    first.write(stag, 0x800, pattern(890, size))
+    hole = len(first.stream.data)
+    parked = hole + MSS
+    end = parked + MSS
+    last_marker = end - 508
+    read_responses_to(first, stag, parked - 2 - wire.TAGGED_HEADER)
+    long_first = len(first.stream.data)
+    assert wire.fpdu_start(long_first) + 2 + wire.TAGGED_HEADER <= parked
+    long_size = next(size for size in range(MSS)
+                     if wire.FpduLayout(wire.fpdu_start(long_first), 14 + size).end == last_marker + 8)
+    first.read_response(stag, 0, pattern(891, long_size), max_payload=4096)
+    assert read_responses_to(first, stag, end) == end
+
+    # Connections 3 and 4 park right in front of the FPDU that holds their first marker
+    # after S0: 3 the bytes that the lane has left, 4 one byte more.
+    left = PARK_MAX_BYTES - park_count(first.stream, MSS)
+    pieces = []
+    for tx, tx_stag, length in ((second, second_stag, left), (third, third_stag, 1)):
+        for _ in range(27):                        # one FPDU past the marker at S0 + 512
+            tx.read_response(tx_stag, 0, b"")
+        start = fpdu_holding(tx, wire.MARKER_PERIOD)[0] - length
+        edge = fpdu_holding(tx, start)[0]
+        pieces.append((edge, start, len(tx.stream.data)))
+    (second_edge, second_start, second_end), (third_edge, third_start, third_end) = pieces
+
+    first.emit([(0, hole)])
+    second.emit([(0, second_edge)])
+    third.emit([(0, third_edge)])
+    first.emit([(parked, MSS)])
+    second.emit([(second_start, second_end - second_start)])
+    third.emit([(third_start, third_end - third_start)])
+    closing = sum(1 for item in c.ports[0] if item[0] == "frame")
+    first.emit([(hole, MSS)])
+    second.emit([(second_edge, second_start - second_edge)])
+    third.emit([(third_edge, third_start - third_edge), (third_start, third_end - third_start)])
+    other.emit(small_fpdu_frames(other, other_stag, frames))
+
+    model = c.finish()
+    assert parks(model, 1) == [(parked, end)] and parks(model, 4) == []
+    assert parks(model, 3) == [(second_start, second_start + left)]
+    assert model.drops() == model.lanes[0].counters["drop_park_limit"] == 1
+    assert model.peaks()["counted_bytes"] == PARK_MAX_BYTES
+    due = [entry for entry in model.completions if entry.due == (0, closing)]
+    in_hole = sum(1 for start, _, _ in first.stream.fpdus if hole <= start < long_first)
+    replayed = sum(1 for _, fpdu_end, _ in first.stream.fpdus if parked < fpdu_end <= end)
+    assert len(due) == in_hole + replayed and all(entry.type == 2 for entry in due)
+    c.description = textwrap.wrap(
+        "The replay case of the latency budget on a connection with markers, at the lane's "
+        "counted limit. Connection 1 on lane 0 carries zero-length Read Responses with L "
+        "set (20-byte FPDUs, each a type 2 entry) behind a Write of %d bytes. Its hole is "
+        "a 1,460-byte segment of %d "
+        "of them that ends with the first %d bytes of a Read Response with L set and %d "
+        "payload bytes. That FPDU holds both whole markers of the next segment, which "
+        "therefore has no locatable header and is parked whole, 1,460 bytes that count %d "
+        "against PARK_MAX_BYTES (%s). Behind its last marker the parked segment holds "
+        "zero-length Read Responses, so its replay ends %d FPDUs, each with an entry. "
+        "Connection 3 then parks %d bytes, exactly what the lane has left, and connection "
+        "4 offers one byte more, which is refused (drop_park_limit). The holes of "
+        "connections 1 and 3 close in back-to-back frames, the full one first, so "
+        "connection 3's entries wait for the %d entries that connection 1's frame makes "
+        "due and must still be posted within the latency limit. Connection 4's hole closes "
+        "last and its refused segment is sent again. Port 1 carries the frames of "
+        "latency_small_fpdus_line_rate at line rate meanwhile."
+        % (size, in_hole, parked - long_first, long_size, park_count(first.stream, MSS),
+           format(PARK_MAX_BYTES, ","), replayed, left, len(due)), 84)
     return c
 
 

@@ -95,15 +95,11 @@ class CommittedCasesTest(unittest.TestCase):
         r1 = [(e.type, e.msn) for e in models["r1_completion_order"].completions if e.conn == 1]
         self.assertEqual(r1, [(2, 0), (1, 1), (1, 2)])
 
-    # Listed miss: the parked-byte limit that the latency requirement sets is below the
-    # largest leading fragment of the worked example, so positions 12 and 25 of the
-    # single-segment delays drop a whole segment and need a retransmission, and position
-    # 33 finds the lane's limit taken by the bytes that position 12 keeps parked.
-    @unittest.expectedFailure
     def test_review_r5_delays_without_drop(self):
-        model = self.models["r5_single_segment_delays"]
-        self.assertEqual(model.drops(), 0)
-        self.assertEqual(len(model.memory), 64 * 1024 * len(gen_cases.R5_SUBSET))
+        for name, writes in (("r5_single_segment_delays", 2), ("r26_whole_segment_parked", 1)):
+            model = self.models[name]
+            self.assertEqual(model.drops(), 0, name)
+            self.assertEqual(len(model.memory), 64 * 1024 * writes, name)
 
     def test_case_sizes(self):
         total = 0

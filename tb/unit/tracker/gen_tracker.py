@@ -863,6 +863,38 @@ def build():
         assert first == 520 and end - first == 66040
         b.segments(p, [(0, first), (first, h)] + p.cut(1460, first + h + 1) + [(first + h, 1)])
         b.verify([p])
+
+    # COUNTED PARKED BYTES
+    # Each piece lies inside the first FPDU of its connection, past the header, before any
+    # byte of the stream has arrived, so it is parked whole or refused whole. On a
+    # connection with markers a part over 516 bytes counts 516 plus 3/8 of the rest.
+    def offer(peer, length, refused):
+        before = b.model.lanes[0].counters["drop_park_limit"]
+        b.segment(peer, 100, length)
+        b.verify([])
+        assert b.model.lanes[0].counters["drop_park_limit"] - before == int(refused)
+
+    cid = 0x70
+    for name, markers, offers in (
+            ("park_count_516", True, ((0, 516, False), (1, 381, True), (1, 380, False), (2, 1, True))),
+            ("park_count_517", True, ((0, 517, False), (1, 380, True), (1, 379, False), (2, 1, True))),
+            ("park_count_518", True, ((0, 518, False), (1, 380, True), (1, 379, False), (2, 1, True))),
+            ("park_count_1460", True, ((0, 1460, False), (1, 27, True), (1, 26, False), (2, 1, True))),
+            ("park_count_unmarked", False, ((0, 897, True), (0, 896, False), (1, 1, True)))):
+        b.check(name)
+        assert not b.model.lanes[0].slots
+        peers = []
+        for index, length, refused in offers:
+            if index == len(peers):
+                peers.append(Peer(b, cid, cid, 0x7A000000 + (cid << 16), markers=markers))
+                b.create(peers[-1])
+                peers[-1].write(2000, max_payload=1800)
+                cid += 1
+            offer(peers[index], length, refused)
+        assert b.model.lanes[0].counted_bytes == 896
+        for peer in peers:
+            b.segments(peer, peer.cut(1460))
+        b.verify(peers)
     return b
 
 
