@@ -331,9 +331,6 @@ def worked_write(c, cid, lane, base, seed):
     return tx
 
 
-R5_SUBSET = (0, 1, 7, 12, 20, 25, 30, 33, 38, 43, 46)
-
-
 def parks(model, cid):
     return [(lo, hi) for conn, event, lo, hi in model.trace if conn == cid and event == "park"]
 
@@ -352,20 +349,18 @@ def single_delay_parks(position):
 def r5_single_segment_delays(full):
     probe = Case("probe", [])
     count = len(worked_write(probe, 1, 0, 0, 0).cut())
-    positions = tuple(range(count)) if full else R5_SUBSET
+    positions = tuple(range(count))
     lanes = (positions[0::2], positions[1::2])
     c = Case("r5_single_segment_delays", textwrap.wrap(
         "The worked 64 KB RDMA Write (ULPDU_Length 1,038, 1,460-byte segments, %d of them) "
-        "once on each lane, with single segments delayed behind the next one. Positions: "
-        "%s on lane 0 and %s on lane 1. A Write never delays two neighbouring segments, so "
-        "each delay finds the edge at the delayed segment, no island and no parked byte, "
-        "as a Write with that one delay would. The segment that arrives first parks up to "
-        "1,460 bytes, a whole segment with no locatable header at positions 12 and 25, and "
-        "a part of a connection with markers counts at most 870 against PARK_MAX_BYTES "
-        "(%s), so nothing is dropped and both Writes land whole. ref/gen_cases.py --full "
-        "delays every position." % (count, "all even ones" if full else ", ".join(map(str, lanes[0])),
-                                    "all odd ones" if full else ", ".join(map(str, lanes[1])),
-                                    format(PARK_MAX_BYTES, ",")), 84))
+        "once on each lane, with single segments delayed behind the next one: every even "
+        "position on lane 0 and every odd one on lane 1. A Write never delays two "
+        "neighbouring segments, so each delay finds the edge at the delayed segment, no "
+        "island and no parked byte, as a Write with that one delay would. The segment that "
+        "arrives first parks up to 1,460 bytes, a whole segment with no locatable header at "
+        "positions 12 and 25, and a part of a connection with markers counts at most 870 "
+        "against PARK_MAX_BYTES (%s), so nothing is dropped and both Writes land whole."
+        % (count, format(PARK_MAX_BYTES, ",")), 84))
     senders = [(worked_write(c, 16 + lane, lane, 0x00400000 + lane * 0x20000, 80 + lane), delays)
                for lane, delays in enumerate(lanes)]
     c.sync()
