@@ -75,11 +75,10 @@ is lost, and "cosmetic" when only a document or a margin statement was wrong.
        positions: 17 positions lose bytes and wait for a retransmission.
      - breaks
      - Each lane parks unknown-destination fragments in four 2 KB slots and replays
-       them when the hole closes. A drop only when no slot is free, or when the parked
-       bytes would pass the limit that the latency budget sets (R26, R70).
-     - cases ``r5_single_segment_delays`` (6 of the 47 positions; all 47 in the
-       reference model only; 7 of the 47 drop under the limit, R26, and the reference
-       model's zero-drop check is kept as a listed miss), ``r5_slot_exhaustion``;
+       them when the hole closes. A drop only when no slot is free, or when the counted
+       parked bytes would pass the limit that the latency budget sets (R26, R70).
+     - cases ``r5_single_segment_delays`` (all 47 positions, none dropped),
+       ``r5_slot_exhaustion``;
        ``tb/unit/mpa`` ``park_replay``; ``tb/unit/tracker`` ``single_delays``,
        ``parking_limits``
    * - R6
@@ -290,13 +289,14 @@ is lost, and "cosmetic" when only a document or a margin statement was wrong.
        positions (7, 12, 20, 25, 30, 38 and 43) the segment that arrives first parks
        more than the lane's 896-byte limit (a whole 1,460-byte segment at 12 and 25),
        and its bytes wait for a retransmission.
-     - degrades
-     - None. The limit is set by the latency budget (R70, R76), which is the
-       requirement; the review's zero-drop rule of R5 gives way to it.
-     - case ``r5_single_segment_delays`` (positions 12 and 25, and 33 behind 12 on the
-       same lane); the other positions in the reference model only
-       (``ref/gen_cases.py --full``); the reference model's zero-drop check is kept as
-       a listed miss
+     - breaks
+     - A parked part counts its bytes in full only where they can hold FPDU ends: on a
+       connection with markers a part over 516 bytes counts 516 plus 3/8 of the rest
+       (a whole segment 870), against the same ``PARK_MAX_BYTES`` of 896. With the
+       flush of R77 the replay cases stay within 20 µs.
+     - cases ``r26_whole_segment_parked`` and ``r5_single_segment_delays`` (all 47
+       positions); ``tb/unit/tracker`` ``park_count_516``, ``park_count_517``,
+       ``park_count_518``, ``park_count_1460``, ``park_count_unmarked``
    * - R27
      - A segment dropped at admission (lookup miss, duplicate, stale epoch) is freed by
        the tracker while the parser still writes its payload. The parser's free pointer
@@ -776,3 +776,16 @@ is lost, and "cosmetic" when only a document or a margin statement was wrong.
        so four connections of zero-length Read Responses sharing 1,024 bytes took
        20.21 µs; the limit is 896 bytes, with which they take 19.40 µs.
      - case ``latency_replay_two_connections``; runs/latency/parking_limit.md
+   * - R77
+     - A whole marked segment parked behind a closing segment of 71 zero-length Read
+       Responses. The closing entries take 7 cycles each, because every entry's flush
+       of the write path walked four states even with no byte held, and the parked
+       Read Response's 957 payload bytes are then written at 4 bytes a cycle before
+       the 25 entries behind it. The last entry takes 21.12 µs.
+     - breaks
+     - A flush that finds no byte held is acknowledged in the next cycle, and one with
+       bytes held skips the states it does not need, so a zero-length entry takes 4
+       cycles (80 ns). The worst replay case measured is then a whole marked segment
+       behind a segment of 4-byte Read Responses.
+     - cases ``latency_replay_counted_limit`` and ``latency_replay_marked_data``;
+       ``tb/unit/place`` flush checks; runs/latency/parking_limit.md

@@ -1724,8 +1724,8 @@ than code 1, an uncorrectable state entry, a create and a destroy. A core reset 
 every slot. A connection whose hole is never filled keeps its parked bytes, and with
 them part of the lane's ``PARK_MAX_BYTES``, until one of these happens.
 
-``PARK_MAX_BYTES`` bounds the replay work that a lane can owe when holes close, and
-that work is set by the completion entries a replay makes, not by its bytes. On a
+``PARK_MAX_BYTES`` bounds the replay work that a lane can owe when holes close. That
+work is the completion entries the replay makes and the payload it writes. On a
 connection with markers most parked bytes cannot hold an FPDU end. Every whole marker
 in a parked part ``[a, h)`` points before ``a``, or the locate would have found a
 header in the part. Where the replay's framing agrees with a marker, the FPDU that
@@ -1733,9 +1733,12 @@ holds the marker began before ``a``, so no FPDU ends between ``a`` and that mark
 Where it disagrees, the replay stops there with a framing error. FPDU ends can
 therefore lie only in one stretch: before the first whole marker, between two
 neighbouring ones, or after the last. Such a stretch is at most 515 bytes, and every
-516 bytes of a stream hold a whole marker. The other bytes only pass through the lane,
-8 bytes a cycle, where bytes full of entries cost 7 cycles for 20 bytes, so they cost
-under 3/8 as much. Each slot therefore counts its ``n`` parked bytes as
+516 bytes of a stream hold a whole marker. The other bytes belong to one FPDU, which
+makes one entry at most. They pass through the lane at 8 bytes a cycle and their
+payload is written at 4, while the lane makes the stretch's entries. We set their
+weight at 3/8 with the replay runs of section "Latency", whose worst case with it, a
+whole marked segment behind a segment of entries that each write data, keeps 1.4 µs of
+the 20 µs. Each slot therefore counts its ``n`` parked bytes as
 
 - ``n`` on a connection without markers, or when ``n <= 516``;
 - ``516 + ceil(3 (n - 516) / 8)`` otherwise (870 for a whole 1,460-byte segment).
@@ -6513,12 +6516,12 @@ frame. Three cases bound the latency.
   bytes at a scattered address. A lane is budgeted 8 core cycles per FPDU, 9.6 µs for
   the frame, and every FPDU costs the SDRAM one activation.
 * Replay. The completing segment closes a hole, and the lane holds the most parked
-  bytes the rules allow (``PARK_MAX_BYTES``, 896) behind it. The segment and the
-  parked bytes hold FPDUs that each make an entry, so the entries set the pace and not
-  the bytes. The worst such FPDU is a zero-length Read Response with L set (20 bytes,
-  a type 2 entry), ahead of a zero-length Send (24 bytes, a type 1 entry). A 1,460-byte
-  segment holds 73 of them and the parked bytes 44 more. The other lane keeps its
-  small-FPDU load.
+  bytes the rules allow behind it. The segment is full of Read Responses with L set
+  and 4 payload bytes (24-byte FPDUs, each a type 2 entry that writes data), 58 of
+  them, and ends with the header of a long Read Response. On a connection with markers
+  the whole next segment, 1,460 bytes that count 870, is parked behind it: the long
+  Read Response's payload up to a few bytes past the last whole marker, then 25
+  zero-length Read Responses. The other lane keeps its small-FPDU load.
 
 .. list-table::
    :header-rows: 1
@@ -6543,11 +6546,11 @@ frame. Three cases bound the latency.
    * - lane pass of the segment
      - 3.7
      - 9.6
-     - 10.2
+     - 8.1
    * - replay of parked bytes through the lane
      - 0
      - 0
-     - 6.4
+     - 9.0
    * - SDRAM writes not hidden under the lane pass
      - 2.8
      - 0.3
@@ -6555,7 +6558,7 @@ frame. Three cases bound the latency.
    * - one refresh and one host burst
      - 0.4
      - 0.4
-     - 0
+     - 0.4
    * - acknowledge crossing, deferred queue, queue write
      - 0.2
      - 0.2
@@ -6563,44 +6566,42 @@ frame. Three cases bound the latency.
    * - total
      - 7.7
      - 11.1
-     - 17.4
+     - 18.3
 
 The SDRAM terms use a bulk rate of about 450 MB/s and about 64 ns per scattered
 single-word write. The head queues (section "Head queues") add three sdram cycles,
 24 ns, from a burst's last beat to its acknowledge, which the acknowledge row of
 0.2 µs takes.
 
-The replay column uses the cost of an entry measured at the pins, not a byte rate.
-When every FPDU makes an entry, the lane and the completion unit take 7 core cycles
-(140 ns) an entry through the completing segment and about 7.3 cycles (146 ns) through
-the replay, so the 73 entries of the segment take 10.2 µs and the 44 replayed ones
-6.4 µs. Zero-length FPDUs place nothing, so the SDRAM and refresh rows are 0. Every
-further 1 KB of parked bytes adds about 7.5 µs (51 entries of 20-byte FPDUs), or
-6.2 µs with zero-length Sends. A Send of 4 bytes writes its payload and waits for the
-acknowledge, about 8.2 cycles an entry, but holds fewer entries a kilobyte.
+The replay column uses costs measured at the pins, not a byte rate. An entry whose
+FPDU writes no byte takes 4 core cycles (80 ns), because the flush of the write path
+then finds nothing held (section "Write path"). An entry that writes data takes 7
+cycles (140 ns), so the 58 entries of the segment take 8.1 µs. Payload is written at 4
+bytes a cycle, 200 MB/s a lane, and a burst only once its last beat has crossed, so the
+replay's long Read Response is written about 7.5 µs after the segment's last entry. The
+25 entries of the last stretch have been made meanwhile and follow within 1.5 µs. The
+run took 18.56 µs. With payload alone (a segment of Write payload in front of a whole
+parked segment of one Read Response) it took 17.98 µs. On a connection without markers
+the parked bytes count in full, and the entries set the pace: 896 bytes of the same
+4-byte Read Responses behind a segment of 60 took 15.39 µs, and zero-length ones
+10.89 µs.
 
 ``PARK_MAX_BYTES`` counts the parked bytes of the whole lane, because when the holes
 of several connections of one lane close in back-to-back frames, the later
 connections' entries wait for the earlier ones' replays. It is the lane's replay
 backlog that must be bounded, and with the lane-wide limit it is never more than one
 connection could park alone. Each further connection still adds a closing segment and
-a replay order of its own, about 0.4 µs each with Read Responses, and a lane has four
-parking slots, so four connections of zero-length Read Responses sharing the limit
-set it. They take 19.40 µs with 896 bytes and took 20.21 µs with 1,024. A whole
-1,460-byte segment, and a leading fragment over 896 bytes, is above the limit, so a
-segment with no locatable header that arrives ahead of its hole can be dropped
-(``drop_park_limit``) and need a retransmission. A closing segment can also release
-a full deferred store (``DEFER_DEPTH``) ahead of the replay, which took 15.64 µs.
+a replay order of its own. Four connections sharing the limit took 12.46 µs with
+zero-length Read Responses and 12.83 µs with Read Response payload.
 
 A lane that is still replaying when the next frame commits delays that frame. A full
-frame follows the completing one 12.3 µs later, and its own 73 entries take 10.2 µs
-after the replay ends, so it completes within about 17 µs.
+frame follows the completing one 12.3 µs later, and its own 58 entries take 8.1 µs
+after the replay ends, so it completes within about 15 µs.
 
 The figures come from runs at the pins in the top-level testbench, asic form, with
-cases built for them and not kept (runs/latency/parking_limit.md). The case
-``latency_replay_two_connections`` keeps one of their patterns: two connections, the
-first with ``PARK_MAX_BYTES`` parked, the second refused (``drop_park_limit``) and
-sent again after its one-FPDU hole closes.
+cases built for them and not kept (runs/latency/parking_limit.md). The cases
+``latency_replay_counted_limit``, ``latency_replay_marked_data`` and
+``latency_replay_two_connections`` keep three of their patterns.
 
 The unit measurements since this budget was drawn move its terms both ways. The first
 two rows together measured 0.1 µs in the receive shell unit test. The front (parser

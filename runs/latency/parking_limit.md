@@ -80,3 +80,62 @@ The 896-byte runs are in the asic form only, with port 1 idle; the other lane's 
 moved the single-connection results by under 0.01 µs. Read Responses with other
 payload mixes, and more than one frame closing holes on both lanes at once, were not
 run.
+
+## Counted parked bytes and the flush of the write path
+
+A parked part now counts against `PARK_MAX_BYTES` by the rule of the specification
+(section "Parking and replay"): in full without markers or up to 516 bytes, otherwise
+516 plus 3/8 of the rest, so a whole 1,460-byte segment of a marked stream counts 870.
+The first case built for it, a marked whole segment behind a closing segment of 71
+zero-length Read Responses (now `latency_replay_counted_limit`), missed on the tracker
+with the count:
+
+    worst 21118.5 conn 3 index 26 type 2 port 0 frame 7
+    exceeded 11
+
+A probe of the lane's handshakes showed where the time went. Every completion entry
+took 7 cycles in the completion unit, 5 of them in the flush of the placement write
+path, which walked four states even when it held no byte, and the parked Read
+Response's 957 payload bytes were then written at 4 bytes a cycle, the first burst
+only after its 127 words had filled, before the entries behind them could post:
+
+    entry 1 70 ... 221040.0 11354.4
+    entry 1 71 ... 228400.0 18714.4
+
+The write path now acknowledges a flush that finds nothing held in the next cycle,
+skips the residual step when there is no residual word and acknowledges with the
+close. A zero-length entry then takes 4 cycles (80 ns) and one that writes data 7
+cycles (140 ns, about 1.5 cycles less than before). The same case took 16.30 µs.
+
+The runs below are on the RTL of commit e77eee3 (tracker with the count, the new
+flush), asic form, port 1 carrying the frames of `latency_small_fpdus_line_rate`
+unless it says otherwise, with cases built for the run and not kept. "RR n" is a Read
+Response with L set and n payload bytes; every one makes a type 2 entry.
+
+| Closing segment | Parked | Counted | Entries due | Worst (µs) |
+|---|---|---|---|---|
+| 58 RR 4, a long RR's header (markers) | 1,460: the long RR's payload, 25 RR 0 | 870 | 84 | 18.56 |
+| 58 RR 4, a long RR's header (markers) | 1,440: the long RR's payload, 19 RR 4 | 863 | 78 | 18.42 |
+| 50 RR 8, a long RR's header (markers) | 1,440: the long RR's payload, 19 RR 4 | 863 | 70 | 17.30 |
+| 70 RR 0, a long RR's header (markers) | 1,444: the long RR's payload, 23 RR 0 | 864 | 94 | 15.96 |
+| 70 RR 0, a long RR's header (markers) | 1,440: the long RR's payload, 19 RR 4 | 863 | 90 | 16.54 |
+| a 1,300-byte Write, a long RR's header (markers, port 1 bulk) | 1,460: the long RR's payload | 870 | 1 | 17.98 |
+| 60 RR 4 (no markers) | 888: 37 RR 4 | 888 | 97 | 15.39 |
+| 73 RR 0 (no markers) | 880: 44 RR 0 | 880 | 117 | 10.89 |
+| 52 Sends of 4 bytes (no markers) | 896: 32 Sends of 4 bytes | 896 | 84 | 13.50 |
+| 60 Sends of 0 bytes (no markers) | 888: 37 Sends of 0 bytes | 888 | 97 | 9.35 |
+| four connections, 73 RR 0 and three of 1 RR 0 (no markers) | 220 each: 11 RR 0 | 880 | 120 | 12.46 |
+| four connections, a Write and a long RR's header, three of 40 bytes (no markers, port 1 bulk) | 224 each: a long RR's payload | 896 | 4 | 12.83 |
+
+The first row's leading Write holds 124 bytes. With 100 bytes it gave 18.54 µs, in the
+asic and the fpga form, and with 128 bytes 18.46 µs. The worst case found keeps 1.4 µs
+of the 20 µs limit. The 3/8 weight of the rule was set with these runs, and no other
+weight was tried.
+
+The design review's worked Write with every one of its 47 single-segment delays
+(`r5_single_segment_delays`, each lane's Write delaying every other position) passes
+at the pins in both forms with no drop.
+
+Not run: the full deferred store ahead of a replay (15.64 µs before these changes),
+Sends with markers, and holes closing on both lanes at once. The runs of the earlier
+sections were made on the RTL before the count and the flush change.
