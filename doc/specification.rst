@@ -7344,8 +7344,8 @@ Cases
    * - ``r4_send_and_readreq_same_msn``
      - a Send and a Read Request with equal MSN
    * - ``r5_single_segment_delays``
-     - the worked 64 KB Write once on each lane with single segments delayed, at
-       positions 0, 7, 20, 30, 38 and 46 on lane 0 and 1, 12, 25, 33 and 43 on lane 1
+     - the worked 64 KB Write once on each lane with single segments delayed, at the
+       even positions on lane 0 and the odd ones on lane 1
    * - ``r5_slot_exhaustion``
      - a fifth fragment finds no parking slot and is counted
    * - ``r12_small_sends_no_drain``
@@ -7440,8 +7440,7 @@ Cases
      - the trace capture registers at power-on, before any arm or core soft reset, and
        addresses outside the map that share a decode group with mapped registers
 
-The full-size variants delay all 47 positions in ``r5_single_segment_delays``, and hold
-1,200 Sends per connection in ``r12_small_sends_no_drain`` and 200 frames per port in
+The full-size variants hold 1,200 Sends per connection in ``r12_small_sends_no_drain`` and 200 frames per port in
 ``r13_small_fpdus_line_rate`` and in the latency cases that load a port. The worked
 example of the design review gives 47 segments, not 44: with ULPDU_Length 1,038 the 64
 FPDUs take 67,344 bytes of sequence space (1,044 bytes each plus 132 markers), which is
@@ -7450,12 +7449,12 @@ that arrives first parks 28 to 1,460 bytes at every position but the last, whose
 leaves the order unchanged. At positions 12 and 25 (counted from 0) it holds no
 locatable header and is parked whole, and at 7, 20, 30, 38 and 43 its leading fragment
 is 908 to 1,040 bytes. These seven parts count 663 to 870 against ``PARK_MAX_BYTES``
-(section "Parking and replay"), so no position drops a byte. The committed case delays
-11 positions in two Writes, one a lane. A Write never delays two neighbouring
-segments, so each delay finds the edge at the delayed segment, no island and no parked
-byte, as a single delay would, and the generator checks that every park matches that
-of the single delay. ``r26_whole_segment_parked`` holds position 12 alone. Only the
-reference model has run the full-size variants.
+(section "Parking and replay"), so no position drops a byte. ``r5_single_segment_delays``
+delays all 47 positions in two Writes, one a lane. A Write never delays two
+neighbouring segments, so each delay finds the edge at the delayed segment, no island
+and no parked byte, as a single delay would, and the generator checks that every park
+matches that of the single delay. ``r26_whole_segment_parked`` holds position 12 alone.
+Only the reference model has run the full-size variants.
 
 The message model's cases send its stream at full scale: 512-byte markers, a cell
 boundary ``n`` at byte ``64 n`` from S0, except just after a marker (cells 1, 9 and 17
@@ -7776,9 +7775,7 @@ review table names the checks, cases and runs that cover them.
    * - R5
      - cases ``r5_single_segment_delays``, ``r5_slot_exhaustion``; ``mpa``
        ``park_replay``; ``tracker`` ``single_delays``, ``parking_limits``
-     - pass; the case holds 6 of the 47 positions, and only the reference model has
-       run all 47. Seven positions drop bytes over ``PARK_MAX_BYTES`` (R26), so the
-       fix does not reach zero drops
+     - pass; all 47 positions, none dropped
    * - R6
      - ``rx_shell`` Gray assertions in every run and drifting-clock frames; every
        top-level case
@@ -7864,10 +7861,10 @@ review table names the checks, cases and runs that cover them.
      - ``sdram`` ``scattered_bank``
      - passes (bound 9.5 cycles a 2-word write)
    * - R26
-     - case ``r5_single_segment_delays`` (positions 12 and 25); reference model,
-       worked example delayed behind one segment
-     - pass; the case counts ``drop_park_limit`` twice on lane 0 (positions 12 and 33)
-       and once on lane 1
+     - cases ``r26_whole_segment_parked``, ``r5_single_segment_delays``; ``tracker``
+       ``park_count_516``, ``park_count_517``, ``park_count_518``, ``park_count_1460``,
+       ``park_count_unmarked``
+     - pass
    * - R27
      - cases ``frame_and_stag_faults``, ``teardown_with_deferred``, ``top_core_reset``
      - pass
