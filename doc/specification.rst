@@ -7374,6 +7374,11 @@ Cases
        26 FPDUs with entries behind a closing frame of 71 zero-length Read Responses;
        a second connection of lane 0 parks the 26 bytes left, a third is refused and
        sent again, and port 1 carries small FPDUs at line rate
+   * - ``latency_replay_marked_data``
+     - a parked segment of a connection with markers, counting 870, whose replay
+       writes a 961-byte Read Response and ends 25 zero-length ones, behind a closing
+       frame of 59 Read Responses that each write 4 bytes at a scattered address; port
+       1 carries small FPDUs at line rate
    * - ``latency_bulk_line_rate``
      - both ports at line rate, each frame 1,360 bytes of RDMA Write and a zero-length
        Send

@@ -1685,16 +1685,17 @@ def latency_replay_two_connections(full):
     return c
 
 
-def read_responses_to(tx, stag, limit):
-    """Zero-length Read Responses with L set while the next one still ends at or before
-    limit."""
+def read_responses_to(tx, stag, limit, size=0):
+    """Read Responses with L set and size payload bytes, at scattered offsets when they
+    carry any, while the next one still ends at or before limit."""
     while True:
+        to = (len(tx.stream.fpdus) * 0x1234C) & 0xFFFFFC if size else 0
         probe = wire.MpaStream()
         probe.data = bytearray(tx.stream.data)
-        probe.append(wire.tagged_ulpdu(wire.OP_READ_RESPONSE, True, stag, 0, b""))
+        probe.append(wire.tagged_ulpdu(wire.OP_READ_RESPONSE, True, stag, to, bytes(size)))
         if len(probe.data) > limit:
             return len(tx.stream.data)
-        tx.read_response(stag, 0, b"")
+        tx.read_response(stag, to, pattern(to, size))
 
 
 @case
@@ -1781,6 +1782,66 @@ def latency_replay_counted_limit(full):
         "latency_small_fpdus_line_rate at line rate meanwhile."
         % (size, in_hole, parked - long_first, long_size, park_count(first.stream, MSS),
            format(PARK_MAX_BYTES, ","), replayed, left, len(due)), 84)
+    return c
+
+
+@case
+def latency_replay_marked_data(full):
+    c = Case("latency_replay_marked_data", [])
+    frames = latency_frames(full)
+    tx = c.connection(1, 0, remote_ip=0x0A000101, remote_port=0x4001)
+    stag = 0x0000017C
+    c.stag(stag, base=0x01000000, length=0x01000000, owner=1)
+    other, other_stag = loaded_connection(c, 2, 1, frames)
+    c.sync()
+
+    # The Write is sized so that the parked segment ends 508 bytes after its last whole
+    # marker, the longest stretch of FPDU ends that a parked part can hold.
+    size = next(size for size in range(0, 512, 4)
+                if (wire.FpduLayout(4, 14 + size).end + 2 * MSS) % wire.MARKER_PERIOD == 508)
+    tx.write(stag, 0xFFF000, pattern(900, size))
+    hole = len(tx.stream.data)
+    parked = hole + MSS
+    end = parked + MSS
+    last_marker = end - 508
+    read_responses_to(tx, stag, parked - 2 - wire.TAGGED_HEADER, 4)
+    long_first = len(tx.stream.data)
+    long_start = wire.fpdu_start(long_first)
+    assert long_start + 2 + wire.TAGGED_HEADER <= parked
+    long_size = next(size for size in range(MSS)
+                     if wire.FpduLayout(long_start, 14 + size).end == last_marker + 8)
+    tx.read_response(stag, 0xFFE000, pattern(901, long_size), max_payload=4096)
+    assert read_responses_to(tx, stag, end) == end
+
+    tx.emit([(parked, MSS), (0, hole)])
+    closing = sum(1 for item in c.ports[0] if item[0] == "frame")
+    tx.emit([(hole, MSS)])
+    other.emit(small_fpdu_frames(other, other_stag, frames))
+
+    model = c.finish()
+    assert parks(model, 1) == [(parked, end)]
+    assert model.drops() == 0
+    assert model.peaks()["counted_bytes"] == park_count(tx.stream, MSS) == 870
+    due = [entry for entry in model.completions if entry.due == (0, closing)]
+    in_hole = sum(1 for start, _, _ in tx.stream.fpdus if hole <= start < long_first)
+    replayed = sum(1 for _, fpdu_end, _ in tx.stream.fpdus if parked < fpdu_end <= end)
+    assert len(due) == in_hole + replayed and all(entry.type == 2 for entry in due)
+    c.description = textwrap.wrap(
+        "The replay case of the latency budget on a connection with markers whose closing "
+        "segment is full of entries that write data. Connection 1 on lane 0 (markers and "
+        "CRC) carries a %d-byte RDMA Write and then a 1,460-byte segment of %d Read "
+        "Responses with L set and 4 payload bytes each (24-byte FPDUs, each a type 2 entry "
+        "that writes 4 bytes at a scattered address), which ends with the first %d bytes "
+        "of a Read Response with L set and %d payload bytes. That FPDU holds both whole "
+        "markers of the next segment, the second just ahead of its CRC, so that segment "
+        "has no locatable header and is parked whole, 1,460 bytes that count 870 against "
+        "PARK_MAX_BYTES (%s). The rest of it is %d zero-length Read Responses with L set. "
+        "The parked segment arrives first, then the Write, then the segment that closes "
+        "the hole and makes %d entries due, all of which must be posted within the "
+        "latency limit of its last byte. Port 1 carries the frames of "
+        "latency_small_fpdus_line_rate at line rate meanwhile."
+        % (size, in_hole, parked - long_first, long_size, format(PARK_MAX_BYTES, ","),
+           replayed - 1, len(due)), 84)
     return c
 
 

@@ -6,7 +6,7 @@ WRAP  := $(wildcard $(ROOT)/rtl/wrap/$(FORM)/mem_sdp.v $(ROOT)/rtl/wrap/$(FORM)/
 PRIM  := $(if $(filter fpga,$(FORM)),$(ROOT)/rtl/wrap/fpga/ebr_tile.v $(ROOT)/tb/primitives/DP16KD.v)
 RTL   := $(ROOT)/rtl/ddp_place.v $(ROOT)/rtl/place_write.v $(ROOT)/rtl/rq_table.v
 SRC   := tb_place.v $(RTL) $(WRAP) $(PRIM)
-TESTS := 12
+TESTS := 16
 
 .PHONY: test planted
 

@@ -146,6 +146,116 @@ module tb_place;
     end
 
     // ------------------------------------------------------------------
+    // FLUSH MONITOR AND BURST TAGS
+    // ------------------------------------------------------------------
+
+    // The write-path state at the rise of fl_req is sampled only to confirm that a test
+    // reached the case it names.
+    integer    cycle = 0;
+    integer    fl_rise_cycle;
+    integer    fl_cycles;               // fl_req rising to fl_ack, both included
+    reg        fl_req_seen = 1'b0;
+    reg        fl_rise_held;            // residual word, stage register or open burst
+    reg        fl_rise_res;
+    reg        fl_rise_open;
+    reg        fl_rise_beat;            // a payload beat offered to the write path
+    reg        fl_rise_idle;
+    reg  [9:0] fl_rise_tag;
+    integer    fl_rise_issued;          // bursts of the test that left the write port
+    reg  [9:0] flush_tag;               // fl_wtag with fl_ack
+    reg        flush_at_beat = 1'b0;    // raise fl_req at the edge that takes the next beat
+
+    always @(posedge clk) begin
+        cycle = cycle + 1;
+        if (fl_req && !fl_req_seen) begin
+            fl_rise_cycle = cycle;
+            fl_rise_res   = dut.u_write.res_valid;
+            fl_rise_open  = dut.u_write.ob_open;
+            fl_rise_held  = dut.u_write.res_valid || dut.u_write.p_valid || dut.u_write.ob_open;
+            fl_rise_beat  = dut.u_write.bt_valid;
+            fl_rise_idle  = pl_idle;
+            fl_rise_tag   = pl_wtag;
+            fl_rise_issued = test_bursts;
+        end
+        if (fl_ack)
+            fl_cycles = cycle - fl_rise_cycle + 1;
+        fl_req_seen <= fl_req;
+        if (flush_at_beat && pe_valid && pe_ready && pe_beat) begin
+            fl_req        <= 1'b1;
+            flush_at_beat = 1'b0;
+        end
+    end
+
+    // Each byte written keeps the tag of its burst, counted as the lane counts closed
+    // bursts, because bursts leave in the order they were closed.
+    reg [9:0] byte_tag [0:MEM_BYTES-1];
+    reg [9:0] burst_tag;                // tag of the last burst issued
+    integer   tag_byte;
+
+    always @(posedge clk) begin
+        if (wr_valid && wr_ready) begin
+            for (tag_byte = 0; tag_byte < 4; tag_byte = tag_byte + 1)
+                if (wr_be[tag_byte] && {wr_addr, 2'b00} + tag_byte < MEM_BYTES)
+                    byte_tag[{wr_addr, 2'b00} + tag_byte] = burst_tag + 10'd1;
+            if (wr_last)
+                burst_tag = burst_tag + 10'd1;
+        end
+    end
+
+    // bytes of [first, first + count) unwritten or in a burst after tag
+    function integer bytes_after;
+        input integer first;
+        input integer count;
+        input [9:0]   tag;
+        integer a;
+        reg [9:0] d;
+        begin
+            bytes_after = 0;
+            for (a = first; a < first + count; a = a + 1) begin
+                d = byte_tag[a] - tag;
+                if (!mem_state[a][0] || (d != 10'd0 && d < 10'd512))
+                    bytes_after = bytes_after + 1;
+            end
+        end
+    endfunction
+
+    // bytes of [first, first + count) unwritten or in a burst at or before tag
+    function integer bytes_covered;
+        input integer first;
+        input integer count;
+        input [9:0]   tag;
+        integer a;
+        reg [9:0] d;
+        begin
+            bytes_covered = 0;
+            for (a = first; a < first + count; a = a + 1) begin
+                d = byte_tag[a] - tag;
+                if (!mem_state[a][0] || d == 10'd0 || d >= 10'd512)
+                    bytes_covered = bytes_covered + 1;
+            end
+        end
+    endfunction
+
+    task flush;
+        begin
+            fl_req <= 1'b1;
+            @(posedge clk);
+            while (!fl_ack)
+                @(posedge clk);
+            flush_tag = fl_wtag;
+            fl_req <= 1'b0;
+        end
+    endtask
+
+    function integer tag_step;
+        input [9:0] later;
+        input [9:0] earlier;
+        begin
+            tag_step = (later - earlier) & 10'h3FF;
+        end
+    endfunction
+
+    // ------------------------------------------------------------------
     // CHECKING
     // ------------------------------------------------------------------
 
@@ -465,6 +575,103 @@ module tb_place;
         settle;
         check(pl_wtag == sink_bursts[9:0], "tag still matches after new writes");
         sink_ready_pct = 100;
+
+        // 13 a flush that finds no byte held is acknowledged in the next cycle
+        start(13, "flush_nothing_held");
+        stag = 32'h0000_1381;
+        sink_ready_pct = 10;
+        host_stag(stag, 1'b1, 8'h81, 1'b1, 10'd16, 26'hB000, 32'd8192, 64'd0);
+        burst_tag = pl_wtag;
+        t0 = pl_wtag;
+        for (i = 0; i < 4; i = i + 1)
+            write_fpdu(10'd16, stag, 64'd512 * i, 16'd100, 32'h100 * i, 26'hB000 + 512 * i);
+        while (!pl_idle)
+            @(posedge clk);
+        flush;
+        $display("MEASURE flush_nothing_held: %0d cycles from fl_req to fl_ack", fl_cycles);
+        check(!fl_rise_held && fl_rise_idle, "nothing held and pl_idle at the flush");
+        check(fl_rise_issued < 4, "closed bursts still queued at the flush");
+        check(fl_cycles == 2 + planted, "fl_ack in the cycle after fl_req rises");
+        check(flush_tag == fl_rise_tag && tag_step(flush_tag, t0) == 4, "fl_wtag is the last closed burst");
+        i = 0;
+        while (i < 5000 && wr_ack != flush_tag) begin
+            @(posedge clk);
+            i = i + 1;
+        end
+        check(wr_ack == flush_tag && image_errors(0) == 0, "data in memory when the tag is acknowledged");
+        settle;
+        check(test_bursts == 4 && burst_tag == flush_tag, "flush closes no burst of its own");
+        sink_ready_pct = 100;
+
+        // 14 a flush with a residual word held pushes it, closes the burst and counts it
+        start(14, "flush_residual_held");
+        stag = 32'h0000_1491;
+        fe_ready_pct = 0;
+        host_stag(stag, 1'b1, 8'h91, 1'b1, 10'd17, 26'hC000, 32'd8192, 64'd0);
+        burst_tag = pl_wtag;
+        // The first end event waits in the output register and the second in the input
+        // register, so the unit is never idle and keeps the residual word.
+        write_fpdu(10'd17, stag, 64'd0, 16'd40, 32'h100, 26'hC000);
+        piece(1'b1, 10'd17, stag, 64'd1024, 0, 0, 0, 16'd13, 32'h200, 26'hC000 + 1024);
+        fpdu_end(10'd17, 8'd1, 4'd0, 1'b1, stag, 64'd1024, 0, 0, 0, 16'd13, 32'h200, 32'h221,
+                 1'b1, 1'b0, 1'b0);
+        repeat (6) @(posedge clk);
+        flush;
+        $display("MEASURE flush_residual_held: %0d cycles from fl_req to fl_ack", fl_cycles);
+        check(fl_rise_res && fl_rise_open, "residual word and open burst held at the flush");
+        check(tag_step(flush_tag, fl_rise_tag) == 1 + planted && pl_wtag == flush_tag, "fl_wtag counts the burst closed");
+        fe_ready_pct = 100;
+        settle;
+        check(image_errors(0) == 0 && sink_double == 0, "memory image");
+        check(bytes_after(26'hC000, 40, flush_tag) == 0 && bytes_after(26'hC000 + 1024, 13, flush_tag) == 0,
+              "every byte before the flush at or below fl_wtag");
+        check(fe_count == 2, "both end events passed on");
+
+        // 15 a flush with only an open burst held closes it and counts it
+        start(15, "flush_open_burst_held");
+        stag = 32'h0000_15A1;
+        fe_ready_pct = 0;
+        host_stag(stag, 1'b1, 8'hA1, 1'b1, 10'd18, 26'hD000, 32'd8192, 64'd0);
+        burst_tag = pl_wtag;
+        write_fpdu(10'd18, stag, 64'd0, 16'd40, 32'h100, 26'hD000);
+        piece(1'b1, 10'd18, stag, 64'd1024, 0, 0, 0, 16'd16, 32'h200, 26'hD000 + 1024);
+        fpdu_end(10'd18, 8'd1, 4'd0, 1'b1, stag, 64'd1024, 0, 0, 0, 16'd16, 32'h200, 32'h224,
+                 1'b1, 1'b0, 1'b0);
+        repeat (6) @(posedge clk);
+        flush;
+        $display("MEASURE flush_open_burst_held: %0d cycles from fl_req to fl_ack", fl_cycles);
+        check(!fl_rise_res && fl_rise_open && fl_rise_held, "open burst held, no residual word at the flush");
+        check(tag_step(flush_tag, fl_rise_tag) == 1 + planted && pl_wtag == flush_tag, "fl_wtag counts the burst closed");
+        fe_ready_pct = 100;
+        settle;
+        check(image_errors(0) == 0 && sink_double == 0, "memory image");
+        check(bytes_after(26'hD000, 40, flush_tag) == 0 && bytes_after(26'hD000 + 1024, 16, flush_tag) == 0,
+              "every byte before the flush at or below fl_wtag");
+        check(fe_count == 2, "both end events passed on");
+
+        // 16 a beat offered with a flush that finds nothing held is not covered by its tag
+        start(16, "flush_beat_same_cycle");
+        stag = 32'h0000_16B1;
+        host_stag(stag, 1'b1, 8'hB1, 1'b1, 10'd19, 26'hE000, 32'd8192, 64'd0);
+        burst_tag = pl_wtag;
+        write_fpdu(10'd19, stag, 64'd0, 16'd40, 32'h100, 26'hE000);
+        settle;
+        flush_at_beat = 1'b1;
+        piece(1'b1, 10'd19, stag, 64'd1024, 0, 0, 0, 16'd6, 32'h200, 26'hE000 + 1024);
+        while (!fl_ack)
+            @(posedge clk);
+        flush_tag = fl_wtag;
+        fl_req <= 1'b0;
+        fpdu_end(10'd19, 8'd1, 4'd0, 1'b1, stag, 64'd1024, 0, 0, 0, 16'd6, 32'h200, 32'h21A,
+                 1'b1, 1'b0, 1'b0);
+        $display("MEASURE flush_beat_same_cycle: %0d cycles from fl_req to fl_ack", fl_cycles);
+        check(fl_rise_beat && !fl_rise_held, "beat and flush meet with nothing held");
+        check(fl_cycles == 2, "fl_ack in the cycle after fl_req rises");
+        check(flush_tag == fl_rise_tag, "fl_wtag is the last closed burst");
+        settle;
+        check(image_errors(0) == 0 && sink_double == 0, "memory image");
+        check(bytes_after(26'hE000, 40, flush_tag) == 0, "earlier FPDU at or below fl_wtag");
+        check(bytes_covered(26'hE000 + 1024, 6, flush_tag + planted) == 0, "beat written under a later tag");
 
         $display("%0d passed, %0d failed", passed, failed);
         if (failed != 0)
