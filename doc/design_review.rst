@@ -774,7 +774,8 @@ is lost, and "cosmetic" when only a document or a margin statement was wrong.
      - ``PARK_MAX_BYTES`` bounds the parked bytes of the lane, all its connections
        together. Each connection still adds its own closing segment and replay order,
        so four connections of zero-length Read Responses sharing 1,024 bytes took
-       20.21 µs; the limit is 896 bytes, with which they take 19.40 µs.
+       20.21 µs; the limit is 896 bytes, with which they took 19.40 µs, and 12.46 µs
+       with the flush of R77.
      - case ``latency_replay_two_connections``; runs/latency/parking_limit.md
    * - R77
      - A whole marked segment parked behind a closing segment of 71 zero-length Read
@@ -786,6 +787,6 @@ is lost, and "cosmetic" when only a document or a margin statement was wrong.
      - A flush that finds no byte held is acknowledged in the next cycle, and one with
        bytes held skips the states it does not need, so a zero-length entry takes 4
        cycles (80 ns). The worst replay case measured is then a whole marked segment
-       behind a segment of 4-byte Read Responses.
+       behind a segment of 4-byte Read Responses, 18.68 µs.
      - cases ``latency_replay_counted_limit`` and ``latency_replay_marked_data``;
        ``tb/unit/place`` flush checks; runs/latency/parking_limit.md

@@ -1737,7 +1737,7 @@ neighbouring ones, or after the last. Such a stretch is at most 515 bytes, and e
 makes one entry at most. They pass through the lane at 8 bytes a cycle and their
 payload is written at 4, while the lane makes the stretch's entries. We set their
 weight at 3/8 with the replay runs of section "Latency", whose worst case with it, a
-whole marked segment behind a segment of entries that each write data, keeps 1.4 µs of
+whole marked segment behind a segment of entries that each write data, keeps 1.3 µs of
 the 20 µs. Each slot therefore counts its ``n`` parked bytes as
 
 - ``n`` on a connection without markers, or when ``n <= 516``;
@@ -6517,7 +6517,7 @@ frame. Three cases bound the latency.
   the frame, and every FPDU costs the SDRAM one activation.
 * Replay. The completing segment closes a hole, and the lane holds the most parked
   bytes the rules allow behind it. The segment is full of Read Responses with L set
-  and 4 payload bytes (24-byte FPDUs, each a type 2 entry that writes data), 58 of
+  and 4 payload bytes (24-byte FPDUs, each a type 2 entry that writes data), 59 of
   them, and ends with the header of a long Read Response. On a connection with markers
   the whole next segment, 1,460 bytes that count 870, is parked behind it: the long
   Read Response's payload up to a few bytes past the last whole marker, then 25
@@ -6546,7 +6546,7 @@ frame. Three cases bound the latency.
    * - lane pass of the segment
      - 3.7
      - 9.6
-     - 8.1
+     - 8.3
    * - replay of parked bytes through the lane
      - 0
      - 0
@@ -6566,7 +6566,7 @@ frame. Three cases bound the latency.
    * - total
      - 7.7
      - 11.1
-     - 18.3
+     - 18.5
 
 The SDRAM terms use a bulk rate of about 450 MB/s and about 64 ns per scattered
 single-word write. The head queues (section "Head queues") add three sdram cycles,
@@ -6576,11 +6576,11 @@ single-word write. The head queues (section "Head queues") add three sdram cycle
 The replay column uses costs measured at the pins, not a byte rate. An entry whose
 FPDU writes no byte takes 4 core cycles (80 ns), because the flush of the write path
 then finds nothing held (section "Write path"). An entry that writes data takes 7
-cycles (140 ns), so the 58 entries of the segment take 8.1 µs. Payload is written at 4
+cycles (140 ns), so the 59 entries of the segment take 8.3 µs. Payload is written at 4
 bytes a cycle, 200 MB/s a lane, and a burst only once its last beat has crossed, so the
 replay's long Read Response is written about 7.5 µs after the segment's last entry. The
 25 entries of the last stretch have been made meanwhile and follow within 1.5 µs. The
-run took 18.56 µs. With payload alone (a segment of Write payload in front of a whole
+case ``latency_replay_marked_data`` takes 18.68 µs. With payload alone (a segment of Write payload in front of a whole
 parked segment of one Read Response) it took 17.98 µs. On a connection without markers
 the parked bytes count in full, and the entries set the pace: 896 bytes of the same
 4-byte Read Responses behind a segment of 60 took 15.39 µs, and zero-length ones
@@ -6595,7 +6595,7 @@ a replay order of its own. Four connections sharing the limit took 12.46 µs wit
 zero-length Read Responses and 12.83 µs with Read Response payload.
 
 A lane that is still replaying when the next frame commits delays that frame. A full
-frame follows the completing one 12.3 µs later, and its own 58 entries take 8.1 µs
+frame follows the completing one 12.3 µs later, and its own 59 entries take 8.3 µs
 after the replay ends, so it completes within about 15 µs.
 
 The figures come from runs at the pins in the top-level testbench, asic form, with

@@ -128,8 +128,11 @@ Response with L set and n payload bytes; every one makes a type 2 entry.
 | four connections, a Write and a long RR's header, three of 40 bytes (no markers, port 1 bulk) | 224 each: a long RR's payload | 896 | 4 | 12.83 |
 
 The first row's leading Write holds 124 bytes. With 100 bytes it gave 18.54 µs, in the
-asic and the fpga form, and with 128 bytes 18.46 µs. The worst case found keeps 1.4 µs
-of the 20 µs limit. The 3/8 weight of the rule was set with these runs, and no other
+asic and the fpga form, and with 128 bytes 18.46 µs. The committed case
+`latency_replay_marked_data`, written from the budget's description with 59 entries
+in its closing segment and a 961-byte Read Response in the parked one, takes 18.68 µs
+in both forms (19.90 µs with the old flush), the worst case found, 1.3 µs inside the
+20 µs limit. The 3/8 weight of the rule was set with these runs, and no other
 weight was tried.
 
 The design review's worked Write with every one of its 47 single-segment delays
