@@ -15,6 +15,16 @@ as uncovered, except that the annotation keeps instances apart. Continuous assig
 carry no line points in Verilator, so files made only of assignments and instances show
 none.
 
+## RTL of c048ea0
+
+`make coverage` was run again on the RTL of c048ea0 (parked parts counted, the shorter
+flush of the write path, the framer's CRC group distance), from a checkout of da56a1a
+with 68 cases (`latency_replay_marked_data` came later). All 68 pass in the Verilator
+build with no listed miss (`top asic: 68 passed, 0 failed`, 101 s), and the total is
+92.8%, 5,256 of 5,666 lines, against the 90% target. The tracker is at 89.2% (1,151 of
+1,291 lines), the MPA unit at 92.1% and the write path at 98.1%. The uncovered lines
+listed further down were taken from an earlier run and were not listed again.
+
 ## RTL of c04791f
 
 `make coverage` was run again on commit c04791f (the mends of the edge release, the

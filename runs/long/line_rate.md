@@ -53,6 +53,30 @@ sent in two halves of 1,000 frames with a host barrier between them, because the
 testbench host stops waiting for its ports 25 ms after a barrier and 2,000 full frames
 take 24.6 ms. The wire figures leave the pause at the barrier out.
 
+## RTL of c048ea0
+
+The runs were made again on the RTL of c048ea0 (parked parts counted against
+`PARK_MAX_BYTES`, the shorter flush of the placement write path, the framer's CRC group
+distance), from a checkout of da56a1a. `parked_round` is unchanged: a Send whose
+parked bytes stay within 896, which now count less than 896 on its connection with
+markers. All six pass (`make long`, 627 s with the four place-and-route seeds beside
+it) and the planted faults in `min_frames` are caught.
+
+| Run | Placed (MB/s) | SDRAM delivered (MB/s) | Words per busy SDRAM cycle | Refreshes (periods of 7.81 µs) | Worst latency (µs) |
+|---|---|---|---|---|---|
+| `bulk` | 224.9 | 224.5 | 98.5% | 3,154 (3,100) | 11.55 |
+| `min_frames` | 2.9 | 3.9 | 31.9% | 210 (206) | 1.26 |
+| `small_fpdus` | 19.4 | 19.4 | 26.3% | 3,171 (3,117) | 8.74 |
+| `replay_under_load` | 88.3 | 88.1 | 70.4% | 3,187 (3,134) | 13.27 |
+| `sdram_mix` | 130.6 | 156.1 | 79.8% | 3,188 (3,134) | 10.55 |
+| `completion_drain` | 213.3 | 212.9 | 98.4% | 3,179 (3,125) | 11.49 |
+
+The shorter flush moves the runs little, because their entries each follow a frame's
+writes: the worst entry of `replay_under_load` went from 13.35 to 13.27 µs, and the
+mean of its first and last 100 entries on port 0 is 9.91 and 13.09 µs, so the step
+noted below is still there. `sdram_mix` read back 157,336 words over the bridge in
+1,388 reads, none wrong, and the drain moved 512 entries at 2.33 million a second.
+
 ## RTL of c04791f
 
 The runs were made again on commit c04791f (the lane's parked-byte limit of 896 bytes,
