@@ -6698,7 +6698,7 @@ worst entry takes 1.90 µs (commit a40961e). Before, with seven orders for the t
 frames, it took 66.85 µs (commit 13e0e48).
 
 The worst entry of every case is listed below with the port and frame number that made
-it due, from the top-level test of the clean-checkout CI of commit 1cb5b2b (``make -C
+it due, from the top-level test of the clean-checkout CI of commit 044283c (``make -C
 tb/top test``, asic form). Both wrapper forms give the same worst entry in every case.
 
 .. list-table::
@@ -6713,67 +6713,78 @@ tb/top test``, asic form). Both wrapper forms give the same worst entry in every
    * - ``crc_part_64k``
      - 66,040-byte Read Responses, CRC parts of 65,536 bytes and more
      - 2
-     - 10.09
+     - 10.05
      - 0, 47
    * - ``edge_release_before_replay``
      - take of an island, then replay of a parked one
      - 10
-     - 2.82
+     - 2.80
      - 0, 4
    * - ``edge_release_random_order``
      - minimum frames shuffled, takes before replays
      - 120
-     - 5.24
-     - 1, 70
+     - 4.65
+     - 1, 47
    * - ``five_segment_reorder``
      - arrival order 1, 3, 5, 2, 4 on lane 0
      - 3
-     - 9.34
+     - 9.40
      - 0, 4
    * - ``fpdus_begin_at_markers``
      - FPDUs that begin at a marker, both lanes
      - 10
-     - 3.37
+     - 3.23
      - 1, 5
    * - ``frame_and_stag_faults``
      - frame, lookup and STag faults on both lanes
      - 8
-     - 9.52
+     - 9.54
      - 1, 2
    * - ``framing_error_leading_marker``
      - wrong FPDUPTR in an FPDU's leading marker
      - 4
-     - 6.88
+     - 6.84
      - 1, 1
    * - ``latency_bulk_line_rate``
      - bulk frames at line rate on both ports
      - 16
      - 11.45
      - 1, 2
+   * - ``latency_replay_counted_limit``
+     - a marked whole segment parked behind 71 zero-length Read Responses, a
+       second connection at the limit
+     - 159
+     - 16.30
+     - 0, 7
+   * - ``latency_replay_marked_data``
+     - a marked whole segment parked behind 59 Read Responses of 4 bytes
+     - 93
+     - 18.68
+     - 0, 2
    * - ``latency_replay_small_sends``
      - 2,048 bytes of small Sends behind a hole, 1,400 refused and sent again
      - 142
-     - 13.54
+     - 10.54
      - 0, 3
    * - ``latency_replay_two_connections``
      - two connections' holes closed back to back
      - 135
-     - 15.25
+     - 9.59
      - 0, 3
    * - ``latency_replay_under_load``
      - 896 parked bytes replayed, small FPDUs on port 1
      - 9
-     - 13.20
+     - 13.18
      - 0, 4
    * - ``latency_small_fpdus_line_rate``
      - small-FPDU frames at line rate on both ports
      - 16
-     - 7.66
-     - 1, 7
+     - 8.69
+     - 1, 4
    * - ``mc1_parked_joins_header_island``
      - message model counterexample 1
      - 8
-     - 5.27
+     - 5.25
      - 0, 7
    * - ``mc2_parked_fin_island``
      - message model counterexample 2
@@ -6783,48 +6794,48 @@ tb/top test``, asic form). Both wrapper forms give the same worst entry in every
    * - ``mc3_touching_parked_islands``
      - message model counterexample 3
      - 4
-     - 5.33
+     - 5.31
      - 0, 6
    * - ``mc4_fragment_before_extend_parked``
      - message model counterexample 4
      - 4
-     - 3.30
+     - 3.34
      - 0, 6
    * - ``min_frames_extend_line_rate``
      - minimum frames extending an island at line rate
      - 2
-     - 3.95
+     - 3.93
      - 0, 800
    * - ``min_frames_inorder_line_rate``
      - minimum frames in order at line rate
      - 2
-     - 1.20
+     - 1.14
      - 0, 407
    * - ``min_frames_random_order_s1``
      - minimum frames shuffled, seed 1
      - 18
-     - 12.78
+     - 10.44
      - 0, 209
    * - ``min_frames_random_order_s2``
      - minimum frames shuffled, seed 2
      - 5
-     - 11.45
+     - 8.93
      - 0, 192
    * - ``min_frames_random_order_s3``
      - minimum frames shuffled, seed 3
      - 10
-     - 11.24
+     - 8.28
      - 1, 224
    * - ``park_replay_latency``
      - 896 parked bytes replayed, port 1 idle
      - 1
-     - 13.15
+     - 13.07
      - 0, 4
    * - ``r12_small_sends_no_drain``
      - zero-length Sends at line rate, queue full
      - 700
-     - 9.76
-     - 1, 2
+     - 6.16
+     - 1, 3
    * - ``r13_small_fpdus_line_rate``
      - small FPDUs at line rate, RDMA Writes only
      - 0
@@ -6833,27 +6844,32 @@ tb/top test``, asic form). Both wrapper forms give the same worst entry in every
    * - ``r1_completion_order``
      - entries deferred behind a hole
      - 6
-     - 8.89
+     - 8.83
      - 1, 2
+   * - ``r26_whole_segment_parked``
+     - the worked Write with segment 13 ahead of 12
+     - 0
+     - no entry
+     -
    * - ``r2_unmarked_send_between``
      - fragment parked behind an unmarked Send
      - 1
-     - 8.23
+     - 8.33
      - 0, 4
    * - ``r3_crc_split_offsets``
      - FPDUs split at every offset, lane 1 out of order
      - 8
-     - 1.90
-     - 1, 122
+     - 1.81
+     - 1, 33
    * - ``r4_send_and_readreq_same_msn``
      - Sends and Read Requests in one frame
      - 4
-     - 3.99
+     - 3.93
      - 0, 0
    * - ``r4_two_fpdu_send_orders``
      - two-FPDU Send in both orders
      - 4
-     - 9.74
+     - 9.70
      - 0, 1
    * - ``r5_single_segment_delays``
      - 64 KB Writes with one segment delayed
@@ -6863,12 +6879,12 @@ tb/top test``, asic form). Both wrapper forms give the same worst entry in every
    * - ``r5_slot_exhaustion``
      - five parked fragments on lane 0
      - 5
-     - 7.15
-     - 0, 12
+     - 7.22
+     - 0, 15
    * - ``refused_extend_parked_posts_once``
      - refused extend of a parked island
      - 48
-     - 7.82
+     - 7.69
      - 0, 13
    * - ``send_after_write_ack_order``
      - Sends behind an 8 KB Write
@@ -6878,7 +6894,7 @@ tb/top test``, asic form). Both wrapper forms give the same worst entry in every
    * - ``send_variants``
      - every untagged message kind
      - 9
-     - 6.73
+     - 6.69
      - 1, 1
    * - ``tagged_head_then_fragment``
      - tagged header, then a fragment of its FPDU
@@ -6888,27 +6904,27 @@ tb/top test``, asic form). Both wrapper forms give the same worst entry in every
    * - ``teardown_with_deferred``
      - teardown with a deferred entry, re-create
      - 2
-     - 9.65
+     - 9.62
      - 0, 5
    * - ``top_core_reset``
      - core soft reset in mid-traffic
      - 6
-     - 10.60
+     - 10.54
      - 0, 11
    * - ``top_core_reset_many``
      - 259 core soft resets in two groups
      - 10
-     - 8.93
+     - 8.91
      - 1, 2
    * - ``top_core_reset_wrap``
      - fifteen core soft resets, the last in mid-traffic
      - 4
-     - 8.69
+     - 8.64
      - 0, 1
    * - ``top_cq_pointers``
      - CQ_HEAD, CQ_TAIL and CQ_COUNT around a drain
      - 5
-     - 4.65
+     - 4.59
      - 0, 0
    * - ``top_fence_again``
      - FENCE written while the lane's fence is busy
@@ -6918,32 +6934,32 @@ tb/top test``, asic form). Both wrapper forms give the same worst entry in every
    * - ``top_fence_defer_budget``
      - FENCE writes among deferring FPDU ends
      - 256
-     - 7.08
+     - 6.72
      - 1, 23
    * - ``top_host_sweep``
      - registers, bridge commands, table-command results
      - 3
-     - 8.74
+     - 8.76
      - 0, 1
    * - ``top_mdio``
      - MDIO frames on both PHYs under traffic
      - 2
-     - 9.53
+     - 9.41
      - 1, 9
    * - ``top_port_enable_toggle``
      - PORT_ENABLE toggled under line-rate Writes
      - 1
-     - 8.26
+     - 8.24
      - 0, 46
    * - ``top_port_enable_toggle_crc``
      - the same with CRC
      - 1
-     - 8.20
+     - 8.30
      - 0, 46
    * - ``top_register_reset_values``
      - register values at power-on
      - 1
-     - 3.40
+     - 3.38
      - 0, 0
    * - ``top_rx0_soft_reset``
      - rx0 soft reset in mid-frame
@@ -6968,12 +6984,12 @@ tb/top test``, asic form). Both wrapper forms give the same worst entry in every
    * - ``top_sdram_reset``
      - SDRAM soft reset in mid-traffic
      - 2
-     - 10.03
+     - 9.97
      - 0, 11
    * - ``top_sdram_reset_long``
      - sdram soft reset held 250 µs
      - 4
-     - 10.42
+     - 10.40
      - 1, 7
    * - ``top_trace_capture``
      - four trace captures under traffic
@@ -6998,7 +7014,7 @@ tb/top test``, asic form). Both wrapper forms give the same worst entry in every
    * - ``top_usb_reset_in_drain``
      - usb soft reset that cuts a drain of 300
      - 305
-     - 8.66
+     - 6.88
      - 0, 3
    * - ``trace_fin_drop_class``
      - trace of an empty FIN dropped as drop_fin
@@ -7007,8 +7023,8 @@ tb/top test``, asic form). Both wrapper forms give the same worst entry in every
      - 0, 6
    * - ``tracker_drop_classes``
      - every tracker drop class, parser drops
-     - 107
-     - 16.34
+     - 108
+     - 16.28
      - 1, 4
    * - ``tracker_framing_error_later_fpdu``
      - framing errors in a later FPDU of an order
@@ -7033,7 +7049,7 @@ tb/top test``, asic form). Both wrapper forms give the same worst entry in every
    * - ``untagged_buffer_faults``
      - receive-buffer faults on lane 0
      - 9
-     - 6.52
+     - 6.50
      - 0, 0
    * - ``write_inorder``
      - 8 KB RDMA Write in order
