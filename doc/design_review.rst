@@ -635,7 +635,8 @@ is lost, and "cosmetic" when only a document or a margin statement was wrong.
      - degrades
      - None in the landing RTL. A register of each domain reset beside the logic it
        resets removes the path.
-     - runs/pnr/full_design.md (seeds 2 and 3 of c55d03d; seeds 1 to 3 of c04791f)
+     - runs/pnr/full_design.md (seeds 2 and 3 of c55d03d; seeds 1 to 3 of c04791f;
+       seeds 2 and 4 of c048ea0)
    * - R63
      - In the same run the frame FIFOs' abort nets reached cells across the die, and
        FIFO 0's data memory was split between block RAM rows 22 and 70 once row 46
@@ -643,7 +644,8 @@ is lost, and "cosmetic" when only a document or a margin statement was wrong.
      - degrades
      - None in the landing RTL. Fixing the frame FIFOs' blocks next to their pins in
        the floorplan, or registering the abort ahead of its loads.
-     - runs/pnr/full_design.md (seed 2 of c55d03d; seeds 1 to 3 of c04791f)
+     - runs/pnr/full_design.md (seed 2 of c55d03d; seeds 1 to 3 of c04791f; seeds 2
+       and 4 of c048ea0)
    * - R64
      - The edge takes a fragment island that holds the ends of FPDUs 0 and 1 and then
        replays the parked island behind it. The replay's entries at the edge reach the

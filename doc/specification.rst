@@ -7064,7 +7064,7 @@ Writes post no entry and measure nothing.
 
 The full-length runs (``make long``, Verilator, asic form) carry at least 2,000 frames a
 port at line rate and are judged as a case is, latency included. The figures below come
-from commit c04791f (runs/long/line_rate.md). All six pass, with both ports at 125.0
+from the RTL of c048ea0 (runs/long/line_rate.md). All six pass, with both ports at 125.0
 MB/s and no drop.
 
 .. list-table::
@@ -7079,14 +7079,14 @@ MB/s and no drop.
      - 11.55
    * - ``min_frames``
      - minimum frames of 24-byte FPDUs in order
-     - 1.32
+     - 1.26
    * - ``small_fpdus``
      - frames of 24-byte and of 20-byte tagged FPDUs, each closed by a Send
-     - 8.75
+     - 8.74
    * - ``replay_under_load``
-     - ``PARK_MAX_BYTES`` parked and replayed on port 0, round after round, small
-       FPDUs on port 1
-     - 13.35
+     - up to 896 parked bytes replayed on port 0, round after round, small FPDUs on
+       port 1
+     - 13.27
    * - ``sdram_mix``
      - bulk on port 0, scattered small FPDUs on port 1, host readback
      - 10.55
@@ -7094,8 +7094,8 @@ MB/s and no drop.
      - a Write and four zero-length Sends a frame, queue held, then drained
      - 11.49
 
-The mean latency of the replay run's first 100 entries is 9.99 µs and of its last 100
-13.14 µs, so later rounds take longer than the first ones, and the cause was not looked
+The mean latency of the replay run's first 100 entries on port 0 is 9.91 µs and of its
+last 100 13.09 µs, so later rounds take longer than the first ones, and the cause was not looked
 into. The runs use the testbench's own clock offsets of the two ports, so the worst
 alignment of both ports' frames with refresh, host bursts and the other lane's bursts has
 not been searched.
@@ -7951,18 +7951,18 @@ These points are not settled. Each gives the readings that the design holds toda
    * - Latency at line rate
      - Every top-level case times its entries from the last segment byte at the pins
        (section "Latency"). The full-length runs of ``make long`` carry at least
-       2,000 frames a port and pass on commit c04791f, worst entry 13.35 µs
-       (runs/long/line_rate.md). The replay case of the budget comes to 17.4 µs, and four connections of one lane that close their holes
-       back to back take 19.40 µs in the parking-limit runs, 0.6 µs inside the limit.
-       The limit of the lane is below a whole 1,460-byte segment, so 7 of the 47
-       single-segment delays of the worked example drop bytes (section "Cases"). The
+       2,000 frames a port and pass on the RTL of c048ea0, worst entry 13.27 µs
+       (runs/long/line_rate.md). The replay case of the budget comes to 18.5 µs, and
+       its committed case ``latency_replay_marked_data`` takes 18.68 µs, 1.3 µs inside
+       the limit. The 3/8 weight of the parking count rests on those runs
+       (runs/latency/parking_limit.md), not on a bound. The
        worst alignment of the two ports with refresh and host bursts was not searched.
        Out-of-order minimum frames that park and replay need more tracker time than
        they take on the wire (section "Lane rate").
    * - Line coverage
      - The record (runs/coverage/line_coverage.md) gives 92.8% of the RTL's lines
-       covered by the top-level cases against the 90% target on commit c04791f, which
-       is met. The lines
+       covered by the top-level cases against the 90% target on the RTL of c048ea0,
+       which is met. The lines
        not reached are listed there with the reason, mostly time-outs that need a
        domain stalled for 65,535 cycles and uncorrectable state words that cannot be
        made at the pins.

@@ -54,16 +54,16 @@ Outside CI:
 
 ## Status
 
-Test results below come from commit 1cb5b2b, whose clean checkout passed `make ci` (47
-steps, 0 failed, 7 minutes on a 15-core machine; the longest steps were the fpga-form
-top level, 405 s, synthesis, 375 s, and the asic-form top level, 335 s). Later commits
-change documents only. The RTL and constraints have not changed since c04791f, whose
-netlist the place-and-route runs, the netlist smoke test, the full-length runs and the
-coverage below used; commits after it changed one case (`latency_replay_small_sends`),
-`tb/long/gen_long.py`, documents and run records. Timing figures of units name their
-own run records in `runs/ooc/`, model runs are in `runs/model/`, the parking-limit runs
-in `runs/latency/`, the full-length runs in `runs/long/` and the coverage in
-`runs/coverage/`.
+Test results below come from commit 044283c, whose clean checkout passed `make ci` (47
+steps, 0 failed, 16 minutes on a 15-core machine with two place-and-route seeds beside
+it; the longest steps were the fpga-form top level, 911 s, the asic-form top level,
+699 s, and synthesis, 673 s). Later commits change documents and run records only.
+The RTL and constraints have not changed since c048ea0. The place-and-route runs used
+a checkout of e77eee3, and the out-of-context runs, the netlist smoke test, the
+full-length runs and the coverage a checkout of da56a1a, both with that RTL. Timing
+figures of units name their own run records in `runs/ooc/`, model runs are in
+`runs/model/`, the parking-limit runs in `runs/latency/`, the full-length runs in
+`runs/long/` and the coverage in `runs/coverage/`.
 
 Met:
 
@@ -134,10 +134,9 @@ Met:
   unexpected drop; the worst entry is 13.27 µs (replay under load).
 - Line coverage of this RTL by 68 top-level cases, 92.8% against 90%
   (`runs/coverage/line_coverage.md`).
-- The smoke test on the synthesized netlist of this RTL (`make netlist`, from the
-  synthesis of c04791f): `write_inorder`, `five_segment_reorder` and
-  `r4_send_and_readreq_same_msn` match their memory image, completions and counters
-  (645 s with three jobs).
+- The smoke test on the synthesized netlist of this RTL (`make netlist`):
+  `write_inorder`, `five_segment_reorder` and `r4_send_and_readreq_same_msn` match
+  their memory image, completions and counters (926 s with three jobs).
 - Planted faults: rows drawn by `scripts/mutate.py` (one in the LPF and one in a pin
   clock of the pin table), each caught, and planted faults for the top-level latency,
   dependency, trace, fence, state and rx-reset checks, the SDRAM burst rule, the lookup
@@ -145,15 +144,16 @@ Met:
 
 Open:
 
-- Place and route of c04791f (`make pnr-seeds` with the floorplan, static placer,
-  router1, `PNR_TIMEOUT=8400`, `runs/pnr/full_design.md`): all four seeds routed, in
-  960 to 2,051 s of routing, with no hold violation, no loaded net without routing and
-  every one of the 1,218 crossing nets inside its bound, and every bitstream packed.
-  Seed 4 meets every clock (core 58.1, sdram 128.1, rx0 147.6, rx1 135.9, usb 76.2
-  MHz). Seeds 1 (the committed seed), 2 and 3 meet core (59.3, 59.2, 61.2) and usb
-  (81.9, 76.9, 85.4) and miss sdram (119.3, 116.5, 95.9), rx0 (117.9, 114.6, 118.4) and
-  rx1 (121.0, 120.9, 118.8). The release rule (every clock, hold too, on the committed
-  seed and on one other) is not met, and `make pnr-seeds` fails on it.
+- Place and route of c048ea0 (`make pnr-seeds` with the floorplan, static placer,
+  router1, `PNR_TIMEOUT=8400`, `runs/pnr/full_design.md`): seeds 1, 2 and 4 routed,
+  in 2,114 to 7,063 s of routing, with no hold violation, no loaded net without routing
+  and every one of the 1,060 crossing nets inside its bound, and their bitstreams
+  packed; seed 3 had 15,367 arcs over capacity when the time limit stopped it. Every
+  routed seed meets core (61.7, 64.4, 63.4 MHz on seeds 1, 2, 4) and usb (81.6, 90.1,
+  83.4). Seeds 1 and 4 meet sdram (127.6, 125.2) and seed 2 misses it (105.4); all
+  three miss rx0 (111.6, 115.7, 124.5) and rx1 (110.9, 124.3, 115.3). The release
+  rule (every clock, hold too, on the committed seed and on one other) is not
+  met, and `make pnr-seeds` fails on it.
 - Two tracker rate checks miss the 33 cycles a segment at an MPA latency of 18: a
   parked FPDU and the one before it swapped (39.2 cycles a segment) and two
   connections that alternate with FPDUs split in three (39.1). At the pins a swapped
@@ -166,11 +166,14 @@ Open:
 
 ## Known issues
 
-- Place and route: the sdram and rx misses of seeds 1 to 3 come from the sdram
-  domain's soft reset synchronizer placed 53 to 67 rows from the controller, the frame
-  FIFOs' abort nets across the die and rx1's power-on reset synchronizer (design review
-  R62, R63). A register of each domain reset beside its logic, and the frame FIFO
-  blocks fixed next to their pins, are the fixes; they are not in this RTL.
+- Place and route: the sdram and rx misses come from the sdram domain's soft reset
+  synchronizer placed far from the controller, the frame FIFOs' abort nets across the
+  die and rx1's power-on reset synchronizer (design review R62, R63), on c048ea0 as on
+  c04791f. A register of each domain reset beside its logic, and the frame FIFO blocks
+  fixed next to their pins, are the fixes; they are not in this RTL.
+  Routing took 2,114 to 7,063 s on c048ea0 against 960 to 2,051 s on c04791f, and seed
+  3 did not route within the limit; the design grew by about 300 logic cells, and the
+  machine carried other runs meanwhile, but the cause was not looked into.
 - Tracker rate: see Open. The tracker's list step subtractors, the encoder's input
   multiplexer and the decoder's word multiplexer (about 400 cells a lane each) cannot
   go without changing the state layout or the pipeline's cycles.
@@ -187,6 +190,14 @@ Open:
   limit, until FIN, RST, an error, teardown or a core reset, so it can starve parking
   for the other connections of its lane. A single-segment delay of a connection
   without markers is refused when the early segment's parked bytes exceed 896.
+- The shorter flush made `latency_small_fpdus_line_rate` slower: its worst entry went
+  from 7.66 to 8.69 µs (both forms; the old write path on the same RTL gives 7.66 µs).
+  From the fourth frame on, each lane's Send waits 1.5 µs instead of 0.3 µs for the
+  acknowledge of its last burst. A probe of the SDRAM jobs shows both lanes' scattered
+  single-word writes still queued then, about 68 ns each: the idle flushes no longer
+  stall the lane pass, so the lanes offer their writes faster than the SDRAM takes
+  them and the backlog is left at the frame's end. It stays inside the small-FPDU
+  budget of 11.1 µs, whose SDRAM row (0.3 µs) it exceeds; not looked into further.
 - APPLY's meet tests use island values that CLASS registered. The tracker unit
   testbench asserts that no list step runs between the two for an extend, a locate or a
   fragment; the top-level testbench does not watch it.

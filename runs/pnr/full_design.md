@@ -7,6 +7,59 @@ The summary lines below come from scripts/pnr_summary.py on the run's own report
 From commit f0374a4 on, `--pre-place constr/floorplan.py` fixes the tracker's state SRAM
 and island pool blocks (below).
 
+## RTL of c048ea0
+
+The RTL of c048ea0 (run from a checkout of e77eee3) adds the counted parked bytes of
+the tracker, the shorter flush of the placement write path and the framer's CRC group
+distance to c04791f, and none of the timing fixes proposed under R62 and R63. Its
+netlist has 43,947 LUT4, 4,939 CCU2C, 29,025 flip-flops and 177 DP16KD and places in
+58,155 logic cells. `make pnr-seeds` ran with `PNR_TIMEOUT=8400`. Its synthesis shared
+the machine with the clean-checkout CI (load about 40), and its routing with the
+out-of-context runs, `make long`, `make coverage`, the netlist smoke test and a second
+clean-checkout CI.
+
+| Seed | Wall time (routing) | core (50) | sdram (125) | rx0 (125) | rx1 (125) | usb (60) | Release rule |
+|---|---|---|---|---|---|---|---|
+| 1 (committed) | 7,524 s (7,063 s) | 61.7 | 127.6 | 111.6 | 110.9 | 81.6 | not met |
+| 2 | 3,351 s (2,948 s) | 64.4 | 105.4 | 115.7 | 124.3 | 90.1 | not met |
+| 3 | 8,400 s, stopped | | | | | | not routed: 15,367 arcs over capacity after 7,900 s of routing |
+| 4 | 2,568 s (2,114 s) | 63.4 | 125.2 | 124.5 | 115.3 | 83.4 | not met |
+
+Seeds 1, 2 and 4 routed with no hold violation, no loaded net without routing and all
+1,060 crossing nets inside their bounds (worst 5.98 ns of 8.0 on seed 4), and their
+bitstreams packed. Seed 3 had not routed when `PNR_TIMEOUT` stopped it, and its summary
+fails for want of a report. Routing took far longer than on c04791f (960 to 2,051 s):
+seed 1's overused arcs fell only from about 24,000 to 15,000 between 4,100 and
+6,300 s of routing, and then to none by 7,063 s. No
+seed meets every clock, so the release rule is not met, and `make pnr-seeds` says so
+and fails:
+
+    seed 3: NOT MET
+      line 1 not understood: missing build/pnr/seed3/report.json
+    release rule NOT MET: the committed seed 1 does not meet it
+
+The misses have the causes of R62 and R63, as on c04791f. On seed 2 the sdram path
+starts at the domain's soft reset synchronizer, rx0's at its soft reset synchronizer
+through the frame FIFO's abort net across the die, and rx1's at its power-on reset
+synchronizer:
+
+    Info:   clk-to-q  0.40  0.40 Source u_rst_sdram.srst_TRELLIS_FF_Q.Q
+    Info:      setup  0.00  9.49 Source u_sdram.g_bank[2].act_next_LUT4_Z_2_B_TRELLIS_FF_Q.DI
+    Info: 2.02 ns logic, 7.47 ns routing
+    Info:   clk-to-q  0.40  0.40 Source u_rst_rx0.u_soft.meta_TRELLIS_FF_DI_Q_TRELLIS_FF_Q_CE_TRELLIS_FF_DI.Q
+    Info:    routing  5.56  5.96 Net g_rx[0].u_fifo.abort_LUT4_Z_D[0] (84,5) -> (6,61)
+    Info: 1.29 ns logic, 7.35 ns routing
+    Info:   clk-to-q  0.40  0.40 Source u_rst_rx1.por_sync_TRELLIS_FF_DI.Q
+    Info:      setup  0.29  8.05 Source u_rst_rx1.u_soft.meta_TRELLIS_FF_DI_Q_TRELLIS_FF_Q_CE_TRELLIS_FF_DI.LSR
+    Info: 0.86 ns logic, 7.18 ns routing
+
+Seed 1 meets sdram (127.6) and misses rx0 and rx1 on the same two paths (7.66 and
+8.15 ns of routing). On seed 4 sdram is met (125.2) and rx0 misses by 0.5 MHz on the same abort net
+(5.72 ns from (84,5) to (7,60)), and rx1 by 9.7 MHz on its power-on reset synchronizer
+(3.18 ns to (31,45), then 4.63 ns to (94,85)). The core clock reaches 61.7 to 64.4 MHz,
+with the tracker's encoder input at the end of its critical path on seeds 2 and 4. Placement of seed 4
+is `placement_c048ea0_seed4.png`.
+
 ## RTL of c04791f
 
 The RTL of c04791f carries the mends of the defects found at the pins (edge release
