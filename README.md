@@ -82,8 +82,7 @@ Met:
   which it does not hold.
 - Reference model and traffic generator with 88 tests of its own, among them the
   design review's zero-drop check of the single-segment delays and the lookup's
-  capacity model
-  (`ref/lookup_capacity.py`), and the case folders of `tests/cases`.
+  capacity model (`ref/lookup_capacity.py`), and the case folders of `tests/cases`.
 - The whole receive path at full size (both 64-bit lanes, 1,024 connections) and the
   shell, lint clean in both wrapper forms.
 - The top-level testbench at the pins passes all 69 of its cases in both wrapper
