@@ -25,9 +25,12 @@ module rst_sync #(
     assign rst_n = por_sync[1];
 
     // SOFT
+    // The synchronizer is cleared by the raw power-on reset, not by rst_n, so no timed
+    // path runs from por_sync to it: the placer puts it beside the request's source.
+    // The hold and srst registers below keep the domain in reset until rst_n is released.
     sync_bit u_soft (
         .clk   (clk),
-        .rst_n (rst_n),
+        .rst_n (por_n),
         .d     (soft_req),
         .q     (soft_sync)
     );

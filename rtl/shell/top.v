@@ -112,8 +112,8 @@ module top (
     wire rst_n_tx,    srst_tx;
     wire rst_n_sdram, srst_sdram;
     wire rst_n_usb,   srst_usb,   srst_next_usb;
-    wire rst_n_rx0,   srst_rx0;
-    wire rst_n_rx1,   srst_rx1;
+    wire rst_n_rx0_gen, srst_rx0_gen;
+    wire rst_n_rx1_gen, srst_rx1_gen;
 
     wire rst_n_core_sync;
     wire rst_core_glb;
@@ -156,6 +156,36 @@ module top (
         .srst_next ()
     );
 
+    // The sdram and rx blocks take their resets from registered copies, so that the
+    // generator's nets are short or carry a whole cycle to a single register.
+    wire rst_n_sd_sub,  srst_sd_sub;
+    wire rst_n_sd_arb,  srst_sd_arb;
+    wire rst_n_sd_ctrl, srst_sd_ctrl;
+
+    rst_copy u_rst_sd_sub (
+        .clk      (clk_sdram),
+        .rst_n_in (rst_n_sdram),
+        .srst_in  (srst_sdram),
+        .rst_n    (rst_n_sd_sub),
+        .srst     (srst_sd_sub)
+    );
+
+    rst_copy u_rst_sd_arb (
+        .clk      (clk_sdram),
+        .rst_n_in (rst_n_sdram),
+        .srst_in  (srst_sdram),
+        .rst_n    (rst_n_sd_arb),
+        .srst     (srst_sd_arb)
+    );
+
+    rst_copy u_rst_sd_ctrl (
+        .clk      (clk_sdram),
+        .rst_n_in (rst_n_sdram),
+        .srst_in  (srst_sdram),
+        .rst_n    (rst_n_sd_ctrl),
+        .srst     (srst_sd_ctrl)
+    );
+
     rst_sync u_rst_usb (
         .clk       (clk_usb),
         .por_n     (por_n),
@@ -169,8 +199,8 @@ module top (
         .clk       (clk_rx0),
         .por_n     (por_n),
         .soft_req  (soft_req_rx[0] | rx_lost[0]),
-        .rst_n     (rst_n_rx0),
-        .srst      (srst_rx0),
+        .rst_n     (rst_n_rx0_gen),
+        .srst      (srst_rx0_gen),
         .srst_next ()
     );
 
@@ -178,8 +208,8 @@ module top (
         .clk       (clk_rx1),
         .por_n     (por_n),
         .soft_req  (soft_req_rx[1] | rx_lost[1]),
-        .rst_n     (rst_n_rx1),
-        .srst      (srst_rx1),
+        .rst_n     (rst_n_rx1_gen),
+        .srst      (srst_rx1_gen),
         .srst_next ()
     );
 
@@ -216,8 +246,12 @@ module top (
     wire [31:0]  cnt_rx_abort;
 
     wire [1:0]   clk_rx  = {clk_rx1, clk_rx0};
-    wire [1:0]   rst_n_rx = {rst_n_rx1, rst_n_rx0};
-    wire [1:0]   srst_rx = {srst_rx1, srst_rx0};
+    wire [1:0]   rst_n_rx_gen = {rst_n_rx1_gen, rst_n_rx0_gen};
+    wire [1:0]   srst_rx_gen  = {srst_rx1_gen, srst_rx0_gen};
+    wire [1:0]   rst_n_rx;                  // MAC copies
+    wire [1:0]   srst_rx;
+    wire         srst_rx0 = srst_rx[0];
+    wire         srst_rx1 = srst_rx[1];
     wire [7:0]   rgmii_rxd = {phy1_rxd, phy0_rxd};
     wire [1:0]   rgmii_rx_ctl = {phy1_rx_ctl, phy0_rx_ctl};
 
@@ -237,6 +271,24 @@ module top (
             wire        rd_req;
             wire [63:0] rd_data;
             wire        frame_done;
+            wire        fifo_rst_n;
+            wire        fifo_srst;
+
+            rst_copy u_rst_mac (
+                .clk      (clk_rx[p]),
+                .rst_n_in (rst_n_rx_gen[p]),
+                .srst_in  (srst_rx_gen[p]),
+                .rst_n    (rst_n_rx[p]),
+                .srst     (srst_rx[p])
+            );
+
+            rst_copy u_rst_fifo (
+                .clk      (clk_rx[p]),
+                .rst_n_in (rst_n_rx_gen[p]),
+                .srst_in  (srst_rx_gen[p]),
+                .rst_n    (fifo_rst_n),
+                .srst     (fifo_srst)
+            );
 
             rgmii_rx u_mac (
                 .clk_rx       (clk_rx[p]),
@@ -255,8 +307,8 @@ module top (
 
             frame_fifo u_fifo (
                 .clk_rx      (clk_rx[p]),
-                .rx_rst_n    (rst_n_rx[p]),
-                .rx_srst     (srst_rx[p]),
+                .rx_rst_n    (fifo_rst_n),
+                .rx_srst     (fifo_srst),
                 .word_valid  (word_valid),
                 .word_data   (word_data),
                 .frame_end   (frame_end),
@@ -299,7 +351,7 @@ module top (
 
             clk_loss u_loss (
                 .clk_rx     (clk_rx[p]),
-                .rx_rst_n   (rst_n_rx[p]),
+                .rx_rst_n   (rst_n_rx_gen[p]),
                 .clk_core   (clk_core),
                 .core_rst_n (rst_n_core),
                 .lost       (rx_lost[p])
@@ -423,8 +475,8 @@ module top (
         .usb_rst_n      (rst_n_usb),
         .usb_srst       (srst_usb),
         .sd_clk         (clk_sdram),
-        .sd_rst_n       (rst_n_sdram),
-        .sd_srst        (srst_sdram),
+        .sd_rst_n       (rst_n_sd_sub),
+        .sd_srst        (srst_sd_sub),
         .lw_valid       (lw_valid),
         .lw_ready       (lw_ready),
         .lw_data        (lw_data),
@@ -520,8 +572,8 @@ module top (
 
     wr_arbiter u_arbiter (
         .clk            (clk_sdram),
-        .rst_n          (rst_n_sdram),
-        .srst           (srst_sdram),
+        .rst_n          (rst_n_sd_arb),
+        .srst           (srst_sd_arb),
         .l0_beat_valid  (wq_beat_valid[0]),
         .l0_beat_entry  (wq_beat_entry[9:0]),
         .l0_burst_valid (wq_burst_valid[0]),
@@ -576,8 +628,8 @@ module top (
     sdram_ctrl u_sdram (
         .clk         (clk_sdram),
         .clk_out     (clk_sdram_out),
-        .rst_n       (rst_n_sdram),
-        .srst        (srst_sdram),
+        .rst_n       (rst_n_sd_ctrl),
+        .srst        (srst_sd_ctrl),
         .ready       (sdram_ready),
         .job_valid   (job_valid),
         .job_ready   (job_ready),
