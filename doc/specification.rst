@@ -1375,6 +1375,9 @@ Parameters
    * - ``DEFER_DEPTH``
      - 64
      - deferred store entries per lane
+   * - ``DEFER_WEIGHT``
+     - 14
+     - counted bytes that each entry of the deferred store takes of ``PARK_MAX_BYTES``
    * - ``ACKW_DEPTH``
      - 16
      - acknowledge-wait entries per lane
@@ -1582,9 +1585,9 @@ nothing placed ever has to be taken back and every entry is posted once:
   piece is
   dropped without an order when it finds no island, even if the locate would have
   found ``h = a``. A piece without a whole marker gets no locate and never needs one.
-- Parking is allowed when a slot is free and the lane's counted bytes plus the count
-  of the leading part, ``h - a``, stay within ``PARK_MAX_BYTES`` (section "Parking and
-  replay"). The lane's counted bytes sum over all its valid slots, whichever
+- Parking is allowed when a slot is free and the lane's counted bytes, the count of
+  the leading part ``h - a`` and ``DEFER_WEIGHT`` for each entry of the lane's deferred
+  store stay within ``PARK_MAX_BYTES`` (section "Parking and replay"). The lane's counted bytes sum over all its valid slots, whichever
   connection holds them, so the replay work that one lane can owe is bounded however
   many connections close their holes together. The test is made when the
   locate order has returned ``h``, before the park order is issued, so it counts only
@@ -1743,6 +1746,28 @@ the 20 µs. Each slot therefore counts its ``n`` parked bytes as
 - ``n`` on a connection without markers, or when ``n <= 516``;
 - ``516 + ceil(3 (n - 516) / 8)`` otherwise (870 for a whole 1,460-byte segment).
 
+The deferred store shares the limit. The edge move that replays a parked part also
+releases the deferred entries behind it, and both come after the closing segment's own
+entries, so the lane bounds them together. Each entry held in the lane's deferred store
+counts ``DEFER_WEIGHT`` bytes, and with ``S`` the counted bytes of the lane's slots and
+``D`` its stored entries the lane keeps ``S + 14 D <= 896``. A full store alone takes
+the whole limit, so a lane with nothing parked defers as many entries as before.
+
+- A leading part is parked only if its count fits in ``896 - S - 14 D``, with ``D``
+  taken when the piece's order was issued.
+- An order beyond the edge may end ``min(64 - D, floor((896 - S) / 14) - D)`` FPDUs,
+  at least 0 (section "Deferred completions"), with ``S`` and ``D`` taken when the
+  order is issued.
+- A FIN is held in an island only when that number is at least 1.
+
+The weight follows from the costs measured at the pins. A released entry takes the
+lane at most 5 cycles (100 ns) to post, while 14 counted bytes of a marked part stand
+for 37 bytes of payload, about 190 ns of writes at 4 bytes a cycle. With a weight of
+14 the slowest mix is therefore the most parked bytes alone. Within one located piece
+the two are not counted against each other: the order's budget is fixed before its
+leading part is known, and the park test that follows uses ``D`` from before the
+order, so a piece can park its leading part and defer the entries of its own pass.
+
 A part of any length up to a whole segment fits an otherwise empty lane when the
 connection has markers, so every single-segment delay of a marked stream parks. A
 connection without markers counts every byte, so a single-segment delay of such a
@@ -1776,8 +1801,9 @@ entry if the FPDU completes normally, and nothing otherwise.
   after the placement unit has flushed its write-combining buffer. It is posted to the
   completion queue when the write acknowledge covers ``W``. The acknowledge wait posts
   in order. When it is full the lane stalls, and it never drops.
-- An order beyond the edge carries a budget, ``wo_fpdu_max``, the number of free
-  entries in the deferred store. The tracker issues it only after every earlier order
+- An order beyond the edge carries a budget, ``wo_fpdu_max``, the number of entries
+  that the lane may still defer: the free entries of the store, less what the parked
+  bytes take of the shared limit (section "Parking and replay"). The tracker issues it only after every earlier order
   of the lane has returned its done, so the budget depends on the segment order alone.
   Every FPDU end of the pass counts against the budget, whether it makes an entry or
   not, because a tagged FPDU makes one only when its CRC fails or its placement check
@@ -1803,8 +1829,8 @@ it has been taken:
   slots are freed at once, because their bytes can never be replayed and would
   otherwise hold the lane's ``PARK_MAX_BYTES``. Later segments with bytes at or after
   the edge count ``drop_closed``;
-- at the ``right`` of the highest island, when ``fin_isl`` is 0 and the deferred store
-  has a free entry: ``right`` moves to ``f + 1``, ``fin_isl`` is set and the type 6
+- at the ``right`` of the highest island, when ``fin_isl`` is 0 and the lane may
+  still defer an entry (section "Parking and replay"): ``right`` moves to ``f + 1``, ``fin_isl`` is set and the type 6
   entry goes to the deferred store with ``end_seq = f + 1``. The edge sets ``closed``
   when it passes ``f + 1``;
 - a FIN already taken is a duplicate;
@@ -2393,11 +2419,11 @@ so pulses of one class never merge.
      - leading fragments that found no free parking slot
    * - ``drop_park_limit``
      - 14
-     - leading fragments that would take the lane's counted parked bytes over
-       ``PARK_MAX_BYTES``
+     - leading fragments that would take the lane's counted parked bytes, with its
+       deferred entries, over ``PARK_MAX_BYTES``
    * - ``drop_defer_full``
      - 15
-     - pieces cut short by the deferred store budget
+     - pieces cut short by the deferred budget
    * - ``dup_seg``, ``dup_bytes``
      - 0
      - all-duplicate segments and trimmed bytes (trace event 0)
@@ -2427,7 +2453,8 @@ sequencer is idle and no write is pending, so it always returns what the item be
 it wrote, whatever its connection. The one exception is the bypass below, which never
 reads. The MPA unit takes one order at a time (``wo_ready`` is high only while it is
 idle), so a lane never has more than one order outstanding, and ``wo_fpdu_max`` is
-``df_free`` sampled at DECIDE.
+``df_free`` sampled at DECIDE less the registered ``defer_cut``, ``64 - floor((896 -
+S) / 14)``, at least 0.
 
 The bypass keeps the working copy for the next segment of the same connection. In any
 cycle of WB it takes the item in IN straight into the sequencer when all of these

@@ -14,6 +14,7 @@ PARK_SLOT_BYTES = 2048
 PARK_MAX_BYTES = 896       # counted parked bytes per lane
 PARK_FULL_COUNT = 516      # a marked part counts this much in full, 3/8 of the rest
 DEFER_DEPTH = 64           # deferred entries per lane
+DEFER_WEIGHT = 14          # counted bytes that a deferred entry takes of PARK_MAX_BYTES
 CQ_DEPTH = 512
 ULPDU_MAX = 65524
 
@@ -145,6 +146,14 @@ class Lane:
     @property
     def counted_bytes(self):
         return sum(count for _, _, _, count in self.slots)
+
+    @property
+    def defer_room(self):
+        """Entries the lane may still defer. The deferred store and the parked bytes
+        share PARK_MAX_BYTES, a deferred entry counting DEFER_WEIGHT bytes, because the
+        edge move that replays a parked part also releases the entries behind it."""
+        shared = (PARK_MAX_BYTES - self.counted_bytes) // DEFER_WEIGHT - self.deferred_used
+        return max(0, min(DEFER_DEPTH - self.deferred_used, shared))
 
     def note(self, conn):
         """Track the highest resource use, for reports only."""
@@ -487,7 +496,7 @@ class Model:
             return
         highest = conn.islands[-1] if conn.islands else None
         if whole and highest is not None and highest.right == end and not highest.fin \
-                and lane.deferred_used < DEFER_DEPTH:
+                and lane.defer_room > 0:
             highest.right = end + 1
             highest.fin = True
             self.trace.append((conn.id, "fin_island", end, end + 1))
@@ -755,7 +764,7 @@ class Model:
         conn.have[lo:hi] = b"\1" * (hi - lo)
         stop, next_context, added = hi, None, 0
         if context is not None:
-            budget = DEFER_DEPTH - lane.deferred_used
+            budget = lane.defer_room
             stop, next_context, added = self.framed_pass(conn, context, lo + parked, hi, budget)
             if stop < hi:
                 conn.have[stop:hi] = bytes(hi - stop)
@@ -830,7 +839,8 @@ class Model:
         lane = self.lanes[conn.lane]
         if lane.slots_used >= PARK_SLOTS or length > PARK_SLOT_BYTES:
             return "drop_park_slot"
-        if lane.counted_bytes + park_count(conn, length) > PARK_MAX_BYTES:
+        if lane.counted_bytes + park_count(conn, length) \
+                + DEFER_WEIGHT * lane.deferred_used > PARK_MAX_BYTES:
             return "drop_park_limit"
         return None
 
