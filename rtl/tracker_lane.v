@@ -551,6 +551,9 @@ module tracker_lane #(
     reg  [1:0]   pk_free_idx;
     reg  [9:0]   park_room;         // counted bytes the lane may still park
     reg  [12:0]  park_room_marked;  // limit on 3 n for a marked part over 516 bytes
+    reg  [6:0]   park_defer;        // deferred entries counted beside the slots
+    reg  [9:0]   slot_room;         // 896 - S
+    reg  [6:0]   defer_cut;         // entries of the store that the slots take
     reg          rp_hit;            // a slot of the connection begins at the edge
     reg  [1:0]   rp_idx;
     reg  [10:0]  rp_len;
@@ -841,10 +844,25 @@ module tracker_lane #(
         end
     endfunction
 
-    wire [9:0]  room_full      = PARK_MAX_BYTES[9:0] - lane_sum[9:0];
-    wire [12:0] room_marked    = PARK_MARKED_MAX - {lane_sum[9:0], 3'd0};
-    wire        room_none      = lane_sum >= PARK_MAX_BYTES;
-    wire        room_no_marked = lane_sum > {3'd0, PARK_MARKED_MAX[12:3]};
+    // SHARED LIMIT
+    // Each stored deferred entry takes 14 of PARK_MAX_BYTES, so the limits are set on
+    // S + 14 D. D is held from DECIDE until the locate's park decision, so that decision
+    // counts the store as the order found it, without the order's own entries.
+    wire [12:0] park_total     = lane_sum + {2'd0, park_defer, 4'd0} - {5'd0, park_defer, 1'b0};
+    wire [9:0]  room_full      = PARK_MAX_BYTES[9:0] - park_total[9:0];
+    wire [12:0] room_marked    = PARK_MARKED_MAX - {park_total[9:0], 3'd0};
+    wire        room_none      = park_total >= PARK_MAX_BYTES;
+    wire        room_no_marked = park_total > {3'd0, PARK_MARKED_MAX[12:3]};
+    wire        slots_full     = lane_sum >= PARK_MAX_BYTES;
+    wire        defer_hold     = (sq_state == Q_ORDER) || (sq_state == Q_WAIT) || (sq_state == Q_LDEC);
+
+    // floor(x / 14) as (x * 4682) / 65536, exact for x up to 896
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [22:0] slot_room_scaled = {1'b0, slot_room, 12'd0} + {4'd0, slot_room, 9'd0} +
+                                   {7'd0, slot_room, 6'd0} + {10'd0, slot_room, 3'd0} +
+                                   {12'd0, slot_room, 1'b0};
+    /* verilator lint_on UNUSEDSIGNAL */
+    wire [6:0]  defer_budget     = (df_free > defer_cut) ? df_free - defer_cut : 7'd0;
 
     // A leading part that holds only the marker in front of the header is not parked.
     // The allowance is used only where the part is dq_lead, so it is tested on dq_lead.
@@ -1235,6 +1253,9 @@ module tracker_lane #(
             pk_free_idx  <= 2'd0;
             park_room    <= PARK_MAX_BYTES[9:0];
             park_room_marked <= PARK_MARKED_MAX;
+            park_defer   <= 7'd0;
+            slot_room    <= PARK_MAX_BYTES[9:0];
+            defer_cut    <= 7'd0;
             rp_hit       <= 1'b0;
             rp_idx       <= 2'd0;
             rp_len       <= 11'd0;
@@ -1281,6 +1302,10 @@ module tracker_lane #(
                 pk_free_idx  <= sl_free_idx;
                 park_room    <= room_none ? 10'd0 : room_full;
                 park_room_marked <= room_no_marked ? 13'd0 : room_marked;
+                if (!defer_hold)
+                    park_defer <= 7'd64 - df_free;
+                slot_room    <= slots_full ? 10'd0 : PARK_MAX_BYTES[9:0] - lane_sum[9:0];
+                defer_cut    <= 7'd64 - slot_room_scaled[22:16];
                 rp_hit       <= sl_edge_any;
                 rp_idx       <= sl_edge_idx;
                 rp_len       <= sl_len[sl_edge_idx];
@@ -1640,7 +1665,7 @@ module tracker_lane #(
                         wo_src      <= sq_src + seg_off;
                         wo_mk_phase <= pos[8:0] - ws_mk_base;
                         wo_tag      <= wo_tag + 8'd1;
-                        wo_fpdu_max <= {1'b0, df_free};
+                        wo_fpdu_max <= {1'b0, defer_budget};
                         lx_ext      <= cl_at_right && !cl_rknown;
                         lx_a_off    <= off_pos[19:0];
                         wo_ctx      <= edge_ctx_out;
@@ -2178,7 +2203,7 @@ module tracker_lane #(
                                 sq_state <= Q_ISL;
                             end
                         end else if (!seg_lost && ws_isl_cnt != 3'd0 && cl_fin_top && !ws_fin_isl &&
-                                     df_free != 7'd0) begin
+                                     defer_budget != 7'd0) begin
                             // held by the highest island until the edge passes it
                             iop_kind   <= I_SETR;
                             iop_k      <= top_isl;
