@@ -10,7 +10,8 @@ import textwrap
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from iwarpref import casefile, trace, wire  # noqa: E402
-from iwarpref.model import CQ_DEPTH, PARK_MAX_BYTES, park_count  # noqa: E402
+from iwarpref.model import CQ_DEPTH, DEFER_DEPTH, DEFER_WEIGHT  # noqa: E402
+from iwarpref.model import PARK_MAX_BYTES, park_count  # noqa: E402
 from iwarpref.net import ACK, FIN, PSH, RST, SYN, build_frame, fcs, parse_frame  # noqa: E402
 from iwarpref.traffic import MSS, Case, pattern  # noqa: E402
 
@@ -1152,19 +1153,7 @@ def parser_faults(c, tx, segment):
 
 @case
 def tracker_drop_classes(full):
-    c = Case("tracker_drop_classes", textwrap.wrap(
-        "Every drop class of the tracker that the reference model can produce, and the "
-        "parser drops on lane 1. Lane 0: a data segment with SYN (drop_syn); bytes after "
-        "a FIN that the edge took (drop_closed); a retransmitted segment with FIN that "
-        "ends at the edge while an island exists (drop_fin); a segment 1 MB beyond the "
-        "edge (drop_range); a fifth island (drop_isl_full); a whole segment to park when "
-        "1,000 bytes are parked (drop_park_limit); last, an empty FIN beyond a "
-        "gap (drop_fin), an empty RST below the edge (drop_rst) and a Send of the RST's "
-        "connection behind them. Lane 1: 100 zero-length Sends beyond a hole, more than the 64 "
-        "deferred entries of the lane (drop_defer_full), and a bad FCS, bad IPv4 and TCP "
-        "checksums, an IPv4 fragment, a UDP datagram, an ARP frame, an IPv4 header with "
-        "IHL 4, an empty ACK and an unknown 4-tuple. Every dropped segment of a stream is "
-        "sent again afterwards, so every Write and Send completes.", 84))
+    c = Case("tracker_drop_classes", [])
     senders = {}
     for cid, lane in ((1, 0), (2, 0), (3, 0), (4, 0), (5, 0), (6, 0), (7, 1), (8, 1)):
         tx = c.connection(cid, lane, remote_ip=0x0A000300 + cid, remote_port=0x4200 + cid)
@@ -1231,9 +1220,9 @@ def tracker_drop_classes(full):
     tx.emit([segments[0], segments[2], segments[3], segments[1]])
     tx.emit(segments[3:])
 
-    # Empty segments last on lane 0: a FIN beyond a gap (drop_fin), an RST below the
-    # edge (drop_rst), then a Send of the same connection
-    tx, stag = senders[3]
+    # Empty segments last on lane 0: a FIN beyond a gap on an open connection (drop_fin),
+    # an RST below the edge (drop_rst), then a Send of the RST's connection
+    tx, stag = senders[4]
     tx.emit([(len(tx.stream.data) + 200, 0)], flags=ACK | FIN)
     tx, stag = senders[1]
     far_frame(c, tx, -1000, b"", flags=ACK | RST)
@@ -1244,7 +1233,8 @@ def tracker_drop_classes(full):
     # drop_defer_full on lane 1
     tx, stag = senders[7]
     write = tx.write(stag, 0, pattern(416, 2000))
-    for _ in range(100):
+    send_count = 100
+    for _ in range(send_count):
         tx.send(b"")
     tx.write(stag, 8 * KB, pattern(417, 300))
     sends = fpdu_segments(tx, 1460)
@@ -1260,6 +1250,41 @@ def tracker_drop_classes(full):
     tx.emit(segments[:1])
     parser_faults(c, tx, segments[1])
     tx.emit(segments[1:])
+
+    model = c.finish()
+    drops = [{name: value for name, value in lane.counters.items()
+              if value and name.startswith("drop_")} for lane in model.lanes]
+    assert drops[0] == {"drop_syn": 1, "drop_rst": 1, "drop_fin": 1, "drop_closed": 2,
+                        "drop_range": 1, "drop_isl_full": 1, "drop_park_limit": 1}
+    assert drops[1] == {"drop_fcs": 1, "drop_ethertype": 1, "drop_ip_header": 1,
+                        "drop_ip_checksum": 1, "drop_ip_fragment": 1, "drop_not_tcp": 1,
+                        "drop_tcp_checksum": 1, "drop_no_payload": 1, "drop_lookup_miss": 1,
+                        "drop_park_limit": 1, "drop_defer_full": 2}
+    (whole, whole_end), (lead, lead_end) = parks(model, 7)
+    counted = park_count(senders[7][0].stream, whole_end - whole)
+    budget = (PARK_MAX_BYTES - counted) // DEFER_WEIGHT
+    assert lead == whole_end and model.peaks()["deferred"] == budget
+    c.description = textwrap.wrap(
+        "Eight of the tracker's drop classes and every parser drop, each provoked by the "
+        "traffic named. Lane 0: a data segment with SYN (drop_syn); bytes "
+        "after a FIN that the edge took (drop_closed); a retransmitted segment with FIN "
+        "that ends at the edge while an island lies beyond, so the edge takes the FIN "
+        "and the missing segment that follows counts drop_closed; a segment 1 MB beyond "
+        "the edge (drop_range); a fifth island (drop_isl_full); a whole segment to park "
+        "when 1,000 bytes are parked (drop_park_limit); last, an empty FIN beyond a gap "
+        "on an open connection (drop_fin), an empty RST below the edge (drop_rst) and a "
+        "Send of the RST's connection behind them. Lane 1: %d zero-length Sends beyond a "
+        "hole. The first segment behind the hole is parked whole and counts %d. The next "
+        "parks its %d-byte leading part, and its pass may end floor((%d - %d) / %d) = %d "
+        "FPDUs (drop_defer_full). Those %d deferred entries count %d bytes, so the third "
+        "segment's leading part is refused although the parked bytes alone would take "
+        "it (drop_park_limit), and its pass may end none (drop_defer_full). Then a bad "
+        "FCS, bad IPv4 and TCP checksums, an IPv4 fragment, a UDP datagram, an ARP frame, "
+        "an IPv4 header with IHL 4, an empty ACK and an unknown 4-tuple. Every dropped "
+        "segment of a stream is sent again afterwards, so every Write and Send completes "
+        "but those of the connection that the retransmitted FIN closes."
+        % (send_count, counted, lead_end - lead, PARK_MAX_BYTES, counted, DEFER_WEIGHT, budget,
+           budget, budget * DEFER_WEIGHT), 84)
     return c
 
 
@@ -1726,27 +1751,36 @@ def latency_replay_counted_limit(full):
     assert read_responses_to(first, stag, end) == end
 
     # Connections 3 and 4 park right in front of the FPDU that holds their first marker
-    # after S0: 3 the bytes that the lane has left, 4 one byte more.
-    left = PARK_MAX_BYTES - park_count(first.stream, MSS)
+    # after S0: 3 the bytes that the lane has left, 4 one byte more. Connection 3's piece
+    # ends with that FPDU, the one end that its budget allows, and connection 4's at the
+    # FPDU's CRC field, so that no pass is cut.
+    counted = park_count(first.stream, MSS)
+    left = PARK_MAX_BYTES - counted
+    budget = left // DEFER_WEIGHT
     pieces = []
     for tx, tx_stag, length in ((second, second_stag, left), (third, third_stag, 1)):
         for _ in range(27):                        # one FPDU past the marker at S0 + 512
             tx.read_response(tx_stag, 0, b"")
-        start = fpdu_holding(tx, wire.MARKER_PERIOD)[0] - length
+        header, fpdu_end = fpdu_holding(tx, wire.MARKER_PERIOD)
+        start = header - length
         edge = fpdu_holding(tx, start)[0]
-        pieces.append((edge, start, len(tx.stream.data)))
-    (second_edge, second_start, second_end), (third_edge, third_start, third_end) = pieces
+        pieces.append((edge, start, fpdu_end, len(tx.stream.data)))
+    (second_edge, second_start, second_stop, second_end), (third_edge, third_start, third_stop,
+                                                            third_end) = pieces
+    third_stop -= 4
+    assert budget == 1 and third_stop >= wire.MARKER_PERIOD + wire.MARKER_BYTES
 
     first.emit([(0, hole)])
     second.emit([(0, second_edge)])
     third.emit([(0, third_edge)])
     first.emit([(parked, MSS)])
-    second.emit([(second_start, second_end - second_start)])
-    third.emit([(third_start, third_end - third_start)])
+    second.emit([(second_start, second_stop - second_start)])
+    third.emit([(third_start, third_stop - third_start)])
     closing = sum(1 for item in c.ports[0] if item[0] == "frame")
     first.emit([(hole, MSS)])
     second.emit([(second_edge, second_start - second_edge)])
     third.emit([(third_edge, third_start - third_edge), (third_start, third_end - third_start)])
+    second.emit([(second_stop, second_end - second_stop)])
     other.emit(small_fpdu_frames(other, other_stag, frames))
 
     model = c.finish()
@@ -1754,10 +1788,15 @@ def latency_replay_counted_limit(full):
     assert parks(model, 3) == [(second_start, second_start + left)]
     assert model.drops() == model.lanes[0].counters["drop_park_limit"] == 1
     assert model.peaks()["counted_bytes"] == PARK_MAX_BYTES
+    assert model.peaks()["deferred"] == budget
     due = [entry for entry in model.completions if entry.due == (0, closing)]
     in_hole = sum(1 for start, _, _ in first.stream.fpdus if hole <= start < long_first)
     replayed = sum(1 for _, fpdu_end, _ in first.stream.fpdus if parked < fpdu_end <= end)
     assert len(due) == in_hole + replayed and all(entry.type == 2 for entry in due)
+    second_due = [entry for entry in model.completions if entry.due == (0, closing + 1)]
+    ends = [fpdu_end for _, fpdu_end, _ in second.stream.fpdus
+            if second_edge < fpdu_end <= second_stop]
+    assert len(second_due) == len(ends) and all(entry.conn == 3 for entry in second_due)
     c.description = textwrap.wrap(
         "The replay case of the latency budget on a connection with markers, at the lane's "
         "counted limit. Connection 1 on lane 0 carries zero-length Read Responses with L "
@@ -1769,14 +1808,25 @@ def latency_replay_counted_limit(full):
         "against PARK_MAX_BYTES (%s). Behind its last marker the parked segment holds "
         "zero-length Read Responses, so its replay ends %d FPDUs, each with an entry. "
         "Connection 3 then parks %d bytes, exactly what the lane has left, and connection "
-        "4 offers one byte more, which is refused (drop_park_limit). The holes of "
-        "connections 1 and 3 close in back-to-back frames, the full one first, so "
-        "connection 3's entries wait for the %d entries that connection 1's frame makes "
-        "due and must still be posted within the latency limit. Connection 4's hole closes "
-        "last and its refused segment is sent again. Port 1 carries the frames of "
-        "latency_small_fpdus_line_rate at line rate meanwhile."
-        % (size, in_hole, parked - long_first, long_size, park_count(first.stream, MSS),
-           format(PARK_MAX_BYTES, ","), replayed, left, len(due)), 84)
+        "4 offers one byte more, which is refused (drop_park_limit). Each entry of the "
+        "deferred store also counts DEFER_WEIGHT (%d) bytes of the limit, so an order "
+        "beyond the edge issued with %d bytes counted may end floor((%d - %d) / %d) = %d "
+        "FPDU, and one issued with %s counted may end none. The pieces of connections 3 "
+        "and 4 are cut so that no budget cuts their passes: connection 3's ends with the "
+        "FPDU that holds its marker, and connection 4's at that FPDU's CRC field. So "
+        "nothing but connection 4's refused byte has to be sent again, and the parked "
+        "bytes refuse that byte without any deferred entry. Connection 3's leading part "
+        "is tested against the deferred store as it was when its order was issued, so it "
+        "parks although its own pass has just deferred an entry. The holes of connections "
+        "1 and 3 close in back-to-back frames, the full one first, so connection 3's %d "
+        "entries wait for the %d entries that connection 1's frame makes due and must "
+        "still be posted within the latency limit. Connection 4's hole closes last and its "
+        "refused segment is sent again, then the rest of connection 3's stream. Port 1 "
+        "carries the frames of latency_small_fpdus_line_rate at line rate meanwhile."
+        % (size, in_hole, parked - long_first, long_size, counted,
+           format(PARK_MAX_BYTES, ","), replayed, left, DEFER_WEIGHT, counted,
+           PARK_MAX_BYTES, counted, DEFER_WEIGHT, budget, PARK_MAX_BYTES, len(second_due),
+           len(due)), 84, break_on_hyphens=False)
     return c
 
 
@@ -1837,6 +1887,132 @@ def latency_replay_marked_data(full):
         "latency_small_fpdus_line_rate at line rate meanwhile."
         % (size, in_hole, parked - long_first, long_size, format(PARK_MAX_BYTES, ","),
            replayed - 1, len(due)), 84)
+    return c
+
+
+def tagged_load(c):
+    """Connection 2 on lane 1 with a region for scattered tagged writes."""
+    tx = c.connection(2, 1, remote_ip=0x0A000102, remote_port=0x4002)
+    stag = 0x0000024C
+    c.stag(stag, base=0x02000000, length=0x01000000, owner=2)
+    return tx, stag
+
+
+def tagged_frames(tx, stag, frames):
+    """Full frames of 4-byte tagged Writes at scattered addresses, every 60th FPDU a Read
+    Response with L set."""
+    segments = []
+    count = 0
+    for _ in range(frames):
+        start = len(tx.stream.data)
+        # room for one more FPDU with a marker in front
+        while len(tx.stream.data) + 28 <= start + MSS:
+            to = (count * 0x1234C) & 0xFFFFFC
+            if count % 60 == 59:
+                tx.read_response(stag, to, pattern(2000 + count, 4))
+            else:
+                tx.write(stag, to, pattern(2000 + count, 4))
+            count += 1
+        segments.append((start, len(tx.stream.data) - start))
+    return segments
+
+
+def wire_bytes(items):
+    """Byte times of a port's frames on the wire, preamble and gap included."""
+    return sum(8 + len(item[2]) + item[1] for item in items if item[0] == "frame")
+
+
+@case
+def latency_replay_deferred_release(full):
+    c = Case("latency_replay_deferred_release", [])
+    tx = c.connection(1, 0, remote_ip=0x0A000101, remote_port=0x4001)
+    stag = 0x0000017C
+    c.stag(stag, base=0x01000000, length=0x01000000, owner=1)
+    other, other_stag = tagged_load(c)
+    c.sync()
+
+    # The stream of latency_replay_marked_data, then 64 zero-length Read Responses that
+    # begin where its parked segment ends, then Read Responses with data
+    size = next(size for size in range(0, 512, 4)
+                if (wire.FpduLayout(4, 14 + size).end + 2 * MSS) % wire.MARKER_PERIOD == 508)
+    tx.write(stag, 0xFFF000, pattern(900, size))
+    hole = len(tx.stream.data)
+    parked = hole + MSS
+    end = parked + MSS
+    last_marker = end - 508
+    read_responses_to(tx, stag, parked - 2 - wire.TAGGED_HEADER, 4)
+    long_first = len(tx.stream.data)
+    long_start = wire.fpdu_start(long_first)
+    long_size = next(size for size in range(MSS)
+                     if wire.FpduLayout(long_start, 14 + size).end == last_marker + 8)
+    tx.read_response(stag, 0xFFE000, pattern(901, long_size), max_payload=4096)
+    assert read_responses_to(tx, stag, end) == end
+    first_deferred = len(tx.stream.fpdus)
+    located_end = read_responses_to(tx, stag, end + 1292)
+    deferring = tx.stream.fpdus[first_deferred:]
+    assert len(deferring) == DEFER_DEPTH and deferring[0][0] == end
+    read_responses_to(tx, stag, located_end + MSS, 4)
+
+    # The located segment may end this many FPDUs and stops at the next one's CRC field
+    counted = park_count(tx.stream, MSS)
+    budget = (PARK_MAX_BYTES - counted) // DEFER_WEIGHT
+    start, fpdu_end, ulpdu = deferring[budget]
+    cut = wire.FpduLayout(start, len(ulpdu)).crc_position
+    assert counted == 870 and budget == 1 and cut == fpdu_end - 4
+
+    # 5,000 byte times, 40 us, between the Write and the closing segment
+    tx.emit([(parked, MSS), (end, located_end - end)])
+    tx.emit([(0, hole)], gap=5000)
+    closing = sum(1 for item in c.ports[0] if item[0] == "frame")
+    tx.emit([(hole, MSS)])
+    tx.emit([(cut, located_end - cut)])
+    tx.emit(tx.cut(start=located_end))
+
+    # port 1 runs at line rate until port 0 has sent its last frame
+    frames = latency_frames(full)
+    while True:
+        probe = Case("probe", [])
+        probe_tx, probe_stag = tagged_load(probe)
+        probe_tx.emit(tagged_frames(probe_tx, probe_stag, frames))
+        if wire_bytes(probe.ports[1]) >= wire_bytes(c.ports[0]):
+            break
+        frames += 1
+    other.emit(tagged_frames(other, other_stag, frames))
+
+    model = c.finish()
+    assert parks(model, 1) == [(parked, end)]
+    assert model.drops() == model.lanes[0].counters["drop_defer_full"] == 1
+    assert model.peaks()["counted_bytes"] == counted and model.peaks()["deferred"] == budget
+    due = [entry for entry in model.completions if entry.due == (0, closing)]
+    in_hole = sum(1 for start, _, _ in tx.stream.fpdus if hole <= start < long_first)
+    replayed = sum(1 for _, fpdu_end, _ in tx.stream.fpdus if parked < fpdu_end <= end)
+    assert len(due) == in_hole + replayed + budget and all(entry.type == 2 for entry in due)
+    resent = [entry for entry in model.completions if entry.due == (0, closing + 1)]
+    assert len(resent) == DEFER_DEPTH - budget
+    c.description = textwrap.wrap(
+        "The replay case of the latency budget with a deferred entry released behind the "
+        "replay. Connection 1 on lane 0 (markers and CRC) carries the stream of "
+        "latency_replay_marked_data: a %d-byte RDMA Write, then a 1,460-byte segment of %d "
+        "Read Responses with L set and 4 payload bytes each, which ends with the first %d "
+        "bytes of a Read Response with L set and %d payload bytes. That FPDU holds both "
+        "whole markers of the next segment, which is parked whole and counts %d against "
+        "PARK_MAX_BYTES (%s). Behind it come %d zero-length Read Responses with L set, "
+        "sent as one %s-byte segment right after the parked one and located at its first "
+        "byte. Each entry of the deferred store counts DEFER_WEIGHT (%d) bytes of the same "
+        "limit, so that pass may end floor((%d - %d) / %d) = %d FPDU and is cut at the CRC "
+        "field of the next (drop_defer_full). The Write follows, and about 40 us later the "
+        "segment that closes the hole, which makes %d entries due: %d of the hole, %d of "
+        "the replay and the deferred entry that the edge releases behind the replay. All "
+        "of them must be posted within the latency limit of its last byte. The cut bytes "
+        "are then sent again, as a sender would retransmit them, and make the other %d "
+        "entries due, and a segment of Read Responses with 4 payload bytes each follows "
+        "in order. Port 1 carries %d full frames of 4-byte tagged Writes at scattered "
+        "addresses at line rate, every 60th FPDU a Read Response with L set, until port 0 "
+        "has sent its last frame."
+        % (size, in_hole, parked - long_first, long_size, counted,
+           format(PARK_MAX_BYTES, ","), DEFER_DEPTH, format(located_end - end, ","),
+           DEFER_WEIGHT, PARK_MAX_BYTES, counted, DEFER_WEIGHT, budget, len(due), in_hole,
+           replayed, len(resent), frames), 84)
     return c
 
 

@@ -167,6 +167,21 @@ class ReorderTest(unittest.TestCase):
         self.assertEqual(model.lanes[0].deferred_used, 0)
 
 
+def shared_limit_setup():
+    """Connection 1 with markers and connection 2 without on lane 0. Bytes of
+    connection 2's first FPDU behind a hole over its header park whole and count one
+    for each byte."""
+    case = Case("shared_limit", [])
+    tx = case.connection(1, 0)
+    case.stag(STAG, base=0x00100000, length=0x40000, owner=1)
+    parker = case.connection(2, 0, markers=False, remote_port=0x4002)
+    case.stag(0x00000209, base=0x00200000, length=0x2000, owner=2)
+    case.sync()
+    tx.write(STAG, 0, pattern(1, 1000))
+    parker.write(0x00000209, 0, pattern(2, 4000), max_payload=4096)
+    return case, tx, parker
+
+
 def _frame(tx, segment):
     offset, length = segment
     return build_frame(tx.flow, tx.s0 + offset, bytes(tx.stream.data[offset:offset + length]))
@@ -397,18 +412,75 @@ class FaultTest(unittest.TestCase):
         self.assertEqual(model.lanes[0].parked_bytes, 0)
 
     def test_deferred_budget(self):
+        """With nothing parked a lane may defer floor(896 / 14) = 64 entries, the whole
+        store, so the piece that would end a 65th FPDU is cut at its CRC field."""
         case, tx = setup()
         tx.write(STAG, 0, pattern(1, 1000))
         for index in range(m.DEFER_DEPTH + 40):
             tx.send(b"")
         segments = tx.cut(700)
-        tx.emit(segments[1:])
+        # the edge holds the Write's header, so the pieces behind the hole are fragments
+        # of the Write and nothing is parked
+        tx.emit([(0, 100)] + segments[1:4])
         model = case.finish()
-        self.assertEqual(counters(model)["drop_defer_full"], 1)
-        self.assertEqual(model.lanes[0].deferred_used, m.DEFER_DEPTH)
+        lane = model.lanes[0]
+        self.assertEqual(m.PARK_MAX_BYTES // m.DEFER_WEIGHT, m.DEFER_DEPTH)
+        self.assertEqual(counters(model), {"drop_defer_full": 1})
+        self.assertEqual((lane.counted_bytes, lane.deferred_used), (0, m.DEFER_DEPTH))
         tx.emit(segments)
         model = case.finish()
         self.assertEqual(len(model.completions), m.DEFER_DEPTH + 40)
+
+    def test_park_refused_by_deferred_entries(self):
+        """Ten stored entries take 140 of the lane's 896 bytes, so a part of 757 bytes
+        without markers is refused and one of 756 parks (756 + 14 x 10 = 896)."""
+        for length, refused in ((757, True), (756, False)):
+            case, tx, parker = shared_limit_setup()
+            for index in range(9):
+                tx.read_response(STAG, 0, b"")
+            tx.emit([(0, 100), (200, len(tx.stream.data) - 200)])
+            parker.emit([(100, length)])
+            model = case.finish()
+            lane = model.lanes[0]
+            self.assertEqual(lane.deferred_used, 10)     # the Write's pending end and nine
+            self.assertEqual(counters(model), {"drop_park_limit": 1} if refused else {})
+            self.assertEqual(lane.counted_bytes, 0 if refused else length)
+
+    def test_pass_cut_by_parked_bytes(self):
+        """With 800 bytes counted an order beyond the edge may end floor(96 / 14) = 6
+        FPDUs, so a piece with ten FPDU ends stops at the CRC field of the seventh."""
+        case, tx, parker = shared_limit_setup()
+        for index in range(9):
+            tx.read_response(STAG, 0, b"")
+        end = len(tx.stream.data)
+        parker.emit([(100, 800)])
+        tx.emit([(0, 100), (200, end - 200)])
+        model = case.finish()
+        lane = model.lanes[0]
+        stop = tx.stream.fpdus[6][1] - 4
+        self.assertEqual(counters(model), {"drop_defer_full": 1})
+        self.assertEqual((lane.counted_bytes, lane.deferred_used), (800, 6))
+        self.assertEqual([(i.left, i.right) for i in model.connections[1].islands], [(200, stop)])
+        tx.emit([(100, 100), (stop, end - stop)])
+        parker.emit(parker.cut())
+        model = case.finish()
+        self.assertEqual([e.type for e in model.completions], [m.T_READ_RESPONSE] * 9)
+        self.assertEqual(model.lanes[0].deferred_used, 0)
+
+    def test_fin_refused_by_parked_bytes(self):
+        """A FIN held in an island takes one more entry. With the Write's pending end
+        stored, 869 counted bytes leave floor(27 / 14) - 1 = 0 entries and 868 leave 1."""
+        for length, refused in ((869, True), (868, False)):
+            case, tx, parker = shared_limit_setup()
+            end = len(tx.stream.data)
+            tx.emit([(0, 100), (200, end - 200)])
+            parker.emit([(100, length)])
+            tx.emit([(end, 0)], flags=ACK | FIN)
+            model = case.finish()
+            lane = model.lanes[0]
+            self.assertEqual(lane.counted_bytes, length)
+            self.assertEqual(lane.deferred_used, 1 if refused else 2)
+            self.assertEqual(counters(model), {"drop_fin": 1} if refused else {})
 
     def test_budget_counts_every_end(self):
         """Tagged FPDUs that make no entry still take the budget, because their CRC field

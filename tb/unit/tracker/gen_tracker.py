@@ -165,6 +165,12 @@ class Bench:
         """A field of the state entry, by its data bits in the layout of the rules."""
         self.emit("A %02x %03x %d %d %x" % (self.check_id, peer.cid, lsb, width, value))
 
+    def budget(self):
+        """The next order beyond the edge that passes segment bytes must carry the
+        lane's deferred room as the model has it now, so the lane is made quiet first."""
+        self.emit("Q")
+        self.emit("O %02x %d" % (self.check_id, self.model.lanes[0].defer_room))
+
     def entry(self, type_, code, conn, msn, stag=0, compare_all=True):
         """A completion entry the tracker posts itself. The entry of an ECC error is
         compared in type and connection only, its other fields being unspecified."""
@@ -895,6 +901,133 @@ def build():
         for peer in peers:
             b.segments(peer, peer.cut(1460))
         b.verify(peers)
+
+    # SHARED LIMIT OF PARKED BYTES AND DEFERRED ENTRIES
+    # Connections without markers park the bytes of their first FPDU behind a hole over its
+    # header and count them one for one. A connection with markers holds the edge at byte
+    # 100 of its first Write, so a piece from byte 200 is a fragment whose pass ends the
+    # Write's pending end and then a zero-length Read Response for every 20 bytes.
+    def parker(cid):
+        peer = Peer(b, cid, cid, 0x7B000000 + (cid << 16), markers=False)
+        b.create(peer)
+        peer.write(4000, max_payload=4096)
+        return peer
+
+    def deferrer(cid, responses):
+        peer = Peer(b, cid, cid, 0x7C000000 + (cid << 16))
+        b.create(peer)
+        peer.write(1000)
+        for _ in range(responses):
+            peer.read_response(0)
+        b.segment(peer, 0, 100)
+        return peer
+
+    def lane():
+        return b.model.lanes[0]
+
+    # The budget of an order beyond the edge is min(64 - D, floor((896 - S) / 14) - D):
+    # 6 with 800 bytes parked, then 0 once 6 entries are stored, which stops an extend
+    # at the first byte of the CRC field where the pass was cut, and 58 once the parked
+    # bytes have been replayed.
+    b.check("shared_budget")
+    p, q = parker(0x90), deferrer(0x91, 12)
+    end = len(q.stream.data)
+    b.segment(p, 100, 800)
+    assert (lane().counted_bytes, lane().defer_room) == (800, 6)
+    b.budget()
+    b.segment(q, 200, end - 200)
+    stop = q.stream.fpdus[6][1] - 4
+    assert lane().deferred_used == 6 and b.model.connections[q.cid].islands[0].right == stop
+    b.budget()
+    b.segment(q, stop, 100)
+    assert lane().counters["drop_defer_full"] == b.counters["drop_defer_full"] + 2
+    b.segments(p, p.cut(1460))
+    assert (lane().counted_bytes, lane().defer_room) == (0, 58)
+    b.budget()
+    b.segment(q, stop, end - stop)
+    b.segment(q, 100, 100)
+    b.verify([p, q])
+
+    # Ten stored entries take 140 bytes, so 757 parked bytes are refused and 756 fit.
+    for name, length, refused in (("park_limit_entries", 757, True),
+                                  ("park_beside_entries", 756, False)):
+        b.check(name)
+        q = deferrer(0x92 + 2 * refused, 9)
+        b.segment(q, 200, len(q.stream.data) - 200)
+        assert lane().deferred_used == 10
+        p = parker(0x93 + 2 * refused)
+        before = lane().counters["drop_park_limit"]
+        b.segment(p, 100, length)
+        assert lane().counters["drop_park_limit"] - before == int(refused)
+        assert lane().counted_bytes == (0 if refused else length)
+        b.segment(q, 100, 100)
+        b.segments(p, p.cut(1460))
+        b.verify([q, p])
+
+    # With 50 entries stored (700 bytes) a located piece's 200-byte leading part is
+    # refused at the park decision after its locate, and the FPDUs from its header form
+    # an island with a budget of min(64 - 50, floor(896 / 14) - 50) = 14.
+    b.check("park_limit_located")
+    q = deferrer(0x9C, 49)
+    b.segments(q, q.cut(1000, 200))
+    assert lane().deferred_used == 50
+    r = Peer(b, 0x9D, 0x9D, 0x7E000000)
+    b.create(r)
+    r.write(100)
+    for _ in range(40):
+        r.read_response(0)
+    header = wire.fpdu_first(next(start for start, end, _ in r.stream.fpdus if end > 516), True)
+    after = [end for _, end, _ in r.stream.fpdus if end > header][:2]
+    assert header - 200 > r.stream.fpdus[0][1] and after[-1] >= 516
+    before = lane().counters["drop_park_limit"]
+    b.budget()
+    b.segment(r, header - 200, after[-1] - header + 200)
+    assert lane().counters["drop_park_limit"] - before == 1 and lane().counted_bytes == 0
+    assert lane().deferred_used == 52
+    b.segment(q, 100, 100)
+    b.segments(r, r.cut(1460))
+    b.verify([q, r])
+
+    # A located piece parks its leading part against the store as its order found it,
+    # although its own pass has deferred entries by the park decision: 800 + 60 fits 896,
+    # and 800 + 60 + 14 x 3 would not.
+    b.check("park_beside_own_entries")
+    p = parker(0x96)
+    b.segment(p, 100, 800)
+    q = Peer(b, 0x97, 0x97, 0x7D000000)
+    b.create(q)
+    q.write(400)
+    for _ in range(40):
+        q.read_response(0)
+    header = next(start for start, end, _ in q.stream.fpdus if end > 516)
+    header = wire.fpdu_first(header, q.markers)
+    after = [end for _, end, _ in q.stream.fpdus if end > header][:3]
+    assert header - 60 > q.stream.fpdus[0][1] and after[-1] >= 516
+    b.budget()
+    b.segment(q, header - 60, after[-1] - header + 60)
+    assert (lane().counted_bytes, lane().deferred_used) == (860, 3)
+    b.segments(p, p.cut(1460))
+    b.segments(q, q.cut(1460))
+    b.verify([p, q])
+
+    # A FIN at the highest island takes one more entry. With the Write's pending end
+    # stored, 869 parked bytes leave floor(27 / 14) - 1 = 0 and the FIN is dropped, and
+    # 868 leave 1 and it is held.
+    for name, length, held in (("fin_shared_limit", 869, False), ("fin_beside_parked", 868, True)):
+        b.check(name)
+        q = deferrer(0x98 + 2 * held, 0)
+        end = len(q.stream.data)
+        b.segment(q, 200, end - 200)
+        p = parker(0x99 + 2 * held)
+        b.segment(p, 100, length)
+        before = lane().counters["drop_fin"]
+        b.segment(q, end, 0, flags=ACK | FIN)
+        assert lane().counters["drop_fin"] - before == int(not held)
+        b.segment(q, 100, 100)
+        if not held:
+            b.segment(q, end, 0, flags=ACK | FIN)
+        b.segments(p, p.cut(1460))
+        b.verify([q, p])
     return b
 
 

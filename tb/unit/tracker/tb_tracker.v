@@ -5,7 +5,7 @@
 `timescale 1ns/1ps
 module tb_tracker;
 
-    localparam MAX_CHECKS = 64;
+    localparam MAX_CHECKS = 80;
     localparam MAX_LOG    = 8192;       // events and messages of one section
     localparam MAX_BYTES  = 1 << 20;
     localparam MAX_FPDUS  = 4096;
@@ -454,6 +454,23 @@ module tb_tracker;
                 complain(section, "FPDU end at the edge ahead of a deferred entry that the edge passed");
     end
 
+    // ORDER BUDGET
+    // An O record gives the wo_fpdu_max of the next order beyond the edge that passes
+    // segment bytes (framed, locate or fragment).
+    integer budget_expect = -1;
+    integer budget_check = 0;
+    always @(posedge clk) if (rst_n && !srst && budget_expect >= 0 && wo_valid === 1'b1 && wo_ready === 1'b1 &&
+                              wo_beyond === 1'b1 && wo_kind <= 3'd2) begin
+        if (wo_fpdu_max !== budget_expect[7:0]) begin
+            if (errors[budget_check] < 6)
+                $display("%0d %0s: order budget %0d, expected %0d", cycle, names[budget_check], wo_fpdu_max,
+                         budget_expect);
+            note(budget_check, 1'b0);
+        end else
+            note(budget_check, 1'b1);
+        budget_expect = -1;
+    end
+
     // LAST TRACE RECORD
     reg [127:0] tr_last = 128'd0;
     always @(posedge clk)
@@ -590,6 +607,11 @@ module tb_tracker;
     task verify;
         integer fx_first;
         begin
+            if (budget_expect >= 0) begin
+                complain(section, "no order beyond the edge carried the budget of an O record");
+                budget_expect = -1;
+            end
+
             // FPDU ends: once each, with the expected CRC verdict
             for (f = 0; f < fx_n; f = f + 1) if (fx_whole[f]) begin
                 found = 0;
@@ -793,7 +815,7 @@ module tb_tracker;
 
     // RUN LIMIT
     // A failed check can leave the lane waiting on something that no HANG loop watches,
-    // so the whole run has a cycle limit, about four times a passing run (139,000).
+    // so the whole run has a cycle limit, about three times a passing run (196,726).
     initial
         if ($value$plusargs("run_limit=%d", run_limit))
             $display("cycle limit %0d", run_limit);
@@ -1050,6 +1072,12 @@ module tb_tracker;
                     complain(section, "trace record with the wrong event or class");
                 else
                     note(section, 1'b1);
+            end
+            "O": begin
+                status = $fscanf(fd, " %h %d", f_check, value);
+                section = f_check;
+                budget_check = f_check;
+                budget_expect = value;
             end
             "K": begin
                 status = $fscanf(fd, " %h %d %d", f_check, n, value);
