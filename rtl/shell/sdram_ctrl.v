@@ -89,6 +89,7 @@ module sdram_ctrl #(
     // INITIALIZATION
     reg [2:0]  state;
     reg        in_run;              // state is S_RUN
+    reg        ready_q;             // state is S_RUN outside a soft reset, registered
     reg [13:0] powerup_count;
     reg        powered;             // power-up wait done once since power-on
     reg [4:0]  lock;                // no command while nonzero
@@ -169,9 +170,19 @@ module sdram_ctrl #(
     wire hold_ref    = lock_free & (state == S_HOLD) & (ref_debt != 3'd0) & (&act_free);
     wire ref_cmd     = do_ref | init_ref | hold_ref;
 
-    assign ready     = (state == S_RUN) & ~srst;
+    assign ready     = ready_q;
     assign job_ready = accept_free & ~srst;
     assign cur_src   = cur_src_q;
+
+    // READY LEVEL
+    // The level crosses into the core domain, so it leaves from a register of its own and
+    // no logic lies between the reset copy and the synchronizer.
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            ready_q <= 1'b0;
+        else
+            ready_q <= (state == S_RUN) & ~srst;
+    end
 
     // INITIALIZATION SEQUENCE
     // A soft reset closes the open rows with PRECHARGE ALL and waits in S_HOLD, where the
