@@ -299,8 +299,8 @@ island bounds, a locate followed by a park, a replay of parked bytes, a combine)
      - combine: the CRC part and its length in bytes as sent
    * - ``wo_fpdu_max``
      - 8
-     - for ``wo_beyond`` 1: the most FPDU end events the order may send (the free
-       entries of the lane's deferred store)
+     - for ``wo_beyond`` 1: the most FPDU end events the order may send (the entries
+       that the lane may still defer, section "Parking and replay")
 
 FPDU context
 ------------
@@ -1576,18 +1576,17 @@ nothing placed ever has to be taken back and every entry is posted once:
   ``drop_isl_full`` when ``isl_cnt = ISL_MAX`` and as ``drop_pool_empty`` when the lane
   has no free record. A new island takes a record from the lane's free list and tags it
   with ``conn`` and ``gen``.
-- A piece that extends a fully parked island needs a free island only when its leading
+- A piece that extends a fully parked island needs a free island when its leading
   part may be refused, because the framed bytes behind a refused part form a new
   island. The locate order frames those bytes and defers their FPDU ends before ``h``
-  is known, so the test is made before it, with the whole piece standing for the
-  leading part: the piece holds a whole marker, and either no slot is free or the
-  lane's counted bytes plus the count of ``b - a`` exceed ``PARK_MAX_BYTES``. Such a
-  piece is
-  dropped without an order when it finds no island, even if the locate would have
-  found ``h = a``. A piece without a whole marker gets no locate and never needs one.
+  is known, and each of those ends counts against the park test, so every such piece
+  that holds a whole marker needs one. It is dropped without an order when it finds
+  no island, even if the locate would have found ``h = a``. A piece without a whole
+  marker gets no locate and never needs one.
 - Parking is allowed when a slot is free and the lane's counted bytes, the count of
   the leading part ``h - a`` and ``DEFER_WEIGHT`` for each entry of the lane's deferred
-  store stay within ``PARK_MAX_BYTES`` (section "Parking and replay"). The lane's counted bytes sum over all its valid slots, whichever
+  store and for each FPDU end of the locate's own pass stay within ``PARK_MAX_BYTES``
+  (section "Parking and replay"). The lane's counted bytes sum over all its valid slots, whichever
   connection holds them, so the replay work that one lane can owe is bounded however
   many connections close their holes together. The test is made when the
   locate order has returned ``h``, before the park order is issued, so it counts only
@@ -1753,8 +1752,9 @@ counts ``DEFER_WEIGHT`` bytes, and with ``S`` the counted bytes of the lane's sl
 ``D`` its stored entries the lane keeps ``S + 14 D <= 896``. A full store alone takes
 the whole limit, so a lane with nothing parked defers as many entries as before.
 
-- A leading part is parked only if its count fits in ``896 - S - 14 D``, with ``D``
-  taken when the piece's order was issued.
+- A leading part is parked only if its count fits in ``896 - S - 14 (D + E)``, with
+  ``D`` taken when the piece's order was issued and ``E`` the FPDU ends that the
+  order's own pass sent (``dn_fpdus``), each of which may have taken an entry.
 - An order beyond the edge may end ``min(64 - D, floor((896 - S) / 14) - D)`` FPDUs,
   at least 0 (section "Deferred completions"), with ``S`` and ``D`` taken when the
   order is issued.
@@ -1763,10 +1763,9 @@ the whole limit, so a lane with nothing parked defers as many entries as before.
 The weight follows from the costs measured at the pins. A released entry takes the
 lane at most 5 cycles (100 ns) to post, while 14 counted bytes of a marked part stand
 for 37 bytes of payload, about 190 ns of writes at 4 bytes a cycle. With a weight of
-14 the slowest mix is therefore the most parked bytes alone. Within one located piece
-the two are not counted against each other: the order's budget is fixed before its
-leading part is known, and the park test that follows uses ``D`` from before the
-order, so a piece can park its leading part and defer the entries of its own pass.
+14 the slowest mix is therefore the most parked bytes alone. The park test counts
+``E`` rather than the entries the pass stored, because the done message gives it
+exactly, so the test does not depend on when the completion unit links the entries.
 
 A part of any length up to a whole segment fits an otherwise empty lane when the
 connection has markers, so every single-segment delay of a marked stream parks. A
@@ -2750,7 +2749,8 @@ every vector. The descriptor, work order and done fields are those of section
      -
      - work order out and done in; ``dn_frag_crc`` and ``dn_frag_len`` give the closed
        part of a fragment order or an extend and the result of a combine,
-       ``dn_fpdus`` and ``dn_last_wtag`` are not taken
+       ``dn_fpdus`` counts against a locate's park test, and ``dn_last_wtag`` is not
+       taken
    * - ``tk_*``, ``df_free``
      -
      -
@@ -5866,9 +5866,18 @@ network, which is why the design keeps to seven clock nets (see "PLL settings").
 inputs, so logic that needs power-on as data (the counter engine's pending counts, the
 PHY reset pins) takes it from a flop of its own or from the synchronizer directly.
 
+In the ``sdram``, ``rx0`` and ``rx1`` domains each block takes both resets from a
+register copy of its own (``rst_copy``), one cycle behind the domain's ``rst_sync``:
+the SDRAM controller, the write arbiter with its head queues, the subsystem's write
+crossings, each MAC and each frame FIFO. The placer puts each copy beside the block it
+resets, so the generator's nets reach only the copies, with a whole cycle each. Every
+block of a domain sees the same delay, and the testbench's view of an rx soft reset is
+the MAC's copy. The clock-loss detector's rx side keeps the generator's ``rst_n``.
+
 ``srst`` is the domain's soft reset, from its soft reset register bit or, for ``rx0``
 and ``rx1``, from the clock-loss detector. The request is synchronized into its own
-domain and applied synchronously, so a soft reset never changes a register inside the
+domain, through a synchronizer cleared by the raw power-on reset so that no timed path
+runs into it from the generator's ``rst_n``, and applied synchronously, so a soft reset never changes a register inside the
 setup window of a running clock. A request for a domain whose clock is stopped is held
 until the clock runs, and the reset is applied for at least 16 cycles after the
 request drops. While ``srst`` is asserted the domain's ports hold ``ready`` and

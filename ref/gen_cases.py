@@ -1259,11 +1259,15 @@ def tracker_drop_classes(full):
     assert drops[1] == {"drop_fcs": 1, "drop_ethertype": 1, "drop_ip_header": 1,
                         "drop_ip_checksum": 1, "drop_ip_fragment": 1, "drop_not_tcp": 1,
                         "drop_tcp_checksum": 1, "drop_no_payload": 1, "drop_lookup_miss": 1,
-                        "drop_park_limit": 1, "drop_defer_full": 2}
-    (whole, whole_end), (lead, lead_end) = parks(model, 7)
-    counted = park_count(senders[7][0].stream, whole_end - whole)
+                        "drop_park_limit": 2, "drop_defer_full": 2}
+    [(whole, whole_end)] = parks(model, 7)
+    stream = senders[7][0].stream
+    counted = park_count(stream, whole_end - whole)
     budget = (PARK_MAX_BYTES - counted) // DEFER_WEIGHT
-    assert lead == whole_end and model.peaks()["deferred"] == budget
+    # the second segment's leading part ends where the FPDU that holds its marker begins
+    lead = fpdu_holding(senders[7][0], whole_end + (-whole_end) % wire.MARKER_PERIOD)[0] - whole_end
+    assert model.peaks()["deferred"] == budget
+    assert counted + lead <= PARK_MAX_BYTES < counted + lead + DEFER_WEIGHT * budget
     c.description = textwrap.wrap(
         "Eight of the tracker's drop classes and every parser drop, each provoked by the "
         "traffic named. Lane 0: a data segment with SYN (drop_syn); bytes "
@@ -1275,16 +1279,17 @@ def tracker_drop_classes(full):
         "on an open connection (drop_fin), an empty RST below the edge (drop_rst) and a "
         "Send of the RST's connection behind them. Lane 1: %d zero-length Sends beyond a "
         "hole. The first segment behind the hole is parked whole and counts %d. The next "
-        "parks its %d-byte leading part, and its pass may end floor((%d - %d) / %d) = %d "
-        "FPDUs (drop_defer_full). Those %d deferred entries count %d bytes, so the third "
-        "segment's leading part is refused although the parked bytes alone would take "
-        "it (drop_park_limit), and its pass may end none (drop_defer_full). Then a bad "
+        "one's pass may end floor((%d - %d) / %d) = %d FPDUs (drop_defer_full), and with "
+        "those ends counted beside it at %d bytes each its %d-byte leading part is "
+        "refused, although the parked bytes alone would take it (drop_park_limit). The "
+        "third segment's leading part is refused as well, and its pass may end none "
+        "(drop_defer_full). Then a bad "
         "FCS, bad IPv4 and TCP checksums, an IPv4 fragment, a UDP datagram, an ARP frame, "
         "an IPv4 header with IHL 4, an empty ACK and an unknown 4-tuple. Every dropped "
         "segment of a stream is sent again afterwards, so every Write and Send completes "
         "but those of the connection that the retransmitted FIN closes."
-        % (send_count, counted, lead_end - lead, PARK_MAX_BYTES, counted, DEFER_WEIGHT, budget,
-           budget, budget * DEFER_WEIGHT), 84)
+        % (send_count, counted, PARK_MAX_BYTES, counted, DEFER_WEIGHT, budget, DEFER_WEIGHT,
+           lead), 84)
     return c
 
 
@@ -1751,9 +1756,9 @@ def latency_replay_counted_limit(full):
     assert read_responses_to(first, stag, end) == end
 
     # Connections 3 and 4 park right in front of the FPDU that holds their first marker
-    # after S0: 3 the bytes that the lane has left, 4 one byte more. Connection 3's piece
-    # ends with that FPDU, the one end that its budget allows, and connection 4's at the
-    # FPDU's CRC field, so that no pass is cut.
+    # after S0: 3 the bytes that the lane has left, 4 one byte more. Both pieces end at
+    # that FPDU's CRC field, so that their passes end no FPDU: an end of the pass counts
+    # against the limit beside the leading part.
     counted = park_count(first.stream, MSS)
     left = PARK_MAX_BYTES - counted
     budget = left // DEFER_WEIGHT
@@ -1767,6 +1772,7 @@ def latency_replay_counted_limit(full):
         pieces.append((edge, start, fpdu_end, len(tx.stream.data)))
     (second_edge, second_start, second_stop, second_end), (third_edge, third_start, third_stop,
                                                             third_end) = pieces
+    second_stop -= 4
     third_stop -= 4
     assert budget == 1 and third_stop >= wire.MARKER_PERIOD + wire.MARKER_BYTES
 
@@ -1788,7 +1794,7 @@ def latency_replay_counted_limit(full):
     assert parks(model, 3) == [(second_start, second_start + left)]
     assert model.drops() == model.lanes[0].counters["drop_park_limit"] == 1
     assert model.peaks()["counted_bytes"] == PARK_MAX_BYTES
-    assert model.peaks()["deferred"] == budget
+    assert model.peaks()["deferred"] == 0
     due = [entry for entry in model.completions if entry.due == (0, closing)]
     in_hole = sum(1 for start, _, _ in first.stream.fpdus if hole <= start < long_first)
     replayed = sum(1 for _, fpdu_end, _ in first.stream.fpdus if parked < fpdu_end <= end)
@@ -1811,13 +1817,12 @@ def latency_replay_counted_limit(full):
         "4 offers one byte more, which is refused (drop_park_limit). Each entry of the "
         "deferred store also counts DEFER_WEIGHT (%d) bytes of the limit, so an order "
         "beyond the edge issued with %d bytes counted may end floor((%d - %d) / %d) = %d "
-        "FPDU, and one issued with %s counted may end none. The pieces of connections 3 "
-        "and 4 are cut so that no budget cuts their passes: connection 3's ends with the "
-        "FPDU that holds its marker, and connection 4's at that FPDU's CRC field. So "
-        "nothing but connection 4's refused byte has to be sent again, and the parked "
-        "bytes refuse that byte without any deferred entry. Connection 3's leading part "
-        "is tested against the deferred store as it was when its order was issued, so it "
-        "parks although its own pass has just deferred an entry. The holes of connections "
+        "FPDU, and one issued with %s counted may end none, and every FPDU end of a "
+        "locate's own pass counts %d bytes beside its leading part. The pieces of "
+        "connections 3 and 4 therefore both end at the CRC field of the FPDU that holds "
+        "their marker, so that their passes end no FPDU. Nothing but connection 4's "
+        "refused byte has to be sent again, and the parked bytes refuse that byte without "
+        "any deferred entry. The holes of connections "
         "1 and 3 close in back-to-back frames, the full one first, so connection 3's %d "
         "entries wait for the %d entries that connection 1's frame makes due and must "
         "still be posted within the latency limit. Connection 4's hole closes last and its "
@@ -1825,8 +1830,8 @@ def latency_replay_counted_limit(full):
         "carries the frames of latency_small_fpdus_line_rate at line rate meanwhile."
         % (size, in_hole, parked - long_first, long_size, counted,
            format(PARK_MAX_BYTES, ","), replayed, left, DEFER_WEIGHT, counted,
-           PARK_MAX_BYTES, counted, DEFER_WEIGHT, budget, PARK_MAX_BYTES, len(second_due),
-           len(due)), 84, break_on_hyphens=False)
+           PARK_MAX_BYTES, counted, DEFER_WEIGHT, budget, PARK_MAX_BYTES, DEFER_WEIGHT,
+           len(second_due), len(due)), 84, break_on_hyphens=False)
     return c
 
 

@@ -272,6 +272,7 @@ module ddp_subsystem (
     wire [511:0] dn_ctx;
     wire [63:0]  dn_frag_crc;
     wire [33:0]  dn_frag_len;
+    wire [15:0]  dn_fpdus;
 
     wire [1:0]   tk_valid;
     wire [1:0]   tk_ready;
@@ -442,6 +443,7 @@ module ddp_subsystem (
         .dn_ctx        (dn_ctx),
         .dn_frag_crc   (dn_frag_crc),
         .dn_frag_len   (dn_frag_len),
+        .dn_fpdus      (dn_fpdus),
         .tk_valid      (trk_tk_valid),
         .tk_ready      (trk_tk_ready),
         .tk_op         (trk_tk_op),
@@ -583,7 +585,7 @@ module ddp_subsystem (
                 .dn_ctx       (dn_ctx[256*l +: 256]),
                 .dn_frag_crc  (dn_frag_crc[32*l +: 32]),
                 .dn_frag_len  (dn_frag_len[17*l +: 17]),
-                .dn_fpdus     (),
+                .dn_fpdus     (dn_fpdus[8*l +: 8]),
                 .dn_last_wtag (),
                 .pe_valid     (pe_valid),
                 .pe_ready     (pe_ready),

@@ -63,6 +63,7 @@ module reasm_tracker (
     input      [511:0] dn_ctx,
     input      [63:0]  dn_frag_crc,
     input      [33:0]  dn_frag_len,
+    input      [15:0]  dn_fpdus,
 
     // COMPLETIONS UNIT, lane 1 in the upper half
     output     [1:0]   tk_valid,
@@ -292,6 +293,7 @@ module reasm_tracker (
                 .dn_ctx        (dn_ctx[256*i +: 256]),
                 .dn_frag_crc   (dn_frag_crc[32*i +: 32]),
                 .dn_frag_len   (dn_frag_len[17*i +: 17]),
+                .dn_fpdus      (dn_fpdus[8*i +: 8]),
                 .tk_valid      (lane_tk_valid[i]),
                 .tk_ready      (tk_ready[i]),
                 .tk_op         (tk_op[3*i +: 3]),

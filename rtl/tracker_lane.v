@@ -87,6 +87,7 @@ module tracker_lane #(
     /* verilator lint_on UNUSEDSIGNAL */
     input      [31:0]  dn_frag_crc,
     input      [16:0]  dn_frag_len,
+    input      [7:0]   dn_fpdus,
 
     // COMPLETIONS UNIT
     output reg         tk_valid,
@@ -508,7 +509,7 @@ module tracker_lane #(
     reg          cl_small;
     reg  [15:0]  cl_frag_off;
     reg          cl_frag_in;        // the piece starts inside the edge FPDU
-    reg          cl_may_refuse;     // the piece's leading part may find no slot
+    reg          cl_may_refuse;     // the piece holds a whole marker, so its leading part may be refused
     reg          cl_fin_block;
     reg          cl_fin_top;
     reg  [9:0]   cl_frag_mk;
@@ -538,6 +539,7 @@ module tracker_lane #(
     reg          lx_refused;
     reg          dq_found;
     reg  [10:0]  dq_lead;
+    reg  [7:0]   dq_fpdus;          // FPDU ends of the order's pass
     reg          dq_mkonly;
 
     // PARKING SLOTS
@@ -867,8 +869,14 @@ module tracker_lane #(
     // A leading part that holds only the marker in front of the header is not parked.
     // The allowance is used only where the part is dq_lead, so it is tested on dq_lead.
     wire [10:0] ldec_park_len = (dq_found && dq_mkonly && dq_lead <= 11'd4) ? 11'd0 : dq_lead;
-    wire        ldec_over     = park_over(ws_mk_en, dq_lead, park_room, park_room_marked);
-    wire        piece_over    = park_over(ws_mk_en, piece_len, park_room, park_room_marked);
+    // Each FPDU end of the locate's own pass may have taken a deferred entry, so the
+    // leading part is parked only beside 14 bytes for each of them.
+    wire [11:0] ldec_cost        = {dq_fpdus, 4'd0} - {3'd0, dq_fpdus, 1'b0};
+    wire [14:0] ldec_cost_marked = {ldec_cost, 3'd0};
+    wire [9:0]  ldec_room        = ({2'd0, park_room} > ldec_cost) ? park_room - ldec_cost[9:0] : 10'd0;
+    wire [12:0] ldec_room_marked = ({2'd0, park_room_marked} > ldec_cost_marked) ?
+                                   park_room_marked - ldec_cost_marked[12:0] : 13'd0;
+    wire        ldec_over     = park_over(ws_mk_en, dq_lead, ldec_room, ldec_room_marked);
     wire        ext_meets     = !dq_short && ext_meets_up && !cl_up_part;
     wire        new_meets     = !dq_short && cl_next_in && end_at_next && !cl_next_lpark && !cl_next_part;
     wire        lx_keeps      = !(lx_refused && (!dq_found || dq_seq_start == piece_end));
@@ -1198,6 +1206,7 @@ module tracker_lane #(
             lx_refused   <= 1'b0;
             dq_found     <= 1'b0;
             dq_lead      <= 11'd0;
+            dq_fpdus     <= 8'd0;
             dq_mkonly    <= 1'b0;
             wo_slot      <= 2'd0;
             wo_part_crc  <= 32'd0;
@@ -1609,7 +1618,7 @@ module tracker_lane #(
                     cl_frag_off <= ws_ctx[15:0] + gap_data[15:0];
                     cl_frag_mk  <= ws_ctx[222:213] + cl_mk[9:0];
                     cl_frag_in  <= gap_data < {1'b0, edge_room};
-                    cl_may_refuse <= !no_marker && (!pk_free_any || piece_over);
+                    cl_may_refuse <= !no_marker;
                     sq_state    <= Q_DECIDE;
                 end
 
@@ -1730,6 +1739,7 @@ module tracker_lane #(
                                 dq_short     <= 1'b0;
                                 dq_found     <= 1'b0;
                                 dq_lead      <= piece_len;
+                                dq_fpdus     <= 8'd0;
                                 dq_mkonly    <= 1'b0;
                                 sq_state     <= Q_LDEC;
                             end
@@ -1785,6 +1795,7 @@ module tracker_lane #(
                     dq_boundary  <= dn_boundary;
                     dq_found     <= dn_ok;
                     dq_lead      <= dn_lead;
+                    dq_fpdus     <= dn_fpdus;
                     dq_mkonly    <= ws_mk_en && (dn_mk_gap == 9'd4);
                     sq_state     <= (rule == R_LOCATE) ? Q_LDEC : Q_APPLY;
                 end

@@ -732,44 +732,46 @@ class Model:
         parked = 0
         if context is None:
             # A piece that extends a fully parked island needs a record when its leading
-            # part may be refused, because the locate frames the rest before the parking
-            # allowance is known. The whole piece stands for the unknown leading part.
-            if left is not None and self.holds_marker(conn, lo, hi) \
-                    and self.park_refused(conn, hi - lo) and not self.record_free(conn):
+            # part may be refused, because the locate frames and defers the rest before
+            # the parking allowance is known. Any piece with a whole marker may be
+            # refused, since the entries of its own pass count against the allowance.
+            if left is not None and self.holds_marker(conn, lo, hi) and not self.record_free(conn):
                 return lo
             context = self.locate(conn, lo, hi, chunk)
             parked = (hi if context is None else fpdu_first(context, conn.markers)) - lo
 
-        # island record, then parking
+        # island record
         touch = right is not None and bool(right.parked)
         if left is None and not self.record_free(conn):
             return lo
-        if parked:
-            refused = self.park_refused(conn, parked)
-            if refused:
-                lane.counters[refused] += 1
-                first = hi if context is None else fpdu_first(context, conn.markers)
-                if first >= hi:
-                    return lo
-                # the rest of the piece is kept and its island begins at the FPDU
-                chunk = chunk[first - lo:]
-                lo, parked = first, 0
-                if left is not None:
-                    left = None
-                    if not self.record_free(conn):
-                        return lo
 
         # pass, cut by the deferred budget
+        first = lo + parked
+        stored = lane.deferred_used
         conn.data[lo:hi] = chunk
         conn.have[lo:hi] = b"\1" * (hi - lo)
-        stop, next_context, added = hi, None, 0
+        stop, next_context, added, ends = hi, None, 0, 0
         if context is not None:
             budget = lane.defer_room
-            stop, next_context, added = self.framed_pass(conn, context, lo + parked, hi, budget)
+            stop, next_context, added, ends = self.framed_pass(conn, context, first, hi, budget)
             if stop < hi:
                 conn.have[stop:hi] = bytes(hi - stop)
                 lane.counters["drop_defer_full"] += 1
         lane.deferred_used += added
+
+        # parking, decided after the pass: each of its FPDU ends may have taken an entry
+        if parked:
+            refused = self.park_refused(conn, parked, stored + ends)
+            if refused:
+                lane.counters[refused] += 1
+                conn.have[lo:first] = bytes(parked)
+                if first >= hi:
+                    return lo
+                # the rest of the piece is kept and its island begins at the FPDU
+                lo, parked = first, 0
+                if left is not None:
+                    assert self.record_free(conn), "a record is held for a refusal"
+                    left = None
 
         # island bookkeeping
         if left is not None:
@@ -834,13 +836,14 @@ class Model:
             return False
         return True
 
-    def park_refused(self, conn, length):
-        """The counter that refuses to park `length` more bytes, or None."""
+    def park_refused(self, conn, length, deferred):
+        """The counter that refuses to park `length` more bytes beside `deferred`
+        entries, or None."""
         lane = self.lanes[conn.lane]
         if lane.slots_used >= PARK_SLOTS or length > PARK_SLOT_BYTES:
             return "drop_park_slot"
         if lane.counted_bytes + park_count(conn, length) \
-                + DEFER_WEIGHT * lane.deferred_used > PARK_MAX_BYTES:
+                + DEFER_WEIGHT * deferred > PARK_MAX_BYTES:
             return "drop_park_limit"
         return None
 
@@ -871,7 +874,7 @@ class Model:
         """Place [lo, hi) framed from the FPDU at start. Stop at the CRC field of the FPDU
         whose end would exceed the budget. Every end counts, because whether a tagged
         FPDU makes an entry is known only after its CRC field. Returns (stop, context,
-        entries)."""
+        entries, ends)."""
         entries = ends = 0
         while start < hi:
             fpdu = self.fpdu_at(conn, start, hi)
@@ -884,7 +887,7 @@ class Model:
             if ends + 1 > budget:
                 stop = max(lo, layout.crc_position)
                 self.place(conn, fpdu, max(lo, start), stop)
-                return stop, start, entries
+                return stop, start, entries, ends
             ends += 1
             pending = not conn.received(layout.first, layout.end)
             if self.makes_entry(conn, fpdu, pending):
@@ -892,7 +895,7 @@ class Model:
                 fpdu.deferred = True
             self.place(conn, fpdu, max(lo, start), layout.end)
             start = layout.next
-        return hi, start, entries
+        return hi, start, entries, ends
 
     # RESULTS
 

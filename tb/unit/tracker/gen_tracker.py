@@ -988,27 +988,34 @@ def build():
     b.segments(r, r.cut(1460))
     b.verify([q, r])
 
-    # A located piece parks its leading part against the store as its order found it,
-    # although its own pass has deferred entries by the park decision: 800 + 60 fits 896,
-    # and 800 + 60 + 14 x 3 would not.
-    b.check("park_beside_own_entries")
-    p = parker(0x96)
-    b.segment(p, 100, 800)
-    q = Peer(b, 0x97, 0x97, 0x7D000000)
-    b.create(q)
-    q.write(400)
-    for _ in range(40):
-        q.read_response(0)
-    header = next(start for start, end, _ in q.stream.fpdus if end > 516)
-    header = wire.fpdu_first(header, q.markers)
-    after = [end for _, end, _ in q.stream.fpdus if end > header][:3]
-    assert header - 60 > q.stream.fpdus[0][1] and after[-1] >= 516
-    b.budget()
-    b.segment(q, header - 60, after[-1] - header + 60)
-    assert (lane().counted_bytes, lane().deferred_used) == (860, 3)
-    b.segments(p, p.cut(1460))
-    b.segments(q, q.cut(1460))
-    b.verify([p, q])
+    # A located piece's leading part is parked only beside its own pass's FPDU ends, 14
+    # bytes each: with 800 parked, 60 bytes and 3 ends take 902 and are refused, 60
+    # bytes and 2 ends take 888 and park.
+    for name, ends, parks in (("park_limit_own_entries", 3, False),
+                              ("park_beside_own_entries", 2, True)):
+        b.check(name)
+        cid = 0x1E0 + 2 * parks
+        p = Peer(b, cid, cid & 0xFF, 0x7B000000 + (cid << 16), markers=False)
+        b.create(p)
+        p.write(4000, max_payload=4096)
+        b.segment(p, 100, 800)
+        q = Peer(b, cid + 1, (cid + 1) & 0xFF, 0x7D000000 - 0x01000000 * parks)
+        b.create(q)
+        q.write(400)
+        for _ in range(40):
+            q.read_response(0)
+        header = next(start for start, end, _ in q.stream.fpdus if end > 516)
+        header = wire.fpdu_first(header, q.markers)
+        after = [end for _, end, _ in q.stream.fpdus if end > header][:ends]
+        assert header - 60 > q.stream.fpdus[0][1] and after[-1] >= 516
+        before = lane().counters["drop_park_limit"]
+        b.budget()
+        b.segment(q, header - 60, after[-1] - header + 60)
+        assert lane().counters["drop_park_limit"] - before == (0 if parks else 1)
+        assert (lane().counted_bytes, lane().deferred_used) == (860 if parks else 800, ends)
+        b.segments(p, p.cut(1460))
+        b.segments(q, q.cut(1460))
+        b.verify([p, q])
 
     # A FIN at the highest island takes one more entry. With the Write's pending end
     # stored, 869 parked bytes leave floor(27 / 14) - 1 = 0 and the FIN is dropped, and

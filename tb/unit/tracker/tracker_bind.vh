@@ -102,6 +102,7 @@
         .dn_ctx        (dn_ctx),
         .dn_frag_crc   (dn_frag_crc),
         .dn_frag_len   (dn_frag_len),
+        .dn_fpdus      (dn_fpdus),
         .tk_valid      (tk_valid),
         .tk_ready      (tk_ready),
         .tk_op         (tk_op),
