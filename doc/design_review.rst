@@ -792,3 +792,22 @@ is lost, and "cosmetic" when only a document or a margin statement was wrong.
        behind a segment of 4-byte Read Responses, 18.68 µs.
      - cases ``latency_replay_counted_limit`` and ``latency_replay_marked_data``;
        ``tb/unit/place`` flush checks; runs/latency/parking_limit.md
+   * - R78
+     - A whole marked segment parked (870 counted bytes) ahead of a located segment of
+       64 zero-length Read Responses with L set, which fills the lane's deferred store.
+       The segment that closes the hole makes 149 entries due: the edge releases the 64
+       deferred entries only after the replay, about 5 cycles each, and the last is
+       posted about 24 µs after the closing segment. Nothing bounded the replay and the
+       release together.
+     - breaks
+     - The deferred store shares ``PARK_MAX_BYTES`` with the parked bytes, each stored
+       entry counting ``DEFER_WEIGHT`` (14) bytes: an order beyond the edge may end
+       only the entries left under the limit, a located leading part parks only beside
+       the FPDU ends of its own pass, and a FIN is held in an island only with room for
+       its entry. With nothing parked a lane still defers 64 entries.
+     - cases ``latency_replay_deferred_release`` (18.74 µs), ``latency_replay_counted_limit``
+       and ``tracker_drop_classes``; ``tb/unit/tracker`` ``shared_budget``,
+       ``park_limit_entries``, ``park_beside_entries``, ``park_limit_located``,
+       ``park_limit_own_entries``, ``park_beside_own_entries``, ``fin_shared_limit``,
+       ``fin_beside_parked``; reference model tests of the shared limit;
+       runs/latency/parking_limit.md

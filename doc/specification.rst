@@ -1739,8 +1739,9 @@ neighbouring ones, or after the last. Such a stretch is at most 515 bytes, and e
 makes one entry at most. They pass through the lane at 8 bytes a cycle and their
 payload is written at 4, while the lane makes the stretch's entries. We set their
 weight at 3/8 with the replay runs of section "Latency", whose worst case with it, a
-whole marked segment behind a segment of entries that each write data, keeps 1.3 µs of
-the 20 µs. Each slot therefore counts its ``n`` parked bytes as
+whole marked segment behind a segment of entries that each write data, with the one
+deferred entry that the shared limit below allows beside it, keeps 1.26 µs of the
+20 µs. Each slot therefore counts its ``n`` parked bytes as
 
 - ``n`` on a connection without markers, or when ``n <= 516``;
 - ``516 + ceil(3 (n - 516) / 8)`` otherwise (870 for a whole 1,460-byte segment).
@@ -6616,7 +6617,12 @@ cycles (140 ns), so the 59 entries of the segment take 8.3 µs. Payload is writt
 bytes a cycle, 200 MB/s a lane, and a burst only once its last beat has crossed, so the
 replay's long Read Response is written about 7.5 µs after the segment's last entry. The
 25 entries of the last stretch have been made meanwhile and follow within 1.5 µs. The
-case ``latency_replay_marked_data`` takes 18.68 µs. With payload alone (a segment of Write payload in front of a whole
+case ``latency_replay_marked_data`` takes 18.68 µs. The deferred entries that the same
+edge move releases are posted behind the replay, about 5 cycles (100 ns) each, and the
+shared limit (section "Parking and replay") lets a lane that holds those 870 counted
+bytes store one of them. ``latency_replay_deferred_release``, which offers 64 such
+entries in a located segment behind the parked one, keeps that one and takes
+18.74 µs. With payload alone (a segment of Write payload in front of a whole
 parked segment of one Read Response) it took 17.98 µs. On a connection without markers
 the parked bytes count in full, and the entries set the pace: 896 bytes of the same
 4-byte Read Responses behind a segment of 60 took 15.39 µs, and zero-length ones
@@ -6637,7 +6643,8 @@ after the replay ends, so it completes within about 15 µs.
 The figures come from runs at the pins in the top-level testbench, asic form, with
 cases built for them and not kept (runs/latency/parking_limit.md). The cases
 ``latency_replay_counted_limit``, ``latency_replay_marked_data`` and
-``latency_replay_two_connections`` keep three of their patterns.
+``latency_replay_two_connections`` keep three of their patterns, and
+``latency_replay_deferred_release`` adds the deferred entries behind the replay.
 
 The unit measurements since this budget was drawn move its terms both ways. The first
 two rows together measured 0.1 µs in the receive shell unit test. The front (parser
@@ -6734,7 +6741,7 @@ worst entry takes 1.90 µs (commit a40961e). Before, with seven orders for the t
 frames, it took 66.85 µs (commit 13e0e48).
 
 The worst entry of every case is listed below with the port and frame number that made
-it due, from the top-level test of the clean-checkout CI of commit 044283c (``make -C
+it due, from the top-level test of the clean-checkout CI of commit 529ee67 (``make -C
 tb/top test``, asic form). Both wrapper forms give the same worst entry in every case.
 
 .. list-table::
@@ -6791,7 +6798,13 @@ tb/top test``, asic form). Both wrapper forms give the same worst entry in every
        second connection at the limit
      - 159
      - 16.30
-     - 0, 7
+     - 0, 9
+   * - ``latency_replay_deferred_release``
+     - a marked whole segment parked behind 59 Read Responses of 4 bytes, a
+       deferred entry released behind its replay
+     - 218
+     - 18.74
+     - 0, 3
    * - ``latency_replay_marked_data``
      - a marked whole segment parked behind 59 Read Responses of 4 bytes
      - 93
@@ -7000,7 +7013,7 @@ tb/top test``, asic form). Both wrapper forms give the same worst entry in every
    * - ``top_rx0_soft_reset``
      - rx0 soft reset in mid-frame
      - 2
-     - 9.99
+     - 9.98
      - 0, 6
    * - ``top_rx1_clock_stop``
      - rx clock stop on port 1
@@ -7010,7 +7023,7 @@ tb/top test``, asic form). Both wrapper forms give the same worst entry in every
    * - ``top_rx1_soft_reset``
      - rx1 soft reset in mid-frame
      - 2
-     - 9.99
+     - 9.98
      - 1, 6
    * - ``top_rx_clock_stop``
      - rx clock stop on port 0
@@ -7060,7 +7073,7 @@ tb/top test``, asic form). Both wrapper forms give the same worst entry in every
    * - ``tracker_drop_classes``
      - every tracker drop class, parser drops
      - 108
-     - 16.28
+     - 10.12
      - 1, 4
    * - ``tracker_framing_error_later_fpdu``
      - framing errors in a later FPDU of an order
@@ -7427,6 +7440,12 @@ Cases
        26 FPDUs with entries behind a closing frame of 71 zero-length Read Responses;
        a second connection of lane 0 parks the 26 bytes left, a third is refused and
        sent again, and port 1 carries small FPDUs at line rate
+   * - ``latency_replay_deferred_release``
+     - the stream of ``latency_replay_marked_data`` with 64 zero-length Read Responses
+       in a located segment behind the parked one, whose pass the shared limit cuts
+       after one FPDU (``drop_defer_full``); the closing segment makes 86 entries due,
+       the last of them the deferred entry released behind the replay, and the cut
+       bytes are sent again
    * - ``latency_replay_marked_data``
      - a parked segment of a connection with markers, counting 870, whose replay
        writes a 961-byte Read Response and ends 25 zero-length ones, behind a closing
@@ -7987,10 +8006,11 @@ These points are not settled. Each gives the readings that the design holds toda
    * - Latency at line rate
      - Every top-level case times its entries from the last segment byte at the pins
        (section "Latency"). The full-length runs of ``make long`` carry at least
-       2,000 frames a port and pass on the RTL of c048ea0, worst entry 13.27 µs
-       (runs/long/line_rate.md). The replay case of the budget comes to 18.5 µs, and
-       its committed case ``latency_replay_marked_data`` takes 18.68 µs, 1.3 µs inside
-       the limit. The 3/8 weight of the parking count rests on those runs
+       2,000 frames a port (runs/long/line_rate.md). The replay case of the budget
+       comes to 18.5 µs, and its committed cases ``latency_replay_marked_data`` and
+       ``latency_replay_deferred_release`` take 18.68 and 18.74 µs, 1.26 µs inside the
+       limit. The 3/8 weight of the parking count and the weight of 14 of a deferred
+       entry rest on those runs and on measured costs
        (runs/latency/parking_limit.md), not on a bound. The
        worst alignment of the two ports with refresh and host bursts was not searched.
        Out-of-order minimum frames that park and replay need more tracker time than

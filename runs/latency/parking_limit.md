@@ -142,3 +142,42 @@ at the pins in both forms with no drop.
 Not run: the full deferred store ahead of a replay (15.64 µs before these changes),
 Sends with markers, and holes closing on both lanes at once. The runs of the earlier
 sections were made on the RTL before the count and the flush change.
+
+## Deferred entries behind a replay
+
+The runs above left out a full deferred store released by the same edge move as the
+replay. The case `latency_replay_deferred_release` (written from the specification's
+description) parks a marked whole segment (870 counted bytes), then sends a located
+segment of 64 zero-length Read Responses with L set behind it, the Write, the segment
+that closes the hole about 40 µs later and the rest of the stream, with port 1 at line
+rate. On the RTL of e63dd10 the 64 FPDU ends were all deferred, and the edge released
+them only after the replay, about 5 cycles an entry; the last was posted 24.82 µs
+after the closing segment's last byte (asic form). The case itself fails there on its
+counters, because it sends the cut bytes again under the new rule:
+
+    drop_defer_full 0: expected 1, found 0
+    dup_seg 0: expected 0, found 1
+    dup_bytes 0: expected 0, found 1252
+
+The lane now keeps `S + 14 D <= 896` (specification, section "Parking and replay"). The
+weight of 14 follows from the costs measured here: a released entry takes the lane at
+most 5 cycles (100 ns) to post, and 14 counted bytes of a marked part stand for 37
+payload bytes, about 190 ns of writes at 4 bytes a cycle, so no mix is slower than the
+most parked bytes alone, and with nothing parked a full store of 64 entries still fits.
+With 870 counted, the located segment's pass may end one FPDU and is cut at the next
+CRC field. On the RTL of 529ee67, in both forms:
+
+    worst 18735.4 conn 1 index 85 type 2 port 0 frame 3
+    entries 218
+
+The worst entry is the deferred entry released behind the replay, 0.06 µs after
+`latency_replay_marked_data`'s 18.68 µs, 1.26 µs inside the limit. The first form of
+the limit (c4f72a7) tested a located leading part against the store as its order
+found it: a version of `latency_replay_counted_limit` whose second connection's piece
+ended with the FPDU that holds its marker parked 26 bytes beside that FPDU's deferred
+entry, and the lane held 910. The park test now also counts the FPDU ends of the
+locate's own pass (529ee67), and that case ends both pieces at the CRC field instead.
+
+Not run: a parked part of a connection without markers beside the deferred entries
+that the limit allows (the unmarked runs above leave more than 4 µs), and the
+weight's effect on other payload mixes.
