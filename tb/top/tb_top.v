@@ -377,13 +377,14 @@ module tb_top;
     // DEFERRED STORE BUDGET
     // ================================================================
 
-    // Whenever a tracker lane samples df_free for a work order's FPDU budget, the value
-    // must leave room for every deferring FPDU end that placement has already handed on,
-    // whether it waits in the register slice, at the poster's input or in its insert.
-    // A fence message that holds the poster can delay such an end past the sample. An
-    // order is taken as a sample when its budget equals the df_free that the tracker saw
-    // in the cycle before, because park, combine and join orders keep the budget of
-    // their segment's DECIDE.
+    // Whenever a tracker lane samples df_free for a work order's FPDU budget, the budget
+    // (df_free less the entries that the parked bytes take, defer_cut) must leave room
+    // for every deferring FPDU end that placement has already handed on, whether it
+    // waits in the register slice, at the poster's input or in its insert. A fence
+    // message that holds the poster can delay such an end past the sample. An order is
+    // taken as a sample when its budget equals what the tracker's df_free and defer_cut
+    // gave in the cycle before, because park, combine and join orders keep the budget
+    // of their segment's DECIDE.
     integer budget_errors = 0;
     integer budget_samples = 0;
     integer budget_windows = 0;         // samples with a deferring end still uncounted
@@ -412,6 +413,7 @@ module tb_top;
             wire [6:0] seen_free = u_top.u_subsystem.u_tracker.g_lane[g].u_lane.df_free;
             wire [7:0] tag       = u_top.u_subsystem.u_tracker.g_lane[g].u_lane.wo_tag;
             wire [7:0] budget    = u_top.u_subsystem.u_tracker.g_lane[g].u_lane.wo_fpdu_max;
+            wire [6:0] cut       = u_top.u_subsystem.u_tracker.g_lane[g].u_lane.defer_cut;
 
             reg        linked = 1'b0;       // the end at the poster's input has its entry
             reg        known = 1'b0;
@@ -430,19 +432,19 @@ module tb_top;
                     if (budget > last_room) begin
                         budget_errors = budget_errors + 1;
                         if (budget_errors <= 5) begin
-                            $sformat(text, "lane %0d: work order budget %0d, but only %0d deferred entries are free",
+                            $sformat(text, "lane %0d: work order budget %0d, but only %0d deferred entries may be taken",
                                      g, budget, last_room);
                             fail(text);
                         end
                     end
                 end
                 pending = (at_valid && at_defers && !linked) + (in_valid && !in_ready && in_defers);
-                room = df_free - pending;
+                room = df_free - pending - cut;
                 if (room < 0)
                     room = 0;
                 last_pending = pending;
                 last_room = room;
-                last_free = {1'b0, seen_free};
+                last_free = (seen_free > cut) ? {1'b0, seen_free - cut} : 8'd0;
                 last_tag = tag;
                 known = u_top.rst_n_core === 1'b1;
                 if (at_valid && at_ready)
