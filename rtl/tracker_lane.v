@@ -539,7 +539,10 @@ module tracker_lane #(
     reg          lx_refused;
     reg          dq_found;
     reg  [10:0]  dq_lead;
-    reg  [7:0]   dq_fpdus;          // FPDU ends of the order's pass
+    reg  [9:0]   ldec_room;         // park_room less 14 for each FPDU end of the pass
+    reg  [12:0]  ldec_room_marked;
+    reg  [31:0]  dq_fpdu;           // first byte of the FPDU at the done's end
+    reg  [31:0]  err_fpdu;          // the FPDU that a framing error of the order names
     reg          dq_mkonly;
 
     // PARKING SLOTS
@@ -563,7 +566,6 @@ module tracker_lane #(
     // done in application
     reg          dq_ok;
     reg          dq_frame_err;
-    reg          dq_pass_err;       // dn_err 1 to 3, dq_seq_start is the FPDU with the error
     reg  [31:0]  dq_seq_start;
     reg  [31:0]  dq_seq_end;
     reg  [241:0] dq_ctx;
@@ -769,10 +771,11 @@ module tracker_lane #(
     // The FPDU in progress at a context began at seq - fpdu_off - mk_in_fpdu. A done with
     // a pass error names the failing FPDU in dn_seq_start, and a locate the header it
     // found, while any other error falls back to the order's first FPDU.
-    wire [31:0] dq_fpdu      = dq_seq_end - {16'd0, dq_ctx[15:0]} - {21'd0, dq_ctx[223:213]};
+    // Both are registered with the done, so APPLY reads no subtraction.
+    wire [31:0] dn_fpdu      = dn_seq_end - {16'd0, dn_ctx[15:0]} - {21'd0, dn_ctx[223:213]};
     wire [31:0] wo_fpdu      = wo_seq - {16'd0, wo_ctx[15:0]} - {21'd0, wo_ctx[223:213]};
     wire [31:0] edge_fpdu    = ws_rcv - {16'd0, ws_ctx[15:0]} - {22'd0, ws_ctx[222:213]};
-    wire [31:0] err_fpdu     = (rule == R_LOCATE || dq_pass_err) ? dq_seq_start : wo_fpdu;
+    wire        dn_pass_err  = !dn_ok && (dn_err != 3'd0) && (dn_err < 3'd4);
     wire [8:0]  dn_mk_gap    = dn_seq_start[8:0] - ws_mk_base;
 
     // EDGE FPDU
@@ -870,12 +873,10 @@ module tracker_lane #(
     // The allowance is used only where the part is dq_lead, so it is tested on dq_lead.
     wire [10:0] ldec_park_len = (dq_found && dq_mkonly && dq_lead <= 11'd4) ? 11'd0 : dq_lead;
     // Each FPDU end of the locate's own pass may have taken a deferred entry, so the
-    // leading part is parked only beside 14 bytes for each of them.
-    wire [11:0] ldec_cost        = {dq_fpdus, 4'd0} - {3'd0, dq_fpdus, 1'b0};
-    wire [14:0] ldec_cost_marked = {ldec_cost, 3'd0};
-    wire [9:0]  ldec_room        = ({2'd0, park_room} > ldec_cost) ? park_room - ldec_cost[9:0] : 10'd0;
-    wire [12:0] ldec_room_marked = ({2'd0, park_room_marked} > ldec_cost_marked) ?
-                                   park_room_marked - ldec_cost_marked[12:0] : 13'd0;
+    // leading part is parked only beside 14 bytes for each of them. The limits are
+    // registered with the done.
+    wire [11:0] dn_cost          = {dn_fpdus, 4'd0} - {3'd0, dn_fpdus, 1'b0};
+    wire [14:0] dn_cost_marked   = {dn_cost, 3'd0};
     wire        ldec_over     = park_over(ws_mk_en, dq_lead, ldec_room, ldec_room_marked);
     wire        ext_meets     = !dq_short && ext_meets_up && !cl_up_part;
     wire        new_meets     = !dq_short && cl_next_in && end_at_next && !cl_next_lpark && !cl_next_part;
@@ -1159,7 +1160,6 @@ module tracker_lane #(
             cl_b_off     <= 32'd0;
             dq_ok        <= 1'b0;
             dq_frame_err <= 1'b0;
-            dq_pass_err  <= 1'b0;
             dq_seq_start <= 32'd0;
             dq_seq_end   <= 32'd0;
             dq_ctx       <= 242'd0;
@@ -1206,7 +1206,10 @@ module tracker_lane #(
             lx_refused   <= 1'b0;
             dq_found     <= 1'b0;
             dq_lead      <= 11'd0;
-            dq_fpdus     <= 8'd0;
+            ldec_room    <= 10'd0;
+            ldec_room_marked <= 13'd0;
+            dq_fpdu      <= 32'd0;
+            err_fpdu     <= 32'd0;
             dq_mkonly    <= 1'b0;
             wo_slot      <= 2'd0;
             wo_part_crc  <= 32'd0;
@@ -1739,7 +1742,8 @@ module tracker_lane #(
                                 dq_short     <= 1'b0;
                                 dq_found     <= 1'b0;
                                 dq_lead      <= piece_len;
-                                dq_fpdus     <= 8'd0;
+                                ldec_room    <= park_room;
+                                ldec_room_marked <= park_room_marked;
                                 dq_mkonly    <= 1'b0;
                                 sq_state     <= Q_LDEC;
                             end
@@ -1783,7 +1787,6 @@ module tracker_lane #(
                 Q_WAIT: if (dn_valid) begin
                     dq_ok        <= dn_ok;
                     dq_frame_err <= dn_frame_err || ((rule == R_REPLAY) && !dn_ok);
-                    dq_pass_err  <= !dn_ok && (dn_err != 3'd0) && (dn_err < 3'd4);
                     dq_seq_start <= dn_seq_start;
                     dq_seq_end   <= dn_seq_end;
                     dq_ctx       <= dn_ctx[241:0];
@@ -1795,7 +1798,11 @@ module tracker_lane #(
                     dq_boundary  <= dn_boundary;
                     dq_found     <= dn_ok;
                     dq_lead      <= dn_lead;
-                    dq_fpdus     <= dn_fpdus;
+                    ldec_room    <= ({2'd0, park_room} > dn_cost) ? park_room - dn_cost[9:0] : 10'd0;
+                    ldec_room_marked <= ({2'd0, park_room_marked} > dn_cost_marked) ?
+                                        park_room_marked - dn_cost_marked[12:0] : 13'd0;
+                    dq_fpdu      <= dn_fpdu;
+                    err_fpdu     <= (rule == R_LOCATE || dn_pass_err) ? dn_seq_start : wo_fpdu;
                     dq_mkonly    <= ws_mk_en && (dn_mk_gap == 9'd4);
                     sq_state     <= (rule == R_LOCATE) ? Q_LDEC : Q_APPLY;
                 end
