@@ -7,6 +7,48 @@ The summary lines below come from scripts/pnr_summary.py on the run's own report
 From commit f0374a4 on, `--pre-place constr/floorplan.py` fixes the tracker's state SRAM
 and island pool blocks (below).
 
+## Reset copies, RTL of c518870
+
+A trial of the fixes of R62 and R63 on the RTL of c048ea0, before the tracker changes
+of the shared limit: each block of the sdram, rx0 and rx1 domains takes its resets from
+a register copy of its own (`rst_copy`), and the soft-reset synchronizers are cleared
+by the raw power-on reset. Its netlist has 44,051 LUT4, 29,039 flip-flops and 177
+DP16KD and places in 58,245 logic cells. `make pnr-seeds`, `PNR_TIMEOUT=9000`, beside
+out-of-context runs, top-level runs and a clean-checkout CI.
+
+| Seed | Wall time (routing) | core (50) | sdram (125) | rx0 (125) | rx1 (125) | usb (60) | Release rule |
+|---|---|---|---|---|---|---|---|
+| 1 (committed) | 2,084 s (1,718 s) | 62.0 | 128.2 | 159.7 | 136.0 | 64.6 | met |
+| 2 | 1,840 s (1,513 s) | 65.2 | 133.4 | 148.1 | 138.2 | 78.5 | met |
+| 3 | 2,638 s (2,254 s) | 62.2 | 128.1 | 131.9 | 146.3 | 73.2 | met |
+| 4 | 2,054 s (1,703 s) | 64.6 | 122.0 | 159.2 | 136.1 | 69.2 | not met |
+
+Every seed routed with no hold violation, no loaded net without routing and all 1,224
+crossing nets inside their bounds (worst 6.13 ns of 8.0 on seed 3). The rx clocks gained
+12 to 48 MHz, and routing took 1,513 to 2,254 s against 2,114 to 7,063 s on c048ea0.
+`scripts/pnr_release.py` found the rule met on the committed seed and seeds 2 and 3.
+The rx paths left are short nets at the pins and the frame FIFO's own counters, for
+example on seed 1:
+
+    Info:    routing  3.23  3.62 Net g_rx[1].u_fifo.abort_..._Q[1] (6,85) -> (40,59)
+    Info:    routing  3.55  7.36 Net g_rx[1].u_fifo.drop_no_fit (40,59) -> (98,40)
+    Info: 0.57 ns logic, 6.78 ns routing
+
+Seed 4 missed sdram (122.0 MHz) on the controller's reset copy, which the placer left
+beside the generator 40 rows from the controller, with the command logic behind it:
+
+    Info:   clk-to-q  0.40  0.40 Source u_rst_sdram.srst_TRELLIS_FF_DI_1.Q
+    Info:    routing  2.17  2.57 Net u_arbiter.pick_host_..._Q[2] (121,39) -> (121,79)
+    Info: 2.02 ns logic, 6.18 ns routing
+
+Among that copy's loads was the gate of the controller's ready level, which crossed
+combinationally into the core domain's synchronizer in the register block; the level
+is now registered inside the controller (1c32cc5), so the copy's loads are the
+controller's alone. The usb clock came to 64.6 MHz on seed 1 on a path from the bridge
+engine through the trace buffer's read enables across the die and back (5.09 and
+5.14 ns nets), which had met at 81.6 to 90.1 MHz on c048ea0; it was not changed.
+Placement of seed 1 is `placement_c518870_seed1.png`.
+
 ## RTL of c048ea0
 
 The RTL of c048ea0 (run from a checkout of e77eee3) adds the counted parked bytes of
