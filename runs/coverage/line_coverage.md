@@ -15,6 +15,17 @@ as uncovered, except that the annotation keeps instances apart. Continuous assig
 carry no line points in Verilator, so files made only of assignments and instances show
 none.
 
+## RTL of cac51bc
+
+`make coverage` was run again on the RTL of cac51bc (the shared limit of parked bytes
+and deferred entries, the tracker's registered done fields, the reset copies and the
+registered ready level), from a checkout of that commit with 70 cases. All 70 pass in
+the Verilator build with no listed miss (`top asic: 70 passed, 0 failed`, 135 s), and
+the total is 92.9%, 5,287 of 5,694 lines, against the 90% target. The tracker is at
+89.2% (1,166 of 1,307 lines), the completion unit at 88.3%, the MPA unit at 92.1%, the
+write path at 98.1% and the reset copies at 100%. The uncovered lines listed further
+down were taken from an earlier run and were not listed again.
+
 ## RTL of c048ea0
 
 `make coverage` was run again on the RTL of c048ea0 (parked parts counted, the shorter

@@ -53,6 +53,31 @@ sent in two halves of 1,000 frames with a host barrier between them, because the
 testbench host stops waiting for its ports 25 ms after a barrier and 2,000 full frames
 take 24.6 ms. The wire figures leave the pause at the barrier out.
 
+## RTL of cac51bc
+
+The runs were made again on the RTL of cac51bc (the shared limit of parked bytes and
+deferred entries, the registered done fields of the tracker, the reset copies of the
+sdram and rx blocks and the registered ready level of the SDRAM controller), from a
+checkout of that commit. All six pass (`long: 6 runs, 0 failed or not caught in 473
+s`, beside the out-of-context runs, the model runs and the four place-and-route seeds)
+and the planted faults in `min_frames` are caught. No run parks and defers together
+up to the shared limit. The figures are those of c048ea0 but for `sdram_mix`, whose
+host readback moved 157,208 words where it moved 157,336 (156.0 MB/s delivered against
+156.1); the readback follows the host's polls, and the cause of the difference was
+not looked into:
+
+| Run | Placed (MB/s) | SDRAM delivered (MB/s) | Words per busy SDRAM cycle | Refreshes (periods of 7.81 µs) | Worst latency (µs) |
+|---|---|---|---|---|---|
+| `bulk` | 224.9 | 224.5 | 98.5% | 3,154 (3,100) | 11.55 |
+| `min_frames` | 2.9 | 3.9 | 31.9% | 210 (206) | 1.26 |
+| `small_fpdus` | 19.4 | 19.4 | 26.3% | 3,171 (3,117) | 8.74 |
+| `replay_under_load` | 88.3 | 88.1 | 70.4% | 3,187 (3,134) | 13.27 |
+| `sdram_mix` | 130.6 | 156.0 | 79.8% | 3,188 (3,134) | 10.55 |
+| `completion_drain` | 213.3 | 212.9 | 98.4% | 3,179 (3,125) | 11.49 |
+
+`sdram_mix` read back its words in 1,387 reads, none wrong, and the drain moved 512
+entries at 2.33 million a second.
+
 ## RTL of c048ea0
 
 The runs were made again on the RTL of c048ea0 (parked parts counted against
