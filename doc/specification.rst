@@ -6741,7 +6741,7 @@ worst entry takes 1.90 µs (commit a40961e). Before, with seven orders for the t
 frames, it took 66.85 µs (commit 13e0e48).
 
 The worst entry of every case is listed below with the port and frame number that made
-it due, from the top-level test of the clean-checkout CI of commit 529ee67 (``make -C
+it due, from the top-level test of the clean-checkout CI of commit cac51bc (``make -C
 tb/top test``, asic form). Both wrapper forms give the same worst entry in every case.
 
 .. list-table::

@@ -177,18 +177,26 @@ Open:
   multiplexer and the decoder's word multiplexer (about 400 cells a lane each) cannot
   go without changing the state layout or the pipeline's cycles.
 - Latency: the worst replay case found, a whole marked segment parked behind a
-  segment of Read Responses that each write 4 bytes, takes 18.68 µs (1.3 µs margin,
-  `latency_replay_marked_data`, `runs/latency/parking_limit.md`). The weight of 3/8
-  with which a marked part's bytes past 516 count was set with those runs and is not
-  derived from a bound; the runs are in the asic form (one also in the fpga form), not
-  every payload mix was tried, and a full deferred store released ahead of such a
-  replay, Sends with markers and holes closing on both lanes at once were not run. A
-  sender whose markers disagree with its framing is argued, not run: its replay stops
-  at the first disagreeing marker, so its entries also lie in one stretch. A connection
-  whose hole is never filled keeps its parked bytes, and with them part of the lane's
-  limit, until FIN, RST, an error, teardown or a core reset, so it can starve parking
-  for the other connections of its lane. A single-segment delay of a connection
-  without markers is refused when the early segment's parked bytes exceed 896.
+  segment of Read Responses that each write 4 bytes with the one deferred entry that
+  the shared limit then allows released behind it, takes 18.74 µs (1.26 µs margin,
+  `latency_replay_deferred_release`; 18.68 µs without the entry,
+  `latency_replay_marked_data`; `runs/latency/parking_limit.md`). The weight of 3/8
+  with which a marked part's bytes past 516 count, and the 14 bytes that a deferred
+  entry counts, were set from those runs and the measured costs of an entry and a
+  payload byte, not derived from a bound; not every payload mix was tried, and Sends
+  with markers and holes closing on both lanes at once were not run. A sender whose
+  markers disagree with its framing is argued, not run: its replay stops at the first
+  disagreeing marker, so its entries also lie in one stretch.
+- The shared limit makes a lane that holds many parked bytes cut the passes of its
+  out-of-order segments early (`drop_defer_full`, with 870 counted bytes after one
+  FPDU end), and the cut bytes wait for a retransmission. A piece that extends a fully
+  parked island and holds a whole marker now always needs a free island record, and is
+  dropped without one (`drop_isl_full`, `drop_pool_empty`); no case was built for
+  that drop. A connection whose hole is never filled keeps its parked bytes, and with
+  them part of the lane's limit, until FIN, RST, an error, teardown or a core reset,
+  so it can starve parking for the other connections of its lane. A single-segment
+  delay of a connection without markers is refused when the early segment's parked
+  bytes exceed 896.
 - The shorter flush made `latency_small_fpdus_line_rate` slower: its worst entry went
   from 7.66 to 8.69 µs (both forms; the old write path on the same RTL gives 7.66 µs).
   From the fourth frame on, each lane's Send waits 1.5 µs instead of 0.3 µs for the
@@ -224,12 +232,11 @@ Open:
   uncorrectable state entry cannot be made at the pins (the tracker unit test counts
   it, and no test shows that it frees the connection's parking slots), and
   `rx_no_fit`, `fault_lost` and `defer_lost`, which the reference model does not
-  predict and the testbench requires to stay 0. `tracker_drop_classes` names
-  `drop_fin` in its description for FINs that the model counts otherwise.
+  predict and the testbench requires to stay 0.
 - The Murphi models do not hold the code 4 error, the `aborted` bit of an RST after a
-  FIN, the slots freed at a FIN or the counted parked bytes (the message model counts
-  every parked cell against its own limit); the reference model, the unit test and the
-  top-level cases cover them. The DECIDE test of an extend of a parked island stands
+  FIN, the slots freed at a FIN, the counted parked bytes or their shared limit with
+  the deferred entries (the message model counts every parked cell against its own
+  limit); the reference model, the unit test and the top-level cases cover them. The DECIDE test of an extend of a parked island stands
   for the park test only because the count never falls as a part grows, which the
   message model does not check for the count.
 - A framer error raised in the same word as an order's budget cut is not reported.

@@ -31,7 +31,7 @@ logic, and the new park test of a locate added two subtractions in LDEC:
     Info: 2.91 ns logic, 12.06 ns routing
 
 Both are now registered with the done (cac51bc), and the tracker closes at 71.6 MHz on
-seed 1 (72.0 on seed 3, in a run of its own; seed 2 was not finished). The SDRAM path
+seed 1 (71.8 and 72.0 on seeds 2 and 3, in runs of their own). The SDRAM path
 went from 175.6 to 168.9 MHz with the controller's ready level registered and the
 reset copies; its worst path is inside the controller, from the address choice to a
 bank's activate flag:
