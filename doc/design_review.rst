@@ -633,19 +633,23 @@ is lost, and "cosmetic" when only a document or a margin statement was wrong.
        104.7 MHz. On seed 3 rx1's power-on reset synchronizer sat across the die from
        rx1's logic (a 6.30 ns net, 108.9 MHz).
      - degrades
-     - None in the landing RTL. A register of each domain reset beside the logic it
-       resets removes the path.
+     - Each block of the sdram and rx domains takes its resets from a register copy of
+       its own, the soft-reset synchronizers are cleared by the raw power-on reset, and
+       the controller's ready level leaves from a register. The rx clocks then close at
+       128.3 to 149.0 MHz; the controller's one copy still cannot sit beside all of its
+       logic, and seed 2 of cac51bc misses sdram at 115.0 MHz.
      - runs/pnr/full_design.md (seeds 2 and 3 of c55d03d; seeds 1 to 3 of c04791f;
-       seeds 2 and 4 of c048ea0)
+       seeds 2 and 4 of c048ea0; the trial of c518870 and the four seeds of cac51bc)
    * - R63
      - In the same run the frame FIFOs' abort nets reached cells across the die, and
        FIFO 0's data memory was split between block RAM rows 22 and 70 once row 46
        held the tracker's blocks: rx0 124.1 and rx1 120.5 MHz against 125.
      - degrades
-     - None in the landing RTL. Fixing the frame FIFOs' blocks next to their pins in
-       the floorplan, or registering the abort ahead of its loads.
+     - The frame FIFO's rx logic takes its resets from a register copy beside it (R62),
+       so the abort no longer starts at a generator across the die; its blocks stay
+       where the placer puts them.
      - runs/pnr/full_design.md (seed 2 of c55d03d; seeds 1 to 3 of c04791f; seeds 2
-       and 4 of c048ea0)
+       and 4 of c048ea0; the trial of c518870 and the four seeds of cac51bc)
    * - R64
      - The edge takes a fragment island that holds the ends of FPDUs 0 and 1 and then
        replays the parked island behind it. The replay's entries at the edge reach the

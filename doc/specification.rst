@@ -7113,7 +7113,7 @@ Writes post no entry and measure nothing.
 
 The full-length runs (``make long``, Verilator, asic form) carry at least 2,000 frames a
 port at line rate and are judged as a case is, latency included. The figures below come
-from the RTL of c048ea0 (runs/long/line_rate.md). All six pass, with both ports at 125.0
+from the RTL of cac51bc (runs/long/line_rate.md). All six pass, with both ports at 125.0
 MB/s and no drop.
 
 .. list-table::
@@ -8016,8 +8016,8 @@ These points are not settled. Each gives the readings that the design holds toda
        Out-of-order minimum frames that park and replay need more tracker time than
        they take on the wire (section "Lane rate").
    * - Line coverage
-     - The record (runs/coverage/line_coverage.md) gives 92.8% of the RTL's lines
-       covered by the top-level cases against the 90% target on the RTL of c048ea0,
+     - The record (runs/coverage/line_coverage.md) gives 92.9% of the RTL's lines
+       covered by the top-level cases against the 90% target on the RTL of cac51bc,
        which is met. The lines
        not reached are listed there with the reason, mostly time-outs that need a
        domain stalled for 65,535 cycles and uncorrectable state words that cannot be

@@ -1835,18 +1835,13 @@ def latency_replay_counted_limit(full):
     return c
 
 
-@case
-def latency_replay_marked_data(full):
-    c = Case("latency_replay_marked_data", [])
-    frames = latency_frames(full)
-    tx = c.connection(1, 0, remote_ip=0x0A000101, remote_port=0x4001)
-    stag = 0x0000017C
-    c.stag(stag, base=0x01000000, length=0x01000000, owner=1)
-    other, other_stag = loaded_connection(c, 2, 1, frames)
-    c.sync()
-
-    # The Write is sized so that the parked segment ends 508 bytes after its last whole
-    # marker, the longest stretch of FPDU ends that a parked part can hold.
+def marked_replay_stream(tx, stag):
+    """A Write, a segment of Read Responses of 4 bytes that ends with the header of a long
+    Read Response, and the next segment, which holds both of its whole markers inside
+    that Read Response and ends 25 zero-length ones later. The Write is sized so that the
+    second segment ends 508 bytes after its last whole marker, the longest stretch of
+    FPDU ends that a parked part can hold. Returns (Write size, hole, parked, end, first
+    byte of the long Read Response, its payload length)."""
     size = next(size for size in range(0, 512, 4)
                 if (wire.FpduLayout(4, 14 + size).end + 2 * MSS) % wire.MARKER_PERIOD == 508)
     tx.write(stag, 0xFFF000, pattern(900, size))
@@ -1862,6 +1857,20 @@ def latency_replay_marked_data(full):
                      if wire.FpduLayout(long_start, 14 + size).end == last_marker + 8)
     tx.read_response(stag, 0xFFE000, pattern(901, long_size), max_payload=4096)
     assert read_responses_to(tx, stag, end) == end
+    return size, hole, parked, end, long_first, long_size
+
+
+@case
+def latency_replay_marked_data(full):
+    c = Case("latency_replay_marked_data", [])
+    frames = latency_frames(full)
+    tx = c.connection(1, 0, remote_ip=0x0A000101, remote_port=0x4001)
+    stag = 0x0000017C
+    c.stag(stag, base=0x01000000, length=0x01000000, owner=1)
+    other, other_stag = loaded_connection(c, 2, 1, frames)
+    c.sync()
+
+    size, hole, parked, end, long_first, long_size = marked_replay_stream(tx, stag)
 
     tx.emit([(parked, MSS), (0, hole)])
     closing = sum(1 for item in c.ports[0] if item[0] == "frame")
@@ -1938,20 +1947,7 @@ def latency_replay_deferred_release(full):
 
     # The stream of latency_replay_marked_data, then 64 zero-length Read Responses that
     # begin where its parked segment ends, then Read Responses with data
-    size = next(size for size in range(0, 512, 4)
-                if (wire.FpduLayout(4, 14 + size).end + 2 * MSS) % wire.MARKER_PERIOD == 508)
-    tx.write(stag, 0xFFF000, pattern(900, size))
-    hole = len(tx.stream.data)
-    parked = hole + MSS
-    end = parked + MSS
-    last_marker = end - 508
-    read_responses_to(tx, stag, parked - 2 - wire.TAGGED_HEADER, 4)
-    long_first = len(tx.stream.data)
-    long_start = wire.fpdu_start(long_first)
-    long_size = next(size for size in range(MSS)
-                     if wire.FpduLayout(long_start, 14 + size).end == last_marker + 8)
-    tx.read_response(stag, 0xFFE000, pattern(901, long_size), max_payload=4096)
-    assert read_responses_to(tx, stag, end) == end
+    size, hole, parked, end, long_first, long_size = marked_replay_stream(tx, stag)
     first_deferred = len(tx.stream.fpdus)
     located_end = read_responses_to(tx, stag, end + 1292)
     deferring = tx.stream.fpdus[first_deferred:]

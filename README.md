@@ -54,20 +54,20 @@ Outside CI:
 
 ## Status
 
-Test results below come from commit 044283c, whose clean checkout passed `make ci` (47
-steps, 0 failed, 16 minutes on a 15-core machine with two place-and-route seeds beside
-it; the longest steps were the fpga-form top level, 911 s, the asic-form top level,
-699 s, and synthesis, 673 s). Later commits change documents and run records only.
-The RTL and constraints have not changed since c048ea0. The place-and-route runs used
-a checkout of e77eee3, and the out-of-context runs, the netlist smoke test, the
-full-length runs and the coverage a checkout of da56a1a, both with that RTL. Timing
+Test results below come from commit cac51bc, whose clean checkout passed `make ci` (47
+steps, 0 failed, 17 minutes on a 15-core machine with four place-and-route seeds
+beside it; the longest steps were the fpga-form top level, 1,005 s, the asic-form top
+level, 832 s, and synthesis, 773 s). Later commits change documents and run records
+only. The RTL and constraints have not changed since cac51bc. The place-and-route
+runs, the out-of-context runs, the model runs, the netlist smoke test, the full-length
+runs, the four-state run and the coverage used checkouts of cac51bc. Timing
 figures of units name their own run records in `runs/ooc/`, model runs are in
 `runs/model/`, the parking-limit runs in `runs/latency/`, the full-length runs in
 `runs/long/` and the coverage in `runs/coverage/`.
 
 Met:
 
-- Specification, interface description and design review table (`doc/`, rows to R77),
+- Specification, interface description and design review table (`doc/`, rows to R78),
   with every format, rule, table, clock crossing and budget, the floorplan, and the
   open points at the end of the specification.
 - Both Murphi models run to completion under five minutes (`make model`, records in
@@ -75,17 +75,17 @@ Met:
   reading (1.31 M states, 10 s, with the refusal of an extend of a parked island at
   DECIDE) and the pipeline model of the tracker, with its stepped read and write-back,
   bypass, state sweep, island free list and register slices, run in three
-  configurations (10.8 M states in 163 s, 4.6 M in 65 s, 12.0 M in 140 s). Each of
-  thirteen planted faults is caught. The pipeline model was not run again: the
-  tracker changes since then (the edge release ahead of a replay, the refusal at
-  DECIDE, slots freed at a FIN, the counted parked bytes) are in parking and replay,
-  which it does not hold.
-- Reference model and traffic generator with 88 tests of its own, among them the
+  configurations (10.8 M states in 48 s, 4.6 M in 20 s, 12.0 M in 41 s on a checkout
+  of cac51bc). Each of thirteen planted faults is caught. The models were not changed
+  for the tracker's later parking rules (the edge release ahead of a replay, the
+  refusal at DECIDE, slots freed at a FIN, the counted parked bytes and their shared
+  limit with the deferred entries), which they do not hold.
+- Reference model and traffic generator with 91 tests of its own, among them the
   design review's zero-drop check of the single-segment delays and the lookup's
   capacity model (`ref/lookup_capacity.py`), and the case folders of `tests/cases`.
 - The whole receive path at full size (both 64-bit lanes, 1,024 connections) and the
   shell, lint clean in both wrapper forms.
-- The top-level testbench at the pins passes all 69 of its cases in both wrapper
+- The top-level testbench at the pins passes all 70 of its cases in both wrapper
   forms, with no listed miss. Among them: all 47 single-segment delays of the design
   review's worked Write and the delay of its segment 12 behind 13, each placed without
   a drop or a retransmission; minimum frames at line rate on both ports in
@@ -94,7 +94,9 @@ Met:
   passes 65,535 bytes, completions in order after the edge takes an island and replays
   a parked one, a refused extend of a parked island posted once, the replay cases of
   the latency budget (small Sends, two connections, a whole marked segment parked
-  behind entries that write data, 18.68 µs) timed against 20 µs, 259
+  behind entries that write data, 18.68 µs, and the same with a located segment of 64
+  entries behind it, cut by the shared limit to one deferred entry, 18.74 µs) timed
+  against 20 µs, 259
   core soft resets, every tracker drop class, each clock domain's reset alone with an
   access in its first cycle, a long sdram soft reset with the SDRAM model's refresh
   check, usb soft resets that cut a drain and cut responses, PORT_ENABLE toggled in
@@ -107,12 +109,12 @@ Met:
 - The SDRAM path: head queues beside the controller, refresh through an sdram soft
   reset of any length, and every write burst's addresses checked to be consecutive.
 - Out-of-context timing of every unit against 67 MHz for the 50 MHz units (`make ooc`
-  passes, seed 1, `runs/ooc/units_c048ea0.md`): tracker 71.4 MHz (68.2 and 69.5 on
-  seeds 2 and 3), MPA unit 81.7 (82.4, 84.5), CRC pair 136.0, parser 102.1, lookup
-  82.7, placement 91.5, completion posting 79.2, register block 105.9. Against 167 MHz
-  for the 125 MHz units: receive MAC and frame FIFO 197.3, SDRAM path 175.6; USB engine
-  with the trace buffer 127.2 against 80.
-- Synthesis: 43,947 LUT4, 4,939 CCU2C, 208 TRELLIS_DPR16X4, 29,025 flip-flops and
+  passes, seed 1, `runs/ooc/units_cac51bc.md`): tracker 71.6 MHz (71.8 and 72.0 on
+  seeds 2 and 3), MPA unit 82.9, CRC pair 136.0, parser 102.1, lookup 82.7, placement
+  91.5, completion posting 79.2, register block 105.9. Against 167 MHz for the 125 MHz
+  units: receive MAC and frame FIFO 197.3, SDRAM path 168.9; USB engine with the trace
+  buffer 127.2 against 80.
+- Synthesis: 44,303 LUT4, 5,110 CCU2C, 208 TRELLIS_DPR16X4, 29,288 flip-flops and
   177 DP16KD, against the 47,500 LUTs and 129 block RAMs planned. Packing
   for the LFE5U-85F-8BG381 with every pin on its planned ball and I/O standard, and the
   floorplan applied to the packed design. No control output is unknown after reset in a
@@ -124,6 +126,21 @@ Met:
   hold from nextpnr-ecp5's min-delay analysis and fails on a loaded net without
   routing. Every pin clock of the pin table is checked against the specification's
   clock table.
+- Place and route of cac51bc (`make pnr-seeds` with the floorplan, static placer,
+  router1, `PNR_TIMEOUT=9000`, `runs/pnr/full_design.md`, placement
+  `runs/pnr/placement_cac51bc_seed1.png`): all four seeds routed, in 1,765 to 2,738 s
+  of routing, with no hold violation, no loaded net without routing and every one of
+  the 1,058 crossing nets inside its bound, and every bitstream packed. The release
+  rule is met on the committed seed 1 and on seeds 3 and 4; seed 2 misses sdram.
+
+  | Seed | core (50) | sdram (125) | rx0 (125) | rx1 (125) | usb (60) |
+  |---|---|---|---|---|---|
+  | 1 (committed) | 56.4 | 126.1 | 144.8 | 140.0 | 77.9 |
+  | 2 | 55.9 | 115.0, missed | 148.6 | 131.1 | 79.7 |
+  | 3 | 51.2 | 126.5 | 138.4 | 142.3 | 85.3 |
+  | 4 | 55.8 | 130.2 | 149.0 | 128.3 | 82.0 |
+
+  No ECO or hand patch was used, and none is kept in the tree.
 - Full-length runs at line rate in Verilator on this RTL (`make long`,
   `runs/long/line_rate.md`): both ports at 125 MB/s of 1,500-byte frames (224.9 MB/s
   placed), minimum frames, small FPDUs (one every 9.3 cycles offered, 8.6 in the
@@ -131,11 +148,11 @@ Met:
   host readback (79.8% of busy SDRAM cycles move a word) and the completion drain (2.33
   million entries a second), 2,000 or more frames a port each. All six pass with no
   unexpected drop; the worst entry is 13.27 µs (replay under load).
-- Line coverage of this RTL by 68 top-level cases, 92.8% against 90%
+- Line coverage of this RTL by 70 top-level cases, 92.9% against 90%
   (`runs/coverage/line_coverage.md`).
 - The smoke test on the synthesized netlist of this RTL (`make netlist`):
   `write_inorder`, `five_segment_reorder` and `r4_send_and_readreq_same_msn` match
-  their memory image, completions and counters (926 s with three jobs).
+  their memory image, completions and counters (804 s with three jobs).
 - Planted faults: rows drawn by `scripts/mutate.py` (one in the LPF and one in a pin
   clock of the pin table), each caught, and planted faults for the top-level latency,
   dependency, trace, fence, state and rx-reset checks, the SDRAM burst rule, the lookup
@@ -143,36 +160,28 @@ Met:
 
 Open:
 
-- Place and route of c048ea0 (`make pnr-seeds` with the floorplan, static placer,
-  router1, `PNR_TIMEOUT=8400`, `runs/pnr/full_design.md`): seeds 1, 2 and 4 routed,
-  in 2,114 to 7,063 s of routing, with no hold violation, no loaded net without routing
-  and every one of the 1,060 crossing nets inside its bound, and their bitstreams
-  packed; seed 3 had 15,367 arcs over capacity when the time limit stopped it. Every
-  routed seed meets core (61.7, 64.4, 63.4 MHz on seeds 1, 2, 4) and usb (81.6, 90.1,
-  83.4). Seeds 1 and 4 meet sdram (127.6, 125.2) and seed 2 misses it (105.4); all
-  three miss rx0 (111.6, 115.7, 124.5) and rx1 (110.9, 124.3, 115.3). The release
-  rule (every clock, hold too, on the committed seed and on one other) is not
-  met, and `make pnr-seeds` fails on it.
 - Two tracker rate checks miss the 33 cycles a segment at an MPA latency of 18: a
   parked FPDU and the one before it swapped (39.2 cycles a segment) and two
   connections that alternate with FPDUs split in three (39.1). At the pins a swapped
   pair of 24-byte FPDUs in 82-byte frames takes 46.2 cycles a segment; the random
   minimum-frame orders pass, because they do not hold these patterns back to back.
-- Area: the design synthesizes to 43,947 LUT4 and 4,939 CCU2C against the 47,500 LUTs
-  planned, and 177 DP16KD against 129, and places in 58,155 logic cells. The tracker
-  is 15,590 LUT4 and 1,322 CCU2C for both lanes out of context
-  (`runs/ooc/units_c048ea0.md`) against its 7,000.
+- Area: the design synthesizes to 44,303 LUT4 and 5,110 CCU2C against the 47,500 LUTs
+  planned, and 177 DP16KD against 129, and places in 58,693 logic cells. The tracker
+  is 15,887 LUT4 and 1,404 CCU2C for both lanes out of context
+  (`runs/ooc/units_cac51bc.md`) against its 7,000.
 
 ## Known issues
 
-- Place and route: the sdram and rx misses come from the sdram domain's soft reset
-  synchronizer placed far from the controller, the frame FIFOs' abort nets across the
-  die and rx1's power-on reset synchronizer (design review R62, R63), on c048ea0 as on
-  c04791f. A register of each domain reset beside its logic, and the frame FIFO blocks
-  fixed next to their pins, are the fixes; they are not in this RTL.
-  Routing took 2,114 to 7,063 s on c048ea0 against 960 to 2,051 s on c04791f, and seed
-  3 did not route within the limit; the design grew by about 300 logic cells, and the
-  machine carried other runs meanwhile, but the cause was not looked into.
+- Place and route margins: seed 2 of cac51bc misses sdram (115.0 MHz) on the SDRAM
+  controller's reset copy, which cannot sit beside all of the controller's logic,
+  spread along the SDRAM pins over about 55 rows (design review R62); the seeds that
+  meet it do so by 1.1 to 5.2 MHz. The core clock fell from 62.0 to 65.2 MHz on the
+  reset-copy trial to 51.2 to 56.4 MHz: its worst path runs from the completion unit's
+  FPDU-end slice through `df_free` into the tracker's budget of the shared limit and on
+  into the write-back encoder, a path between units that the out-of-context runs do
+  not see. The usb clock came to 64.6 MHz on one seed of the trial (77.9 to 85.3 on
+  cac51bc) on a path through the trace buffer's read enables across the die. None of
+  these was changed after the final runs.
 - Tracker rate: see Open. The tracker's list step subtractors, the encoder's input
   multiplexer and the decoder's word multiplexer (about 400 cells a lane each) cannot
   go without changing the state layout or the pipeline's cycles.

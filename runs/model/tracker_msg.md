@@ -173,3 +173,13 @@ is checked by the read-modify-write model, not here. That a located piece never 
 fragment island follows from the piece rules (fragment islands lie inside the edge
 FPDU, located pieces lie beyond it or arrive while its header is incomplete). The
 model asserts it, and it held in every state explored.
+
+## Run on cac51bc
+
+`make model` on a checkout of cac51bc, model unchanged:
+
+    PASS tracker_msg: 1313936 states, 3362928 rules fired in 10s. (10 s wall)
+
+It counts every parked cell against its own limit and holds no deferred entry in the
+limit, so the shared limit of parked bytes and deferred entries is checked by the
+reference model, the tracker unit test and the top-level cases only.

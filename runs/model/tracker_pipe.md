@@ -101,3 +101,18 @@ reset lasts one cycle. Segments below
 an island and re-creates in place are left out of the pool and sweep runs. The
 watchdog (3 cycles) stands in for a liveness property, so a lane that waits forever
 on a done that the MPA unit never returns is not caught.
+
+## Run on cac51bc
+
+`make model` on a checkout of cac51bc (Rumur v2025.02.02 from Debian, `gcc -O2
+-mcx16`), beside the out-of-context and full-length runs. The model files are
+unchanged, so the runs give the same states; they do not hold the shared limit of
+parked bytes and deferred entries or the other parking rules listed under "Not
+checked".
+
+    PASS tracker_pipe_lanes: 10774249 states, 30419266 rules fired in 48s. (48 s wall)
+    PASS tracker_pipe_pool: 4591614 states, 13154930 rules fired in 20s. (20 s wall)
+    PASS tracker_pipe_sweep: 12039734 states, 23724499 rules fired in 41s. (41 s wall)
+
+Each of the thirteen planted faults of both models (`scripts/model_faults.sh`) was
+found again.

@@ -7,6 +7,53 @@ The summary lines below come from scripts/pnr_summary.py on the run's own report
 From commit f0374a4 on, `--pre-place constr/floorplan.py` fixes the tracker's state SRAM
 and island pool blocks (below).
 
+## RTL of cac51bc
+
+The RTL of cac51bc adds to the reset-copy trial the shared limit of parked bytes and
+deferred entries in the tracker (with its done fields registered) and the SDRAM
+controller's registered ready level. Its netlist has 44,303 LUT4, 5,110 CCU2C, 29,288
+flip-flops and 177 DP16KD and places in 58,693 logic cells. `make pnr-seeds` from a
+checkout of cac51bc, `PNR_TIMEOUT=9000`, beside the clean-checkout CI for its first 17
+minutes and then the out-of-context, model, full-length, coverage and netlist runs.
+
+| Seed | Wall time (routing) | core (50) | sdram (125) | rx0 (125) | rx1 (125) | usb (60) | Release rule |
+|---|---|---|---|---|---|---|---|
+| 1 (committed) | 2,541 s (2,027 s) | 56.4 | 126.1 | 144.8 | 140.0 | 77.9 | met |
+| 2 | 2,876 s (2,391 s) | 55.9 | 115.0 | 148.6 | 131.1 | 79.7 | not met |
+| 3 | 3,153 s (2,738 s) | 51.2 | 126.5 | 138.4 | 142.3 | 85.3 | met |
+| 4 | 2,221 s (1,765 s) | 55.8 | 130.2 | 149.0 | 128.3 | 82.0 | met |
+
+Every seed routed with no hold violation, no loaded net without routing and all 1,058
+crossing nets inside their bounds (worst 6.42 ns of 8.0 on seed 2), and every bitstream
+packed. The release rule is met, and `make pnr-seeds` passes:
+
+    release rule met: committed seed 1 and seeds 3, 4
+
+Seed 2 misses sdram on the controller's reset copy. The controller's logic lies along
+the SDRAM pins over about 55 rows (its copy's loads run from row 38 to row 93), so one
+copy cannot sit beside all of it, and the placer left it at row 42:
+
+    Info:   clk-to-q  0.40  0.40 Source u_rst_sdram.srst_TRELLIS_FF_DI_1.Q
+    Info:    routing  2.13  2.52 Net u_arbiter.pick_host_..._Q[2] (123,42) -> (123,81)
+    Info: 2.19 ns logic, 6.50 ns routing
+
+A copy for each part of the controller, or the reset taken out of the command choice,
+is the next step; neither was made, because the rule is met and either would change
+what was routed here.
+
+The core clock came to 51.2 to 56.4 MHz, against 62.0 to 65.2 on the trial. Its worst
+path now starts at the completion unit's FPDU-end register slice, runs through the
+free count of the deferred store (`df_free`) into the tracker's budget of the shared
+limit (the FIN hold test and the order budget) and on into the write-back encoder's
+inputs. It crosses from one unit into another, so the out-of-context runs do not see
+it. On seed 3:
+
+    Info:   clk-to-q  0.40  0.40 Source u_subsystem.g_lane[0].s_fe_tagged_TRELLIS_FF_Q.Q
+    Info:    routing  2.11  8.99 Net u_subsystem.u_tracker.g_lane[0].u_lane.fin_at_top_..._CCU2C_...
+    Info: 4.09 ns logic, 15.45 ns routing
+
+Placement of seed 1 is `placement_cac51bc_seed1.png`.
+
 ## Reset copies, RTL of c518870
 
 A trial of the fixes of R62 and R63 on the RTL of c048ea0, before the tracker changes
