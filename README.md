@@ -57,8 +57,9 @@ Outside CI:
 Test results below come from commit cac51bc, whose clean checkout passed `make ci` (47
 steps, 0 failed, 17 minutes on a 15-core machine with four place-and-route seeds
 beside it; the longest steps were the fpga-form top level, 1,005 s, the asic-form top
-level, 832 s, and synthesis, 773 s). Later commits change documents and run records
-only. The RTL and constraints have not changed since cac51bc. The place-and-route
+level, 832 s, and synthesis, 773 s). Later commits change documents, run records and
+the code of the case generator, which writes the same cases. The RTL and constraints
+have not changed since cac51bc. The place-and-route
 runs, the out-of-context runs, the model runs, the netlist smoke test, the full-length
 runs, the four-state run and the coverage used checkouts of cac51bc. Timing
 figures of units name their own run records in `runs/ooc/`, model runs are in
